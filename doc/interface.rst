@@ -543,7 +543,8 @@ or in a link FIFO. A task that such a PE is running completes normally. While
 the mask when it leaves reset.
 
 ``STALE_COMPLETIONS`` is a copy that the core sends to the register domain
-after each change; it may lag the core by a few register cycles.
+after each change, and once when a core reset ends, before ``CORE_READY``
+rises. It may lag the core by a few register cycles.
 
 Bring-up
 --------
@@ -644,10 +645,13 @@ admits one task every two cycles, and two or more carriers with work admit one
 a cycle. With ``WINDOW_ENTRIES`` entries and PEs that take ``L`` cycles from
 their dispatch handshake to their completion, the sustained rate is
 ``WINDOW_ENTRIES / (L + 8)`` tasks a cycle, and at least 0.43 for 32 entries
-and ``L`` = 64.
+and ``L`` = 64. Above 32 entries the 32 PEs bound the rate instead, since a PE
+is busy for about ``L + 6`` cycles a task.
 
 The wake-up latency is counted at the ports: cycle 0 is the cycle in which
 ``cmpl_valid`` is 1, and the latency is the cycle in which ``disp_valid``
 rises for a task that waited only on that completion, whose type has an idle
 enabled PE and whose link FIFO has room. It is 6 for one task and at most 9
-for up to four tasks woken in one cycle.
+for up to four tasks woken in one cycle. A ready task that has been passed
+over eight times goes ahead of woken tasks, and then delays each of them by
+one cycle.

@@ -1,0 +1,239 @@
+Siltstone-TSU design review
+===========================
+
+The architecture was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Only faults
+shown with a failing case are listed. R1 to R10 are the findings of that
+review, R11 to R16 come from a second reading of the plan against the
+requirements, and R17 to R20 were found while the specification was derived.
+A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The throughput loop left out the completion capture and the entry
+       choice. Tasks took 74 cycles, giving 32 / 74 = 0.432, or 0.427 with the
+       bench's registered completion. Above 32 entries a goal of
+       entries / 73 could not be met at all, because 32 PEs with a 72-cycle
+       loop give at most 0.444.
+     - high
+     - A0 may choose an entry freed at the same edge, so the loop is 72
+       cycles. The goal is 0.43 at any window size.
+     - ``+test=workload`` (``tasks_per_cycle``), ``+test=loop``
+   * - R2
+     - The one-port memories were overbooked. Four completions and an E4
+       write-back in one cycle meet the free-mask file's single write port,
+       and a lost free of a 48-slot run leaves that PE unable to place a
+       large task. Directory inserts collide with lookups in any set. A
+       carrier draining a backlog needs a write and a read on its queue pair
+       in every cycle.
+     - high
+     - A slot free waits in a flop per PE, merged into that PE's next
+       write-back or written in an idle cycle, and bypassed into the read.
+       Inserts are queued, written in cycles with no lookup, and dropped when
+       the queue is full. Queue reads go first and a head bypass serves a
+       short queue. A backlog on one carrier admits one task every two
+       cycles, as stated in the specification.
+     - ``+test=burst``, ``+test=backlog``
+   * - R3
+     - Tasks were selected with no PE or output place. With one idle FFT
+       engine and two ready FFT tasks, both were selected and the second had
+       no PE. A link held not ready left tasks with nowhere to go. A fence
+       written after the PE choice still sent the task.
+     - high
+     - Per-type credits count idle enabled PEs and FIFO places less the
+       tasks in flight. Each link and the DMA output have a FIFO that the
+       credits keep from overflowing. A fence completes only when the
+       pipeline holds nothing for that PE.
+     - ``+test=credits``, ``+test=fence``
+   * - R4
+     - A directory hit was overwritten by its own task. On PE 0 a buffer in
+       slots 16 to 31 counted as fresh, the consumer's ``in1`` and ``out`` runs
+       were then placed from the ring pointer at 16, and the DMA for ``in1``
+       wrote over ``in0``.
+     - high
+     - A hit is accepted only if the runs that E4 will place from the ring
+       pointer do not overlap it. Otherwise it is a miss and ``in0`` comes by
+       DMA.
+     - ``+test=fresh``, ``make model``
+   * - R5
+     - Coinciding wake-ups exceeded 9 cycles. One wake-up took 8 cycles and
+       the selection took one task a cycle, so a completion that woke four
+       tasks, or four completions in one cycle, sent the last after 10 or 11
+       cycles.
+     - high
+     - Selection happens in the cycle that applies the clear, the free-mask
+       row is addressed from the PE choice, woken tasks go first, and a task
+       whose ``in0`` is the completed output takes the completing PE. One
+       wake-up takes 6 cycles and four coinciding ones 6 to 9. The latency is
+       defined at the ports.
+     - ``+test=wakeup``, worst ``wakeup_cycles`` over all runs
+   * - R6
+     - Ports took transfers in reset. A ready output driven by a register was
+       still high at the edge where the logic behind it entered reset, so the
+       sender saw a transfer that the block dropped. After a core reset alone,
+       a completion of a task dispatched before it freed an entry that a new
+       task held, and a dependent task left too early.
+     - high
+     - Port handshake registers take the reset one cycle before the logic
+       behind them. A completion whose tag does not name an entry running on
+       that PE is dropped and counted in ``STALE_COMPLETIONS``.
+     - ``+test=resets``
+   * - R7
+     - The free masks and the directory keep their contents through a core
+       reset and start at random in gate simulation, so an old way could hit
+       and a random mask could block large tasks. The enable mask lived only in
+       the core and was lost at each core reset.
+     - high
+     - After every core reset the core writes all free-mask rows and
+       directory sets and fetches the enable mask before ``CORE_READY``.
+     - ``signoff`` gatesim from random and all-ones starts, ``+test=resets``
+       with PEs fenced before the reset
+   * - R8
+     - ``LOCK`` was synchronized on ``CLKOUT``, the clock it judges, and held
+       the core in reset through that synchronizer, so the core could stay
+       in reset or leave it during lock. Clearing ``EN`` stopped the core clock
+       with no reset, and a new ``FBDIV`` changed the period in mid-traffic.
+     - medium
+     - ``LOCK`` is status in the register domain. The core runs only while
+       ``CORE_RUN`` is 1, and ``PLL_CTRL`` writes are refused while it is.
+     - ``+test=pll``, bring-up at the start of each run
+   * - R9
+     - The north row of 42 um macros on the edge put 131 descriptor and 98 DMA
+       port registers 42 um from their pins, against a 15 um rule.
+     - medium
+     - A 15 um register strip runs along the north edge with the macros
+       behind it.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R10
+     - The cell count that sizes the window was taken at synthesis. The SRAMs'
+       1,194 signal inputs need about five hold buffers each, some 6,000
+       cells that synthesis does not see.
+     - medium
+     - Cells are counted at synthesis and again after placement, and the
+       window is set from both.
+     - sizing run record in ``runs/``
+   * - R11
+     - A core reset through ``CORE_RUN`` or ``reg_rst_n`` did not reach the
+       PEs. A PE still running a task from before the reset could complete it
+       after a new task with the same tag had been sent to that PE, and the old
+       completion retired the new task.
+     - high
+     - The registered output ``disp_rst_n`` is 0 whenever the core domain is
+       in reset, and the PE array and the DMA engine reset from it.
+     - ``+test=resets``
+   * - R12
+     - A fence could remove the only PE that a task between E1 and E3 had been
+       selected for. With one idle FFT engine, a selected FFT task reached E3
+       after ``PE_ENABLE`` had cleared that engine's bit and found no PE.
+     - high
+     - E3 returns the task to the ready tasks and releases its credit.
+     - ``+test=fence``
+   * - R13
+     - One completion that wakes five tasks (two DSP, one FFT, one LDPC, one
+       channel estimator) sends the fifth in cycle 10, with one selection a
+       cycle.
+     - medium
+     - Open. The cure restructures E1 to E5 for two selections a cycle. The
+       bench measures the case, and the specification's limit stays at 9.
+     - ``+test=wakeup``
+   * - R14
+     - A fenced PE could still receive work. A message for PE 9 waited in the
+       FFT link FIFO with ``disp_ready`` low while ``PE_ENABLE`` cleared bit 9,
+       and it left after the fence had been acknowledged. A task whose ``in0``
+       was the output of PE 9's last task could take PE 9 by the
+       completing-PE rule after the fence.
+     - high
+     - The fence completes only when the link FIFO holds nothing for that PE,
+       and the completing PE is used only if it is idle and enabled at E3.
+     - ``+test=fence``
+   * - R15
+     - Nothing made a PE wait for its DMA. With ``dma_ready`` held low, a PE
+       given a task with ``in0`` by DMA started on the old contents of its
+       slots.
+     - high
+     - Fixed in the interface. The dispatch message flags the inputs that
+       come by DMA, the DMA command carries the tag, and a PE must not start
+       before its flagged inputs have arrived.
+     - ``+test=credits``
+   * - R16
+     - Woken-first selection could starve an older ready task. Chains of
+       woken DSP tasks took the DSP PEs cycle after cycle, and an independent
+       ready DSP task was never selected.
+     - medium
+     - A ready task passed over eight times by woken tasks goes next.
+     - ``+test=starve``
+   * - R17
+     - The starvation bound can push a four-task wake-up past 9. Eight
+       completions in cycles -8 to -1 each wake one task, and each selection
+       passes over a ready task R. A completion in cycle 0 then wakes four
+       tasks of four types. R takes the selection at the end of cycle 1, and
+       the woken tasks leave in cycles 7, 8, 9 and 10.
+     - medium
+     - Open, with R13. Two selections a cycle would close both. The limit
+       stays at 9.
+     - ``+test=wakeup`` with this case added
+   * - R18
+     - A fully fenced type fills the window. With ``PE_ENABLE`` =
+       0xFFFF_FF00, carrier 0 sends 32 DSP tasks and carrier 1 FFT tasks. The
+       DSP tasks are admitted, never selected, and fill all 32 entries, so
+       admission stops and the FFT tasks wait while the FFT engines are idle.
+     - medium
+     - Open. Either A0 passes over a carrier whose head task has no enabled
+       PE of its type, or software must not fence every PE of a type while
+       tasks of that type are queued. The interface must state the outcome.
+     - ``+test=fence`` with this case added
+   * - R19
+     - The plan balanced port registers only within each edge, but sign-off
+       holds each port register near the mean arrival of all the clock's
+       registers. With north port registers at 240 ps, east ones at 350 ps
+       and the mean near 300 ps, the north registers are 60 ps early, outside
+       the band, and an early register loses that time from its input budget.
+     - medium
+     - All ``core_clk`` port registers, north and east, are balanced to one
+       latency near the mean, and the port budgets allow 15 ps of offset.
+     - ``signoff`` timing (clocks, slack)
+   * - R20
+     - ``STALE_COMPLETIONS`` can keep a count from before a core reset. After
+       three stale completions the register reads 3. ``CORE_RUN`` is then
+       cleared and set, which clears the core's counter, but the core sends
+       the count only when a completion is dropped, so the register still
+       reads 3 instead of the count since the last core reset.
+     - low
+     - Open. Proposed: the core sends its count once when its reset ends,
+       before ``CORE_READY`` rises. The interface must state it.
+     - ``+test=resets``, reading the register after each core reset
+
+The review also named points that it suspected but could not show. Each is
+handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Where it stands
+   * - Clock insertion near 350 ps from the corner PLL
+     - Estimated at 300 ps in the specification (Clock tree). The clock tree
+       run measures it.
+   * - Port register arrivals against sign-off's band
+     - Shown, R19.
+   * - IR drop at the east macro group
+     - Not shown. The power run measures it with 1.5 mW a macro.
+   * - Core straps on M8 and M9 over the PLL's bumps
+     - Not shown. The specification leaves the PLL area on M8 and M9 to VDDA
+       and VSSA, and ``signoff`` grid and routing check it.
+   * - Ranges that wrap the address space
+     - Ranges do not wrap. Their ends are computed in 21 bits
+       (``doc/interface.rst``, Descriptor).
+   * - A fully fenced type filling the window
+     - Shown, R18.
+   * - Shift-mode hold between domain trees
+     - Not shown. Each domain shifts on ``scan_clk`` through its tree, and
+       ``signoff`` timing checks hold in the shift mode at the fast corner.

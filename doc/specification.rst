@@ -1,0 +1,741 @@
+Siltstone-TSU specification
+===========================
+
+Siltstone-TSU (top ``tsu``) is the task scheduler of the baseband SoC. It
+queues task descriptors from four carriers, checks each admitted task against
+all tasks in flight for memory hazards, and dispatches each task whose
+predecessors have completed to one of 32 processing elements (PEs) of four
+types. It reserves the slots that a task uses in its PE's scratchpad, prefers
+a PE that already holds the task's first input, and issues a DMA command for
+any input that must be moved. The block is one flat level in ASAP7 at
+983.04 MHz, with 15 SRAM macros and a clock PLL as a black box.
+
+What is seen at the ports and registers is specified in ``doc/interface.rst``,
+and the core pipeline in ``doc/pipeline.rst``. The Murphi models of the
+protocol and the pipeline, what they found, and the decisions they forced are
+in ``doc/models.rst``. Those decisions are part of this specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``tsu``
+     - all
+     - top level, PLL ``u_pll``, clock muxes, reset synchronizers, ``CORE_RUN``
+       synchronization, ``disp_rst_n``
+   * - ``intake``
+     - ``core_clk``
+     - north input register, four queue pairs of 256 descriptors, head
+       registers with read-ahead, carrier round-robin
+   * - ``depcheck``
+     - ``core_clk``
+     - window entry state, ranges, range comparators, dependency matrix, age
+       order, ready vectors
+   * - ``dispatcher``
+     - ``core_clk``
+     - per-type selection with credits, residency lookup, freshness check, PE
+       choice, dispatch and DMA output FIFOs
+   * - ``allocator``
+     - ``core_clk``
+     - slot free masks, per-PE ring pointer, contiguous run placement
+   * - ``retire``
+     - ``core_clk``
+     - completion links, stale completion count, column clear, entry free, slot
+       free, residency insert
+   * - ``regport``
+     - ``reg_clk``
+     - four-phase register port, ``CONTROL``, ``STATUS``, ``PE_ENABLE``, copy of
+       ``STALE_COMPLETIONS``
+   * - ``pll_ctrl``
+     - ``ref_clk``
+     - PLL enable and feedback divider
+
+Each SRAM macro sits behind a wrapper (``queue_ram``, ``payload_rf``,
+``freemask_rf``, ``residency_ram``), and so do clock gates (``clock_gate``),
+clock muxes (``clock_mux``) and synchronizers (``sync_2ff``, ``reset_sync``).
+
+Scheduling rules and their sources
+----------------------------------
+
+The block follows the scheduling model of *CoreManager: a dynamic task
+scheduler for heterogeneous MPSoCs*. Its Abstract sets out the three functions
+taken here: a runtime analysis of the data dependencies between tasks, a
+schedule that allocates PEs and explicitly reserves their local memories, and
+the reuse of the dependency results to keep required data in the local
+memories. Section 1.1 gives the reason for the last (data locality raises
+performance without a change to the application or the hardware), and
+section 1.2 lists the analysis of the scheduler's main components and the
+isolation of faulty processors among the goals. The hazard rules (read after
+write, write after read, write after write on half-open granule ranges) are
+stated in ``doc/interface.rst`` under Dependencies.
+
+The handling of typed and failed PEs follows *Ein organisches
+Taskverarbeitungssystem für zuverlässige Multi-Core SoC-Architekturen*
+(Betting, 2016). Section 2.1 types tasks and cores so that a task runs only on
+a core of its type, and defines task and core failure. Section 2.2 requires
+that operation go on as long as enough cores remain, the rule that the PE
+enable mask serves here. Section 3.1.1 places related tasks on neighbouring
+cores to limit communication. Here the same idea sends a task to
+the PE that already holds its first input. Section 4.4 moves the work of a
+failed core to the remaining ones. Here a fenced PE receives no new task, the
+task that it runs completes normally, and later tasks of its type go to the
+other enabled PEs.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``core_clk``
+     - ``u_pll/CLKOUT``, 8 x ``ref_clk``
+     - 1017.25 ps (983.04 MHz)
+     - scheduler core
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 8138.02 ps (122.88 MHz)
+     - ``pll_ctrl``
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 10000 ps
+     - ``regport``
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10000 ps
+     - all scan registers, shift mode only
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``ref_clk`` and ``reg_clk``, asynchronous to each other
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on all domains through the clock muxes, PLL bypassed
+
+Every clock carries 30 ps of setup and 10 ps of hold uncertainty. For
+``core_clk`` the 30 ps include the PLL's 12 ps of output jitter. Timing uses
+5% early and late derates on cells and nets, and 10% on the SRAMs and the PLL,
+whose views are typical only.
+
+Each domain has an active-low reset pin (``core_rst_n``, ``reg_rst_n``,
+``ref_rst_n``) and a ``reset_sync``. Its two flops with asynchronous set take
+the pin at once and release two edges after it rises. They give ``port_rst``,
+which the registers driving a port's valid, ready or acknowledge use, and
+``rst`` one edge later for the logic behind them. Every register outside
+``reset_sync`` takes its domain's reset synchronously, because the ASAP7 scan
+flop has no asynchronous reset. In test mode both outputs are held inactive.
+
+The core domain is also held in reset while ``CORE_RUN`` is 0. The
+synchronized ``core_run`` asserts ``port_rst`` and, one edge later, ``rst``,
+in the same order as the pin. ``disp_rst_n`` is a core-domain register that
+is 0 whenever the core's ``port_rst`` is asserted, so the PE array and the DMA
+engine reset with the core whatever the cause. What each reset does alone is
+given in ``doc/interface.rst`` under Resets.
+
+After every core reset the core writes all 32 free-mask rows as free and all
+256 directory sets as invalid, and fetches the enable mask from the register
+domain. The sweep writes one set a cycle with the four ways together, so it
+takes 256 cycles (260 ns), and the mask fetch overlaps it. ``CORE_READY``
+rises after both. Nothing depends on a macro's contents before the sweep,
+because macros keep their contents through a reset and start at random in
+simulation.
+
+Clock-domain crossings
+----------------------
+
+Each crossing is a level or a four-phase handshake, and the receiver
+synchronizes it with ``sync_2ff`` in its domain. Data travels with a request
+and is held stable until the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+     - Meaning
+   * - ``core_run``
+     - reg, core
+     - synchronizer
+     - ``CONTROL.CORE_RUN``
+   * - ``mask_req``, ``mask_data[31:0]``
+     - reg, core
+     - request and held data
+     - ``PE_ENABLE`` transfer
+   * - ``mask_ack``
+     - core, reg
+     - synchronizer
+     - mask applied and, for a fence, drained
+   * - ``mask_fetch``
+     - core, reg
+     - synchronizer
+     - core has no mask since its last reset
+   * - ``core_ready``
+     - core, reg
+     - synchronizer
+     - ``STATUS.CORE_READY``
+   * - ``stat_req``, ``stat_data[15:0]``
+     - core, reg
+     - request and held data
+     - ``STALE_COMPLETIONS`` after each change
+   * - ``stat_ack``
+     - reg, core
+     - synchronizer
+     - count taken
+   * - ``pll_req``, ``pll_write``, ``pll_wdata[6:0]``
+     - reg, ref
+     - request and held data
+     - ``PLL_CTRL`` read or write
+   * - ``pll_ack``, ``pll_rdata[6:0]``
+     - ref, reg
+     - acknowledge and held data
+     - ``PLL_CTRL`` value
+   * - ``LOCK``
+     - PLL, reg
+     - synchronizer
+     - PLL lock, status only
+   * - ``core_rst_n``, ``reg_rst_n``, ``ref_rst_n``
+     - pins
+     - reset synchronizer
+     - domain resets
+
+``LOCK`` is synchronized in the register domain and never gates the core
+clock, since a synchronizer clocked by ``CLKOUT`` cannot judge ``CLKOUT``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Count
+     - Macro
+     - Size (um)
+     - Ports
+     - Wrapper
+   * - Descriptor queues, low and high half per carrier
+     - 8
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - one
+     - ``queue_ram``
+   * - Window payload, address = window index
+     - 2
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - one read, one write
+     - ``payload_rf``
+   * - Slot free masks, row = PE index
+     - 1
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - one read, one write with bit mask
+     - ``freemask_rf``
+   * - Residency directory, one way each
+     - 4
+     - ``fakeram7_256x34``
+     - 8.93 x 42.00
+     - one
+     - ``residency_ram``
+
+Both clocks of each register file are ``core_clk``. Clock to output is 218 ps
+and setup 50 ps before the 10% derate, so a macro's read data is registered or
+feeds little logic, and its address comes nearly straight from a register. The
+project writes a simulation model of each macro type from the macro's
+LEF and Liberty pins (``models/``), because the shipped register file model
+has other ports.
+
+Each macro serves a fixed set of accesses a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Accesses
+     - Rule when they meet
+   * - Queue pair of a carrier
+     - a write of an arriving descriptor (I1), a read of the next head (I2)
+     - One access a cycle, and the read goes first. A descriptor that arrives
+       while the queue holds nothing beyond the head goes straight to the head
+       register. One carrier draining a backlog therefore admits one task
+       every two cycles.
+   * - Payload files
+     - a write at admission (A1), a read for the selected task (E2)
+     - Separate ports, at most one of each a cycle. A read of the row written
+       at the same edge is served by a bypass.
+   * - Free-mask file
+     - a read for the chosen PE (E3), a write-back of the placed runs (E4), slot
+       frees of up to four completions a cycle
+     - A slot free waits in a flop for its PE and is merged into that PE's next
+       write-back, or written in a cycle with no write-back. The E3 read sees
+       it by a bypass. A PE has one task at a time, so one flop a PE is enough
+       and no free is lost.
+   * - Residency ways
+     - a lookup of all four ways (E2), inserts of up to four completed outputs
+       a cycle
+     - Inserts wait in a four-place queue and are written in cycles with no
+       lookup. An insert that finds the queue full is dropped, and a lookup of
+       a set with an insert still waiting is a miss.
+
+At the sustained rate of 0.444 tasks a cycle, lookups take 44% of the cycles
+and inserts arrive at the same average rate, so the insert queue drains in the
+other 56% and overflows only in bursts. A dropped insert costs a DMA transfer,
+not correctness, because the directory is a hint.
+
+Admission
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I1
+     - north input register, write to the carrier's queue pair or its head
+       register
+   * - I2
+     - head register per carrier, next descriptor read ahead
+   * - A0
+     - carrier round-robin among valid heads, range ends precomputed, free
+       entry chosen
+   * - A1
+     - three ranges compared with every valid entry, dependency row, ranges,
+       state and payload written
+
+The dependency row is written in the admitting cycle, and a row of zeros
+makes the task ready at that edge. The comparator fan-out and the row write in
+A1 form the block's hardest path. It stays one cycle because a second stage
+would stall admission. Admission stalls only when the window is full. The
+stage contents, the entry states and the same-cycle rules are in
+``doc/pipeline.rst``, and the outcomes seen at the ports are in
+``doc/interface.rst`` under Requests that meet.
+
+Wake-up
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - E0
+     - completion captured in the east input register
+   * - E1
+     - matrix column cleared, entry freed, one task selected from the rows
+       with the clear applied
+   * - E2
+     - residency ways and payload read for the selected entry
+   * - E3
+     - tag compare, freshness check, PE choice, free-mask row read for that PE
+   * - E4
+     - runs placed from the PE's ring pointer, masked write-back
+   * - E5
+     - dispatch message and DMA command written into the output FIFOs
+
+E1 selects for a type only while it has credit, that is an idle enabled PE and
+a place in its link FIFO that no task of that type in E2 to E5 has already
+claimed. Woken tasks go first, oldest first, then other ready tasks, oldest
+first. A ready task passed over eight times by woken tasks goes next. A woken
+task whose ``in0`` equals the completed task's output takes the completing PE
+when that PE is of its type, idle and enabled at E3. Otherwise E3 takes a
+directory hit that passes the freshness check, or else the lowest-numbered
+idle enabled PE with DMA. If a fence has removed every idle PE of the type
+since E1, E3 returns the task to the ready tasks and releases its credit. The
+freshness rule, the credit counts and the FIFO depths are in
+``doc/pipeline.rst``.
+
+The wake-up latency is defined at the ports in ``doc/interface.rst``. With
+``cmpl_valid`` in cycle 0, E0 to E5 end cycles 0 to 5 and ``disp_valid``
+rises in cycle 6. E1 selects one task a cycle, so four tasks woken in one
+cycle leave in cycles 6, 7, 8 and 9, within the specification's 9.
+
+Two cases exceed 9 and are open (``doc/design_review.rst``, R13 and R17). A
+completion that wakes five tasks sends the fifth in cycle 10. A ready task that
+has reached its starvation bound takes the first selection after a four-task
+wake-up, so the fourth woken task leaves in cycle 10. A second selection a
+cycle in E1 would close both, and it restructures E1 to E5.
+
+Throughput
+----------
+
+A window entry is held from admission to the edge that takes its
+completion. With the bench's PEs, which complete 64 cycles after the
+dispatch handshake, the entry's loop is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - dispatch handshake of task A
+   * - 64
+     - ``cmpl_valid`` for A, E0 captures it at the end of the cycle
+   * - 65
+     - E1 frees A's entry, and A0 chooses it at the same edge
+   * - 66
+     - A1 writes task B into the entry
+   * - 67
+     - E1 selects B if it depends on nothing in flight
+   * - 72
+     - ``disp_valid`` for B rises, dispatch handshake of B
+
+The loop is 72 cycles, that is task length plus 8, so the sustained rate is
+``WINDOW_ENTRIES / 72``, which is 32 / 72 = 0.444 tasks a cycle for 32
+entries. The specification's formula, entries / (task length + 9), gives
+32 / 73 = 0.438, and both meet the 0.43 goal, so the loop has one cycle in
+hand. A PE becomes idle at the edge that takes its completion, and the next
+task can reach it in cycle 70, so the 32 PEs bound the rate at 32 / 70 = 0.457
+at any window size. Admission is not the limit, since two carriers admit one
+task a cycle and one carrier one every two cycles.
+
+Sizing
+------
+
+The plan is about 50,000 cells. At an average of 0.18 um2 a cell in ASAP7
+that is about 9,000 um2 after repair. The SRAMs have 1,194 signal inputs, each
+needing about five hold buffers, so about 6,000 cells appear only after
+placement. The first synthesis replaces this estimate, and the count is
+recorded with its run in ``runs/``.
+
+``WINDOW_ENTRIES`` is the sizing parameter (24 to 48). Throughput needs 32,
+and more entries gain little because the PEs bound the rate at 0.457. An entry
+costs about 150 flops of ranges and state, ten 21-bit comparators and a row
+and a column of the matrix, which grows with the square of the size. The
+window is set within 32 to 48 to come nearest 50,000 cells, counted after
+synthesis and again after placement. If 32 entries already exceed that count,
+the planned size is corrected and the window stays at 32. The sizing run record
+gives both counts and the choice.
+
+Floorplan
+---------
+
+The core area follows from the cells and macros at 52% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 8 x ``fakeram_256x64`` at 16.72 x 42.00
+     - 5,618
+   * - 4 x ``fakeram7_256x34`` at 8.93 x 42.00
+     - 1,500
+   * - 3 x ``fakeregfile_64x64`` at 8.36 x 28.00
+     - 702
+   * - ``clock_pll`` at 30 x 24
+     - 720
+   * - Standard cells, plan estimate
+     - 9,000
+   * - Total
+     - 17,540
+   * - Core at 52%
+     - 33,730
+
+At 1.6 : 1 the core is 232 x 145 um. The cells then fill 36% of the area
+that the macros leave, before halos and channels, which leaves room for
+repair. The outline is fixed at RTL freeze from the counted cells.
+``flow/floorplan.tcl`` derives it from queried areas.
+
+The macros are placed along the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Orientation
+   * - Descriptor queues
+     - along the north edge behind a 15 um register strip, a carrier's low and
+       high macros as a mirrored pair with their pins facing a common channel
+     - R0 and MY
+   * - Residency ways
+     - north-east, between the window logic and the east edge, in two mirrored
+       pairs
+     - R0 and MY
+   * - Free-mask and payload files
+     - east, below the residency ways
+     - R0 and MY
+   * - PLL
+     - south-west corner, 6 um halo
+     - R0
+
+Every fakeram has its pins on its left edge on M4, so only R0 and MY are used,
+and each macro faces the logic that it serves. A queue pair is 33.4 um wide
+and its channel carries 278 nets, about 9 um at half the M3, M5 and M7
+tracks. Four pairs take about 170 um of the north row. The residency ways in
+two pairs with 5 um channels take 46 um. Together that is 216 um of the
+217 um left beside the east register strip, so the row is full and the
+floorplan run confirms the channel widths. Channels between macros carry soft
+placement blockages.
+
+A 15 um register strip runs along the north edge and another along the east
+edge. Every north and east port register is placed within 15 um of its pin,
+because the east budget leaves little time inside (Port timing budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``desc_*`` (west part), ``dma_*`` (east part)
+     - 233
+   * - East
+     - ``disp_*``, ``cmpl_*``, ``disp_rst_n``
+     - 509
+   * - South
+     - ``reg_*``, ``scan_*``, ``test_mode``, the three reset pins
+     - 100
+   * - West
+     - ``ref_clk``
+     - 1
+
+The 509 east pins take one M4 track in six over 145 um. The PLL sits in the
+south-west corner. No cell enters its 6 um halo, and nothing but the PLL's own
+nets is routed on M1 to M7 over the PLL or its halo (42 x 36 um), and those
+enter straight to its pins. ``REFCLK`` is at the west end of the PLL's north
+edge, within 20 um of the ``ref_clk`` port on the west edge. ``CLKOUT``,
+``LOCK``, ``EN`` and ``FBDIV[5:0]`` are on its east edge, facing the core.
+Signals use M2 to M7.
+
+Port timing budgets
+-------------------
+
+Port delays count from the mean clock arrival at the registers. The time left
+inside the block follows from the period, the outside budget, the
+uncertainty, the port register and the clock. The register figures come from
+``SDFHx1_ASAP7_75t_L`` in the kit's LVT SS Liberty at 20 ps clock slew and a
+light load (setup 25 ps, clock to output 75 ps, 79 ps derated). The clock term
+allows 17.5 ps for the 5% early and late derates on the 175 ps or so of tree
+that a port register does not share with the reference register, and 15 ps for
+the port register's offset from that reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside (ps)
+     - Uncertainty
+     - Register
+     - Clock
+     - Left, derated
+     - Left, nominal
+   * - East input
+     - 660
+     - 30
+     - 25
+     - 32.5
+     - 269.75
+     - 257
+   * - East output
+     - 660
+     - 30
+     - 79
+     - 32.5
+     - 216
+     - 206
+   * - North input
+     - 460
+     - 30
+     - 25
+     - 32.5
+     - 469.75
+     - 447
+   * - North output
+     - 410
+     - 30
+     - 79
+     - 32.5
+     - 466
+     - 444
+
+"Left, nominal" divides the derated time by 1.05 and covers the input or output
+buffer, the wire to the pin and any logic. Outputs are therefore driven straight
+from registers through a buffer, and inputs feed a register directly. Where a
+ready input steers a FIFO (``disp_ready``, ``dma_ready``), the logic between
+the pin and the register fits in about 250 ps, some ten simple gates at SS.
+The register port has 6.4 ns inside a 10 ns period and is not critical. The
+signoff timing run gives the measured slack of each port.
+
+Clock tree
+----------
+
+The PLL output passes the functional clock mux next to the PLL and runs on a
+trunk on the upper signal layers to the middle of the die, where a balanced
+tree begins. Insertion from ``u_pll/CLKOUT`` to any port register must be
+at most 350 ps at the slow corner, to match the PE clusters. The estimate
+below uses the kit's SS LVT Liberty for ``BUFx12f_ASAP7_75t_L`` and the
+platform's M5 figures (19.3 ohm/um, 0.17 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length (um)
+     - Stages
+     - Estimate (ps)
+   * - Clock mux
+     - 
+     - 1
+     - 35
+   * - Trunk, PLL to middle
+     - 140
+     - 2
+     - 90
+   * - Balanced tree, middle to farthest corner
+     - 188
+     - 3
+     - 135
+   * - Leaf clusters
+     - 
+     - 1
+     - 40
+   * - Total
+     - 
+     - 
+     - 300
+
+This leaves about 50 ps of margin. Each 70 um wire segment on M5 adds about 8
+ps, and each stage about 35 ps at a load near 15 fF. The tree is built with
+the clock wire estimate set to M5, since the platform default has nearly three
+times its resistance. Port registers sit on ungated branches. All ``core_clk``
+port registers, north and east, are balanced to one latency, because sign-off
+holds each near the clock's mean arrival at every corner (for ASAP7, within 5%
+of the period or 30 ps). The SRAM clock pins are taken off the macro tree and
+connected to the register tree once it is built. Clock gates are ICG cells
+behind ``clock_gate`` with ``SE`` on ``scan_en``. The measured insertion and
+skew are in the clock tree run record.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 rails along the rows, stripes on M5 and M6, and straps on M8
+and M9 fed from VDD and VSS bumps on M9. The bumps are the sources of the IR
+analysis and stand in ``signoff/tsu.toml``. VDDA and VSSA come from two
+dedicated bumps over the PLL down to its M8 pins. The core grid below M8 is
+cut out over the PLL and its halo, and the VDD and VSS straps on M8 and M9
+leave that area to the VDDA and VSSA bumps.
+
+The limit is 2% of the supply on each of VDD, VSS, VDDA and VSSA. Sign-off
+computes power and drop at the typical corner, so the supply is the kit's
+nominal 0.7 V and the limit is 14 mV. At the slow corner's 0.63 V the same 2%
+would be 12.6 mV. The loads are 1.5 mW for each of the 15 SRAMs at full rate
+(22.5 mW), 3 mW for the PLL on VDDA (4.3 mA), and the logic's power from the
+workload run.
+
+The 14 mV cover the drop from the bump to the cell rails. If the block is
+placed in a hierarchy under a chip grid, the chip's drop from its bumps to the
+block's M9 straps adds to the block's drop. The block then keeps 1% (7 mV)
+measured from its straps, and the chip level gets the other 7 mV. The
+drop figures are recorded with the power run.
+
+Threshold voltage
+-----------------
+
+LVT is the base flavour, for flops and clock buffers. RVT serves for power
+recovery on paths with slack. SLVT is used only by timing repair on critical
+paths and stays at or below 35% of the cells.
+
+Test
+----
+
+Full scan uses eight chains, balanced by length and stitched by placement.
+An odb script of the flow replaces flops with scan flops, because
+``scan_replace`` fails on ASAP7. ``SDFHx1_ASAP7_75t_L`` has only a QN output,
+so chains invert. The ``reset_sync`` and ``sync_2ff`` flops stay out of the
+chains, since a synchronizer's first stage may feed only its second stage.
+Shift runs at 100 MHz on ``scan_clk``. ``test_mode`` selects ``scan_clk`` in
+each domain through its clock mux and holds the synchronized resets
+inactive, and ``scan_en`` drives the ``SE`` pin of each clock gate. One clock
+serves all domains, so no lockup latch is needed. The chains enter at
+``scan_in[7:0]`` and leave at ``scan_out[7:0]``, which the RTL ties to 0 until
+the flow rewires them. The SRAMs are not in the chains. A shift simulation
+flushes all eight chains.
+
+Targets and where they are checked
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Setup at SS, hold at SS and FF, both modes
+     - 5% OCV, 30 ps and 10 ps uncertainty
+     - ``signoff`` timing
+   * - Port budgets
+     - as ``doc/interface.rst``
+     - ``signoff`` timing (sdc, slack), limits file
+   * - Port register arrival
+     - mean arrival within sign-off's band
+     - ``signoff`` timing (clocks)
+   * - Static IR drop on each supply
+     - 2% (14 mV at 0.7 V)
+     - ``signoff`` ir
+   * - Routing layers
+     - signals up to M7 (M2 to M7 used), supplies up to M9
+     - ``signoff`` routing, ``scripts/check_floorplan.py``
+   * - Throughput with 64-cycle tasks
+     - at least 0.43 tasks a cycle
+     - bench figure ``tasks_per_cycle`` (workload run), goal in the limits file
+   * - Window size
+     - 24 to 48
+     - bench figure ``window_entries``, goal in the limits file
+   * - Completion to dispatch
+     - at most 9 cycles
+     - bench figure ``wakeup_cycles``, worst over the runs, goal in the
+       limits file
+   * - Dependency row in the admitting cycle
+     - 
+     - assertion in ``depcheck``, hazard checks of the bench
+   * - Protocol ownership, data, order and deadlock
+     - 
+     - ``make model``, ``doc/models.rst``
+   * - Cell count
+     - about 50,000
+     - ``signoff`` size, sizing run record
+   * - Utilization
+     - near 52% at the floorplan
+     - ``scripts/check_floorplan.py``
+   * - PLL keep-out, ``ref_clk`` within 20 um, pin sides, macro orientation,
+       port registers within 15 um, eight scan chains
+     - 
+     - ``scripts/check_floorplan.py``
+   * - PLL views agree on pins
+     - 
+     - ``scripts/check_pll_views.py``
+   * - Insertion to port registers
+     - at most 350 ps
+     - no script yet
+   * - SLVT share
+     - at most 35%
+     - no script yet
+   * - Shift through all chains
+     - 
+     - no script yet
+   * - No unknown control output after reset (four-state)
+     - 
+     - no script yet
+
+Until each check exists and passes, the target stands in ``signoff/pending``.
