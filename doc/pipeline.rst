@@ -1,0 +1,525 @@
+Siltstone-TSU core pipeline
+===========================
+
+The core is the part of ``tsu`` on ``core_clk``. It takes descriptors from the
+north port into four carrier queues, admits one task a cycle into a window of
+``WINDOW_ENTRIES`` entries, records each task's dependencies on the tasks in
+flight, and sends each task that is ready to an idle PE of its type with the
+slots that it uses and, where needed, a DMA command. This manual gives the
+state that each unit holds, what each stage reads and writes, and the rules
+that apply when two events meet in one cycle. What is seen at the ports is in
+``doc/interface.rst``. Cycle numbers count edges of ``core_clk``, and "the
+edge" of a stage is the rising edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Holds
+   * - ``intake``
+     - north input register, staging register, queue pair and head register
+       of each carrier, ``desc_ready``, carrier round-robin
+   * - ``depcheck``
+     - admission register, window entries with their ranges, state,
+       dependency matrix and age order, selection
+   * - ``retire``
+     - east input register, completion check, stale completion count
+   * - ``dispatcher``
+     - stage registers E2 to E5, payload files, PE choice, credits, link and
+       DMA FIFOs
+   * - ``pe_table``
+     - busy flag and output record of each PE
+   * - ``allocator``
+     - free-mask file, ring pointers, pending frees, run placement
+   * - ``directory``
+     - four residency ways, waiting inserts
+   * - ``core_regs``
+     - enable mask, memory sweep, ``CORE_READY``, mask and count handshakes
+   * - ``link_fifo``
+     - one output FIFO, used for each link and for the DMA output
+
+Window entries
+--------------
+
+An entry holds one task from the edge that admits it to the edge that takes
+its completion. Its index is the task's tag. Each entry has the following
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written
+   * - ``in0``, ``in1``, ``out`` start
+     - 20 each
+     - A1
+   * - ``in0``, ``in1``, ``out`` end (start + length)
+     - 21 each
+     - A1
+   * - ``in1`` used, PE type
+     - 1, 2
+     - A1
+   * - slots of ``in0``, ``in1``, ``out``, less one
+     - 4 each
+     - A1
+   * - state
+     - 5 flags
+     - A1, E1, E3, dispatch handshake
+   * - dependency row
+     - ``WINDOW_ENTRIES``
+     - A1, cleared by column in E1
+   * - woken
+     - 1
+     - A1 (0), E1
+   * - passes by woken tasks
+     - 4
+     - A1 (0), E1
+   * - waker PE valid, waker PE within the type
+     - 1, 3
+     - A1 (0), E1
+   * - output overwritten
+     - 1
+     - A1 (0), A1 of a later task
+   * - PE
+     - 5
+     - E3
+
+The range registers of an entry share one clock gate, which is enabled only
+at the entry's admission. The age order is a triangular matrix of
+``WINDOW_ENTRIES`` x (``WINDOW_ENTRIES`` - 1) / 2 flops, in which bit (a, b)
+for a < b is 1 when entry a was admitted before entry b. An admission sets
+its entry younger than every other entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Left at
+   * - Free
+     - no task
+     - A1 edge that writes the entry
+   * - Waiting
+     - dependency row not zero
+     - E1 edge at which the last bit of the row clears
+   * - Ready
+     - row zero, not selected
+     - E1 edge that selects the task
+   * - Issued
+     - selected, in E2 to E5 or in a link FIFO
+     - edge that hands its message to the PE (to Running), or E3 cancel
+       (to Ready)
+   * - Running
+     - message taken by the PE
+     - edge that takes its completion (to Free)
+
+A task that leaves Waiting is marked woken and keeps that mark until the entry
+is freed, so a woken task that is cancelled in E3 returns to the woken tasks.
+The dependency row is cleared by column only, so a Ready task always has a
+row of zeros.
+
+Admission
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reads
+     - Writes
+   * - I1
+     - ``desc_valid``, ``desc_carrier``, ``desc_data``, ``desc_ready``
+     - north input register
+   * - I2
+     - north input register, staging register, queue read data
+     - queue pair, staging register, head register
+   * - A0
+     - head registers, free entries, entries freed by E1 in the same cycle
+     - admission register (descriptor, three range ends, chosen entry)
+   * - A1
+     - admission register, ranges and state of every entry, E1 column clear
+     - entry ranges, state, row, age order, payload files, output overwritten
+       flags, PE records
+
+The north input register takes every cycle with no enable and records
+whether a transfer took place. The descriptor that it holds goes, at the
+next edge, to exactly one of three places: the head register, the queue pair
+or the carrier's staging register. The carrier's descriptors are ordered
+queue, staging register, input register, oldest first.
+
+Each carrier's queue pair (two ``queue_ram``, low and high 64 bits) has one
+port and makes one access a cycle. A read is issued when the queue holds a
+descriptor, the head register is empty or is taken by A0 in that cycle, and
+no read is already in flight. The read data is written into the head register
+at the next edge. A write is made when there is no read. It takes the oldest
+descriptor not yet in the queue (staging register first, then the input
+register). When the queue is empty and no read is in flight, that descriptor
+goes straight into a free head register instead. A descriptor that can be
+neither written nor moved waits in the staging register.
+
+The head register is filled at the edge after the read, and A0 can take it in
+the cycle after that. One carrier therefore admits a task every two cycles
+while its queue holds descriptors, and one a cycle when its descriptors reach
+the head register directly. Two or more carriers with work admit one task a
+cycle.
+
+``desc_ready[c]`` is a register reset by ``port_rst``. A carrier holds at
+most 258 descriptors (256 in the queue, one in the head register or in
+flight from the queue, one in the staging register), and the descriptor in the
+north input register must always have a place at the next edge. The register
+is loaded with
+
+``CORE_READY & (held <= 257) & !(staging_next & desc_ready[c])``
+
+where ``held`` is the sum of the queue count, the read in flight, the head
+register, the staging register after the edge, and ``desc_ready[c]`` itself,
+which stands for a descriptor that may be taken in the current cycle. The
+second term lowers ``desc_ready[c]`` for one cycle when the staging register
+is full and a descriptor may have arrived, because a read in the next cycle
+could leave both without a place. Reads are never issued in two cycles in a
+row for one carrier, so the staging register drains in the cycle after a
+read and the term lasts one cycle. ``desc_ready[c]`` does not depend on
+``desc_valid``.
+
+A0 chooses the carrier by round-robin among valid head registers, starting
+after the carrier admitted last. It admits while ``CORE_READY`` is 1 and an
+entry is free. The free entry is the lowest-numbered one that is Free or is
+freed by E1 in the same cycle, other than the entry that A1 is writing. A0
+computes the three range ends in 21 bits. The slot count less one of a range
+is bits 6 to 3 of its length less one.
+
+A1 compares the task N in the admission register with every entry E in
+flight (not Free), with the ranges half-open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Condition
+   * - read after write
+     - ``N.in0`` overlaps ``E.out``, or ``N.in1`` (if used) overlaps ``E.out``
+   * - write after read
+     - ``N.out`` overlaps ``E.in0``, or ``N.out`` overlaps ``E.in1`` (if used)
+   * - write after write
+     - ``N.out`` overlaps ``E.out``
+
+Two ranges overlap when each start is below the other's end. Row bit E is
+the OR of the five conditions, AND E in flight, AND NOT the column clear of E
+in the same cycle. The row, the ranges, the state and both payload files are
+written at the A1 edge. A row of zeros puts the entry in Ready at that edge,
+so E1 can select it in the next cycle. The payload files (two
+``payload_rf``, address = entry index) hold the whole descriptor, bits 63 to
+0 in one file and 127 to 64 in the other. An assertion in ``depcheck`` checks
+that the row written is the hazard result at the admitting edge.
+
+Write-after-write results also set the output overwritten flag of each entry
+E that N's output overlaps, and N's output range is compared with the output
+record of every PE (PE records).
+
+Wake-up
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reads
+     - Writes
+   * - E0
+     - ``cmpl_valid``, ``cmpl_data``
+     - east input register
+   * - E1
+     - east input register, state and PE of every entry, rows, age order,
+       credits
+     - state, rows (column clear), woken, passes, waker PE, PE busy flags,
+       pending frees, PE record valid bits, waiting inserts, E2 register
+   * - E2
+     - selected entry's ranges, slots and waker PE, directory ways (read at
+       the E2 edge)
+     - E3 register
+   * - E3
+     - directory read data, PE records, busy flags, enable mask, ring
+       pointers
+     - E4 register, PE busy flag, entry PE, free-mask read (at the E3 edge),
+       or a cancel
+   * - E4
+     - free-mask read data, ring pointer, PE record slot
+     - free-mask write-back, ring pointer, payload read (at the E4 edge), E5
+       register
+   * - E5
+     - payload read data, E5 register
+     - link FIFO, DMA FIFO, PE record
+
+A completion on link ``t`` with tag ``i`` and PE ``pe`` is taken in E1 if
+entry ``i`` is Running on PE ``8t + pe``. The E1 edge then clears column
+``i`` in every row, frees the entry, marks the PE idle, sets the PE's pending
+free, sets or clears its record valid bit, and offers the PE's output range
+to the directory. Any other completion is stale. Stale completions are counted
+one cycle later into a 16-bit count that saturates at 0xFFFF.
+
+The selection in E1 uses the rows with that cycle's clear applied. A task is
+eligible when it is Ready, or Waiting with its row cleared in this cycle, and
+its type has credit. Eligible tasks fall into three classes, taken in this
+order, each oldest first by the age order:
+
+1. starved: Ready, not woken, passed over eight times;
+2. woken: Ready and woken, or Waiting and woken in this cycle;
+3. plain: Ready, not woken, passed over fewer than eight times.
+
+When a woken task is selected, every eligible plain task counts one pass, up
+to eight. A ready task passed over eight times therefore takes the next
+selection for which its type has credit. One task is selected a cycle, so
+four tasks woken in one cycle leave in cycles 6 to 9 after the completion at
+the port, and a fifth in cycle 10.
+
+Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Condition
+   * - PE
+     - idle enabled PEs of type ``t`` > tasks of type ``t`` in E2 and E3
+   * - link
+     - link ``t`` FIFO count + tasks of type ``t`` in E2 to E5 < 4
+   * - DMA
+     - DMA FIFO count + tasks of any type in E2 to E5 < 6
+
+A task in E4 or E5 already holds its PE, since E3 marks it busy. Every task
+counts against the DMA FIFO, because E1 cannot know whether it will hit.
+
+PE choice
+---------
+
+E3 chooses among the eight PEs of the task's type that are idle and enabled,
+in this order:
+
+1. the waker PE, if it is fresh for the task;
+2. the PE named by the first directory way that hits and is fresh for the
+   task;
+3. the lowest-numbered idle enabled PE, with ``in0`` by DMA.
+
+The waker PE is the PE of the task's own type whose completion was taken at
+the E1 edge at which the task left Waiting. It is recorded in the entry at
+that edge, so it serves also when the task is selected in a later cycle. A
+directory way hits when it is valid, its PE is of the task's type, its tag
+and length equal ``in0`` and no insert to that set was waiting at the lookup.
+A PE is fresh for a task when its output record is valid, the record's start
+and length equal the task's ``in0``, and the runs that E4 will place for
+``in1`` and ``out`` from the PE's ring pointer do not overlap the record's
+slots. These checks use flops only, so they run beside the macro access, and
+the directory read data feeds only the tag compare and the way choice before
+the free-mask read address.
+
+The chosen PE is marked busy at the E3 edge and its record valid bit is
+cleared. If no PE of the type is idle and enabled (a fence removed it after
+E1), the task returns to Ready and its credit is released, since credits
+count stage registers.
+
+PE records
+----------
+
+Each PE has an output record in flops: start (20 bits), length less one (7),
+end (21), first slot (6) and a valid bit. The range and slot are loaded at E5
+with the output of the task given to the PE. The valid bit follows these
+rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Valid bit
+   * - PE chosen in E3
+     - cleared
+   * - completion taken in E1
+     - set, unless the task's output overwritten flag is set or a task
+       admitted at the same edge writes over the task's output
+   * - admission of a task whose output overlaps the record's range
+     - cleared
+   * - core reset
+     - cleared
+
+A task that writes over an output and is admitted while that output's task
+is in flight depends on it by write after write, so it completes later, and
+the flag makes the record invalid at birth. A task admitted after the
+completion is caught by the comparison with the records in A1. A record that
+is valid therefore names a range whose data in shared memory has not changed
+since the PE wrote it, and the PE has not run another task since, so its
+slots still hold it. A hit is never needed for correctness, and every case
+that cannot be shown fresh is a miss.
+
+Residency directory
+-------------------
+
+The directory has four ways (``residency_ram``), 256 sets each, indexed by
+``start[7:0]`` of the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33
+     - valid
+   * - 32:28
+     - PE index
+   * - 27:19
+     - spare, written 0
+   * - 18:7
+     - tag, ``start[19:8]``
+   * - 6:0
+     - length less one
+
+A way only names the PE. The slot comes from the PE's record, and freshness
+from the record's valid bit, so no way needs to be invalidated when its data
+goes stale.
+
+The lookup reads all four ways at the E2 edge with the set of the selected
+task's ``in0``. A completion whose record stays valid enters its link's
+insert place, one place a link, and is dropped while that place is taken.
+An insert reads its set in a cycle with no lookup and writes one way in the
+next cycle if it also has no lookup. A lookup in the second cycle makes the
+insert start again. The insert replaces a way with the same tag and length,
+else an invalid way, else the way named by a two-bit rotating victim counter.
+A lookup of a set for which an insert is waiting is a miss. The sweep after
+reset writes all four ways of every set invalid.
+
+Slot placement
+--------------
+
+Each PE has a 6-bit ring pointer, reset to 0. E4 places the runs of the task
+in the order ``in0`` (only on a miss), ``in1`` (only when used) and ``out``.
+A range of ``n`` granules takes ``ceil(n / 8)`` slots. A run starts at the
+pointer if it ends at or below slot 64, else at slot 0, and the pointer moves
+to the slot after the run, modulo 64. The three possible starts of each run
+are computed in parallel from the pointer and the sums of the run lengths,
+which keeps the placement to about a dozen gate levels after the pointer
+multiplexer.
+
+The free-mask file (``freemask_rf``, row = PE index, bit = slot, 1 = free)
+is read at the E3 edge for the chosen PE and written back at the E4 edge
+with the placed bits cleared. The write-back writes the whole row (bit mask
+all ones) from the row read in E3, because that row already carries any
+pending free. A PE runs one task at a time, so a completion frees the whole
+row. The free waits in a pending flag for its PE. E3 takes it into the read
+as a row of ones and clears the flag, so it merges into that PE's next
+write-back. In a cycle with no write-back and no sweep, the lowest-numbered
+pending PE has its row written as all ones and its flag cleared. The only
+write that can meet the E3 read on the same row is such a pending free, so
+the bypass is a row of ones. An assertion checks that every placed slot is
+free in the row.
+
+Memory accesses per cycle
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Port
+     - Users, in priority order
+   * - Queue pair of carrier ``c``
+     - one
+     - head refill read, descriptor write
+   * - Payload files
+     - write
+     - A1
+   * - Payload files
+     - read
+     - E4 (the data reaches the FIFOs at E5, so it is not carried through
+       the stage registers)
+   * - Free-mask file
+     - read
+     - E3
+   * - Free-mask file
+     - write
+     - sweep, E4 write-back, one pending free
+   * - Residency ways
+     - one
+     - sweep, lookup (E2), insert read or insert write
+
+The payload row written by A1 is a Free entry, and the row read by E4 is an
+Issued one, so they never meet.
+
+Output FIFOs
+------------
+
+Each link has a four-place FIFO and the DMA output a six-place one. Slot 0 of
+each FIFO is the port register. A message is written at the E5 edge into the
+first empty place, so ``disp_valid`` rises in cycle 6 after ``cmpl_valid`` in
+cycle 0.
+
+A task holds a place from the cycle after its selection until the edge that
+hands its message over, that is five cycles when the port takes it at once.
+Credits are counted at the start of the cycle, so one selection a cycle needs
+six places. The DMA FIFO has six because every task counts against it, and
+two carriers admit a task a cycle. A link has four, enough for four tasks of
+one type woken in one cycle, and one type is bound by its eight PEs well below
+four tasks in five cycles. Credits make a push into a full FIFO impossible,
+which an assertion checks.
+
+Fences
+------
+
+``core_regs`` synchronizes ``mask_req``. When it is seen high in the idle
+state, ``mask_data`` is copied into the enable mask at that edge. The
+handshake then waits until no task is in E4, E5 or a link FIFO for a PE that
+the mask disables, raises ``mask_ack``, and lowers it after ``mask_req``
+falls. E3 choices after the copying edge use the new mask, so a task for a
+disabled PE can only be one that was given the PE before, which is sent to
+it. The DMA FIFO is not waited for, since the PE needs those commands to
+finish the task.
+
+A type whose PEs are all disabled gets no credit. Its tasks stay in the
+window, and if they fill it, admission stops until a PE of that type is
+enabled again.
+
+Reset and the memory sweep
+--------------------------
+
+The core takes ``rst`` from ``reset_sync`` or from a synchronized
+``CORE_RUN`` of 0, and the port registers (``desc_ready``, ``disp_valid``,
+``dma_valid``, ``disp_rst_n``) take ``port_rst`` one edge earlier. Reset
+empties the queues, the window, the stage registers and the FIFOs, clears the
+PE busy flags, records, pending frees and ring pointers, and clears the stale
+count. Macro contents are kept and are never read before they are written.
+
+After reset a 9-bit counter writes one directory set (all four ways invalid)
+and, for the first 64 counts, one free-mask row (all free) a cycle, 256 cycles
+in all. ``mask_fetch`` is 1 from the first cycle after reset until a mask is
+taken. The stale count is sent once after reset and then after each change,
+so the register domain's copy is cleared by a core reset. ``CORE_READY`` rises
+when the sweep is over, a mask is held and the first count has been
+acknowledged. Until then ``desc_ready`` is 0 and no type has credit.
+
+Checks in the RTL
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Assertion
+   * - ``depcheck``
+     - the row and state written at admission equal the hazard result at that
+       edge; admission only into a Free entry; at most one selection, of a
+       task that is ready; completion only of a Running entry; dispatch or
+       cancel only of an Issued entry
+   * - ``intake``
+     - the staging register never overflows; read data never meets a full
+       head register
+   * - ``allocator``
+     - every placed slot is free; no second free of a PE before its row is
+       written; no read of a row written at the same edge except a pending
+       free; no placement during the sweep
+   * - ``dispatcher``
+     - no payload row written and read at one edge; the runs of a hit task do
+       not overlap its input buffer
+   * - ``pe_table``
+     - no PE chosen while busy; no completion of an idle PE
+   * - ``directory``
+     - no lookup during the sweep
+   * - ``link_fifo``
+     - no push into a full FIFO

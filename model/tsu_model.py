@@ -1,0 +1,641 @@
+#!/usr/bin/env python3
+"""Transaction-level reference model of the Siltstone-TSU scheduler, and the bench's case generator."""
+
+import argparse
+import os
+import random
+import sys
+
+WINDOW_ENTRIES = 32
+SLOTS = 64
+GRANULES_PER_SLOT = 8
+PE_PER_TYPE = 8
+TYPES = 4
+WAKEUP_BASE = 6
+WAKEUP_LIMIT = 9
+LOOP_OVERHEAD = 8
+ADDRESS_TOP = 1 << 20
+
+ORDER = 1
+EXCLUSIVE = 2
+
+RAW = 1
+WAR = 2
+WAW = 4
+
+HELD = 0
+FENCE_STEPS = 24
+
+
+def range_end(start, length):
+    return start + length
+
+
+def overlap(a, b):
+    """Half-open ranges (start, length) overlap when each starts before the other ends."""
+    return a[0] < range_end(*b) and b[0] < range_end(*a)
+
+
+def slot_count(length):
+    return (length + GRANULES_PER_SLOT - 1) // GRANULES_PER_SLOT
+
+
+class Task:
+    def __init__(self, ident, carrier, pe_type, in0, in1, out, kernel, params, duration, group, reserved):
+        self.ident = ident
+        self.carrier = carrier
+        self.pe_type = pe_type
+        self.in0 = in0
+        self.in1 = in1
+        self.out = out
+        self.kernel = kernel
+        self.params = params
+        self.duration = duration
+        self.group = group
+        self.reserved = reserved
+        self.in1_fields = in1 if in1 else (0, 1)
+
+    def inputs(self):
+        return [self.in0] + ([self.in1] if self.in1 else [])
+
+    def descriptor(self):
+        in1_start, in1_length = self.in1_fields
+        word = self.in0[0]
+        word |= (self.in0[1] - 1) << 20
+        word |= in1_start << 27
+        word |= (in1_length - 1) << 47
+        word |= self.out[0] << 54
+        word |= (self.out[1] - 1) << 74
+        word |= (1 if self.in1 else 0) << 81
+        word |= self.pe_type << 82
+        word |= self.kernel << 84
+        word |= self.params << 92
+        word |= self.reserved << 124
+        return word
+
+    def message(self, tag, pe, in0_slot, in1_slot, out_slot, in0_dma, in1_dma):
+        """The dispatch message that this task must produce for a given placement."""
+        word = tag
+        word |= pe << 6
+        word |= self.kernel << 9
+        word |= self.params << 17
+        word |= in0_slot << 49
+        word |= (self.in0[1] - 1) << 55
+        word |= (in1_slot if self.in1 else 0) << 62
+        word |= (self.in1_fields[1] - 1) << 68
+        word |= out_slot << 75
+        word |= (self.out[1] - 1) << 81
+        word |= self.out[0] << 88
+        word |= (1 if self.in1 else 0) << 108
+        word |= in0_dma << 109
+        word |= (in1_dma if self.in1 else 0) << 110
+        return word
+
+
+def decode_descriptor(word):
+    field = lambda low, width: (word >> low) & ((1 << width) - 1)
+    in1_used = field(81, 1)
+    return {
+        "in0": (field(0, 20), field(20, 7) + 1),
+        "in1": (field(27, 20), field(47, 7) + 1) if in1_used else None,
+        "out": (field(54, 20), field(74, 7) + 1),
+        "pe_type": field(82, 2),
+        "kernel": field(84, 8),
+        "params": field(92, 32),
+    }
+
+
+def hazards(new, old):
+    """Hazard kinds by which task new depends on task old, as a RAW/WAR/WAW mask."""
+    kinds = 0
+    if any(overlap(source, old.out) for source in new.inputs()):
+        kinds |= RAW
+    if any(overlap(new.out, source) for source in old.inputs()):
+        kinds |= WAR
+    if overlap(new.out, old.out):
+        kinds |= WAW
+    return kinds
+
+
+def hazard_relation(tasks):
+    """Pairs (later, earlier, kind, hazards) over the file order.
+
+    Tasks of one carrier are admitted in order, so a later task that conflicts
+    with an earlier one of its carrier is dispatched only after that one
+    completes (ORDER).  Between carriers the admission order is free: either
+    may depend on the other, so the two never run at the same time (EXCLUSIVE).
+    The rules are symmetric, so one pair per conflict covers both orders.
+    """
+    pairs = []
+    for later in tasks:
+        for earlier in tasks[:later.ident]:
+            kinds = hazards(later, earlier)
+            if kinds:
+                kind = ORDER if later.carrier == earlier.carrier else EXCLUSIVE
+                pairs.append((later.ident, earlier.ident, kind, kinds))
+    return pairs
+
+
+def expected_rate(window, length):
+    return window / (length + LOOP_OVERHEAD)
+
+
+class Schedule:
+    """Cycle model of the steady loop, for independent tasks of equal length.
+
+    A task admitted at the end of cycle a is selected at a + 1 and its message
+    is valid at a + 6.  Its completion in cycle c frees the entry at c + 1, the
+    next task of the carriers is admitted at c + 2, and so on round the loop.
+    """
+
+    def __init__(self, tasks, window=WINDOW_ENTRIES):
+        self.tasks = tasks
+        self.window = window
+
+    def run(self):
+        queues = [[t for t in self.tasks if t.carrier == c] for c in range(4)]
+        heads = [0] * 4
+        entries_free = [0] * self.window
+        pe_free = [0] * (TYPES * PE_PER_TYPE)
+        turn = 0
+        last_admit = -1
+        carrier_last = [-2] * 4
+        dispatches = []
+        pending = sum(len(q) for q in queues)
+        while pending:
+            order = [(turn + k) % 4 for k in range(4)]
+            candidates = [c for c in order if heads[c] < len(queues[c])]
+            choice = None
+            best = None
+            for c in candidates:
+                start = max(last_admit + 1, carrier_last[c] + 2 if self._backlog(c, heads, queues) else 0)
+                if best is None or start < best:
+                    best, choice = start, c
+            task = queues[choice][heads[choice]]
+            heads[choice] += 1
+            pending -= 1
+            entry = min(range(self.window), key=lambda e: entries_free[e])
+            admit = max(best, entries_free[entry] + 1)
+            pes = range(task.pe_type * PE_PER_TYPE, (task.pe_type + 1) * PE_PER_TYPE)
+            pe = min(pes, key=lambda p: pe_free[p])
+            valid = max(admit + WAKEUP_BASE, pe_free[pe] + WAKEUP_BASE)
+            done = valid + task.duration
+            pe_free[pe] = done
+            entries_free[entry] = done + 1
+            last_admit = admit
+            carrier_last[choice] = admit
+            turn = (choice + 1) % 4
+            dispatches.append(valid)
+        return sorted(dispatches)
+
+    @staticmethod
+    def _backlog(carrier, heads, queues):
+        return len([c for c in range(4) if heads[c] < len(queues[c])]) == 1
+
+    def steady_rate(self, skip=100, span=WINDOW_ENTRIES):
+        """Tasks a cycle as span over the mean time between dispatches span apart.
+
+        Dispatches come in bursts, one a loop for every entry, so a plain count
+        over a window depends on where the window falls.  The mean over every
+        start does not.
+        """
+        times = self.run()
+        starts = range(skip, len(times) - skip - span)
+        if not starts:
+            return 0.0
+        mean = sum(times[i + span] - times[i] for i in starts) / len(starts)
+        return span / mean
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.tasks = []
+        self.next_region = 0x00400
+        self.groups = {}
+
+    def region(self):
+        """A fresh 128-granule region that no other range of the case uses."""
+        base = self.next_region
+        self.next_region += 128
+        if self.next_region >= ADDRESS_TOP - 256:
+            raise ValueError(f"{self.name}: address space used up")
+        return base
+
+    def fresh(self, length=None):
+        length = length or self.random.randint(1, 128)
+        base = self.region()
+        return (base + self.random.randint(0, 128 - length), length)
+
+    def add(self, carrier, pe_type, in0=None, in1=False, out=None, duration=64, group=0, kernel=None):
+        ident = len(self.tasks)
+        in0 = in0 or self.fresh()
+        if in1 is True:
+            in1 = self.fresh()
+        out = out or self.fresh()
+        kernel = self.random.randint(0, 255) if kernel is None else kernel
+        params = (self.random.randint(0, 0xFFFF) << 16) | ident
+        task = Task(ident, carrier, pe_type, in0, in1 or None, out, kernel, params, duration, group,
+                    self.random.randint(0, 15))
+        if not task.in1:
+            task.in1_fields = (self.random.randint(0, ADDRESS_TOP - 1), self.random.randint(1, 128))
+        self.tasks.append(task)
+        self.groups.setdefault(group, []).append(ident)
+        return task
+
+    def write(self, folder):
+        pairs = hazard_relation(self.tasks)
+        listed = {}
+        for later, earlier, kind, kinds in pairs:
+            listed.setdefault(later, []).append((earlier, kind, kinds))
+            if kind == EXCLUSIVE:
+                listed.setdefault(earlier, []).append((later, kind, kinds))
+        flat = []
+        lines = []
+        for task in self.tasks:
+            own = listed.get(task.ident, [])
+            if len(own) > 255:
+                raise ValueError(f"{self.name}: task {task.ident} has over 255 hazards")
+            base = len(flat)
+            flat.extend(own)
+            only_order = bool(own) and all(kind == ORDER for _, kind, _ in own)
+            word = task.descriptor()
+            word |= task.carrier << 128
+            word |= task.duration << 144
+            word |= task.group << 160
+            word |= (1 if only_order else 0) << 168
+            word |= base << 176
+            word |= len(own) << 192
+            word |= slot_count(task.in0[1]) << 200
+            word |= (slot_count(task.in1[1]) if task.in1 else 0) << 205
+            word |= slot_count(task.out[1]) << 210
+            lines.append(f"{word:064x}")
+        pair_lines = [f"{(kinds << 18) | (kind << 16) | other:08x}" for other, kind, kinds in flat]
+        message_lines = [f"{task.message(0, 0, 0, 0, 0, 0, 0):028x}" for task in self.tasks]
+        header = f"// generated by model/tsu_model.py --cases from the case {self.name}; do not edit\n"
+        with open(os.path.join(folder, f"{self.name}.tasks.hex"), "w") as stream:
+            stream.write(header + "\n".join(lines) + "\n")
+        with open(os.path.join(folder, f"{self.name}.messages.hex"), "w") as stream:
+            stream.write(header + "\n".join(message_lines) + "\n")
+        with open(os.path.join(folder, f"{self.name}.hazards.hex"), "w") as stream:
+            stream.write(header + "\n".join(pair_lines or ["00000000"]) + "\n")
+        info = [len(self.tasks), len(flat), WINDOW_ENTRIES, 64 + LOOP_OVERHEAD,
+                int(1000 * expected_rate(WINDOW_ENTRIES, 64)), WAKEUP_LIMIT, WAKEUP_BASE,
+                max(self.groups) + 1]
+        with open(os.path.join(folder, f"{self.name}.info.hex"), "w") as stream:
+            stream.write(header + "\n".join(f"{value:08x}" for value in info) + "\n")
+        return len(self.tasks), len(flat)
+
+
+def build_workload():
+    case = Case("workload", 1)
+
+    # steady phase, independent tasks of rotating types
+    for index in range(240):
+        for carrier in range(4):
+            case.add(carrier, (index + carrier) % 4, in1=case.random.random() < 0.5, group=0)
+
+    # chains within a carrier, light load
+    for chain in range(16):
+        carrier = chain % 4
+        first_type = chain % 4
+        previous = case.add(carrier, first_type, in1=case.random.random() < 0.5, group=1)
+        for step in range(1, 5):
+            pe_type = first_type if step % 2 else (first_type + step) % 4
+            if step == 3:
+                reader = previous.in0
+                previous = case.add(carrier, pe_type, in0=previous.out, out=reader, group=1)
+            else:
+                previous = case.add(carrier, pe_type, in0=previous.out, in1=case.random.random() < 0.3, group=1)
+        case.add(carrier, (first_type + 2) % 4, in0=previous.out, group=1)
+
+    # mixed phase: hazards between carriers, inputs read by several tasks, ranges at the ends
+    common_input = case.fresh(128)
+    for index in range(48):
+        carrier = index % 4
+        pe_type = case.random.randrange(4)
+        pick = index % 6
+        if pick == 0:
+            case.add(carrier, pe_type, in0=common_input, group=2, duration=40)
+        elif pick == 1:
+            target = case.tasks[-1]
+            case.add((carrier + 1) % 4, pe_type, out=(target.out[0] + 3, 20), group=2, duration=40)
+        elif pick == 2:
+            target = case.tasks[-2]
+            case.add((carrier + 2) % 4, pe_type, out=target.in0, group=2, duration=40)
+        elif pick == 3:
+            case.add(carrier, pe_type, in0=(ADDRESS_TOP - case.random.randint(1, 64), 128),
+                     out=(index * 2, case.random.randint(1, 8)), group=2, duration=40)
+        elif pick == 4:
+            target = case.tasks[-1]
+            case.add((carrier + 3) % 4, pe_type, in0=target.out, in1=True, group=2, duration=40)
+        elif index % 12 == 5:
+            case.add(carrier, pe_type, in0=(0, 1), out=(ADDRESS_TOP - 4, 16), group=2, duration=40)
+        else:
+            case.add(carrier, pe_type, in0=(0, 1), out=case.fresh(128), group=2, duration=40)
+
+    # each hazard kind on each input, a long task and then a short one that must wait for it
+    for carrier in range(4):
+        for kind in range(5):
+            first = case.add(carrier, kind % 4, in1=True, duration=60, group=2)
+            part = lambda start_length, offset=0: (start_length[0] + offset, 4)
+            if kind == 0:
+                case.add(carrier, (kind + 1) % 4, in0=part(first.out, 2), duration=10, group=2)
+            elif kind == 1:
+                case.add(carrier, (kind + 1) % 4, in1=part(first.out), duration=10, group=2)
+            elif kind == 2:
+                case.add(carrier, (kind + 1) % 4, out=part(first.in0), duration=10, group=2)
+            elif kind == 3:
+                case.add(carrier, (kind + 1) % 4, out=part(first.in1), duration=10, group=2)
+            else:
+                case.add((carrier + 1) % 4, (kind + 1) % 4, out=part(first.out, 1), duration=10, group=2)
+    return case
+
+
+def build_loop():
+    case = Case("loop", 2)
+
+    # 31 held tasks and one of 64 cycles fill every PE and entry
+    for index in range(31):
+        case.add(index % 4, index % 4 if index < 28 else index - 28, duration=HELD, group=0)
+    case.add(3, 3, duration=64, group=0)
+    case.add(0, 3, duration=64, group=1)
+
+    # one idle FFT engine for several ready FFT tasks
+    for index in range(7):
+        case.add(index % 4, 1, duration=HELD, group=2)
+    for index in range(6):
+        case.add(index % 4, 1, duration=20, in1=index % 2 == 0, group=3)
+    return case
+
+
+def build_backlog():
+    case = Case("backlog", 3)
+
+    # held tasks fill every PE and entry while a backlog builds behind them
+    for group, carriers in ((0, [0]), (2, [1, 2])):
+        for index in range(32):
+            case.add(index % 4, index % 4, duration=HELD, group=group)
+        for index in range(120 * len(carriers)):
+            case.add(carriers[index % len(carriers)], (index // len(carriers) + index) % 4, duration=12,
+                     group=group + 1)
+
+    # largest tasks, for completions meeting allocations on every link
+    for index in range(96):
+        case.add(index % 4, index % 4, in0=case.fresh(128), in1=case.fresh(128), out=case.fresh(128),
+                 duration=24, group=4)
+    return case
+
+
+def build_locality():
+    case = Case("locality", 4)
+
+    # woken consumer takes the completing PE, one completion at a time and four in one cycle
+    for group in (0, 7):
+        for pe_type in range(4):
+            producer = case.add(0, pe_type, duration=HELD, group=group)
+            case.add(0, pe_type, in0=producer.out, in1=pe_type % 2 == 0, duration=24, group=group)
+
+    # consumer sent after its producer completed: a directory hit
+    producers = [case.add(1, pe_type, duration=24, group=1) for pe_type in range(4)]
+    for producer in producers:
+        case.add(1, producer.pe_type, in0=producer.out, in1=True, duration=24, group=2)
+
+    # the producer's copy goes stale when another PE writes over it
+    producer = case.add(2, 2, duration=24, group=3)
+    case.add(2, 3, out=(producer.out[0], producer.out[1]), duration=24, group=4)
+    case.add(2, 2, in0=producer.out, duration=24, group=5)
+
+    # consumer runs that wrap round the scratchpad next to the buffer
+    for index in range(12):
+        pe_type = index % 4
+        length = 64 + 8 * (index % 9)
+        producer = case.add(3, pe_type, in0=case.fresh(128), in1=case.fresh(128),
+                            out=case.fresh(length), duration=HELD, group=6)
+        case.add(3, pe_type, in0=producer.out, in1=case.fresh(128), out=case.fresh(128 - 8 * (index % 5)),
+                 duration=16, group=6)
+    return case
+
+
+def build_wakeup():
+    case = Case("wakeup", 5)
+
+    # one completion wakes four tasks of four types
+    producer = case.add(0, 0, duration=HELD, group=0)
+    for pe_type in range(4):
+        case.add(pe_type, pe_type, in0=(producer.out[0], producer.out[1]), duration=16, group=1)
+
+    # four completions in one cycle, each waking one task
+    producers = [case.add(pe_type, pe_type, duration=HELD, group=2) for pe_type in range(4)]
+    for producer in producers:
+        case.add(producer.carrier, (producer.pe_type + 1) % 4, in0=producer.out, duration=16, group=3)
+
+    # one completion wakes five: two DSP, FFT, LDPC, channel estimator
+    producer = case.add(1, 1, duration=HELD, group=4)
+    for index, pe_type in enumerate([0, 0, 1, 2, 3]):
+        case.add(index % 4, pe_type, in1=(producer.out[0], 8), duration=16, group=5)
+
+    # woken LDPC chain against one independent ready LDPC task
+    for index in range(7):
+        case.add(index % 4, 2, duration=HELD, group=6)
+    previous = case.add(0, 2, duration=8, group=7)
+    for step in range(15):
+        previous = case.add(0, 2, in0=previous.out, duration=8, group=7)
+    case.add(1, 2, duration=8, group=8)
+    return case
+
+
+def build_fence():
+    case = Case("fence", 6)
+
+    # fence sweep, one producer and one woken FFT task a step
+    for step in range(FENCE_STEPS):
+        producer = case.add(step % 4, 0, duration=HELD, group=2 * step)
+        case.add(step % 4, 1, in0=producer.out, duration=16, group=2 * step + 1)
+
+    # message waiting in a stalled link when its PE is fenced
+    case.add(0, 1, duration=16, group=2 * FENCE_STEPS)
+
+    # woken task whose input sits on a fenced PE
+    producer = case.add(1, 1, duration=HELD, group=2 * FENCE_STEPS + 1)
+    case.add(1, 1, in0=producer.out, duration=16, group=2 * FENCE_STEPS + 2)
+    return case
+
+
+def build_stall():
+    case = Case("stall", 7)
+    for index in range(48):
+        case.add(index % 4, index % 4 if index % 3 else 0, in1=index % 2 == 0, duration=24, group=0)
+    for index in range(32):
+        case.add(index % 4, (index * 3) % 4, in1=True, duration=24, group=1)
+    for index in range(64):
+        case.add(index % 4, case.random.randrange(4), in1=case.random.random() < 0.5, duration=20, group=2)
+    return case
+
+
+def build_reset(name, seed):
+    case = Case(name, seed)
+    for index in range(80):
+        case.add(index % 4, case.random.randrange(4), in1=index % 3 == 0, duration=32, group=0)
+
+    # after the reset: a held task, its dependant, then more traffic
+    held = case.add(0, 1, duration=HELD, group=1)
+    case.add(1, 2, in0=held.out, duration=16, group=2)
+    for index in range(40):
+        case.add(index % 4, case.random.randrange(4), in1=index % 2 == 0, duration=24, group=3)
+    for index in range(60):
+        case.add(index % 4, case.random.randrange(4), in1=index % 2 == 1, duration=32, group=4)
+    return case
+
+
+def build_cases():
+    return [build_workload(), build_loop(), build_backlog(), build_locality(), build_wakeup(),
+            build_fence(), build_stall(), build_reset("core_reset", 8), build_reset("reg_reset", 9),
+            build_reset("ref_reset", 10)]
+
+
+def write_cases(folder):
+    os.makedirs(folder, exist_ok=True)
+    for case in build_cases():
+        count, pairs = case.write(folder)
+        print(f"{case.name}: {count} tasks, {pairs} hazard entries")
+
+
+def figures():
+    workload = build_workload()
+    steady = [t for t in workload.tasks if t.group == 0]
+    rate = Schedule(steady).steady_rate()
+    print(f"tasks_per_cycle bound {expected_rate(WINDOW_ENTRIES, 64):.3f} (entries / (L + {LOOP_OVERHEAD}))")
+    print(f"tasks_per_cycle from the loop schedule {rate:.3f}")
+    print(f"loop_cycles {64 + LOOP_OVERHEAD}")
+    print(f"wakeup_cycles {WAKEUP_BASE} for one task, {WAKEUP_BASE + 3} for four")
+    print(f"wakeup_five_cycles {WAKEUP_BASE + 4}")
+    print("backlog rates 0.5 (one carrier) and 1.0 (two carriers)")
+
+
+def parse_range(text):
+    if text == "-":
+        return None
+    start, length = text.split("+")
+    return (int(start, 0), int(length, 0))
+
+
+def selftest(path):
+    """Each line of the file: new task ranges, old task ranges, expected hazards.
+
+    Fields: in0 in1 out for each task as start+length (in1 may be '-'), then
+    the expected mask as a list of RAW, WAR, WAW or 'none'.
+    """
+    failures = 0
+    checked = 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) != 7:
+                print(f"{path}:{number}: expected 7 fields, found {len(fields)}")
+                failures += 1
+                continue
+            new = Task(1, 0, 0, parse_range(fields[0]), parse_range(fields[1]), parse_range(fields[2]), 0, 0, 0, 0, 0)
+            old = Task(0, 1, 0, parse_range(fields[3]), parse_range(fields[4]), parse_range(fields[5]), 0, 0, 0, 0, 0)
+            names = {"RAW": RAW, "WAR": WAR, "WAW": WAW, "none": 0}
+            expected = 0
+            for name in fields[6].split(","):
+                if name not in names:
+                    print(f"{path}:{number}: unknown hazard {name}")
+                    failures += 1
+                expected |= names.get(name, 0)
+            found = hazards(new, old)
+            checked += 1
+            if found != expected:
+                print(f"{path}:{number}: hazards {found:03b}, expected {expected:03b}")
+                failures += 1
+    if not checked:
+        print(f"{path}: no cases")
+        failures += 1
+    return failures, checked
+
+
+def selftest_builtin():
+    failures = 0
+
+    # descriptor fields survive packing
+    case = build_wakeup()
+    for task in case.tasks:
+        fields = decode_descriptor(task.descriptor())
+        if (fields["in0"], fields["in1"], fields["out"], fields["pe_type"], fields["kernel"], fields["params"]) != \
+                (task.in0, task.in1, task.out, task.pe_type, task.kernel, task.params):
+            print(f"descriptor of task {task.ident} does not decode to its fields")
+            failures += 1
+
+    # message fields that come from the descriptor
+    for task in case.tasks:
+        fields = decode_descriptor(task.descriptor())
+        word = task.message(63, 7, 0, 0, 0, 1, 1)
+        field = lambda low, width: (word >> low) & ((1 << width) - 1)
+        if (field(9, 8), field(17, 32), field(55, 7) + 1, field(81, 7) + 1, field(88, 20), field(108, 1)) != \
+                (fields["kernel"], fields["params"], fields["in0"][1], fields["out"][1], fields["out"][0],
+                 1 if fields["in1"] else 0):
+            print(f"message of task {task.ident} does not carry its descriptor's fields")
+            failures += 1
+        if not task.in1 and (field(62, 6) or field(110, 1)):
+            print(f"message of task {task.ident} names in1 slots or DMA without in1")
+            failures += 1
+
+    # dependency is symmetric, so one pair covers either admission order
+    tasks = build_workload().tasks
+    sample = random.Random(11)
+    for _ in range(2000):
+        a, b = sample.sample(tasks, 2)
+        if bool(hazards(a, b)) != bool(hazards(b, a)):
+            print(f"hazards of tasks {a.ident} and {b.ident} are not symmetric")
+            failures += 1
+
+    # slot counts and the 48-slot bound
+    for length, slots in [(1, 1), (8, 1), (9, 2), (64, 8), (127, 16), (128, 16)]:
+        if slot_count(length) != slots:
+            print(f"slot count of {length} granules is {slot_count(length)}, expected {slots}")
+            failures += 1
+
+    # steady loop of 64-cycle tasks meets the throughput goal
+    steady = [t for t in build_workload().tasks if t.group == 0]
+    rate = Schedule(steady).steady_rate()
+    if rate < 0.43:
+        print(f"loop schedule gives {rate:.3f} tasks a cycle, expected at least 0.43")
+        failures += 1
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", metavar="FOLDER", help="write the bench's cases into FOLDER")
+    parser.add_argument("--figures", action="store_true", help="print the figures that the plan predicts")
+    parser.add_argument("--selftest", nargs="?", const="tests/cases/model_hazards.txt", metavar="FILE",
+                        help="check the model on a table of hazard cases")
+    arguments = parser.parse_args()
+    if arguments.cases:
+        write_cases(arguments.cases)
+    if arguments.figures:
+        figures()
+    if arguments.selftest:
+        if not os.path.exists(arguments.selftest):
+            print(f"MODEL SELFTEST FAIL: {arguments.selftest} not found")
+            return 1
+        failures = selftest_builtin()
+        table_failures, checked = selftest(arguments.selftest)
+        failures += table_failures
+        if failures:
+            print(f"MODEL SELFTEST FAIL: {failures} of {checked} table cases and built-in checks")
+            return 1
+        print(f"MODEL SELFTEST PASS: {checked} table cases and built-in checks")
+    if not (arguments.cases or arguments.figures or arguments.selftest):
+        parser.print_help()
+        return 2
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,988 @@
+`timescale 1ns / 1ps
+
+module tsu_tb
+  import tsu_bench_pkg::*;
+;
+
+  localparam real WATCHDOG_NS = 150000.0;
+
+  // clocks and resets
+  logic ref_clk;
+  logic reg_clk;
+  logic core_clk;
+  logic sample_clk;
+  logic ref_rst_n;
+  logic reg_rst_n;
+  logic core_rst_n;
+  real period_ns;
+  realtime last_ref_edge;
+  realtime first_edge;
+  realtime core_period;
+
+  // ports
+  logic         desc_valid;
+  logic [1:0]   desc_carrier;
+  logic [127:0] desc_data;
+  logic [3:0]   desc_ready;
+  logic         dma_valid;
+  logic [95:0]  dma_cmd;
+  logic         dma_ready;
+  logic [3:0]   disp_valid;
+  logic [447:0] disp_data;
+  logic [3:0]   disp_ready;
+  logic         disp_rst_n;
+  logic [3:0]   cmpl_valid;
+  logic [47:0]  cmpl_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [9:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         test_mode;
+  logic         scan_en;
+  logic         scan_clk;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // bench controls
+  logic active;
+  logic armed;
+  logic frozen;
+  logic batch_completions;
+  int outstanding;
+  int outstanding_limit;
+  int gap_percent;
+  int link_ready_percent [4];
+  int dma_ready_percent;
+  int dma_delay;
+  logic deliver_valid;
+  logic [95:0] deliver_cmd;
+  logic [31:0] enable_allowed;
+  logic register_busy;
+  string test;
+
+  tsu dut (
+    .ref_clk      (ref_clk),
+    .reg_clk      (reg_clk),
+    .ref_rst_n    (ref_rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .core_rst_n   (core_rst_n),
+    .desc_valid   (desc_valid),
+    .desc_carrier (desc_carrier),
+    .desc_data    (desc_data),
+    .desc_ready   (desc_ready),
+    .dma_valid    (dma_valid),
+    .dma_cmd      (dma_cmd),
+    .dma_ready    (dma_ready),
+    .disp_valid   (disp_valid),
+    .disp_data    (disp_data),
+    .disp_ready   (disp_ready),
+    .disp_rst_n   (disp_rst_n),
+    .cmpl_valid   (cmpl_valid),
+    .cmpl_data    (cmpl_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_clk     (scan_clk),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  tsu_desc_driver u_desc (
+    .clk               (core_clk),
+    .active            (active),
+    .desc_ready        (desc_ready),
+    .outstanding       (outstanding),
+    .outstanding_limit (outstanding_limit),
+    .gap_percent       (gap_percent),
+    .desc_valid        (desc_valid),
+    .desc_carrier      (desc_carrier),
+    .desc_data         (desc_data)
+  );
+
+  tsu_pe_array u_pe (
+    .clk               (core_clk),
+    .active            (active),
+    .disp_rst_n        (disp_rst_n),
+    .disp_valid        (disp_valid),
+    .disp_data         (disp_data),
+    .deliver_valid     (deliver_valid),
+    .deliver_cmd       (deliver_cmd),
+    .ready_percent     (link_ready_percent),
+    .batch_completions (batch_completions),
+    .disp_ready        (disp_ready),
+    .cmpl_valid        (cmpl_valid),
+    .cmpl_data         (cmpl_data)
+  );
+
+  tsu_dma_engine u_dma (
+    .clk           (core_clk),
+    .active        (active),
+    .disp_rst_n    (disp_rst_n),
+    .dma_valid     (dma_valid),
+    .dma_cmd       (dma_cmd),
+    .ready_percent (dma_ready_percent),
+    .delay         (dma_delay),
+    .dma_ready     (dma_ready),
+    .deliver_valid (deliver_valid),
+    .deliver_cmd   (deliver_cmd)
+  );
+
+  tsu_reg_master u_reg (
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .enable_allowed   (enable_allowed),
+    .busy             (register_busy)
+  );
+
+  tsu_scoreboard u_sb (
+    .clk            (sample_clk),
+    .armed          (armed),
+    .frozen         (frozen),
+    .desc_valid     (desc_valid),
+    .desc_carrier   (desc_carrier),
+    .desc_data      (desc_data),
+    .desc_ready     (desc_ready),
+    .disp_valid     (disp_valid),
+    .disp_data      (disp_data),
+    .disp_ready     (disp_ready),
+    .disp_rst_n     (disp_rst_n),
+    .cmpl_valid     (cmpl_valid),
+    .cmpl_data      (cmpl_data),
+    .dma_valid      (dma_valid),
+    .dma_cmd        (dma_cmd),
+    .dma_ready      (dma_ready),
+    .enable_allowed (enable_allowed),
+    .outstanding    (outstanding)
+  );
+
+  // ref_clk from the period that the run is given
+  initial begin
+    ref_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.13802;
+    forever #(period_ns / 2.0) ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // the bench cannot see the PLL output, so it makes its own copy by the same
+  // rule: eight rising edges a reference period, the first on the reference
+  // edge. Drivers act on the falling edge and the scoreboard samples at three
+  // quarters of the period, so neither races the design's rising edge.
+  initial begin
+    core_clk = 0;
+    sample_clk = 0;
+    last_ref_edge = 0;
+    first_edge = 0;
+    core_period = 0;
+    cycle = 0;
+  end
+
+  initial begin
+    forever begin
+      @(posedge ref_clk);
+      first_edge = $realtime;
+      if (last_ref_edge > 0) begin
+        core_period = real'($rtoi((first_edge - last_ref_edge) * 1000.0 / 8.0 + 0.5)) / 1000.0;
+        for (int pulse = 0; pulse < 8; pulse++) begin
+          if (pulse > 0)
+            #(first_edge + pulse * core_period - $realtime);
+          core_clk = 1;
+          #(core_period / 2.0) core_clk = 0;
+          #(core_period / 4.0) sample_clk = 1;
+          #(core_period / 8.0) sample_clk = 0;
+        end
+      end
+      last_ref_edge = first_edge;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns (cycle %0d, %0d tasks outstanding)",
+                   test, WATCHDOG_NS, cycle, outstanding));
+  end
+
+  // waits, in cycles of the bench's core clock after the scoreboard has sampled
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge sample_clk);
+  endtask
+
+  task automatic wait_seen(input int id, input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (u_sb.seen_cycle[id] < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("task %0d not dispatched within %0d cycles", id, limit));
+    end
+  endtask
+
+  task automatic wait_done(input int id, input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (u_sb.done_cycle[id] < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("task %0d not completed within %0d cycles", id, limit));
+    end
+  endtask
+
+  task automatic wait_group_seen(input int group, input int limit = 5000);
+    for (int id = group_first[group]; id < group_first[group] + group_size[group]; id++)
+      wait_seen(id, limit);
+  endtask
+
+  task automatic wait_group_done(input int group, input int limit = 20000);
+    for (int id = group_first[group]; id < group_first[group] + group_size[group]; id++)
+      wait_done(id, limit);
+  endtask
+
+  task automatic wait_drained(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (outstanding != 0 || u_desc.pending() != 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("not drained after %0d cycles: %0d tasks outstanding, %0d not sent",
+                       limit, outstanding, u_desc.pending()));
+    end
+  endtask
+
+  task automatic send_group(input int group);
+    if (group_size[group] == 0)
+      fail($sformatf("case %s has no group %0d", test, group));
+    for (int id = group_first[group]; id < group_first[group] + group_size[group]; id++)
+      u_desc.push(id);
+  endtask
+
+  task automatic release_group(input int group);
+    for (int id = group_first[group]; id < group_first[group] + group_size[group]; id++)
+      released[id] = 1;
+  endtask
+
+  task automatic release_held(input int group);
+    for (int id = group_first[group]; id < group_first[group] + group_size[group]; id++)
+      if (duration_of(id) == 0)
+        released[id] = 1;
+  endtask
+
+  // registers
+  task automatic expect_register(input logic [9:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string name);
+    logic [31:0] data;
+    u_reg.read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s reads %h, expected %h under mask %h", name, data, value, mask));
+  endtask
+
+  task automatic poll_register(input logic [9:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input int limit, input string name);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      u_reg.read(address, data);
+      reads++;
+      if (reads > limit)
+        fail($sformatf("%s still reads %h after %0d reads, expected %h under mask %h", name, data, limit, value, mask));
+    end while ((data & mask) != (value & mask));
+  endtask
+
+  task automatic check_reset_values();
+    expect_register(REG_ID, '1, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, '1, 0, "CONTROL");
+    expect_register(REG_STATUS, '1, 0, "STATUS");
+    expect_register(REG_PLL_CTRL, '1, PLL_RESET_VALUE, "PLL_CTRL");
+    expect_register(REG_PE_ENABLE, '1, '1, "PE_ENABLE");
+    expect_register(REG_STALE, '1, 0, "STALE_COMPLETIONS");
+    expect_register(10'h006, '1, 0, "address 006");
+    expect_register(10'h3ff, '1, 0, "address 3ff");
+  endtask
+
+  task automatic wait_lock();
+    poll_register(REG_STATUS, 32'h1, 32'h1, 200, "STATUS.LOCK");
+  endtask
+
+  task automatic start_core();
+    u_reg.write(REG_CONTROL, 1);
+    poll_register(REG_STATUS, 32'h2, 32'h2, 400, "STATUS.CORE_READY");
+  endtask
+
+  // port models and checks start once the core clock has run long enough for
+  // the port registers to have taken their reset, since gate-level runs start
+  // them at random
+  task automatic bring_up();
+    u_reg.write(REG_PLL_CTRL, PLL_RUN);
+    wait_lock();
+    armed = 1;
+    active = 1;
+    start_core();
+  endtask
+
+  task automatic check_stale();
+    poll_register(REG_STALE, 32'hffff, u_sb.expected_stale, 60, "STALE_COMPLETIONS");
+  endtask
+
+  task automatic finish_run();
+    wait_drained();
+    u_sb.check_drained();
+    check_stale();
+    expect_register(REG_STATUS, 32'h7, 32'h3, "STATUS");
+    $display("tasks taken %0d, completed %0d, lost in resets %0d, stale completions %0d",
+             u_sb.accepted_total, u_sb.done_total, u_sb.lost_total, u_sb.expected_stale);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // tasks a cycle as span over the mean gap between handshakes span apart
+  function automatic real steady_rate(input int group, input int skip, input int span);
+    int times [MAX_TASKS];
+    int count;
+    real total;
+    int starts;
+    int id;
+    count = 0;
+    for (int index = 0; index < u_sb.handshake_log_count && index < MAX_TASKS; index++) begin
+      id = u_sb.handshake_log[index];
+      if (group_of(id) == group) begin
+        times[count] = u_sb.handshake_cycle[id];
+        count++;
+      end
+    end
+    total = 0.0;
+    starts = 0;
+    for (int index = skip; index + span < count - skip; index++) begin
+      total += real'(times[index + span] - times[index]);
+      starts++;
+    end
+    if (starts == 0 || total <= 0.0)
+      fail($sformatf("group %0d: too few handshakes (%0d) for a rate", group, count));
+    return real'(span) * real'(starts) / total;
+  endfunction
+
+  function automatic int latency(input int woken, input int waker);
+    return u_sb.seen_cycle[woken] - u_sb.done_cycle[waker];
+  endfunction
+
+  function automatic int popcount(input logic [63:0] bits);
+    int total;
+    total = 0;
+    for (int index = 0; index < 64; index++)
+      total += int'(bits[index]);
+    return total;
+  endfunction
+
+  task automatic set_links(input int percent);
+    for (int link = 0; link < 4; link++)
+      link_ready_percent[link] = percent;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real rate;
+    send_group(0);
+    wait_group_done(0);
+    rate = steady_rate(0, 64, 32);
+    $display("FIGURE tasks_per_cycle %0.3f", rate);
+    $display("model bound %0.3f tasks a cycle", real'(case_info[4]) / 1000.0);
+    $display("FIGURE window_entries %0d", popcount(u_sb.tags_used));
+
+    // chains at light load, where wake-ups can be measured
+    outstanding_limit = 16;
+    send_group(1);
+    wait_group_done(1);
+    outstanding_limit = MAX_TASKS;
+
+    // hazards between carriers under backpressure, with a fence and a stale completion
+    set_links(75);
+    dma_ready_percent = 70;
+    dma_delay = 20;
+    send_group(2);
+    wait_cycles(100);
+    u_reg.write(REG_PE_ENABLE, ~32'h2020_2020);
+    wait_cycles(20);
+    u_pe.inject(0, u_sb.pe_owner[5] < 0 ? 1 : u_sb.task_tag[u_sb.pe_owner[5]] ^ 1, 5);
+    wait_cycles(200);
+    u_reg.write(REG_PE_ENABLE, '1);
+    wait_group_done(2);
+    set_links(100);
+    dma_ready_percent = 100;
+
+    if (u_sb.wakeup_samples == 0)
+      fail("no wake-up of the chain phase met the conditions of a measurement");
+    $display("FIGURE wakeup_cycles %0d", u_sb.worst_wakeup);
+    $display("wake-up measured on %0d tasks", u_sb.wakeup_samples);
+  endtask
+
+  task automatic run_loop();
+    int producer;
+    int next;
+    int loop;
+    send_group(0);
+    wait_group_seen(0);
+    producer = group_first[0] + group_size[0] - 1;
+    send_group(1);
+    next = group_first[1];
+    wait_seen(next);
+    loop = u_sb.seen_cycle[next] - u_sb.handshake_cycle[producer];
+    $display("FIGURE loop_cycles %0d", loop);
+    if (loop > int'(case_info[3]) + 1)
+      fail($sformatf("one entry's loop takes %0d cycles, at most %0d allowed", loop, int'(case_info[3]) + 1));
+    release_held(0);
+    wait_group_done(0);
+    wait_group_done(1);
+
+    // one idle FFT engine and six ready FFT tasks, with the link stalled for a while
+    send_group(2);
+    wait_group_seen(2);
+    send_group(3);
+    wait_seen(group_first[3]);
+    link_ready_percent[1] = 0;
+    wait_cycles(150);
+    link_ready_percent[1] = 100;
+    wait_group_done(3);
+    release_held(2);
+  endtask
+
+  // a backlog builds while held tasks fill the window, then drains once they complete
+  task automatic drain_rate(input int blockers, output real rate);
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    for (int id = group_first[blockers + 1]; id < group_first[blockers + 1] + group_size[blockers + 1]; id++)
+      while (u_sb.accepted_cycle[id] < 0)
+        wait_cycles(1);
+    release_held(blockers);
+    wait_group_done(blockers + 1);
+    rate = steady_rate(blockers + 1, 16, 16);
+  endtask
+
+  task automatic run_backlog();
+    real rate;
+    dma_delay = 4;
+    drain_rate(0, rate);
+    $display("FIGURE backlog_one_carrier %0.3f", rate);
+    if (rate < 0.45)
+      fail($sformatf("one carrier drains its backlog at %0.3f tasks a cycle, expected 0.5", rate));
+    drain_rate(2, rate);
+    $display("FIGURE backlog_two_carriers %0.3f", rate);
+    if (rate < 0.9)
+      fail($sformatf("two carriers drain their backlogs at %0.3f tasks a cycle, expected 1", rate));
+
+    // completions on all four links in one cycle while messages leave
+    batch_completions = 1;
+    send_group(4);
+    wait_group_done(4);
+    batch_completions = 0;
+    $display("cycles with four completions next to a dispatch: %0d", u_sb.four_completion_cycles);
+    if (u_sb.four_completion_cycles < 4)
+      fail($sformatf("only %0d cycles had four completions next to a dispatch", u_sb.four_completion_cycles));
+  endtask
+
+  // a consumer woken by its producer's completion takes that PE, unless its runs would cover the buffer
+  task automatic check_shortcut(input int group);
+    int producer;
+    int consumer;
+    int position;
+    int first;
+    int buffer;
+    int buffer_slots;
+    bit clash;
+    for (int pair = 0; pair < group_size[group] / 2; pair++) begin
+      producer = group_first[group] + 2 * pair;
+      consumer = producer + 1;
+      buffer = int'(u_sb.task_message[producer][80:75]);
+      buffer_slots = slots_for(out_length(producer));
+      position = buffer + buffer_slots;
+      clash = 0;
+      if (in1_used(consumer)) begin
+        first = position + slots_for(in1_length(consumer)) <= SLOTS ? position : 0;
+        clash |= runs_overlap(first, slots_for(in1_length(consumer)), buffer, buffer_slots);
+        position = first + slots_for(in1_length(consumer));
+      end
+      first = position + slots_for(out_length(consumer)) <= SLOTS ? position : 0;
+      clash |= runs_overlap(first, slots_for(out_length(consumer)), buffer, buffer_slots);
+      if (!clash && (u_sb.task_pe[consumer] != u_sb.task_pe[producer] || u_sb.task_message[consumer][109]))
+        fail($sformatf("task %0d, woken by task %0d with its output as in0, went to PE %0d with in0_dma %b, not to PE %0d without DMA",
+                       consumer, producer, u_sb.task_pe[consumer], u_sb.task_message[consumer][109], u_sb.task_pe[producer]));
+    end
+  endtask
+
+  task automatic run_locality();
+    int hits;
+
+    // producers complete one at a time
+    send_group(0);
+    for (int id = group_first[0]; id < group_first[0] + group_size[0]; id += 2)
+      wait_seen(id);
+    wait_cycles(40);
+    for (int id = group_first[0]; id < group_first[0] + group_size[0]; id += 2) begin
+      released[id] = 1;
+      wait_cycles(20);
+    end
+    wait_group_done(0);
+    check_shortcut(0);
+
+    // consumers sent after their producers completed
+    send_group(1);
+    wait_group_done(1);
+    send_group(2);
+    wait_group_done(2);
+    hits = 0;
+    for (int id = group_first[2]; id < group_first[2] + group_size[2]; id++)
+      hits += int'(!u_sb.task_message[id][109]);
+    $display("directory hits %0d of %0d", hits, group_size[2]);
+
+    // a copy made stale by another PE's write
+    send_group(3);
+    wait_group_done(3);
+    send_group(4);
+    wait_group_done(4);
+    send_group(5);
+    wait_group_done(5);
+
+    // consumer runs wrapping round the scratchpad next to the buffer
+    send_group(6);
+    for (int id = group_first[6]; id < group_first[6] + group_size[6]; id += 2)
+      wait_seen(id);
+    for (int id = group_first[6]; id < group_first[6] + group_size[6]; id += 2) begin
+      wait_cycles(30);
+      released[id] = 1;
+    end
+    wait_group_done(6);
+
+    // four producers complete in one cycle, each waking its consumer
+    send_group(7);
+    for (int id = group_first[7]; id < group_first[7] + group_size[7]; id += 2)
+      wait_seen(id);
+    wait_cycles(40);
+    release_held(7);
+    wait_group_done(7);
+    check_shortcut(7);
+  endtask
+
+  task automatic run_wakeup();
+    int producer;
+    int worst;
+    int worst_five;
+    int value;
+    int first;
+    int chain_before;
+    int independent;
+
+    // one completion wakes four tasks of four types
+    producer = group_first[0];
+    send_group(0);
+    wait_seen(producer);
+    send_group(1);
+    wait_cycles(60);
+    released[producer] = 1;
+    wait_group_done(1);
+    worst = 0;
+    for (int id = group_first[1]; id < group_first[1] + 4; id++) begin
+      value = latency(id, producer);
+      $display("wake-up of task %0d by task %0d: %0d cycles", id, producer, value);
+      worst = value > worst ? value : worst;
+    end
+
+    // four completions in one cycle, each waking one task
+    send_group(2);
+    wait_group_seen(2);
+    send_group(3);
+    wait_cycles(60);
+    release_group(2);
+    wait_group_done(3);
+    first = group_first[2];
+    for (int index = 0; index < 4; index++) begin
+      if (u_sb.done_cycle[first + index] != u_sb.done_cycle[first])
+        fail("the four producers did not complete in one cycle");
+      value = latency(group_first[3] + index, first + index);
+      $display("wake-up of task %0d by task %0d: %0d cycles", group_first[3] + index, first + index, value);
+      worst = value > worst ? value : worst;
+    end
+    $display("FIGURE wakeup_cycles %0d", worst);
+    if (worst > int'(case_info[5]))
+      fail($sformatf("wake-up takes %0d cycles, at most %0d allowed", worst, int'(case_info[5])));
+
+    // one completion wakes five tasks, beyond the four that the limit covers
+    producer = group_first[4];
+    send_group(4);
+    wait_seen(producer);
+    send_group(5);
+    wait_cycles(60);
+    released[producer] = 1;
+    wait_group_done(5);
+    worst_five = 0;
+    for (int id = group_first[5]; id < group_first[5] + 5; id++) begin
+      value = latency(id, producer);
+      $display("wake-up of task %0d by task %0d: %0d cycles", id, producer, value);
+      worst_five = value > worst_five ? value : worst_five;
+    end
+    $display("FIGURE wakeup_five_cycles %0d", worst_five);
+
+    // a woken chain keeps the one free LDPC decoder; the independent task must still get it
+    send_group(6);
+    wait_group_seen(6);
+    send_group(7);
+    wait_seen(group_first[7] + 1);
+    independent = group_first[8];
+    send_group(8);
+    wait_seen(independent, 2000);
+    chain_before = 0;
+    for (int id = group_first[7]; id < group_first[7] + group_size[7]; id++)
+      if (u_sb.seen_cycle[id] > u_sb.accepted_cycle[independent] + 12 && u_sb.seen_cycle[id] < u_sb.seen_cycle[independent])
+        chain_before++;
+    $display("woken chain tasks dispatched ahead of the independent task: %0d", chain_before);
+    if (chain_before > 9)
+      fail($sformatf("an independent ready task was passed over by %0d woken tasks", chain_before));
+    wait_group_done(7);
+    release_held(6);
+  endtask
+
+  task automatic run_fence();
+    logic [31:0] mask;
+    int producer;
+    int woken;
+    int pe;
+    int steps;
+    int sent;
+
+    // only PE 8 of the FFT engines is enabled
+    mask = ~32'h0000_fe00;
+    u_reg.write(REG_PE_ENABLE, mask);
+
+    // fence PE 8 while a woken FFT task passes the pipeline, one cycle later each
+    // step; the write starts on a register clock edge, so its landing in the
+    // core moves by less than a cycle between steps
+    steps = (int'(case_info[7]) - 3) / 2;
+    sent = 0;
+    for (int step = 0; step < steps; step++) begin
+      producer = group_first[2 * step];
+      woken = group_first[2 * step + 1];
+      send_group(2 * step);
+      send_group(2 * step + 1);
+      wait_seen(producer);
+      wait_cycles(30);
+      @(negedge reg_clk);
+      fork
+        u_reg.write(REG_PE_ENABLE, mask & ~32'h0000_0100);
+        begin
+          wait_cycles(10 + step);
+          released[producer] = 1;
+        end
+      join
+      wait_cycles(20);
+      if (u_sb.seen_cycle[woken] >= 0) begin
+        $display("fence step %0d: task %0d sent before the fence", step, woken);
+        sent++;
+      end else begin
+        $display("fence step %0d: task %0d held back by the fence", step, woken);
+      end
+      u_reg.write(REG_PE_ENABLE, mask);
+      wait_done(woken);
+    end
+    if (sent == 0 || sent == steps)
+      fail($sformatf("the fence sweep did not cross the fence's landing (%0d of %0d tasks sent before it)", sent, steps));
+
+    // fence while the message for that PE waits on a stalled link
+    link_ready_percent[1] = 0;
+    woken = group_first[2 * steps];
+    send_group(2 * steps);
+    wait_seen(woken);
+    if (u_sb.task_pe[woken] != 8)
+      fail($sformatf("task %0d went to PE %0d with only PE 8 enabled", woken, u_sb.task_pe[woken]));
+    fork
+      u_reg.write(REG_PE_ENABLE, mask & ~32'h0000_0100);
+      begin
+        wait_cycles(300);
+        if (u_sb.handshake_cycle[woken] >= 0 || !register_busy)
+          fail("the fence of PE 8 was acknowledged while its message still waited on the link");
+        link_ready_percent[1] = 100;
+      end
+    join
+    if (u_sb.handshake_cycle[woken] < 0)
+      fail($sformatf("the fence was acknowledged before the message of task %0d was taken", woken));
+    u_reg.write(REG_PE_ENABLE, mask);
+    wait_done(woken);
+
+    // a woken task must not follow its input onto a fenced PE
+    mask = ~32'h0000_fc00;
+    u_reg.write(REG_PE_ENABLE, mask);
+    producer = group_first[2 * steps + 1];
+    woken = group_first[2 * steps + 2];
+    send_group(2 * steps + 1);
+    wait_seen(producer);
+    pe = u_sb.task_pe[producer];
+    send_group(2 * steps + 2);
+    wait_cycles(30);
+    u_reg.write(REG_PE_ENABLE, mask & ~(32'h1 << pe));
+    released[producer] = 1;
+    wait_done(woken);
+    if (u_sb.task_pe[woken] == pe || !u_sb.task_message[woken][109])
+      fail($sformatf("task %0d went to PE %0d with in0_dma %b after PE %0d was fenced",
+                     woken, u_sb.task_pe[woken], u_sb.task_message[woken][109], pe));
+    u_reg.write(REG_PE_ENABLE, '1);
+  endtask
+
+  task automatic run_stall();
+    int done_early;
+    int seen;
+
+    // one link held not ready
+    send_group(0);
+    wait_cycles(60);
+    link_ready_percent[0] = 0;
+    wait_cycles(500);
+    link_ready_percent[0] = 100;
+    wait_group_done(0);
+
+    // DMA held off: messages leave, but no PE may start
+    dma_ready_percent = 0;
+    send_group(1);
+    wait_cycles(600);
+    done_early = 0;
+    seen = 0;
+    for (int id = group_first[1]; id < group_first[1] + group_size[1]; id++) begin
+      done_early += int'(u_sb.done_cycle[id] >= 0);
+      seen += int'(u_sb.seen_cycle[id] >= 0);
+    end
+    $display("with dma_ready low: %0d messages sent, %0d tasks completed", seen, done_early);
+    if (done_early != 0)
+      fail($sformatf("%0d tasks completed while dma_ready was held low", done_early));
+    if (seen == 0)
+      fail("no message left while dma_ready was held low");
+    dma_ready_percent = 100;
+    wait_group_done(1);
+
+    // random backpressure everywhere
+    set_links(50);
+    dma_ready_percent = 60;
+    dma_delay = 30;
+    gap_percent = 30;
+    send_group(2);
+    wait_group_done(2);
+    set_links(100);
+    dma_ready_percent = 100;
+    gap_percent = 0;
+  endtask
+
+  // traffic until enough of group 0 has been dispatched
+  task automatic traffic_until(input int dispatched);
+    int seen;
+    send_group(0);
+    do begin
+      wait_cycles(1);
+      seen = 0;
+      for (int id = group_first[0]; id < group_first[0] + group_size[0]; id++)
+        seen += int'(u_sb.seen_cycle[id] >= 0);
+    end while (seen < dispatched);
+  endtask
+
+  task automatic after_reset_traffic();
+    int held;
+    int dependant;
+    wait_drained();
+    held = group_first[1];
+    dependant = group_first[2];
+    send_group(1);
+    send_group(2);
+    wait_seen(held);
+    wait_cycles(30);
+
+    // completions that name no running entry: right tag on the wrong PE, and a task from before the reset
+    u_pe.inject(1, u_sb.task_tag[held], (u_sb.task_pe[held] + 1) % 8);
+    wait_cycles(2);
+    u_pe.inject(0, 0, 7);
+    wait_cycles(50);
+    if (u_sb.seen_cycle[dependant] >= 0)
+      fail($sformatf("task %0d dispatched before the task it waits on completed", dependant));
+    released[held] = 1;
+    wait_done(held);
+    u_pe.inject(1, u_sb.task_tag[held], u_sb.task_pe[held] % 8);
+    wait_done(dependant);
+    check_stale();
+    send_group(3);
+  endtask
+
+  task automatic run_core_reset();
+    // fenced PEs must stay fenced through the core reset
+    u_reg.write(REG_PE_ENABLE, ~32'h0000_0201);
+    traffic_until(30);
+    core_rst_n = 0;
+    wait_cycles(6);
+    if (disp_rst_n)
+      fail("disp_rst_n is still high six cycles into a core reset");
+    wait_cycles(14);
+    core_rst_n = 1;
+    u_pe.inject(2, 3, 3);
+    poll_register(REG_STATUS, 32'h2, 32'h2, 400, "STATUS.CORE_READY after the core reset");
+    expect_register(REG_PE_ENABLE, '1, ~32'h0000_0201, "PE_ENABLE after the core reset");
+    expect_register(REG_CONTROL, '1, 1, "CONTROL after the core reset");
+    expect_register(REG_PLL_CTRL, '1, PLL_RUN, "PLL_CTRL after the core reset");
+    check_stale();
+    after_reset_traffic();
+
+    // core reset through CORE_RUN in mid-traffic
+    send_group(4);
+    wait_cycles(150);
+    u_reg.write(REG_CONTROL, 0);
+    wait_cycles(10);
+    if (disp_rst_n)
+      fail("disp_rst_n is still high ten cycles after CORE_RUN was cleared");
+    expect_register(REG_STATUS, 32'h2, 32'h0, "STATUS.CORE_READY with CORE_RUN clear");
+    start_core();
+    u_reg.write(REG_PE_ENABLE, '1);
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    bit abandoned;
+
+    // refused and applied PLL_CTRL writes, and the write-one-to-clear error bit
+    u_reg.write(REG_PLL_CTRL, PLL_RESET_VALUE);
+    expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after a refused PLL_CTRL write");
+    expect_register(REG_PLL_CTRL, '1, PLL_RUN, "PLL_CTRL after a refused write");
+    u_reg.write(REG_STATUS, 32'h4);
+    expect_register(REG_STATUS, 32'h7, 32'h3, "STATUS after clearing PLL_WRITE_ERROR");
+    u_reg.write(REG_ID, 32'h0);
+    u_reg.write(10'h3ff, 32'hdead_beef);
+    expect_register(REG_ID, '1, ID_VALUE, "ID after a write");
+    expect_register(10'h3ff, '1, 0, "address 3ff after a write");
+
+    // register domain reset in mid-traffic, cutting off a fence
+    traffic_until(30);
+    fork
+      u_reg.access(1, REG_PE_ENABLE, ~32'h0000_0008, data, abandoned);
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_rst_n = 0;
+      end
+    join
+    if (!abandoned)
+      fail("the PE_ENABLE write finished although the register domain reset came first");
+    repeat (6) @(negedge reg_clk);
+    if (disp_rst_n)
+      fail("disp_rst_n is high while the register domain reset holds CORE_RUN at 0");
+    reg_rst_n = 1;
+    expect_register(REG_ID, '1, ID_VALUE, "ID in the first cycle after the register domain reset");
+    expect_register(REG_CONTROL, '1, 0, "CONTROL after the register domain reset");
+    expect_register(REG_PE_ENABLE, '1, '1, "PE_ENABLE after the register domain reset");
+    expect_register(REG_STATUS, 32'h7, 32'h1, "STATUS after the register domain reset");
+    expect_register(REG_PLL_CTRL, '1, PLL_RUN, "PLL_CTRL after the register domain reset");
+
+    // with CORE_RUN clear a PLL_CTRL write is applied
+    u_reg.write(REG_PLL_CTRL, 32'h0000_000d);
+    expect_register(REG_PLL_CTRL, '1, 32'h0000_000d, "PLL_CTRL after an applied write");
+    expect_register(REG_STATUS, 32'h4, 32'h0, "STATUS.PLL_WRITE_ERROR after an applied write");
+    u_reg.write(REG_PLL_CTRL, PLL_RUN);
+    wait_lock();
+
+    // a fence written while the core is in reset is fetched when it starts
+    u_reg.write(REG_PE_ENABLE, ~32'h0001_0000);
+    start_core();
+    after_reset_traffic();
+    u_reg.write(REG_PE_ENABLE, '1);
+  endtask
+
+  task automatic run_ref_reset();
+    logic [31:0] data;
+
+    // the core clock stops: the bench stands still until the core is reset
+    traffic_until(30);
+    active = 0;
+    frozen = 1;
+    ref_rst_n = 0;
+    fork
+      u_reg.read(REG_PLL_CTRL, data);
+      begin
+        repeat (4) @(negedge ref_clk);
+        ref_rst_n = 1;
+      end
+    join
+    if (data != PLL_RESET_VALUE)
+      fail($sformatf("PLL_CTRL reads %h after the reference domain reset, expected %h", data, PLL_RESET_VALUE));
+    poll_register(REG_STATUS, 32'h1, 32'h0, 20, "STATUS.LOCK after the reference domain reset");
+    expect_register(REG_CONTROL, '1, 1, "CONTROL after the reference domain reset");
+
+    // restart as software must: core held in reset, PLL relocked, core started
+    u_reg.write(REG_CONTROL, 0);
+    u_reg.write(REG_PLL_CTRL, PLL_RUN);
+    wait_lock();
+    wait_cycles(20);
+    if (disp_rst_n)
+      fail("disp_rst_n is high with CORE_RUN clear after the reference domain reset");
+    frozen = 0;
+    active = 1;
+    start_core();
+    after_reset_traffic();
+  endtask
+
+  initial begin
+    ref_rst_n = 0;
+    reg_rst_n = 0;
+    core_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_clk = 0;
+    scan_in = '0;
+    active = 0;
+    armed = 0;
+    frozen = 0;
+    batch_completions = 0;
+    outstanding_limit = MAX_TASKS;
+    gap_percent = 0;
+    set_links(100);
+    dma_ready_percent = 100;
+    dma_delay = 8;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    load_case(test);
+
+    #100.0;
+    ref_rst_n = 1;
+    reg_rst_n = 1;
+    core_rst_n = 1;
+    check_reset_values();
+    bring_up();
+
+    case (test)
+      "workload": run_workload();
+      "loop": run_loop();
+      "backlog": run_backlog();
+      "locality": run_locality();
+      "wakeup": run_wakeup();
+      "fence": run_fence();
+      "stall": run_stall();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "ref_reset": run_ref_reset();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
