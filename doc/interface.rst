@@ -591,7 +591,10 @@ the synchronized resets are held inactive.
 
 The core domain is also held in reset while ``CORE_RUN`` is 0. ``disp_rst_n``
 is 0 whenever the core domain is in reset, whatever the cause, and rises when
-the core's reset ends. No port takes a transfer while the logic behind it is
+the core's reset ends. Since the core resets are synchronous and ``core_clk``
+runs only once the PLL has locked, the core's outputs hold their power-up
+values until the first ``core_clk`` edge: the top must keep the PE array and
+DMA engine in reset until ``LOCK`` has been read high. No port takes a transfer while the logic behind it is
 in reset: ``desc_ready``, ``disp_valid`` and ``dma_valid`` stay 0 until
 ``CORE_READY`` could be 1, completions are ignored, and ``reg_ack`` stays 0
 while ``reg_rst_n`` is asserted. A read or write of ``PLL_CTRL`` waits while

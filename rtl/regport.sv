@@ -197,7 +197,9 @@ module regport (
 
   // pe enable mask and its transfer
   assign mask_idle = ~mask_req & ~mask_ack_s;
-  assign mask_start = mask_idle & (mask_fetch_s | (mask_pending & core_ready_run));
+  // the core has no clock before lock, so its handshake outputs are trusted
+  // only while CORE_RUN holds it out of reset
+  assign mask_start = mask_idle & core_run & (mask_fetch_s | (mask_pending & core_ready_run));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,7 +247,7 @@ module regport (
   always_ff @(posedge clk) begin
     if (rst) begin
       stale_completions <= '0;
-    end else if (stat_req_s & ~stat_ack) begin
+    end else if (stat_req_s & ~stat_ack & core_run) begin
       stale_completions <= stat_data;
     end
   end

@@ -12,7 +12,7 @@ module tsu_xcheck_tb;
   localparam logic [31:0] PLL_ENABLE_FBDIV_8 = 32'h0000_0011;
 
   localparam int ACK_LIMIT = 2000;
-  localparam int POLL_LIMIT = 400;
+  localparam int POLL_LIMIT = 100;
   localparam int SEND_LIMIT = 5000;
   localparam int PENDING = 16;
   localparam int TASK_CYCLES = 24;
@@ -103,6 +103,12 @@ module tsu_xcheck_tb;
   int completed = 0;
   int dma_commands = 0;
   int seed = 7;
+
+  task automatic enter(input string name);
+    phase = name;
+    $display("xcheck: %s at %0.3f ns, %0d dispatches, %0d completions, %0d dma commands so far",
+             name, $realtime, dispatched, completed, dma_commands);
+  endtask
 
   task automatic fail(input string reason);
     $display("XCHECK FAIL: %s (%s, %0.3f ns)", reason, phase, $realtime);
@@ -339,6 +345,16 @@ module tsu_xcheck_tb;
     access(1'b1, address, data, ignored);
   endtask
 
+  // every named register and one that the map leaves out
+  task automatic read_registers();
+    logic [9:0] addresses [7];
+    logic [31:0] value;
+    addresses = '{10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h3ff};
+    foreach (addresses[i]) begin
+      access(1'b0, addresses[i], '0, value);
+    end
+  endtask
+
   task automatic wait_status(input int bit_index, input string name);
     logic [31:0] status;
     int polls;
@@ -374,51 +390,55 @@ module tsu_xcheck_tb;
     #2.3 reg_rst_n = 1'b1;
     #1.7 core_rst_n = 1'b1;
 
-    phase = "bring-up";
+    enter("bring-up");
+    read_registers();
     bring_up();
-    phase = "traffic";
+    enter("traffic");
     send_tasks(0, 32);
     wait_core_cycles(200);
 
-    phase = "core reset";
+    enter("core reset");
     fork
       send_tasks(32, 32);
       begin
         wait_core_cycles(40);
         core_rst_n = 1'b0;
         #25.3 core_rst_n = 1'b1;
+        read_registers();
         wait_status(1, "CORE_READY");
       end
     join
-    phase = "traffic after core reset";
+    enter("traffic after core reset");
     wait_core_cycles(200);
 
-    phase = "register reset";
+    enter("register reset");
     fork
       send_tasks(64, 32);
       begin
         wait_core_cycles(40);
         reg_rst_n = 1'b0;
         #41.9 reg_rst_n = 1'b1;
+        read_registers();
         start_core();
       end
     join
-    phase = "traffic after register reset";
+    enter("traffic after register reset");
     wait_core_cycles(200);
 
-    phase = "reference reset";
+    enter("reference reset");
     write_register(ADDR_CONTROL, 32'd0);
     while (disp_rst_n !== 1'b0) begin
       @(negedge reg_clk);
     end
     ref_rst_n = 1'b0;
     #47.5 ref_rst_n = 1'b1;
+    read_registers();
     bring_up();
-    phase = "traffic after reference reset";
+    enter("traffic after reference reset");
     send_tasks(96, 32);
     wait_core_cycles(300);
 
-    phase = "end";
+    enter("end");
     if (errors > 0) begin
       fail($sformatf("%0d unknown samples of control outputs", errors));
     end
