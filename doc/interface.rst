@@ -442,7 +442,7 @@ these hold at the choice:
 
 * the PE is of the task's type, enabled and idle;
 * the range is the output of the last task that the PE completed, and no task
-  whose output overlaps it has completed since;
+  whose output overlaps it has been admitted since;
 * the slots that this task places for its other ranges do not overlap it.
 
 A task woken by a completion, whose ``in0`` equals the output of the task that

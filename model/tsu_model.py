@@ -213,19 +213,36 @@ class Case:
         self.random = random.Random(seed)
         self.tasks = []
         self.next_region = 0x00400
+        self.scattered_regions = set()
         self.groups = {}
 
     def region(self):
         """A fresh 128-granule region that no other range of the case uses."""
+        while self.next_region in self.scattered_regions:
+            self.next_region += 128
         base = self.next_region
         self.next_region += 128
         if self.next_region >= ADDRESS_TOP - 256:
             raise ValueError(f"{self.name}: address space used up")
         return base
 
+    def scattered_region(self, low=0x00400):
+        """A fresh region at a random place at or above low, so that the high address bits vary."""
+        for _ in range(1000):
+            base = self.random.randrange(low, ADDRESS_TOP - 256, 128)
+            if base >= self.next_region and base not in self.scattered_regions:
+                self.scattered_regions.add(base)
+                return base
+        raise ValueError(f"{self.name}: no free region above {low:05x}")
+
     def fresh(self, length=None):
         length = length or self.random.randint(1, 128)
         base = self.region()
+        return (base + self.random.randint(0, 128 - length), length)
+
+    def scattered(self, length=None, low=0x00400):
+        length = length or self.random.randint(1, 128)
+        base = self.scattered_region(low)
         return (base + self.random.randint(0, 128 - length), length)
 
     def add(self, carrier, pe_type, in0=None, in1=False, out=None, duration=64, group=0, kernel=None):
@@ -385,7 +402,30 @@ def build_backlog():
     for index in range(96):
         case.add(index % 4, index % 4, in0=case.fresh(128), in1=case.fresh(128), out=case.fresh(128),
                  duration=24, group=4)
+
+    # each carrier streams alone while its backlog drains, so arrivals meet queue
+    # reads and go through the staging register. The ranges are spread over the
+    # whole address space.
+    for carrier in range(4):
+        group = 5 + 2 * carrier
+        for index in range(32):
+            case.add(index % 4, index % 4, duration=HELD, group=group)
+        for index in range(48):
+            case.add(carrier, (index + carrier) % 4, in0=case.scattered(), in1=case.scattered() if index % 2 else False,
+                     out=case.scattered(), duration=12, group=group + 1)
     return case
+
+
+def sweep_fillers():
+    """Fillers of each type for the steps of the locality sweep.
+
+    A step with n fillers of a type sends that type's producer to PE n of the
+    type, and a step with f fillers in all admits its consumers into entries
+    f + 1, f + 4, f + 7 and f + 10. The steps put a consumer into every entry
+    from 1 to 30 and a producer onto every PE.
+    """
+    steps = [[len(range(pe_type, total, 4)) for pe_type in range(4)] for total in range(21)]
+    return steps + [[7, 6, 0, 0], [6, 7, 0, 0], [0, 0, 7, 6], [0, 0, 6, 7]]
 
 
 def build_locality():
@@ -415,6 +455,32 @@ def build_locality():
                             out=case.fresh(length), duration=HELD, group=6)
         case.add(3, pe_type, in0=producer.out, in1=case.fresh(128), out=case.fresh(128 - 8 * (index % 5)),
                  duration=16, group=6)
+
+    # sweep over entries and PEs
+    # Fillers move each step's tasks to other entries and PEs. Per type, a held
+    # producer wakes its consumer, and a later task writes the consumer's in1.
+    # A task of another type then writes over the consumer's output, which lies
+    # high in the address space, and a reader of that output must not be sent
+    # to the stale copy.
+    for step, counts in enumerate(sweep_fillers()):
+        group = 8 + 2 * step
+        for pe_type, count in enumerate(counts):
+            for _ in range(count):
+                case.add(0, pe_type, duration=60, group=group)
+        consumers = []
+        for pe_type in range(4):
+            producer = case.add(0, pe_type, in1=pe_type % 2 == 0, out=case.fresh(case.random.randint(1, 64)),
+                                duration=HELD, group=group)
+            high = case.scattered_region(0xF8000)
+            consumer = case.add(0, pe_type, in0=producer.out, in1=case.fresh(case.random.randint(4, 32)),
+                                out=(high + case.random.randint(0, 32), case.random.randint(1, 64)),
+                                duration=16, group=group)
+            case.add(0, (pe_type + 2) % 4, out=(consumer.in1[0], 4), duration=8, group=group)
+            consumers.append(consumer)
+        for consumer in consumers:
+            case.add(0, (consumer.pe_type + 1) % 4, out=(consumer.out[0] + 1, consumer.out[1]), duration=16,
+                     group=group + 1)
+            case.add(0, consumer.pe_type, in0=consumer.out, out=case.fresh(8), duration=16, group=group + 1)
     return case
 
 
@@ -471,6 +537,10 @@ def build_stall():
         case.add(index % 4, (index * 3) % 4, in1=True, duration=24, group=1)
     for index in range(64):
         case.add(index % 4, case.random.randrange(4), in1=case.random.random() < 0.5, duration=20, group=2)
+
+    # every link held not ready until its fifo is full
+    for index in range(32):
+        case.add(index % 4, (index // 4) % 4, in1=index % 3 == 0, duration=16, group=3)
     return case
 
 

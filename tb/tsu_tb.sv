@@ -501,39 +501,91 @@ module tsu_tb
     $display("cycles with four completions next to a dispatch: %0d", u_sb.four_completion_cycles);
     if (u_sb.four_completion_cycles < 4)
       fail($sformatf("only %0d cycles had four completions next to a dispatch", u_sb.four_completion_cycles));
+
+    // each carrier in turn streams while its backlog drains
+    for (int group = 5; group < 13; group += 2) begin
+      send_group(group);
+      wait_group_seen(group);
+      send_group(group + 1);
+      wait_cycles(24);
+      release_held(group);
+      wait_group_done(group + 1);
+      wait_group_done(group);
+    end
   endtask
 
   // a consumer woken by its producer's completion takes that PE, unless its runs would cover the buffer
-  task automatic check_shortcut(input int group);
-    int producer;
-    int consumer;
+  int shortcuts_checked;
+
+  task automatic check_pair(input int producer, input int consumer);
     int position;
     int first;
     int buffer;
     int buffer_slots;
     bit clash;
-    for (int pair = 0; pair < group_size[group] / 2; pair++) begin
-      producer = group_first[group] + 2 * pair;
-      consumer = producer + 1;
-      buffer = int'(u_sb.task_message[producer][80:75]);
-      buffer_slots = slots_for(out_length(producer));
-      position = buffer + buffer_slots;
-      clash = 0;
-      if (in1_used(consumer)) begin
-        first = position + slots_for(in1_length(consumer)) <= SLOTS ? position : 0;
-        clash |= runs_overlap(first, slots_for(in1_length(consumer)), buffer, buffer_slots);
-        position = first + slots_for(in1_length(consumer));
-      end
-      first = position + slots_for(out_length(consumer)) <= SLOTS ? position : 0;
-      clash |= runs_overlap(first, slots_for(out_length(consumer)), buffer, buffer_slots);
-      if (!clash && (u_sb.task_pe[consumer] != u_sb.task_pe[producer] || u_sb.task_message[consumer][109]))
-        fail($sformatf("task %0d, woken by task %0d with its output as in0, went to PE %0d with in0_dma %b, not to PE %0d without DMA",
-                       consumer, producer, u_sb.task_pe[consumer], u_sb.task_message[consumer][109], u_sb.task_pe[producer]));
+    buffer = int'(u_sb.task_message[producer][80:75]);
+    buffer_slots = slots_for(out_length(producer));
+    position = buffer + buffer_slots;
+    clash = 0;
+    if (in1_used(consumer)) begin
+      first = position + slots_for(in1_length(consumer)) <= SLOTS ? position : 0;
+      clash |= runs_overlap(first, slots_for(in1_length(consumer)), buffer, buffer_slots);
+      position = first + slots_for(in1_length(consumer));
     end
+    first = position + slots_for(out_length(consumer)) <= SLOTS ? position : 0;
+    clash |= runs_overlap(first, slots_for(out_length(consumer)), buffer, buffer_slots);
+    shortcuts_checked += int'(!clash);
+    if (!clash && (u_sb.task_pe[consumer] != u_sb.task_pe[producer] || u_sb.task_message[consumer][109]))
+      fail($sformatf("task %0d, woken by task %0d with its output as in0, went to PE %0d with in0_dma %b, not to PE %0d without DMA",
+                     consumer, producer, u_sb.task_pe[consumer], u_sb.task_message[consumer][109], u_sb.task_pe[producer]));
+  endtask
+
+  task automatic check_shortcut(input int group);
+    for (int pair = 0; pair < group_size[group] / 2; pair++)
+      check_pair(group_first[group] + 2 * pair, group_first[group] + 2 * pair + 1);
+  endtask
+
+  // one step of the locality sweep: fillers, then producer, consumer and in1 writer of each type
+  task automatic sweep_step(input int group);
+    int fillers;
+    int producer;
+    int consumer;
+    int writer;
+    int reader;
+    int expected;
+    fillers = group_size[group] - 12;
+    send_group(group);
+    for (int id = group_first[group]; id < group_first[group] + fillers; id++)
+      wait_done(id);
+    for (int pe_type = 0; pe_type < 4; pe_type++)
+      wait_seen(group_first[group] + fillers + 3 * pe_type);
+    for (int pe_type = 0; pe_type < 4; pe_type++) begin
+      producer = group_first[group] + fillers + 3 * pe_type;
+      consumer = producer + 1;
+      expected = 8 * pe_type;
+      for (int id = group_first[group]; id < group_first[group] + fillers; id++)
+        expected += int'(type_of(id) == pe_type);
+      if (u_sb.task_pe[producer] != expected)
+        fail($sformatf("task %0d went to PE %0d, not to the lowest idle PE %0d of its type",
+                       producer, u_sb.task_pe[producer], expected));
+      released[producer] = 1;
+      wait_done(consumer);
+      check_pair(producer, consumer);
+
+      // a task of another type writes over the consumer's output after it completed
+      writer = group_first[group + 1] + 2 * pe_type;
+      reader = writer + 1;
+      u_desc.push(writer);
+      wait_done(writer);
+      u_desc.push(reader);
+      wait_done(reader);
+    end
+    wait_group_done(group);
   endtask
 
   task automatic run_locality();
     int hits;
+    shortcuts_checked = 0;
 
     // producers complete one at a time
     send_group(0);
@@ -583,6 +635,12 @@ module tsu_tb
     release_held(7);
     wait_group_done(7);
     check_shortcut(7);
+
+    // sweep over entries and PEs
+    for (int group = 8; group < int'(case_info[7]); group += 2)
+      sweep_step(group);
+    $display("locality sweep of %0d steps, %0d consumers held to the completing PE", (int'(case_info[7]) - 8) / 2,
+             shortcuts_checked);
   endtask
 
   task automatic run_wakeup();
@@ -788,6 +846,13 @@ module tsu_tb
     set_links(100);
     dma_ready_percent = 100;
     gap_percent = 0;
+
+    // every link held not ready while its fifo fills
+    set_links(0);
+    send_group(3);
+    wait_cycles(200);
+    set_links(100);
+    wait_group_done(3);
   endtask
 
   // traffic until enough of group 0 has been dispatched

@@ -26,6 +26,7 @@ set pll_box [$pll getBBox]
 # a queue macro turned on its side
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "fakeram_256x64"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R90
     break
   }

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [[lindex $queues 0] getLocation] x y
+[lindex $queues 1] setPlacementStatus PLACED
 [lindex $queues 1] setLocation [expr {$x + 1}] $y
 
 # the PLL's analog supply left without its strap
