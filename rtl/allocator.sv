@@ -130,9 +130,11 @@ module allocator (
     end0 = {1'b0, start} + length0;
     end01 = {1'b0, start} + sum01;
     end012 = {1'b0, start} + sum012;
-    fit0 = end0 <= 7'd64;
-    fit01 = end01 <= 7'd64;
-    fit012 = end012 <= 7'd64;
+    // a run stays at the pointer only if it fits below slot 64 and the mask
+    // shows its slots free, else it goes to slot 0
+    fit0 = (end0 <= 7'd64) & ~|(run_mask({1'b0, start}, end0) & ~row);
+    fit01 = (end01 <= 7'd64) & ~|(run_mask(end0, end01) & ~row);
+    fit012 = (end012 <= 7'd64) & ~|(run_mask(end01, end012) & ~row);
 
     if (fit0) begin
       first0 = {1'b0, start};
