@@ -30,3 +30,9 @@ set_output_delay {*}$scan_outside -min 0 $shifted_outputs
 # output is unused in this mode, so these pins are only bounded to just under one ref_clk period
 set_max_delay 8000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_pins {u_pll/EN u_pll/FBDIV*}]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_pins {u_pll/EN u_pll/FBDIV*}]
+
+# pll lock
+# LOCK, given ref_clk as its launch clock, reaches only its two-flop synchronizer, which shifts on
+# scan_clk here, so it is bounded to just under one ref_clk period with no hold check
+set_max_delay 8000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks scan_clk]

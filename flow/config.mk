@@ -1,0 +1,74 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = tsu
+export DESIGN_NICKNAME = tsu
+export PLATFORM = asap7
+
+# sources
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/flow.sdc
+PLL_LEF ?= $(PROJECT_DIR)/views/clock_pll.lef
+PLL_LIB ?= $(PROJECT_DIR)/views/clock_pll.lib
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FLOW_SDC)
+
+# memories and the PLL
+SRAM_NAMES = fakeram_256x64 fakeregfile_64x64 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(PLL_LEF)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(PLL_LIB)
+export GDS_ALLOW_EMPTY = fake.*|clock_pll
+
+# corners and threshold voltages
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT ?= LVT RVT
+
+# synthesis
+# The stock adder map and the ABC inside synth are left out, since both lose
+# more than 100 ps on wide compares at this size.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# floorplan
+export UTILIZATION_TARGET = 0.52
+export OUTLINE_RATIO = 1.6
+export CORE_MARGIN_UM = 2.16
+export PORT_STRIP_UM = 15
+export PLL_HALO_UM = 6
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# FOOTPRINT_TCL places the pins, and KEEP_VARS keeps it visible at placement
+# so that the flow does not place them again there.
+export KEEP_VARS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# the project's own checks and reports replace the stock metrics, which cost
+# about half a minute a stage
+export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# scan
+# synchronizer flops stay out of the chains: the two-flop synchronizers and
+# every flop of the three reset synchronizers
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = *sync* u_core_reset.* u_reg_reset.* u_ref_reset.*
+
+include $(FLOW_DIR)/steps.mk
