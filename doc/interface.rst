@@ -379,7 +379,10 @@ Completion
 A completion on link ``t`` is used only if its tag names an entry that is
 running on PE ``8t + pe``. Any other completion (a stale one from before a
 core reset, a repeated one, or one from the wrong PE) is dropped and counted
-in ``STALE_COMPLETIONS``.
+in ``STALE_COMPLETIONS``. The check cannot tell a completion from before a
+core reset from one of a new task that holds the same tag on the same PE, so
+the PE array must send none after ``disp_rst_n`` has fallen: it is held in
+reset from that output until the core is ready again.
 
 DMA command
 -----------
@@ -639,6 +642,10 @@ Requests that meet
    * - ``PE_ENABLE`` write and core reset
      - The register domain keeps the mask, and the core fetches it when its
        reset ends.
+   * - ``PE_ENABLE`` that disables every PE of one type
+     - Not allowed: tasks of that type wait in the window, and once they fill
+       it admission stops for every carrier. Software must keep at least one
+       PE of each type enabled.
 
 Throughput and latency
 ----------------------
@@ -647,7 +654,8 @@ The block admits at most one task a cycle. One carrier that drains a backlog
 admits one task every two cycles, and two or more carriers with work admit one
 a cycle. With ``WINDOW_ENTRIES`` entries and PEs that take ``L`` cycles from
 their dispatch handshake to their completion, the sustained rate is
-``WINDOW_ENTRIES / (L + 8)`` tasks a cycle, and at least 0.43 for 32 entries
+``WINDOW_ENTRIES / (L + 8)`` tasks a cycle, one cycle a task better than the
+specification's ``WINDOW_ENTRIES / (L + 9)``, and at least 0.43 for 32 entries
 and ``L`` = 64. Above 32 entries the 32 PEs bound the rate instead, since a PE
 is busy for about ``L + 6`` cycles a task.
 
