@@ -450,10 +450,26 @@ these hold at the choice:
 
 A task woken by a completion, whose ``in0`` equals the output of the task that
 completed, takes the completing PE under the same conditions without waiting
-for the directory. In every other case the task goes to the lowest-numbered
-idle enabled PE of its type and its inputs are moved by DMA. Whether a hit is
-found is a matter of performance only, never of correctness: the directory is
-a hint, and a lookup may miss.
+for the directory. Any other task finds the range by a directory lookup, which
+is certain to hit when, besides the conditions above, the completion that left
+the range was quiet:
+
+* no dispatch message and no other completion were taken in the 12 cycles
+  before it (completions on other links in its own cycle are allowed);
+* every task whose descriptor was taken before it has completed by then;
+* no descriptor is taken in the 12 cycles after it;
+* since the last core reset at most four different output ranges whose starts
+  agree with it in bits 7 to 0 have completed, and none of them after it.
+
+The directory holds four ranges for each value of start bits 7 to 0. Every
+task makes one lookup when it is chosen, and the insert of a completed range
+waits for two cycles without a lookup. A lookup misses only when the insert of
+its range was dropped because the previous insert of the same link was still
+waiting, when the insert of its range or of another range of its set has not
+yet been written, or when a later range of its set has replaced it. A task
+that misses goes, as in every case that the rules above do not cover, to the
+lowest-numbered idle enabled PE of its type, and its inputs are moved by DMA.
+A miss costs performance only, never correctness.
 
 Slots are placed from the PE's ring pointer, in the order ``in0`` (on a miss),
 ``in1`` (when used) and ``out``. A run starts at the pointer if it fits below
@@ -631,8 +647,9 @@ Requests that meet
        after that message has been taken. If a fence leaves a selected task
        with no idle enabled PE, the task returns to the ready tasks.
    * - Insert and lookup on one directory set
-     - Inserts wait for a cycle with no lookup. A lookup never sees a
-       half-written set, and misses where an insert is still waiting.
+     - An insert is written after two cycles in a row with no lookup. A
+       lookup never sees a half-written set, and misses where an insert is
+       still waiting.
    * - Slot free and slot allocation on one PE
      - A PE's slots are freed at the edge that takes its completion, and an
        allocation for the next task on that PE sees them free.

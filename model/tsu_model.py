@@ -25,6 +25,8 @@ WAW = 4
 
 HELD = 0
 FENCE_STEPS = 24
+QUIET_GROUPS = range(8, 12)
+QUIET_GROUPS_END = 12
 
 
 def range_end(start, length):
@@ -463,7 +465,7 @@ def build_locality():
     # high in the address space, and a reader of that output must not be sent
     # to the stale copy.
     for step, counts in enumerate(sweep_fillers()):
-        group = 8 + 2 * step
+        group = QUIET_GROUPS_END + 2 * step
         for pe_type, count in enumerate(counts):
             for _ in range(count):
                 case.add(0, pe_type, duration=60, group=group)
@@ -481,6 +483,28 @@ def build_locality():
             case.add(0, (consumer.pe_type + 1) % 4, out=(consumer.out[0] + 1, consumer.out[1]), duration=16,
                      group=group + 1)
             case.add(0, consumer.pe_type, in0=consumer.out, out=case.fresh(8), duration=16, group=group + 1)
+
+    # quiet directory cases, run first after bring-up so that their sets are empty
+    # Group 8 completes four producers in one cycle into one set, so four inserts
+    # wait at once and fill ways 0 to 3. Group 10 fills another set one quiet
+    # completion at a time, in the type order 2, 0, 3, 1. Groups 9 and 11 read
+    # each output as in0 and must hit.
+    for group, quiet_set, order, base in ((8, 0x5A, range(4), 0xC0000), (10, 0xA5, (2, 0, 3, 1), 0xC2000)):
+        producers = []
+        for way, pe_type in enumerate(order):
+            length = (8, 20, 33, 64)[way] if group == 8 else 4 + 9 * way
+            out = (base + 0x100 * (way + 1) + quiet_set, length)
+            producers.append(case.add(pe_type, pe_type, in0=case.fresh(case.random.randint(1, 64)), out=out,
+                                      duration=HELD if group == 8 else 24, group=group))
+        for producer in producers:
+            case.add(producer.pe_type, producer.pe_type, in0=producer.out,
+                     in1=case.fresh(case.random.randint(1, 16)) if producer.pe_type % 2 == 0 else False,
+                     out=case.fresh(case.random.randint(1, 16)), duration=16, group=group + 1)
+    quiet = [task for task in case.tasks if task.group in QUIET_GROUPS]
+    for task in case.tasks:
+        if task.group not in QUIET_GROUPS and any(overlap(mine, theirs) for mine in [t.out for t in quiet]
+                                                  for theirs in task.inputs() + [task.out]):
+            raise ValueError(f"{case.name}: task {task.ident} touches a range of the quiet directory cases")
     return case
 
 

@@ -517,7 +517,8 @@ module tsu_tb
   // a consumer woken by its producer's completion takes that PE, unless its runs would cover the buffer
   int shortcuts_checked;
 
-  task automatic check_pair(input int producer, input int consumer);
+  // the consumer's in1 and out runs, placed from the pointer that the producer left, against its buffer
+  function automatic bit covers_buffer(input int producer, input int consumer);
     int position;
     int first;
     int buffer;
@@ -534,6 +535,12 @@ module tsu_tb
     end
     first = position + slots_for(out_length(consumer)) <= SLOTS ? position : 0;
     clash |= runs_overlap(first, slots_for(out_length(consumer)), buffer, buffer_slots);
+    return clash;
+  endfunction
+
+  task automatic check_pair(input int producer, input int consumer);
+    bit clash;
+    clash = covers_buffer(producer, consumer);
     shortcuts_checked += int'(!clash);
     if (!clash && (u_sb.task_pe[consumer] != u_sb.task_pe[producer] || u_sb.task_message[consumer][109]))
       fail($sformatf("task %0d, woken by task %0d with its output as in0, went to PE %0d with in0_dma %b, not to PE %0d without DMA",
@@ -583,9 +590,81 @@ module tsu_tb
     wait_group_done(group);
   endtask
 
+  // a consumer of a range left by a quiet completion must hit in the directory
+  task automatic check_hit(input int producer, input int consumer);
+    if (covers_buffer(producer, consumer))
+      fail($sformatf("case %s: task %0d places a run over the buffer of task %0d", test, consumer, producer));
+    if (u_sb.task_pe[consumer] != u_sb.task_pe[producer] || u_sb.task_message[consumer][109]
+        || u_sb.task_message[consumer][54:49] != u_sb.task_message[producer][80:75])
+      fail($sformatf("task %0d missed in the directory: it went to PE %0d with in0_dma %b and in0 slot %0d, not to PE %0d at slot %0d",
+                     consumer, u_sb.task_pe[consumer], u_sb.task_message[consumer][109],
+                     u_sb.task_message[consumer][54:49], u_sb.task_pe[producer], u_sb.task_message[producer][80:75]));
+  endtask
+
+  // the producers' completion is quiet: no message taken in the 12 cycles before it and
+  // nothing in flight after it. The cases sit at that limit.
+  task automatic expect_quiet(input int producers);
+    int done;
+    done = u_sb.done_cycle[group_first[producers]];
+    if (outstanding != 0 || u_desc.pending() != 0)
+      fail($sformatf("group %0d: %0d tasks still in flight after the completion, %0d not sent",
+                     producers, outstanding, u_desc.pending()));
+    for (int id = group_first[producers]; id < group_first[producers] + group_size[producers]; id++)
+      if (u_sb.done_cycle[id] == done && done - u_sb.handshake_cycle[id] < 13)
+        fail($sformatf("group %0d: task %0d was taken by its PE %0d cycles before the quiet completion",
+                       producers, id, done - u_sb.handshake_cycle[id]));
+  endtask
+
+  task automatic expect_hits(input int producers, input int completed);
+    int consumer;
+    for (int index = 0; index < group_size[producers]; index++) begin
+      consumer = group_first[producers + 1] + index;
+      if (u_sb.accepted_cycle[consumer] - completed < 13)
+        fail($sformatf("task %0d was taken %0d cycles after the quiet completion", consumer,
+                       u_sb.accepted_cycle[consumer] - completed));
+      check_hit(group_first[producers] + index, consumer);
+    end
+  endtask
+
+  // quiet completions fill ways 0 to 3 of a set, and every consumer must hit
+  task automatic quiet_directory();
+    int first;
+
+    // four producers complete in one cycle, so four inserts wait at once
+    first = group_first[8];
+    send_group(8);
+    wait_group_seen(8);
+    wait_cycles(12);
+    release_group(8);
+    wait_group_done(8);
+    for (int index = 1; index < 4; index++)
+      if (u_sb.done_cycle[first + index] != u_sb.done_cycle[first])
+        fail("the four quiet producers did not complete in one cycle");
+    expect_quiet(8);
+    wait_cycles(12);
+    send_group(9);
+    wait_group_done(9);
+    expect_hits(8, u_sb.done_cycle[first]);
+
+    // one quiet completion at a time into another set, then four lookups in a row
+    for (int id = group_first[10]; id < group_first[10] + group_size[10]; id++) begin
+      u_desc.push(id);
+      wait_done(id);
+      if (outstanding != 0 || u_sb.done_cycle[id] - u_sb.handshake_cycle[id] < 13
+          || (id > group_first[10] && u_sb.accepted_cycle[id] - u_sb.done_cycle[id - 1] < 13))
+        fail($sformatf("quiet producer %0d does not meet the quiet conditions", id));
+      wait_cycles(12);
+    end
+    send_group(11);
+    wait_group_done(11);
+    expect_hits(10, u_sb.done_cycle[group_first[10] + group_size[10] - 1]);
+    $display("quiet directory hits 8 of 8");
+  endtask
+
   task automatic run_locality();
     int hits;
     shortcuts_checked = 0;
+    quiet_directory();
 
     // producers complete one at a time
     send_group(0);
@@ -637,9 +716,9 @@ module tsu_tb
     check_shortcut(7);
 
     // sweep over entries and PEs
-    for (int group = 8; group < int'(case_info[7]); group += 2)
+    for (int group = 12; group < int'(case_info[7]); group += 2)
       sweep_step(group);
-    $display("locality sweep of %0d steps, %0d consumers held to the completing PE", (int'(case_info[7]) - 8) / 2,
+    $display("locality sweep of %0d steps, %0d consumers held to the completing PE", (int'(case_info[7]) - 12) / 2,
              shortcuts_checked);
   endtask
 
