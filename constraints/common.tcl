@@ -23,8 +23,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports {reg_rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {reg_rst_n ref_rst_n}]
-
-# pll lock
-# LOCK is asynchronous and its view has no arc, so it is given ref_clk as a launch clock
-# only to bring it under the ref_clk to reg_clk bound on the way to its synchronizer
-set_input_delay -clock ref_clk 0 [get_pins u_pll/LOCK]

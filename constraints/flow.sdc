@@ -79,11 +79,6 @@ set_max_delay 8000 -ignore_clock_latency -from [get_ports {reg_rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {reg_rst_n ref_rst_n}]
 
 
-# pll lock
-# LOCK is asynchronous and its view has no arc, so it is given ref_clk as a launch clock
-# only to bring it under the ref_clk to reg_clk bound on the way to its synchronizer
-set_input_delay -clock ref_clk 0 [get_pins u_pll/LOCK]
-
 # crossings between core_clk and reg_clk
 # the enable mask, status and core_run handshakes hold their data stable until the request has
 # passed a two-flop synchronizer, so each path is bounded to 1000 ps, just under one core_clk
@@ -94,8 +89,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # crossings between reg_clk and ref_clk
-# the pll control handshake holds its data stable the same way, and LOCK, given ref_clk as
-# its launch clock, reaches only its two-flop synchronizer, so each path is
+# the pll control handshake holds its data stable the same way, and LOCK, launched on ref_clk
+# by the pll's view, reaches only its two-flop synchronizer, so each path is
 # bounded to 8000 ps, just under one ref_clk period, with no hold check
 set_max_delay 8000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks ref_clk]

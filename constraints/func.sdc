@@ -60,8 +60,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # crossings between reg_clk and ref_clk
-# the pll control handshake holds its data stable the same way, and LOCK, given ref_clk as
-# its launch clock, reaches only its two-flop synchronizer, so each path is
+# the pll control handshake holds its data stable the same way, and LOCK, launched on ref_clk
+# by the pll's view, reaches only its two-flop synchronizer, so each path is
 # bounded to 8000 ps, just under one ref_clk period, with no hold check
 set_max_delay 8000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks ref_clk]

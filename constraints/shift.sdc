@@ -32,7 +32,7 @@ set_max_delay 8000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_pi
 set_false_path -hold -from [get_clocks scan_clk] -to [get_pins {u_pll/EN u_pll/FBDIV*}]
 
 # pll lock
-# LOCK, given ref_clk as its launch clock, reaches only its two-flop synchronizer, which shifts on
+# LOCK, launched on ref_clk by the pll's view, reaches only its two-flop synchronizer, which shifts on
 # scan_clk here, so it is bounded to just under one ref_clk period with no hold check
 set_max_delay 8000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks scan_clk]

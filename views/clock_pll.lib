@@ -134,10 +134,28 @@ library (clock_pll) {
     /* LOCK changes with no relation to any clock and is read through a synchronizer */
     pin (LOCK) {
       direction : output;
-      asynchronous : true;
       max_capacitance : 46.08;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
+      /* LOCK is asynchronous to every clock of the block and the datasheet gives it no delay.
+         Its lock detector runs on REFCLK, so this arc of no delay only gives the path a launch
+         clock, which lets the SDC bound the crossing into the register domain. */
+      timing () {
+        related_pin : "REFCLK";
+        timing_type : rising_edge;
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
+        }
+        rise_transition (scalar) {
+          values ("20");
+        }
+        fall_transition (scalar) {
+          values ("20");
+        }
+      }
     }
   }
 }
