@@ -25,6 +25,7 @@ ORFS_VARS += PLL_LEF=$(abspath $(PLL_VIEWS)/clock_pll.lef) PLL_LIB=$(abspath $(P
 endif
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
+.PHONY: cts grt route final gds clock-check layout-checks netlist scan-shift stage-checks-bad
 .PHONY: synth floorplan place ci-flow ci-stage floorplan-check floorplan-check-bad flow-checks-bad clean \
   ci bench signoff-function early cases model xcheck xcheck-bad xcheck-netlist checks-fail-on-bad-input
 
@@ -40,6 +41,45 @@ place: floorplan
 	$(ORFS) place
 	$(ORFS) do-place-report
 	$(ORFS) do-placement-checks
+
+# Stages after placement. Each restarts from the database of the stage before,
+# so a placement from elsewhere can be copied into the variant and taken on.
+cts:
+	$(ORFS) do-cts-stage
+
+grt:
+	$(ORFS) do-grt-stage
+
+route:
+	$(ORFS) do-route-stage
+
+final:
+	$(ORFS) do-final-stage
+
+gds:
+	$(ORFS) do-gds-stage
+
+clock-check:
+	$(ORFS) do-check-clock
+
+layout-checks:
+	$(ORFS) do-layout-checks
+
+# scan shift through every chain, on the final netlist unless NETLIST_ODB names
+# another stage's database
+NETLIST_ODB ?= 6_final.odb
+SCAN_NETLIST = $(BUILD_DIR)/objects/asap7/tsu/$(FLOW_VARIANT)/$(basename $(NETLIST_ODB))_netlist.v
+netlist:
+	$(ORFS) do-netlist NETLIST_ODB=$(NETLIST_ODB)
+
+scan-shift: netlist
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# each check of the stages after placement is shown to fail on its bad case
+stage-checks-bad: netlist
+	$(ORFS) do-check-clock-bad
+	$(ORFS) do-layout-checks-bad
+	scripts/scan_shift.sh --bad $(SCAN_NETLIST)
 
 # CI stage: synthesis, floorplan and global placement with the flow checks and
 # the floorplan check, in a variant of its own. Placement there is not timing
@@ -89,7 +129,7 @@ cases:
 
 # Murphi models of the protocol and the pipeline; not part of CI
 model:
-	$(MAKE) --no-print-directory -C murphi
+	$(MAKE) --no-print-directory -C murphi model
 
 xcheck:
 	scripts/xcheck.sh

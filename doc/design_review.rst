@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case are listed. R1 to R10 are the findings of that
 review, R11 to R16 come from a second reading of the plan against the
-requirements, and R17 to R20 were found while the specification was derived.
+requirements, and R17 to R20 were found while the specification was derived, and R21 to R25
+while the design was built and checked.
 A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
 
 .. list-table::
@@ -128,7 +129,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - high
      - The registered output ``disp_rst_n`` is 0 whenever the core domain is
        in reset, and the PE array and the DMA engine reset from it.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=reg_reset``
    * - R12
      - A fence could remove the only PE that a task between E1 and E3 had been
        selected for. With one idle FFT engine, a selected FFT task reached E3
@@ -162,14 +163,14 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - Fixed in the interface. The dispatch message flags the inputs that
        come by DMA, the DMA command carries the tag, and a PE must not start
        before its flagged inputs have arrived.
-     - ``+test=credits``
+     - ``+test=stall`` (``dma_ready`` held low)
    * - R16
      - Woken-first selection could starve an older ready task. Chains of
        woken DSP tasks took the DSP PEs cycle after cycle, and an independent
        ready DSP task was never selected.
      - medium
      - A ready task passed over eight times by woken tasks goes next.
-     - ``+test=starve``
+     - ``+test=wakeup`` (its last case)
    * - R17
      - The starvation bound can push a four-task wake-up past 9. Eight
        completions in cycles -8 to -1 each wake one task, and each selection
@@ -186,10 +187,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        DSP tasks are admitted, never selected, and fill all 32 entries, so
        admission stops and the FFT tasks wait while the FFT engines are idle.
      - medium
-     - Open. Either A0 passes over a carrier whose head task has no enabled
-       PE of its type, or software must not fence every PE of a type while
-       tasks of that type are queued. The interface must state the outcome.
-     - ``+test=fence`` with this case added
+     - Software must keep at least one PE of each type enabled, which the
+       interface states (Requests that meet). The block does not enforce it.
+     - none; a rule for software
    * - R19
      - The plan balanced port registers only within each edge, but sign-off
        holds each port register near the mean arrival of all the clock's
@@ -207,9 +207,58 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        the count only when a completion is dropped, so the register still
        reads 3 instead of the count since the last core reset.
      - low
-     - Open. Proposed: the core sends its count once when its reset ends,
-       before ``CORE_READY`` rises. The interface must state it.
-     - ``+test=resets``, reading the register after each core reset
+     - The core sends its count once when its reset ends, before
+       ``CORE_READY`` rises, and the register domain takes a count only while
+       ``CORE_RUN`` is 1 (the interface, Register map).
+     - ``+test=core_reset``, reading the register after each core reset
+
+   * - R21
+     - The register port acted on the core's handshake outputs before the
+       core had a clock to reset them. In the synthesized netlist, from an
+       unknown start, ``mask_req`` and ``STALE_COMPLETIONS`` became unknown
+       after ``reg_rst_n``, and ``CORE_READY`` never rose.
+     - high
+     - The register domain starts a mask transfer and takes a stale count
+       only while ``CORE_RUN`` is 1.
+     - ``scripts/xcheck.sh`` on the netlist; gate simulation from all ones
+   * - R22
+     - The free-mask file did not serve the function. A PE runs one task at a
+       time and a completion frees its whole row, so the mask read in E3 was
+       always all free, its data fed only its own write-back, and synthesis
+       removed the macro.
+     - medium
+     - Slot runs are placed from the mask row read in E3, which keeps the
+       macro. The mask still never holds a used slot when it is read, so a
+       fault in its write data cannot be seen at the ports (mutant survivors
+       6 and 19 of the mutant check).
+     - ``+test=workload`` and every run with slot checks
+   * - R23
+     - The directory is nearly redundant. A hit is accepted only if the PE's
+       own record of its last output matches, and those records alone could
+       find every hit.
+     - low
+     - Kept as the plan states: the directory names the candidate PE, which
+       saves a compare of ``in0`` against all 32 records. Hits in quiet cases
+       are required by the interface and tested.
+     - ``+test=locality``
+   * - R24
+     - Directory inserts can starve. An insert needs two cycles without a
+       lookup, and a carrier draining a backlog looks up every other cycle,
+       so its lookups of those sets miss. Performance only.
+     - low
+     - Open.
+     - none
+   * - R25
+     - The E1 path from the east completion registers to the selection, and
+       the admission paths, miss the period by hundreds of picoseconds at
+       placement. The completion registers sit at the east edge and the
+       matrix about 170 um away.
+     - high
+     - Open; three RTL attempts are recorded in ``runs/``. The next step is a
+       floorplan that puts the directory, free-mask and payload files in a
+       block against the east strip rather than a row across the middle, so
+       that the matrix can sit near the east ports.
+     - ``runs/rtl-timing-1.rst`` and its successors
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

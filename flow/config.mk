@@ -71,4 +71,27 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE = *sync* u_core_reset.* u_reg_reset.* u_ref_reset.*
 
+# clock tree
+# SRAM clock pins are taken off before the tree and hung on it after, and the
+# constraints are read again there with the built tree (CLOCK_TREE_SDC).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder puts the clock gates on a macro tree, and balancing that
+# against the register tree crashes (signal 11 in LatencyBalancer) on a clock
+# that starts at an instance pin, so the balancing is left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(FLOW_SDC)
+export HOLD_SLACK_MARGIN = 15
+# setup, hold or none, after the tree and at global route
+export REPAIR_TIMING ?= setup hold
+export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
 include $(FLOW_DIR)/steps.mk

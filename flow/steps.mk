@@ -49,3 +49,71 @@ do-check-floorplan-bad:
 	  grep -q "^FAIL $$rule:" $(REPORTS_DIR)/floorplan_check_bad.log || { echo "bad case not caught: $$rule"; exit 1; }; \
 	done
 	@echo "floorplan check failed on the bad case as expected"
+
+# stages after placement, each restarted from the database of the one before
+.PHONY: do-cts-stage do-grt-stage do-route-stage do-final-stage do-gds-stage
+# The clock check is reported here but does not stop the stage, so that a
+# design that misses it can still be taken to GDS; make clock-check judges it.
+do-cts-stage:
+	$(MAKE) --no-print-directory do-cts
+	-$(MAKE) --no-print-directory do-check-clock CLOCK_CHECK_ODB=4_cts.odb
+
+do-grt-stage:
+	$(MAKE) --no-print-directory do-grt
+
+do-route-stage:
+	$(MAKE) --no-print-directory do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+do-final-stage:
+	$(MAKE) --no-print-directory do-finish
+	-$(MAKE) --no-print-directory do-layout-checks
+
+do-gds-stage:
+	$(MAKE) --no-print-directory do-gds
+
+# project checks on the layout
+CLOCK_CHECK_ODB ?= 6_final.odb
+CLOCK_CHECK_SPEF ?= $(if $(filter 6_final.odb,$(CLOCK_CHECK_ODB)),$(RESULTS_DIR)/6_final.spef)
+CLOCK_CHECK_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+.PHONY: do-check-clock do-layout-checks
+do-check-clock:
+	(failed=0; for corner in slow fast; do \
+	  CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_ODB=$(RESULTS_DIR)/$(CLOCK_CHECK_ODB) CLOCK_CHECK_SDC=$(CLOCK_CHECK_SDC) \
+	    CLOCK_CHECK_SPEF=$(CLOCK_CHECK_SPEF) $(CHECK_CMD) $(PROJECT_DIR)/scripts/check_clock.tcl || failed=1; \
+	done; exit $$failed) 2>&1 | tee $(REPORTS_DIR)/clock_check.log
+
+do-layout-checks:
+	status=0; \
+	$(MAKE) --no-print-directory do-check-clock CLOCK_CHECK_ODB=6_final.odb || status=1; \
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_vt.py $(RESULTS_DIR)/6_final.v 2>&1 | tee $(REPORTS_DIR)/vt_check.log || status=1; \
+	$(OPENROAD_EXE) -no_splash -exit -python $(PROJECT_DIR)/scripts/check_floorplan.py \
+	  --floorplan $(RESULTS_DIR)/2_floorplan.odb --placed $(RESULTS_DIR)/6_final.odb --routed \
+	  --settings $(FLOW_DIR)/config.mk 2>&1 | tee $(REPORTS_DIR)/layout_check.log || status=1; \
+	exit $$status
+
+# netlist of a stage database, for the scan shift simulation
+NETLIST_ODB ?= 6_final.odb
+.PHONY: do-netlist
+do-netlist:
+	echo "read_db $(RESULTS_DIR)/$(NETLIST_ODB); write_verilog $(OBJECTS_DIR)/$(basename $(NETLIST_ODB))_netlist.v" \
+	  | $(OPENROAD_EXE) -no_splash -exit
+
+# each layout check is shown to fail on its bad case
+.PHONY: do-check-clock-bad do-layout-checks-bad
+do-check-clock-bad:
+	BAD_INPUT=$(RESULTS_DIR)/4_cts.odb BAD_OUTPUT=$(OBJECTS_DIR)/clock_bad.odb \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/tests/cases/clock_slow_branch.tcl > $(LOG_DIR)/clock_bad.log 2>&1
+	! CLOCK_CHECK_CORNER=slow CLOCK_CHECK_ODB=$(OBJECTS_DIR)/clock_bad.odb CLOCK_CHECK_SDC=$(CLOCK_CHECK_SDC) \
+	  $(CHECK_CMD) $(PROJECT_DIR)/scripts/check_clock.tcl > $(REPORTS_DIR)/clock_check_bad.log 2>&1
+	grep "^FAIL insertion/slow" $(REPORTS_DIR)/clock_check_bad.log
+	@echo "clock check failed on the bad case as expected"
+
+do-layout-checks-bad:
+	! $(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_vt.py $(PROJECT_DIR)/tests/cases/vt_slvt_heavy.v
+	BAD_INPUT=$(RESULTS_DIR)/$(PLACED_ODB) BAD_OUTPUT=$(OBJECTS_DIR)/keepout_wire_bad.odb \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/tests/cases/keepout_wire_bad.tcl > $(LOG_DIR)/keepout_wire_bad.log 2>&1
+	! $(OPENROAD_EXE) -no_splash -exit -python $(PROJECT_DIR)/scripts/check_floorplan.py \
+	  --floorplan $(RESULTS_DIR)/2_floorplan.odb --placed $(OBJECTS_DIR)/keepout_wire_bad.odb --routed \
+	  --settings $(FLOW_DIR)/config.mk > $(REPORTS_DIR)/layout_check_bad.log 2>&1
+	grep "^FAIL pll_keepout_wires" $(REPORTS_DIR)/layout_check_bad.log
+	@echo "layout checks failed on the bad cases as expected"

@@ -174,6 +174,41 @@ def check_keepout(report, block, settings, legal):
                   f"{len(shapes)} core supply shapes on M1-M7 in the keep-out" + (f", first {shapes[0]}" if shapes else ""))
 
 
+def check_keepout_wires(report, block, settings):
+    keepout = keepout_of(block, float(settings["PLL_HALO_UM"]))
+    pll = pll_of(block)
+    own = {iterm.getNet().getName() for iterm in pll.getITerms() if iterm.getNet() is not None}
+    intruders = []
+    routed = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None:
+            continue
+        routed += 1
+        if net.getName() in own:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        found = None
+        while found is None and paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                layer = shape.getTechVia().getBottomLayer() if shape.isVia() else shape.getTechLayer()
+                if layer is None or layer.getName() not in KEEPOUT_LAYERS:
+                    continue
+                box = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                if overlaps(box, keepout):
+                    found = f"{net.getName()} on {layer.getName()}"
+                    break
+        if found:
+            intruders.append(found)
+    report.result("pll_keepout_wires", routed > 0 and not intruders,
+                  f"{routed} routed nets, {len(intruders)} other than the PLL's own on M1-M7 in the keep-out"
+                  + (f", first {intruders[0]}" if intruders else ""))
+
+
 def edge_of(block, bterm):
     die = block.getDieArea()
     box = bterm.getBBox()
@@ -392,6 +427,7 @@ def main():
     parser.add_argument("--placed", required=True, help="database after placement with scan stitched")
     parser.add_argument("--settings", action="append", required=True, help="flow settings, later files win")
     parser.add_argument("--global-placement", action="store_true", help="the placed database is not legalized yet")
+    parser.add_argument("--routed", action="store_true", help="the placed database is routed: judge its wires too")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -400,6 +436,8 @@ def main():
     check_utilization(report, floorplan, settings)
     placed = load(args.placed)
     check_keepout(report, placed, settings, not args.global_placement)
+    if args.routed:
+        check_keepout_wires(report, placed, settings)
     check_pins(report, placed, settings)
     check_macros(report, placed)
     check_layers(report, placed, settings)
