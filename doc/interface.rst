@@ -215,7 +215,9 @@ is 1 and bit ``desc_carrier`` of ``desc_ready`` is 1. A dispatch message on
 link ``t`` is taken where ``disp_valid[t]`` and ``disp_ready[t]`` are both 1,
 and a DMA command where ``dma_valid`` and ``dma_ready`` are both 1. A valid
 output holds its data until it is taken. ``desc_ready[c]`` is 1 while queue
-``c`` has room, and does not depend on ``desc_valid`` in the same cycle.
+``c`` has room, and does not depend on ``desc_valid`` in the same cycle. It is
+computed from registers a cycle ahead, so it may fall a cycle before the queue
+is full, and a sender must not count on a fixed number of free places.
 
 Completion links have no ready. A completion on link ``t`` is taken at every
 edge where ``cmpl_valid[t]`` is 1, on all four links in one cycle if need be.
@@ -637,12 +639,18 @@ Requests that meet
        chosen for it from the next cycle.
    * - Completions on several links in one cycle
      - All are taken. Their order against each other is free.
+   * - A stale completion and a valid one in one cycle
+     - The stale one is dropped and counted. Tasks woken in that cycle are
+       selected from the next cycle on, so their wake-up is one cycle longer.
    * - Several ready tasks of one type
      - Tasks woken by a completion go first, oldest first, and then other
        ready tasks, oldest first. A ready task that has been passed over
        eight times by woken tasks goes next.
    * - Fence and dispatch on one PE
-     - A task that has not yet been given a PE is never given a fenced one. A
+     - A task that has not yet been given a PE is never given a fenced one.
+       The credits see a new mask a cycle after the core takes it, so a task
+       may still be selected for the type in that cycle and is then handled
+       as below. A
        task already given the PE is sent to it, and the fence is acknowledged
        after that message has been taken. If a fence leaves a selected task
        with no idle enabled PE, the task returns to the ready tasks.

@@ -17,15 +17,16 @@ edge" of a stage is the rising edge that ends it.
    * - Module
      - Holds
    * - ``intake``
-     - north input register, staging register, queue pair and head register
-       of each carrier, ``desc_ready``, carrier round-robin
+     - north input register, staging register, queue pair and two head
+       places of each carrier, ``desc_ready``, carrier round-robin
    * - ``depcheck``
-     - admission register, window entries with their ranges, state,
-       dependency matrix and age order, selection
+     - admission register and its range copies, window entries with their
+       ranges, state, dependency matrix and age order, selection, E2 register
    * - ``retire``
-     - east input register, completion check, stale completion count
+     - east input register, task running on each PE, completion check, stale
+       completion count
    * - ``dispatcher``
-     - stage registers E2 to E5, payload files, PE choice, credits, link and
+     - stage registers E3 to E5, payload files, PE choice, credits, link and
        DMA FIFOs
    * - ``pe_table``
      - busy flag and output record of each PE
@@ -60,8 +61,11 @@ registers.
    * - ``in1`` used, PE type
      - 1, 2
      - A1
-   * - slots of ``in0``, ``in1``, ``out``, less one
-     - 4 each
+   * - ``in0`` length less one
+     - 7
+     - A1
+   * - slots of ``in1`` (0 when unused), of ``out``, and of both
+     - 5, 5, 6
      - A1
    * - state
      - 5 flags
@@ -81,9 +85,6 @@ registers.
    * - output overwritten
      - 1
      - A1 (0), A1 of a later task
-   * - PE
-     - 5
-     - E3
 
 The range registers of an entry share one clock gate, which is enabled only
 at the entry's admission. The age order is a triangular matrix of
@@ -133,10 +134,10 @@ Admission
      - north input register
    * - I2
      - north input register, staging register, queue read data
-     - queue pair, staging register, head register
+     - queue pair, staging register, head places
    * - A0
-     - head registers, free entries, entries freed by E1 in the same cycle
-     - admission register (descriptor, three range ends, chosen entry)
+     - head places, free entries, completions taken by E1 in the same cycle
+     - admission register (descriptor, three range ends, slot counts)
    * - A1
      - admission register, ranges and state of every entry, E1 column clear
      - entry ranges, state, row, age order, payload files, output overwritten
@@ -144,50 +145,63 @@ Admission
 
 The north input register takes every cycle with no enable and records
 whether a transfer took place. The descriptor that it holds goes, at the
-next edge, to exactly one of three places: the head register, the queue pair
-or the carrier's staging register. The carrier's descriptors are ordered
-queue, staging register, input register, oldest first.
+next edge, to exactly one of three places: a head place, the queue pair or
+the carrier's staging register. The carrier's descriptors are ordered head
+places, queue, staging register, input register, oldest first.
 
-Each carrier's queue pair (two ``queue_ram``, low and high 64 bits) has one
-port and makes one access a cycle. A read is issued when the queue holds a
-descriptor, the head register is empty or is taken by A0 in that cycle, and
-no read is already in flight. The read data is written into the head register
-at the next edge. A write is made when there is no read. It takes the oldest
-descriptor not yet in the queue (staging register first, then the input
-register). When the queue is empty and no read is in flight, that descriptor
-goes straight into a free head register instead. A descriptor that can be
-neither written nor moved waits in the staging register.
+Each carrier has two head places, used as a ring, and the older valid one is
+the carrier's head. Each carrier's queue pair (two ``queue_ram``, low and high
+64 bits) has one port and makes one access a cycle. A read is issued when the
+queue holds a descriptor, at most one head place is valid, and no read is
+already in flight. The read data is written into the next head place at the
+next edge. A place that A0 takes in the same cycle is not counted as free, so
+neither the read nor the queue address depends on admission. A write is made
+when there is no read. It takes the oldest descriptor not yet in the queue
+(staging register first, then the input register). When the queue is empty,
+no read is in flight and a head place is free, that descriptor goes straight
+into the head place instead. A descriptor that can be neither written nor
+moved waits in the staging register.
 
-The head register is filled at the edge after the read, and A0 can take it in
-the cycle after that. One carrier therefore admits a task every two cycles
-while its queue holds descriptors, and one a cycle when its descriptors reach
-the head register directly. Two or more carriers with work admit one task a
-cycle.
+A head place is filled at the edge after the read, and A0 can take it in the
+cycle after that. Reads are never issued in two cycles in a row for one
+carrier, so one carrier admits a task every two cycles while its queue holds
+descriptors, and one a cycle when its descriptors reach the head places
+directly. Two or more carriers with work admit one task a cycle.
 
 ``desc_ready[c]`` is a register reset by ``port_rst``. A carrier holds at
-most 258 descriptors (256 in the queue, one in the head register or in
-flight from the queue, one in the staging register), and the descriptor in the
-north input register must always have a place at the next edge. The register
-is loaded with
+most 259 descriptors (256 in the queue, two in the head places or in flight
+from the queue, one in the staging register), and the descriptor in the north
+input register must always have a place at the next edge. The register is
+loaded from registers only, so that neither admission nor a completion in the
+same cycle reaches it:
 
-``CORE_READY & (held <= 257) & !(staging_next & desc_ready[c])``
+``CORE_READY & (held <= 258) & !(staging_next & desc_ready[c])``
 
 where ``held`` is the sum of the queue count, the read in flight, the head
-register, the staging register after the edge, and ``desc_ready[c]`` itself,
-which stands for a descriptor that may be taken in the current cycle. The
-second term lowers ``desc_ready[c]`` for one cycle when the staging register
-is full and a descriptor may have arrived, because a read in the next cycle
-could leave both without a place. Reads are never issued in two cycles in a
-row for one carrier, so the staging register drains in the cycle after a
-read and the term lasts one cycle. ``desc_ready[c]`` does not depend on
-``desc_valid``.
+places, the staging register, the north input register when it holds a
+descriptor of the carrier, and ``desc_ready[c]`` itself, which stands for a
+descriptor that may be taken in the current cycle. Admission can only lower
+the count at the edge, so ``held`` bounds the count after it, and
+``desc_ready[c]`` falls at most one cycle earlier than an exact count would
+make it. The second term lowers ``desc_ready[c]`` for one cycle when the
+staging register is full after the edge and a descriptor may have arrived,
+because a read in the next cycle could leave both without a place. Reads are
+never issued in two cycles in a row for one carrier, so the staging register
+drains in the cycle after a read and the term lasts one cycle.
+``desc_ready[c]`` does not depend on ``desc_valid``.
 
-A0 chooses the carrier by round-robin among valid head registers, starting
-after the carrier admitted last. It admits while ``CORE_READY`` is 1 and an
-entry is free. The free entry is the lowest-numbered one that is Free or is
-freed by E1 in the same cycle, other than the entry that A1 is writing. A0
-computes the three range ends in 21 bits. The slot count less one of a range
-is bits 6 to 3 of its length less one.
+A0 chooses the carrier by round-robin among valid heads, starting after the
+carrier admitted last. It admits while ``CORE_READY`` is 1 and an entry is
+free: an entry is Free other than the one that A1 is writing, or a completion
+is taken by E1 in the same cycle. A1 writes the lowest-numbered Free entry,
+which includes the entries freed at the A0 edge, so the choice is made from
+registers in A1. The admission register loads whenever a head is offered,
+and its valid bit alone says whether the task was admitted. A0
+computes the three range ends in 21 bits and the slot counts of ``in1``,
+``out`` and both. The slot count less one of a range is bits 6 to 3 of its
+length less one. A range end adds the length to the low seven bits of the
+start, and their carry chooses between the upper bits and the upper bits plus
+one, which are formed beside the sum.
 
 A1 compares the task N in the admission register with every entry E in
 flight (not Free), with the ranges half-open.
@@ -206,7 +220,12 @@ flight (not Free), with the ranges half-open.
 
 Two ranges overlap when each start is below the other's end. Row bit E is
 the OR of the five conditions, AND E in flight, AND NOT the column clear of E
-in the same cycle. The row, the ranges, the state and both payload files are
+in the same cycle. Whether the row is zero is formed with the raw clear, and a
+column that only a stale completion names is added back last, so that the
+completion check ends the path. The admission register holds the three ranges of N four
+times, one copy for each quarter of the window, and each copy has its own
+clock gate, so that synthesis cannot merge the copies and each drives the
+comparators of one quarter. The row, the ranges, the state and both payload files are
 written at the A1 edge. A row of zeros puts the entry in Ready at that edge,
 so E1 can select it in the next cycle. The payload files (two
 ``payload_rf``, address = entry index) hold the whole descriptor, bits 63 to
@@ -215,7 +234,9 @@ that the row written is the hazard result at the admitting edge.
 
 Write-after-write results also set the output overwritten flag of each entry
 E that N's output overlaps, and N's output range is compared with the output
-record of every PE (PE records).
+record of every PE (PE records). A completion in the same cycle reads the
+flag as registered, and the record compare covers a task admitted at that
+edge.
 
 Wake-up
 -------
@@ -230,21 +251,21 @@ Wake-up
      - ``cmpl_valid``, ``cmpl_data``
      - east input register
    * - E1
-     - east input register, state and PE of every entry, rows, age order,
-       credits
+     - east input register, task running on each PE, state of every entry,
+       rows, age order, credit registers
      - state, rows (column clear), woken, passes, waker PE, PE busy flags,
-       pending frees, PE record valid bits, waiting inserts, E2 register
+       running tasks, pending frees, PE record valid bits, waiting inserts,
+       E2 register, credit registers
    * - E2
-     - selected entry's ranges, slots and waker PE, directory ways (read at
-       the E2 edge)
+     - selected entry's ranges, slot counts and waker PE, PE records and ring
+       pointers of the task's type, directory ways (read at the E2 edge)
      - E3 register
    * - E3
-     - directory read data, PE records, busy flags, enable mask, ring
-       pointers
-     - E4 register, PE busy flag, entry PE, free-mask read (at the E3 edge),
-       or a cancel
+     - directory read data, busy flags, enable mask, record valid bits
+     - E4 register, PE busy flag, free-mask read (at the E3 edge), or a
+       cancel
    * - E4
-     - free-mask read data, ring pointer, PE record slot
+     - free-mask read data, E4 register
      - free-mask write-back, ring pointer, payload read (at the E4 edge), E5
        register
    * - E5
@@ -252,15 +273,34 @@ Wake-up
      - link FIFO, DMA FIFO, PE record
 
 A completion on link ``t`` with tag ``i`` and PE ``pe`` is taken in E1 if
-entry ``i`` is Running on PE ``8t + pe``. The E1 edge then clears column
-``i`` in every row, frees the entry, marks the PE idle, sets the PE's pending
-free, sets or clears its record valid bit, and offers the PE's output range
-to the directory. Any other completion is stale. Stale completions are counted
-one cycle later into a 16-bit count that saturates at 0xFFFF.
+entry ``i`` is Running on PE ``8t + pe``. ``retire`` keeps, for each PE, the
+tag of the task that it runs and a running bit, both set by the dispatch
+handshake and the bit cleared by the completion, so the check is a 6-bit
+compare for each PE of the link, of which the PE field selects one. Entry
+``i`` is Running on PE ``p`` exactly when the bit of ``p`` is set and its tag
+is ``i``. The handshake is written into the table one cycle after it, from a
+register. A PE raises its completion no earlier than the cycle after the
+handshake, and E0 adds a cycle, so the table is always written before E1
+checks the completion. The E1 edge
+then clears column ``i`` in every row, frees the entry, marks the PE idle,
+sets the PE's pending free, sets or clears its record valid bit, and offers
+the PE's output range to the directory. Any other completion is stale. Stale
+completions are counted one cycle later into a 16-bit count that saturates at
+0xFFFF.
 
-The selection in E1 uses the rows with that cycle's clear applied. A task is
-eligible when it is Ready, or Waiting with its row cleared in this cycle, and
-its type has credit. Eligible tasks fall into three classes, taken in this
+The check is kept off the selection. The tags of the valid completions are
+decoded as they are into a raw clear, which drives the wake-up and the
+selection, while the checked clear drives every state update (rows, entry
+free, admission, PE tables). The two are equal unless a completion is stale.
+In a cycle with a stale completion the selection is cancelled, and no task
+leaves Waiting in it. A task whose row the checked clear has emptied leaves
+Waiting in the next cycle instead, because its row is then zero, and it
+records the waker PE of that cycle. A stale completion thus costs at most one
+selection cycle, and it does not occur in normal operation.
+
+The selection in E1 uses the rows with that cycle's raw clear applied. A task
+is eligible when it is Ready, or Waiting with its row cleared in this cycle,
+and its type has credit. Eligible tasks fall into three classes, taken in this
 order, each oldest first by the age order:
 
 1. starved: Ready, not woken, passed over eight times;
@@ -268,10 +308,20 @@ order, each oldest first by the age order:
 3. plain: Ready, not woken, passed over fewer than eight times.
 
 When a woken task is selected, every eligible plain task counts one pass, up
-to eight. A ready task passed over eight times therefore takes the next
+to eight. The pass is held in a pending bit and added to the count in the
+next cycle, and the classes use the count plus the pending bit, which is the
+same value, so that the selection drives one flop per entry. A ready task passed over eight times therefore takes the next
 selection for which its type has credit. One task is selected a cycle, so
 four tasks woken in one cycle leave in cycles 6 to 9 after the completion at
 the port, and a fifth in cycle 10.
+
+Only the tasks woken in the cycle depend on the completions. The oldest
+starved and plain tasks, and for each entry whether an older woken Ready task
+exists, come from registers. The path that follows the raw clear is the row
+test (the row AND NOT the clear, reduced by NOR), the find-first of the
+newly woken tasks over the age order, and the final choice. E1 registers the
+selection as a one-hot vector, and E2 forms the index and type from it and
+reads the entry with AND-OR trees.
 
 Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
 
@@ -289,6 +339,15 @@ Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
 
 A task in E4 or E5 already holds its PE, since E3 marks it busy. Every task
 counts against the DMA FIFO, because E1 cannot know whether it will hit.
+
+Credits come from registers. Each edge loads three versions of the next
+cycle's credits, from the counts, FIFO pushes and pops, busy flags and
+completions of the cycle: for no selection, for a selection of the type and
+for a selection of another type. In the next cycle the task in E2, which is
+that selection, chooses the version. The credits equal the conditions above,
+except that they see a change of the enable mask one cycle late. A task
+selected in that cycle for a PE just fenced is cancelled in E3, as for any
+fence after E1.
 
 PE choice
 ---------
@@ -309,12 +368,20 @@ and length equal ``in0`` and no insert to that set was waiting at the lookup.
 A PE is fresh for a task when its output record is valid, the record's start
 and length equal the task's ``in0``, and the runs that E4 will place for
 ``in1`` and ``out`` from the PE's ring pointer do not overlap the record's
-slots. These checks use flops only, so they run beside the macro access, and
-the directory read data feeds only the tag compare and the way choice before
-the free-mask read address.
+slots. E2 compares the range and the runs for all 32 PEs and registers one
+bit for each, so that the task's type only selects among the results in E3.
+A PE's pointer, record and slots change only between the E3 that chooses it
+and its completion, so the results taken at E2 still hold at E3 for every PE
+that is idle there. E3 adds the busy flag, the enable bit and the record
+valid bit. The runs test compares the task's slot counts with the PE's room below
+slot 64, the distance from the pointer to the buffer and the buffer's first
+and last slots, so no adder follows the entry read. The directory read data
+feeds only the tag compare and a one-hot way and PE choice before the busy
+flags and the free-mask read address.
 
 The chosen PE is marked busy at the E3 edge and its record valid bit is
-cleared. If no PE of the type is idle and enabled (a fence removed it after
+cleared. E3 hands the chosen PE's ring pointer and record slot to E4, with the
+run lengths and their sums for both outcomes of the hit. If no PE of the type is idle and enabled (a fence removed it after
 E1), the task returns to Ready and its credit is released, since credits
 count stage registers.
 
@@ -323,7 +390,10 @@ PE records
 
 Each PE has an output record in flops: start (20 bits), length less one (7),
 end (21), first slot (6) and a valid bit. The range and slot are loaded at E5
-with the output of the task given to the PE. The valid bit follows these
+with the output of the task given to the PE, and the end one cycle later
+from a register, since the adder would follow the payload read. The record
+is not valid before its task completes, so the end is never used in that
+cycle. The valid bit follows these
 rules.
 
 .. list-table::
@@ -379,6 +449,9 @@ goes stale.
 The lookup reads all four ways at the E2 edge with the set of the selected
 task's ``in0``. A completion whose record stays valid enters its link's
 insert place, one place a link, and is dropped while that place is taken.
+The place's fields are loaded for every completion that finds the place
+free, checked or not, and only its valid bit waits for the check and the
+record valid bit.
 An insert reads its set in a cycle with no lookup and writes one way in the
 next cycle if it also has no lookup. A lookup in the second cycle makes the
 insert start again. The insert replaces a way with the same tag and length,
@@ -394,9 +467,9 @@ in the order ``in0`` (only on a miss), ``in1`` (only when used) and ``out``.
 A range of ``n`` granules takes ``ceil(n / 8)`` slots. A run starts at the
 pointer if it ends at or below slot 64, else at slot 0, and the pointer moves
 to the slot after the run, modulo 64. The three possible starts of each run
-are computed in parallel from the pointer and the sums of the run lengths,
-which keeps the placement to about a dozen gate levels after the pointer
-multiplexer.
+are computed in parallel from the pointer and the sums of the run lengths.
+E3 registers the pointer and the sums for E4, so the placement starts from
+flops.
 
 The free-mask file (``freemask_rf``, row = PE index, bit = slot, 1 = free)
 is read at the E3 edge for the chosen PE and written back at the E4 edge
@@ -446,10 +519,13 @@ Issued one, so they never meet.
 Output FIFOs
 ------------
 
-Each link has a four-place FIFO and the DMA output a six-place one. Slot 0 of
-each FIFO is the port register. A message is written at the E5 edge into the
-first empty place, so ``disp_valid`` rises in cycle 6 after ``cmpl_valid`` in
-cycle 0.
+Each link has a four-place FIFO and the DMA output a six-place one. The head
+of each FIFO is the port register, and the other places form a ring behind
+it. A message is written at the E5 edge into the head when the ring is empty
+and the head is free or taken, else into the ring, so ``disp_valid`` rises in
+cycle 6 after ``cmpl_valid`` in cycle 0. The port's ready only enables the
+head load. The head register drives the port alone, and an inverted copy of
+its tag and PE serves the dispatch handshake and the fence.
 
 A task holds a place from the cycle after its selection until the edge that
 hands its message over, that is five cycles when the port takes it at once.
@@ -504,19 +580,25 @@ Checks in the RTL
      - Assertion
    * - ``depcheck``
      - the row and state written at admission equal the hazard result at that
-       edge; admission only into a Free entry; at most one selection, of a
-       task that is ready; completion only of a Running entry; dispatch or
-       cancel only of an Issued entry
+       edge; the zero-row flag and the free-entry flag equal their direct
+       forms; admission only when an entry is Free; at most one selection, of
+       a task that is ready; raw and checked clears equal with no stale
+       completion; completion only of a Running entry; dispatch or cancel
+       only of an Issued entry
+   * - ``retire``
+     - no task sent to a PE that still runs one
    * - ``intake``
-     - the staging register never overflows; read data never meets a full
-       head register
+     - the staging register never overflows; read data never meets two full
+       head places
    * - ``allocator``
-     - every placed slot is free; no second free of a PE before its row is
+     - the placed slots equal the three runs; every placed slot is free; no
+       second free of a PE before its row is
        written; no read of a row written at the same edge except a pending
        free; no placement during the sweep
    * - ``dispatcher``
      - no payload row written and read at one edge; the runs of a hit task do
-       not overlap its input buffer
+       not overlap its input buffer; the ring pointer and record slot handed
+       to E4 equal the PE's own
    * - ``pe_table``
      - no PE chosen while busy; no completion of an idle PE
    * - ``directory``

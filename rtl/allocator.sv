@@ -10,14 +10,19 @@ module allocator (
 
   input  logic         read_valid,
   input  logic [4:0]   read_pe,
+  input  logic [31:0]  read_onehot,
 
   input  logic         place_valid,
   input  logic [4:0]   place_pe,
-  input  logic         place_in0,
-  input  logic [3:0]   in0_slots,
+  input  logic [31:0]  place_onehot,
+  input  logic [5:0]   place_start,
   input  logic         place_in1,
-  input  logic [3:0]   in1_slots,
-  input  logic [3:0]   out_slots,
+  input  logic [4:0]   length0,
+  input  logic [4:0]   length1,
+  input  logic [4:0]   length2,
+  input  logic [5:0]   sum01,
+  input  logic [5:0]   sum12,
+  input  logic [6:0]   sum012,
   output logic [5:0]   in0_slot,
   output logic [5:0]   in1_slot,
   output logic [5:0]   out_slot,
@@ -42,12 +47,6 @@ module allocator (
   logic [63:0]    row;
 
   logic [5:0]     start;
-  logic [6:0]     length0;
-  logic [6:0]     length1;
-  logic [6:0]     length2;
-  logic [6:0]     sum01;
-  logic [6:0]     sum012;
-  logic [6:0]     sum12;
   logic [6:0]     end0;
   logic [6:0]     end01;
   logic [6:0]     end012;
@@ -61,6 +60,10 @@ module allocator (
   logic [6:0]     first2;
   logic [6:0]     last2;
   logic [63:0]    placed;
+  logic [63:0]    placed_fit;
+  logic [63:0]    placed_wrap2;
+  logic [63:0]    placed_wrap1;
+  logic [63:0]    placed_wrap0;
 
   logic           write_enable;
   logic [5:0]     write_row;
@@ -91,7 +94,7 @@ module allocator (
     if (rst) begin
       pending_free <= '0;
     end else begin
-      pending_free <= (pending_free | done) & ~idle_write & ~(read_valid ? (32'd1 << read_pe) : 32'd0);
+      pending_free <= (pending_free | done) & ~idle_write & ~read_onehot;
     end
   end
 
@@ -99,7 +102,7 @@ module allocator (
   // a pending free is the only write that can meet the row read at the same edge
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      read_all_free <= pending_free[read_pe];
+      read_all_free <= |(pending_free & read_onehot);
     end
   end
 
@@ -118,17 +121,11 @@ module allocator (
 
   // E4 placement
   // each start and end is one sum of the pointer or of the run lengths, so the
-  // three runs are placed in parallel after the pointer multiplexer
+  // three runs are placed in parallel; E3 hands over the pointer and the sums
   always_comb begin
-    start = pointer[place_pe*6 +: 6];
-    length0 = place_in0 ? {3'd0, in0_slots} + 7'd1 : 7'd0;
-    length1 = place_in1 ? {3'd0, in1_slots} + 7'd1 : 7'd0;
-    length2 = {3'd0, out_slots} + 7'd1;
-    sum01 = length0 + length1;
-    sum012 = sum01 + length2;
-    sum12 = length1 + length2;
-    end0 = {1'b0, start} + length0;
-    end01 = {1'b0, start} + sum01;
+    start = place_start;
+    end0 = {1'b0, start} + {2'd0, length0};
+    end01 = {1'b0, start} + {1'b0, sum01};
     end012 = {1'b0, start} + sum012;
     // a run stays at the pointer only if it fits below slot 64 and the mask
     // shows its slots free, else it goes to slot 0
@@ -141,7 +138,7 @@ module allocator (
       last0 = end0;
     end else begin
       first0 = 7'd0;
-      last0 = length0;
+      last0 = {2'd0, length0};
     end
 
     if (fit0 & fit01) begin
@@ -149,10 +146,10 @@ module allocator (
       last1 = end01;
     end else if (fit0) begin
       first1 = 7'd0;
-      last1 = length1;
+      last1 = {2'd0, length1};
     end else begin
-      first1 = length0;
-      last1 = sum01;
+      first1 = {2'd0, length0};
+      last1 = {1'b0, sum01};
     end
 
     if (fit0 & fit01 & fit012) begin
@@ -160,16 +157,41 @@ module allocator (
       last2 = end012;
     end else if (fit0 & fit01) begin
       first2 = 7'd0;
-      last2 = length2;
+      last2 = {2'd0, length2};
     end else if (fit0) begin
-      first2 = length1;
-      last2 = sum12;
+      first2 = {2'd0, length1};
+      last2 = {1'b0, sum12};
     end else begin
-      first2 = sum01;
+      first2 = {1'b0, sum01};
       last2 = sum012;
     end
 
-    placed = run_mask(first0, last0) | run_mask(first1, last1) | run_mask(first2, last2);
+  end
+
+  // the slots of the four outcomes come from registers, so that the row read
+  // only chooses among them
+  always_comb begin
+    logic [63:0] run0;
+    logic [63:0] run01;
+    run0 = run_mask({1'b0, start}, end0);
+    run01 = run0 | run_mask(end0, end01);
+    placed_fit = run01 | run_mask(end01, end012);
+    placed_wrap2 = run01 | run_mask(7'd0, {2'd0, length2});
+    placed_wrap1 = run0 | run_mask(7'd0, {2'd0, length1}) | run_mask({2'd0, length1}, {1'b0, sum12});
+    placed_wrap0 = run_mask(7'd0, {2'd0, length0}) | run_mask({2'd0, length0}, {1'b0, sum01})
+                 | run_mask({1'b0, sum01}, sum012);
+  end
+
+  always_comb begin
+    if (fit0 & fit01 & fit012) begin
+      placed = placed_fit;
+    end else if (fit0 & fit01) begin
+      placed = placed_wrap2;
+    end else if (fit0) begin
+      placed = placed_wrap1;
+    end else begin
+      placed = placed_wrap0;
+    end
   end
 
   assign in0_slot = first0[5:0];
@@ -181,7 +203,7 @@ module allocator (
       pointer <= '0;
     end else begin
       for (int pe = 0; pe < PES; pe++) begin
-        if (place_valid & (place_pe == 5'(pe))) begin
+        if (place_valid & place_onehot[pe]) begin
           pointer[pe*6 +: 6] <= last2[5:0];
         end
       end
@@ -204,6 +226,10 @@ module allocator (
       write_data = {64{1'b1}};
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst)
+      place_valid |-> (placed == (run_mask(first0, last0) | run_mask(first1, last1) | run_mask(first2, last2))))
+    else $error("allocator: placed slots of PE %0d differ from the runs", place_pe);
 
   assert property (@(posedge clk) disable iff (rst) place_valid |-> ~|(placed & ~row))
     else $error("allocator: PE %0d places a slot that is not free", place_pe);

@@ -5,6 +5,7 @@ module depcheck #(
   input  logic                 rst,
   input  logic                 scan_en,
 
+  input  logic                 admit_offer,
   input  logic                 admit_valid,
   input  logic [127:0]         admit_desc,
   output logic                 entry_free,
@@ -16,38 +17,40 @@ module depcheck #(
   output logic [19:0]          admit_out_start,
   output logic [20:0]          admit_out_end,
 
+  input  logic [ENTRIES-1:0]   wake_clear,
   input  logic [ENTRIES-1:0]   clear,
+  input  logic                 any_stale,
+  input  logic [3:0]           stale_kept,
+  input  logic [4*ENTRIES-1:0] tag_hits,
   input  logic [3:0]           done_valid,
   input  logic [11:0]          done_pe,
   input  logic [3:0]           credit,
-  output logic                 select_valid,
-  output logic [5:0]           select_index,
-  output logic [1:0]           select_type,
   output logic [ENTRIES-1:0]   record_keep,
 
-  input  logic [5:0]           read_index,
+  output logic                 e2_valid,
+  output logic [5:0]           e2_index,
+  output logic [1:0]           e2_type,
   output logic [19:0]          read_in0_start,
   output logic [6:0]           read_in0_length,
   output logic                 read_in1_used,
-  output logic [3:0]           read_in0_slots,
-  output logic [3:0]           read_in1_slots,
-  output logic [3:0]           read_out_slots,
+  output logic [4:0]           read_length1,
+  output logic [4:0]           read_length2,
+  output logic [5:0]           read_length12,
   output logic                 read_waker_valid,
   output logic [2:0]           read_waker_pe,
 
-  input  logic                 assign_valid,
-  input  logic [5:0]           assign_index,
-  input  logic [4:0]           assign_pe,
   input  logic                 cancel_valid,
   input  logic [5:0]           cancel_index,
   input  logic [3:0]           sent_valid,
-  input  logic [23:0]          sent_tag,
-
-  output logic [ENTRIES-1:0]   running,
-  output logic [ENTRIES*5-1:0] entry_pe
+  input  logic [23:0]          sent_tag
 );
 
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // the admitted ranges are held once a quarter of the window, each copy
+  // behind its own clock gate so that synthesis keeps the copies apart
+  localparam int QUARTERS = 4;
+  localparam int QUARTER_SIZE = (ENTRIES + QUARTERS - 1) / QUARTERS;
 
   // upper triangle of the age matrix
   function automatic int pair_index(input int a, input int b);
@@ -59,8 +62,15 @@ module depcheck #(
     return ({1'b0, a_start} < b_end) & ({1'b0, b_start} < a_end);
   endfunction
 
+  // the low seven bits are added first and select the incremented upper part
   function automatic logic [20:0] range_end(input logic [19:0] start, input logic [6:0] length_less_one);
-    return {1'b0, start} + {14'd0, length_less_one} + 21'd1;
+    logic [7:0]  low;
+    logic [13:0] high;
+    logic [13:0] high_next;
+    low = {1'b0, start[6:0]} + {1'b0, length_less_one} + 8'd1;
+    high = {1'b0, start[19:7]};
+    high_next = high + 14'd1;
+    return {low[7] ? high_next : high, low[6:0]};
   endfunction
 
   // entry state
@@ -68,25 +78,30 @@ module depcheck #(
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] issued;
+  logic [ENTRIES-1:0] running;
   logic [ENTRIES-1:0] woken;
   logic [ENTRIES-1:0] overwritten;
   logic [ENTRIES-1:0] dependency [ENTRIES];
   logic [PAIRS-1:0]   age;
   logic [3:0]         passes [ENTRIES];
-  logic [4:0]         pe_of [ENTRIES];
+  logic [ENTRIES-1:0] pass_pending;
+  logic [3:0]         passes_now [ENTRIES];
   logic [ENTRIES-1:0] waker_valid;
   logic [2:0]         waker_pe [ENTRIES];
 
   // entry ranges, written only at admission
   logic [19:0] in0_start [ENTRIES];
   logic [20:0] in0_end [ENTRIES];
+  logic [6:0]  in0_length [ENTRIES];
   logic [19:0] in1_start [ENTRIES];
   logic [20:0] in1_end [ENTRIES];
   logic        in1_used [ENTRIES];
   logic [19:0] out_start [ENTRIES];
   logic [20:0] out_end [ENTRIES];
   logic [1:0]  task_type [ENTRIES];
-  logic [11:0] slots [ENTRIES];
+  logic [4:0]  length1 [ENTRIES];
+  logic [4:0]  length2 [ENTRIES];
+  logic [5:0]  length12 [ENTRIES];
 
   // admission register (A1)
   logic               a1_valid;
@@ -96,30 +111,59 @@ module depcheck #(
   logic [20:0]        a1_in0_end;
   logic [20:0]        a1_in1_end;
   logic [20:0]        a1_out_end;
+  logic [4:0]         a1_length1;
+  logic [4:0]         a1_length2;
+  logic [5:0]         a1_length12;
   logic               a1_clk;
 
-  logic [ENTRIES-1:0] free_avail;
-  logic [ENTRIES-1:0] free_pick;
-  logic [5:0]         free_index;
+  logic [19:0] copy_in0_start [QUARTERS];
+  logic [20:0] copy_in0_end [QUARTERS];
+  logic [19:0] copy_in1_start [QUARTERS];
+  logic [20:0] copy_in1_end [QUARTERS];
+  logic        copy_in1_used [QUARTERS];
+  logic [19:0] copy_out_start [QUARTERS];
+  logic [20:0] copy_out_end [QUARTERS];
+
+  logic [20:0] a0_in0_end;
+  logic [20:0] a0_in1_end;
+  logic [20:0] a0_out_end;
+  logic [4:0]  a0_length1;
+  logic [4:0]  a0_length2;
+
+  logic [ENTRIES-1:0] free_now;
+  logic [ENTRIES-1:0] free_after;
 
   logic [ENTRIES-1:0] admit_entry;
+  logic [ENTRIES-1:0] hazard_early;
   logic [ENTRIES-1:0] hazard;
+  logic               hazard_any;
   logic [ENTRIES-1:0] waw_now;
 
+  // E1
+  logic [ENTRIES-1:0] credit_ok;
+  logic [ENTRIES-1:0] older_than [ENTRIES];
   logic [ENTRIES-1:0] row_zero;
+  logic [ENTRIES-1:0] wake_early;
   logic [ENTRIES-1:0] wake;
   logic [ENTRIES-1:0] eligible_starved;
-  logic [ENTRIES-1:0] eligible_woken;
+  logic [ENTRIES-1:0] eligible_ready_woken;
+  logic [ENTRIES-1:0] eligible_wake;
   logic [ENTRIES-1:0] eligible_plain;
   logic [ENTRIES-1:0] oldest_starved;
-  logic [ENTRIES-1:0] oldest_woken;
   logic [ENTRIES-1:0] oldest_plain;
+  logic [ENTRIES-1:0] passed_by_ready_woken;
+  logic [ENTRIES-1:0] passed_by_wake;
+  logic [ENTRIES-1:0] oldest_woken;
+  logic               any_starved;
+  logic               any_woken;
+  logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] selected;
   logic               woken_selected;
 
+  logic [ENTRIES-1:0] e2_entry;
+
   logic [ENTRIES-1:0] cancel_entry;
   logic [ENTRIES-1:0] sent_entry;
-  logic [ENTRIES-1:0] assign_entry;
 
   function automatic logic older(input logic [PAIRS-1:0] ages, input int a, input int b);
     if (a < b) begin
@@ -128,34 +172,31 @@ module depcheck #(
     return ~ages[pair_index(b, a)];
   endfunction
 
-  function automatic logic [ENTRIES-1:0] oldest(input logic [ENTRIES-1:0] eligible, input logic [PAIRS-1:0] ages);
-    logic [ENTRIES-1:0] result;
-    for (int i = 0; i < ENTRIES; i++) begin
-      result[i] = eligible[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && eligible[j] && older(ages, j, i)) begin
-          result[i] = 1'b0;
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  // A0 free entry, one freed at this edge included
+  // A1 takes the lowest-numbered Free entry, which includes any entry freed
+  // at the A0 edge, so A0 only checks that one will be free
   always_comb begin
-    free_avail = (~valid | clear) & ~(a1_valid ? a1_target : '0);
-    free_pick = '0;
-    free_index = '0;
+    free_now = ~valid;
+    a1_target = '0;
+    a1_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (free_avail[i]) begin
-        free_pick = '0;
-        free_pick[i] = 1'b1;
-        free_index = 6'(i);
+      if (free_now[i]) begin
+        a1_target = '0;
+        a1_target[i] = 1'b1;
+        a1_index = 6'(i);
       end
     end
+    free_after = free_now & ~(a1_valid ? a1_target : '0);
   end
 
-  assign entry_free = |free_avail;
+  // a checked completion always frees an entry other than the one A1 writes
+  assign entry_free = |free_after | |done_valid;
+
+  // A0 range ends and slot counts
+  assign a0_in0_end = range_end(admit_desc[19:0], admit_desc[26:20]);
+  assign a0_in1_end = range_end(admit_desc[46:27], admit_desc[53:47]);
+  assign a0_out_end = range_end(admit_desc[73:54], admit_desc[80:74]);
+  assign a0_length1 = admit_desc[81] ? {1'b0, admit_desc[53:50]} + 5'd1 : 5'd0;
+  assign a0_length2 = {1'b0, admit_desc[80:77]} + 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,37 +206,88 @@ module depcheck #(
     end
   end
 
+  // the admission register loads whenever a head is offered, and a1_valid
+  // alone says whether it was admitted
   clock_gate u_admit_gate (
     .clk     (clk),
-    .enable  (admit_valid),
+    .enable  (admit_offer),
     .scan_en (scan_en),
     .gclk    (a1_clk)
   );
 
   always_ff @(posedge a1_clk) begin
-    a1_target <= free_pick;
-    a1_index <= free_index;
     a1_desc <= admit_desc;
-    a1_in0_end <= range_end(admit_desc[19:0], admit_desc[26:20]);
-    a1_in1_end <= range_end(admit_desc[46:27], admit_desc[53:47]);
-    a1_out_end <= range_end(admit_desc[73:54], admit_desc[80:74]);
+    a1_in0_end <= a0_in0_end;
+    a1_in1_end <= a0_in1_end;
+    a1_out_end <= a0_out_end;
+    a1_length1 <= a0_length1;
+    a1_length2 <= a0_length2;
+    a1_length12 <= {1'b0, a0_length1} + {1'b0, a0_length2};
   end
 
-  // A1 hazard compare
+  for (genvar q = 0; q < QUARTERS; q++) begin : g_copy
+    logic        copy_clk;
+    logic [19:0] in0_start_q;
+    logic [20:0] in0_end_q;
+    logic [19:0] in1_start_q;
+    logic [20:0] in1_end_q;
+    logic        in1_used_q;
+    logic [19:0] out_start_q;
+    logic [20:0] out_end_q;
+
+    clock_gate u_copy_gate (
+      .clk     (clk),
+      .enable  (admit_offer),
+      .scan_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      in0_start_q <= admit_desc[19:0];
+      in0_end_q <= a0_in0_end;
+      in1_start_q <= admit_desc[46:27];
+      in1_end_q <= a0_in1_end;
+      in1_used_q <= admit_desc[81];
+      out_start_q <= admit_desc[73:54];
+      out_end_q <= a0_out_end;
+    end
+
+    assign copy_in0_start[q] = in0_start_q;
+    assign copy_in0_end[q] = in0_end_q;
+    assign copy_in1_start[q] = in1_start_q;
+    assign copy_in1_end[q] = in1_end_q;
+    assign copy_in1_used[q] = in1_used_q;
+    assign copy_out_start[q] = out_start_q;
+    assign copy_out_end[q] = out_end_q;
+  end
+
+  // A1 hazard compare, each quarter of the window from its own copy
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
+      logic [1:0] q;
       logic raw0;
       logic raw1;
       logic war0;
       logic war1;
       logic waw;
-      raw0 = overlap(a1_desc[19:0], a1_in0_end, out_start[j], out_end[j]);
-      raw1 = a1_desc[81] & overlap(a1_desc[46:27], a1_in1_end, out_start[j], out_end[j]);
-      war0 = overlap(a1_desc[73:54], a1_out_end, in0_start[j], in0_end[j]);
-      war1 = in1_used[j] & overlap(a1_desc[73:54], a1_out_end, in1_start[j], in1_end[j]);
-      waw = overlap(a1_desc[73:54], a1_out_end, out_start[j], out_end[j]);
-      hazard[j] = valid[j] & ~clear[j] & (raw0 | raw1 | war0 | war1 | waw);
+      q = 2'(j / QUARTER_SIZE);
+      raw0 = overlap(copy_in0_start[q], copy_in0_end[q], out_start[j], out_end[j]);
+      raw1 = copy_in1_used[q] & overlap(copy_in1_start[q], copy_in1_end[q], out_start[j], out_end[j]);
+      war0 = overlap(copy_out_start[q], copy_out_end[q], in0_start[j], in0_end[j]);
+      war1 = in1_used[j] & overlap(copy_out_start[q], copy_out_end[q], in1_start[j], in1_end[j]);
+      waw = overlap(copy_out_start[q], copy_out_end[q], out_start[j], out_end[j]);
+      hazard_early[j] = valid[j] & (raw0 | raw1 | war0 | war1 | waw);
+      hazard[j] = hazard_early[j] & ~clear[j];
       waw_now[j] = a1_valid & valid[j] & waw;
+    end
+  end
+
+  // any hazard, with the checked clear applied last: a column that the raw
+  // clear removes still counts if its completion was stale
+  always_comb begin
+    hazard_any = |(hazard_early & ~wake_clear);
+    for (int link = 0; link < 4; link++) begin
+      hazard_any = hazard_any | (stale_kept[link] & |(hazard_early & tag_hits[link*ENTRIES +: ENTRIES]));
     end
   end
 
@@ -208,20 +300,24 @@ module depcheck #(
   assign admit_out_start = a1_desc[73:54];
   assign admit_out_end = a1_out_end;
 
-  // a later task that writes over this output makes its PE's copy stale
-  assign record_keep = ~(overwritten | waw_now);
+  // a task admitted at the completing edge that writes over the output is
+  // caught by the PE record compare, so only the registered flag is needed
+  assign record_keep = ~overwritten;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ranges
     logic        range_clk;
     logic [19:0] in0_start_q;
     logic [20:0] in0_end_q;
+    logic [6:0]  in0_length_q;
     logic [19:0] in1_start_q;
     logic [20:0] in1_end_q;
     logic        in1_used_q;
     logic [19:0] out_start_q;
     logic [20:0] out_end_q;
     logic [1:0]  type_q;
-    logic [11:0] slots_q;
+    logic [4:0]  length1_q;
+    logic [4:0]  length2_q;
+    logic [5:0]  length12_q;
 
     clock_gate u_range_gate (
       .clk     (clk),
@@ -233,66 +329,120 @@ module depcheck #(
     always_ff @(posedge range_clk) begin
       in0_start_q <= a1_desc[19:0];
       in0_end_q <= a1_in0_end;
+      in0_length_q <= a1_desc[26:20];
       in1_start_q <= a1_desc[46:27];
       in1_end_q <= a1_in1_end;
       in1_used_q <= a1_desc[81];
       out_start_q <= a1_desc[73:54];
       out_end_q <= a1_out_end;
       type_q <= a1_desc[83:82];
-      slots_q <= {a1_desc[26:23], a1_desc[53:50], a1_desc[80:77]};
+      length1_q <= a1_length1;
+      length2_q <= a1_length2;
+      length12_q <= a1_length12;
     end
 
     assign in0_start[i] = in0_start_q;
     assign in0_end[i] = in0_end_q;
+    assign in0_length[i] = in0_length_q;
     assign in1_start[i] = in1_start_q;
     assign in1_end[i] = in1_end_q;
     assign in1_used[i] = in1_used_q;
     assign out_start[i] = out_start_q;
     assign out_end[i] = out_end_q;
     assign task_type[i] = type_q;
-    assign slots[i] = slots_q;
+    assign length1[i] = length1_q;
+    assign length2[i] = length2_q;
+    assign length12[i] = length12_q;
   end
 
-  // E1 selection with the clear applied
+  // E1 selection
+  // everything but the woken set comes from registers, and the woken set is
+  // taken from the raw completion tags; a stale completion cancels the choice
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      row_zero[i] = ~|(dependency[i] & ~clear);
+      credit_ok[i] = credit[task_type[i]];
+      for (int j = 0; j < ENTRIES; j++) begin
+        older_than[i][j] = (j != i) && older(age, j, i);
+      end
+      row_zero[i] = ~|(dependency[i] & ~wake_clear);
     end
   end
 
-  assign wake = waiting & row_zero;
+  assign wake_early = waiting & row_zero;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible_starved[i] = ready[i] & ~woken[i] & passes[i][3] & credit[task_type[i]];
-      eligible_woken[i] = ((ready[i] & woken[i]) | wake[i]) & credit[task_type[i]];
-      eligible_plain[i] = ready[i] & ~woken[i] & ~passes[i][3] & credit[task_type[i]];
+      passes_now[i] = passes[i] + {3'd0, pass_pending[i]};
+      eligible_starved[i] = ready[i] & ~woken[i] & passes_now[i][3] & credit_ok[i];
+      eligible_ready_woken[i] = ready[i] & woken[i] & credit_ok[i];
+      eligible_wake[i] = wake_early[i] & credit_ok[i];
+      eligible_plain[i] = ready[i] & ~woken[i] & ~passes_now[i][3] & credit_ok[i];
     end
   end
 
-  assign oldest_starved = oldest(eligible_starved, age);
-  assign oldest_woken = oldest(eligible_woken, age);
-  assign oldest_plain = oldest(eligible_plain, age);
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest_starved[i] = eligible_starved[i] & ~|(eligible_starved & older_than[i]);
+      oldest_plain[i] = eligible_plain[i] & ~|(eligible_plain & older_than[i]);
+      passed_by_ready_woken[i] = |(eligible_ready_woken & older_than[i]);
+      passed_by_wake[i] = |(eligible_wake & older_than[i]);
+      oldest_woken[i] = (eligible_ready_woken[i] | eligible_wake[i])
+                      & ~passed_by_ready_woken[i] & ~passed_by_wake[i];
+    end
+  end
+
+  assign any_starved = |eligible_starved;
+  assign any_woken = |eligible_ready_woken | |eligible_wake;
 
   always_comb begin
-    if (|eligible_starved) begin
-      selected = oldest_starved;
-    end else if (|eligible_woken) begin
-      selected = oldest_woken;
+    if (any_starved) begin
+      choice = oldest_starved;
+    end else if (any_woken) begin
+      choice = oldest_woken;
     end else begin
-      selected = oldest_plain;
+      choice = oldest_plain;
     end
   end
 
-  assign woken_selected = ~|eligible_starved & |eligible_woken;
-  assign select_valid = |selected;
+  assign selected = any_stale ? '0 : choice;
+  assign woken_selected = ~any_stale & ~any_starved & any_woken;
+
+  // a wake seen only through a stale tag waits for the next cycle, where the
+  // row is already zero
+  assign wake = any_stale ? '0 : wake_early;
+
+  // E2 register and entry read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e2_entry <= '0;
+    end else begin
+      e2_entry <= selected;
+    end
+  end
 
   always_comb begin
-    select_index = '0;
-    select_type = '0;
+    e2_valid = |e2_entry;
+    e2_index = '0;
+    e2_type = '0;
+    read_in0_start = '0;
+    read_in0_length = '0;
+    read_in1_used = 1'b0;
+    read_length1 = '0;
+    read_length2 = '0;
+    read_length12 = '0;
+    read_waker_valid = 1'b0;
+    read_waker_pe = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      select_index = select_index | (selected[i] ? 6'(i) : 6'd0);
-      select_type = select_type | (selected[i] ? task_type[i] : 2'd0);
+      e2_index = e2_index | (e2_entry[i] ? 6'(i) : 6'd0);
+      e2_type = e2_type | (e2_entry[i] ? task_type[i] : 2'd0);
+      read_in0_start = read_in0_start | (e2_entry[i] ? in0_start[i] : 20'd0);
+      read_in0_length = read_in0_length | (e2_entry[i] ? in0_length[i] : 7'd0);
+      read_in1_used = read_in1_used | (e2_entry[i] & in1_used[i]);
+      read_length1 = read_length1 | (e2_entry[i] ? length1[i] : 5'd0);
+      read_length2 = read_length2 | (e2_entry[i] ? length2[i] : 5'd0);
+      read_length12 = read_length12 | (e2_entry[i] ? length12[i] : 6'd0);
+      read_waker_valid = read_waker_valid | (e2_entry[i] & waker_valid[i]);
+      read_waker_pe = read_waker_pe | (e2_entry[i] ? waker_pe[i] : 3'd0);
     end
   end
 
@@ -300,7 +450,6 @@ module depcheck #(
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       cancel_entry[i] = cancel_valid & (cancel_index == 6'(i));
-      assign_entry[i] = assign_valid & (assign_index == 6'(i));
       sent_entry[i] = 1'b0;
       for (int link = 0; link < 4; link++) begin
         sent_entry[i] = sent_entry[i] | (sent_valid[link] & (sent_tag[link*6 +: 6] == 6'(i)));
@@ -322,8 +471,8 @@ module depcheck #(
       for (int i = 0; i < ENTRIES; i++) begin
         if (admit_entry[i]) begin
           valid[i] <= 1'b1;
-          waiting[i] <= |hazard;
-          ready[i] <= ~|hazard;
+          waiting[i] <= hazard_any;
+          ready[i] <= ~hazard_any;
           issued[i] <= 1'b0;
           running[i] <= 1'b0;
           woken[i] <= 1'b0;
@@ -366,13 +515,23 @@ module depcheck #(
   end
 
   // passes by woken tasks
+  // a pass is recorded as pending and added in the next cycle, so that the
+  // selection only drives one flop per entry
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (admit_entry[i]) begin
         passes[i] <= '0;
-      end else if (eligible_plain[i] & woken_selected) begin
-        passes[i] <= passes[i] + 4'd1;
+      end else begin
+        passes[i] <= passes_now[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_pending <= '0;
+    end else begin
+      pass_pending <= ~admit_entry & eligible_plain & (woken_selected ? '1 : '0);
     end
   end
 
@@ -384,44 +543,6 @@ module depcheck #(
       end else if (wake[i]) begin
         waker_valid[i] <= done_valid[task_type[i]];
         waker_pe[i] <= done_pe[task_type[i]*3 +: 3];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (assign_entry[i]) begin
-        pe_of[i] <= assign_pe;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      entry_pe[i*5 +: 5] = pe_of[i];
-    end
-  end
-
-  // E2 read of the selected entry
-  always_comb begin
-    read_in0_start = '0;
-    read_in0_length = '0;
-    read_in1_used = 1'b0;
-    read_in0_slots = '0;
-    read_in1_slots = '0;
-    read_out_slots = '0;
-    read_waker_valid = 1'b0;
-    read_waker_pe = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (read_index == 6'(i)) begin
-        read_in0_start = in0_start[i];
-        read_in0_length = 7'(in0_end[i][7:0] - in0_start[i][7:0] - 8'd1);
-        read_in1_used = in1_used[i];
-        read_in0_slots = slots[i][11:8];
-        read_in1_slots = slots[i][7:4];
-        read_out_slots = slots[i][3:0];
-        read_waker_valid = waker_valid[i];
-        read_waker_pe = waker_pe[i];
       end
     end
   end
@@ -471,11 +592,20 @@ module depcheck #(
       else $error("depcheck: row of entry %0d differs from the hazards at admission", i);
   end
 
-  assert property (@(posedge clk) disable iff (rst) a1_valid |-> ~|(a1_target & valid))
+  assert property (@(posedge clk) disable iff (rst) a1_valid |-> |free_now)
     else $error("depcheck: admission into an entry in flight");
 
   assert property (@(posedge clk) disable iff (rst) $onehot0(selected) & ~|(selected & ~(ready | wake)))
     else $error("depcheck: selection of more than one task or of a task not ready");
+
+  assert property (@(posedge clk) disable iff (rst) hazard_any == |hazard)
+    else $error("depcheck: hazard flag differs from the row");
+
+  assert property (@(posedge clk) disable iff (rst) entry_free == |(free_after | clear))
+    else $error("depcheck: free entry flag differs from the free entries");
+
+  assert property (@(posedge clk) disable iff (rst) any_stale | (wake_clear == clear))
+    else $error("depcheck: raw and checked clears differ with no stale completion");
 
   assert property (@(posedge clk) disable iff (rst) ~|(clear & ~running))
     else $error("depcheck: completion of an entry not running");

@@ -10,6 +10,7 @@ module directory (
   output logic [135:0] way_data,
   output logic         lookup_blocked,
 
+  input  logic [3:0]   arrive_valid,
   input  logic [3:0]   done_valid,
   input  logic [11:0]  done_pe,
   input  logic [3:0]   done_keep,
@@ -46,6 +47,7 @@ module directory (
   logic        blocked;
   logic [3:0]  written;
   logic [3:0]  accept;
+  logic [3:0]  capture;
 
   always_comb begin
     first_waiting = '0;
@@ -132,6 +134,7 @@ module directory (
     for (int link = 0; link < 4; link++) begin
       written[link] = write_issue & (current == 2'(link));
       accept[link] = done_valid[link] & done_keep[link] & (~insert_valid[link] | written[link]);
+      capture[link] = arrive_valid[link] & (~insert_valid[link] | written[link]);
     end
   end
 
@@ -143,9 +146,11 @@ module directory (
     end
   end
 
+  // the place is loaded for every completion that finds it free, checked or
+  // not, and only the valid bit waits for the check
   always_ff @(posedge clk) begin
     for (int link = 0; link < 4; link++) begin
-      if (accept[link]) begin
+      if (capture[link]) begin
         insert_set[link] <= record_start[{2'(link), done_pe[link*3 +: 3]}*20 +: 8];
         insert_tag[link] <= record_start[{2'(link), done_pe[link*3 +: 3]}*20 + 8 +: 12];
         insert_length[link] <= record_length[{2'(link), done_pe[link*3 +: 3]}*7 +: 7];

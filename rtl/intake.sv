@@ -11,15 +11,17 @@ module intake (
 
   input  logic         run,
   input  logic         entry_free,
+  output logic         admit_offer,
   output logic         admit_valid,
   output logic [127:0] admit_desc
 );
 
   localparam int CARRIERS = 4;
 
-  // a carrier holds at most 258 descriptors (queue, head, staging), and one
-  // place is kept for a descriptor that may arrive in the current cycle
-  localparam logic [8:0] HOLD_LIMIT = 9'd257;
+  // a carrier holds at most 259 descriptors (queue, two head places,
+  // staging), and one place is kept for a descriptor that may arrive in the
+  // current cycle
+  localparam logic [8:0] HOLD_LIMIT = 9'd258;
 
   logic         input_valid;
   logic [1:0]   input_carrier;
@@ -57,7 +59,8 @@ module intake (
   end
 
   assign any_head = |head_valid;
-  assign admit_valid = run & entry_free & any_head;
+  assign admit_offer = run & any_head;
+  assign admit_valid = admit_offer & entry_free;
   assign admit_desc = head_data[pick];
 
   always_ff @(posedge clk) begin
@@ -78,11 +81,17 @@ module intake (
     logic [127:0] stage_data;
     logic [127:0] read_data;
 
+    // two head places in a ring, so that a refill never waits on admission
+    logic [1:0]   place_valid;
+    logic         place_first;
+    logic         place_next;
+    logic [127:0] place_data [2];
+
     logic         arrival;
     logic         pending;
     logic [127:0] pending_data;
     logic         consume;
-    logic         head_free;
+    logic         place_room;
     logic         queue_empty;
     logic         read_issue;
     logic         bypass;
@@ -91,31 +100,28 @@ module intake (
     logic         stage_load;
     logic         stage_valid_next;
     logic         head_load;
-    logic         head_valid_next;
     logic [8:0]   count_next;
-    logic [8:0]   held_next;
+    logic [8:0]   held_bound;
     logic         ready_next;
-    logic         head_clk;
     logic         stage_clk;
-    logic [127:0] head_q;
 
     assign arrival = input_valid & (input_carrier == 2'(carrier));
     assign pending = stage_valid | arrival;
     assign pending_data = stage_valid ? stage_data : input_data;
     assign consume = admit_valid & (pick == 2'(carrier));
-    assign head_free = ~head_valid[carrier] | consume;
+    assign place_room = ~&place_valid;
     assign queue_empty = count == 9'd0;
 
-    // reads go first, and a short queue feeds the head register directly
-    assign read_issue = ~queue_empty & head_free & ~read_pending;
-    assign bypass = queue_empty & ~read_pending & head_free & pending;
+    // reads go first, and a short queue feeds the head places directly
+    // a place taken by A0 in this cycle is not counted as free
+    assign read_issue = ~queue_empty & place_room & ~read_pending;
+    assign bypass = queue_empty & ~read_pending & place_room & pending;
     assign queue_write = pending & ~read_issue & ~bypass & ~count[8];
     assign drain = bypass | queue_write;
 
     assign stage_valid_next = stage_valid ? (~drain | arrival) : (arrival & ~drain);
     assign stage_load = arrival & (stage_valid ? drain : ~drain);
     assign head_load = read_pending | bypass;
-    assign head_valid_next = (head_valid[carrier] & ~consume) | head_load;
     assign count_next = count + {8'd0, queue_write} - {8'd0, read_issue};
 
     queue_ram u_queue_low (
@@ -143,14 +149,28 @@ module intake (
         write_pointer <= '0;
         read_pending <= 1'b0;
         stage_valid <= 1'b0;
-        head_valid[carrier] <= 1'b0;
+        place_valid <= '0;
+        place_first <= 1'b0;
+        place_next <= 1'b0;
       end else begin
         count <= count_next;
         read_pointer <= read_pointer + {7'd0, read_issue};
         write_pointer <= write_pointer + {7'd0, queue_write};
         read_pending <= read_issue;
         stage_valid <= stage_valid_next;
-        head_valid[carrier] <= head_valid_next;
+        for (int place = 0; place < 2; place++) begin
+          if (head_load & (place_next == 1'(place))) begin
+            place_valid[place] <= 1'b1;
+          end else if (consume & (place_first == 1'(place))) begin
+            place_valid[place] <= 1'b0;
+          end
+        end
+        if (head_load) begin
+          place_next <= ~place_next;
+        end
+        if (consume) begin
+          place_first <= ~place_first;
+        end
       end
     end
 
@@ -165,23 +185,32 @@ module intake (
       stage_data <= input_data;
     end
 
-    clock_gate u_head_gate (
-      .clk     (clk),
-      .enable  (head_load),
-      .scan_en (scan_en),
-      .gclk    (head_clk)
-    );
+    for (genvar place = 0; place < 2; place++) begin : g_place
+      logic         place_clk;
+      logic [127:0] place_q;
 
-    always_ff @(posedge head_clk) begin
-      head_q <= read_pending ? read_data : pending_data;
+      clock_gate u_place_gate (
+        .clk     (clk),
+        .enable  (head_load & (place_next == 1'(place))),
+        .scan_en (scan_en),
+        .gclk    (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        place_q <= read_pending ? read_data : pending_data;
+      end
+
+      assign place_data[place] = place_q;
     end
 
-    assign head_data[carrier] = head_q;
+    assign head_valid[carrier] = |place_valid;
+    assign head_data[carrier] = place_data[place_first];
 
     // ready only while every descriptor held or arriving has a place
-    assign held_next = count_next + {8'd0, read_issue} + {8'd0, head_valid_next}
-                     + {8'd0, stage_valid_next} + {8'd0, desc_ready[carrier]};
-    assign ready_next = run & (held_next <= HOLD_LIMIT) & ~(stage_valid_next & desc_ready[carrier]);
+    // the count is taken from registers alone, since admission can only lower it
+    assign held_bound = count + {8'd0, read_pending} + {8'd0, place_valid[0]} + {8'd0, place_valid[1]}
+                      + {8'd0, stage_valid} + {8'd0, arrival} + {8'd0, desc_ready[carrier]};
+    assign ready_next = run & (held_bound <= HOLD_LIMIT) & ~(stage_valid_next & desc_ready[carrier]);
 
     always_ff @(posedge clk) begin
       if (port_rst) begin
@@ -194,8 +223,8 @@ module intake (
     assert property (@(posedge clk) disable iff (rst) ~(stage_valid & ~drain & arrival))
       else $error("intake: carrier %0d staging register overrun", carrier);
 
-    assert property (@(posedge clk) disable iff (rst) read_pending |-> ~head_valid[carrier])
-      else $error("intake: carrier %0d head full when read data returns", carrier);
+    assert property (@(posedge clk) disable iff (rst) read_pending |-> place_room)
+      else $error("intake: carrier %0d head places full when read data returns", carrier);
   end
 
 endmodule

@@ -19,51 +19,89 @@ module link_fifo #(
   output logic [DEPTH*KEY_WIDTH-1:0] slot_key
 );
 
-  // slot 0 is the head and drives the port directly
-  logic [WIDTH-1:0] slot_data [DEPTH];
-  logic [DEPTH-1:0] shifted_valid;
-  logic [WIDTH-1:0] shifted_data [DEPTH];
-  logic [DEPTH-1:0] write_slot;
-  logic taken;
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE) > 0 ? $clog2(STORE) : 1;
 
-  assign taken = out_valid & out_ready;
-  assign out_valid = slot_valid[0];
-  assign out_data = slot_data[0];
+  // the head register drives the port and nothing else, and the key has an
+  // internal copy, so that the port ready only enables the head load
+  // the copy is kept inverted so that synthesis does not merge it back
+  logic                 head_valid;
+  logic [WIDTH-1:0]     head_data;
+  logic [KEY_WIDTH-1:0] head_key_n;
 
-  // shift down on a pop, then write the first empty slot
-  always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      shifted_valid[i] = taken ? slot_valid[i+1] : slot_valid[i];
-      shifted_data[i] = taken ? slot_data[i+1] : slot_data[i];
+  // places behind the head, a ring written at every push
+  logic [WIDTH-1:0]        store_data [STORE];
+  logic [STORE-1:0]        store_valid;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+
+  logic             taken;
+  logic             head_open;
+  logic             store_any;
+  logic             head_load;
+  logic             from_store;
+  logic             push_stored;
+  logic [WIDTH-1:0] next_data;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (32'(pointer) == STORE - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign taken = head_valid & out_ready;
+  assign out_valid = head_valid;
+  assign out_data = head_data;
+
+  assign head_open = ~head_valid | taken;
+  assign store_any = |store_valid;
+  assign head_load = head_open & (store_any | push);
+  assign from_store = head_open & store_any;
+  assign push_stored = push & ~(head_open & ~store_any);
+  assign next_data = store_any ? store_data[read_pointer] : push_data;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & ~taken) | head_load;
     end
-    shifted_valid[DEPTH-1] = taken ? 1'b0 : slot_valid[DEPTH-1];
-    shifted_data[DEPTH-1] = slot_data[DEPTH-1];
   end
 
-  always_comb begin
-    write_slot[0] = push & ~shifted_valid[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      write_slot[i] = push & ~shifted_valid[i] & shifted_valid[i-1];
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= next_data;
+      head_key_n <= ~next_data[KEY_LSB +: KEY_WIDTH];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store_data[write_pointer] <= push_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
-      slot_valid <= '0;
+      store_valid <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
     end else begin
-      slot_valid <= shifted_valid | write_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write_slot[i]) begin
-        slot_data[i] <= push_data;
-      end else begin
-        slot_data[i] <= shifted_data[i];
+      for (int i = 0; i < STORE; i++) begin
+        if (push_stored & (32'(write_pointer) == i)) begin
+          store_valid[i] <= 1'b1;
+        end else if (from_store & (32'(read_pointer) == i)) begin
+          store_valid[i] <= 1'b0;
+        end
+      end
+      if (push_stored) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (from_store) begin
+        read_pointer <= advance(read_pointer);
       end
     end
   end
+
+  assign slot_valid = {store_valid, head_valid};
 
   always_comb begin
     count = '0;
@@ -73,13 +111,14 @@ module link_fifo #(
   end
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      slot_key[i*KEY_WIDTH +: KEY_WIDTH] = slot_data[i][KEY_LSB +: KEY_WIDTH];
+    slot_key[KEY_WIDTH-1:0] = ~head_key_n;
+    for (int i = 0; i < STORE; i++) begin
+      slot_key[(i+1)*KEY_WIDTH +: KEY_WIDTH] = store_data[i][KEY_LSB +: KEY_WIDTH];
     end
   end
 
   // credits upstream keep a push from finding the fifo full
-  assert property (@(posedge clk) disable iff (port_rst) push |-> ~shifted_valid[DEPTH-1])
+  assert property (@(posedge clk) disable iff (port_rst) push |-> (32'(count) - 32'(taken) < DEPTH))
     else $error("link_fifo: push into a full fifo");
 
 endmodule

@@ -3,8 +3,7 @@ module pe_table (
   input  logic         rst,
   input  logic         scan_en,
 
-  input  logic         choose_valid,
-  input  logic [4:0]   choose_pe,
+  input  logic [31:0]  choose_onehot,
 
   input  logic [3:0]   done_valid,
   input  logic [11:0]  done_pe,
@@ -20,6 +19,7 @@ module pe_table (
   input  logic [19:0]  admit_start,
   input  logic [20:0]  admit_end,
 
+  output logic [31:0]  record_lost,
   output logic [31:0]  busy,
   output logic [31:0]  record_valid,
   output logic [639:0] record_start,
@@ -29,6 +29,10 @@ module pe_table (
 
   localparam int PES = 32;
 
+  logic        end_valid;
+  logic [4:0]  end_pe;
+  logic [19:0] end_start;
+  logic [6:0]  end_length;
   logic [20:0] load_end;
   logic [20:0] record_end [PES];
   logic [PES-1:0] chosen;
@@ -36,13 +40,33 @@ module pe_table (
   logic [PES-1:0] keep;
   logic [PES-1:0] overwritten;
 
-  assign load_end = {1'b0, load_start} + {14'd0, load_length} + 21'd1;
+  assign record_lost = overwritten;
+
+  // the record end is written one cycle after the record, from registers,
+  // since the record is not valid before its task completes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_valid <= 1'b0;
+    end else begin
+      end_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      end_pe <= load_pe;
+      end_start <= load_start;
+      end_length <= load_length;
+    end
+  end
+
+  assign load_end = {1'b0, end_start} + {14'd0, end_length} + 21'd1;
 
   always_comb begin
     chosen = '0;
     done = '0;
     keep = '0;
-    chosen[choose_pe] = choose_valid;
+    chosen = choose_onehot;
     for (int link = 0; link < 4; link++) begin
       done[{2'(link), done_pe[link*3 +: 3]}] = done_valid[link];
       keep[{2'(link), done_pe[link*3 +: 3]}] = done_keep[link];
@@ -74,6 +98,7 @@ module pe_table (
     logic [19:0] start_q;
     logic [6:0]  length_q;
     logic [5:0]  slot_q;
+    logic        end_clk;
     logic [20:0] end_q;
 
     clock_gate u_record_gate (
@@ -87,6 +112,16 @@ module pe_table (
       start_q <= load_start;
       length_q <= load_length;
       slot_q <= load_slot;
+    end
+
+    clock_gate u_end_gate (
+      .clk     (clk),
+      .enable  (end_valid & (end_pe == 5'(pe))),
+      .scan_en (scan_en),
+      .gclk    (end_clk)
+    );
+
+    always_ff @(posedge end_clk) begin
       end_q <= load_end;
     end
 
@@ -97,7 +132,10 @@ module pe_table (
   end
 
   assert property (@(posedge clk) disable iff (rst) ~|(chosen & busy))
-    else $error("pe_table: PE %0d chosen while busy", choose_pe);
+    else $error("pe_table: PE chosen while busy");
+
+  assert property (@(posedge clk) disable iff (rst) ~|(done & (end_valid ? (32'd1 << end_pe) : 32'd0)))
+    else $error("pe_table: completion before the record end is written");
 
   assert property (@(posedge clk) disable iff (rst) ~|(done & ~busy))
     else $error("pe_table: completion taken from an idle PE");

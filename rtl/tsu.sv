@@ -85,6 +85,7 @@ module tsu #(
   logic [15:0] stale_count;
 
   logic entry_free;
+  logic admit_offer;
   logic admit_valid;
   logic [127:0] admit_desc;
   logic payload_write;
@@ -94,25 +95,28 @@ module tsu #(
   logic [19:0] admit_out_start;
   logic [20:0] admit_out_end;
 
+  logic [ENTRIES-1:0] wake_clear;
   logic [ENTRIES-1:0] clear;
-  logic [ENTRIES-1:0] running;
-  logic [ENTRIES*5-1:0] entry_pe;
+  logic any_stale;
+  logic [3:0] arrive_valid;
+  logic [3:0] stale_kept;
+  logic [4*ENTRIES-1:0] tag_hits;
   logic [ENTRIES-1:0] record_keep;
+  logic [31:0] record_lost;
   logic [3:0] credit;
-  logic select_valid;
-  logic [5:0] select_index;
-  logic [1:0] select_type;
+  logic e2_valid;
+  logic [5:0] e2_index;
+  logic [1:0] e2_type;
   logic [3:0] done_valid;
   logic [11:0] done_pe;
   logic [3:0] done_keep;
 
-  logic [5:0] read_index;
   logic [19:0] read_in0_start;
   logic [6:0] read_in0_length;
   logic read_in1_used;
-  logic [3:0] read_in0_slots;
-  logic [3:0] read_in1_slots;
-  logic [3:0] read_out_slots;
+  logic [4:0] read_length1;
+  logic [4:0] read_length2;
+  logic [5:0] read_length12;
   logic read_waker_valid;
   logic [2:0] read_waker_pe;
 
@@ -130,16 +134,20 @@ module tsu #(
 
   logic choose_valid;
   logic [4:0] choose_pe;
-  logic [5:0] choose_index;
+  logic [31:0] choose_onehot;
   logic cancel_valid;
   logic [5:0] cancel_index;
   logic place_valid;
   logic [4:0] place_pe;
-  logic place_in0;
-  logic [3:0] place_in0_slots;
+  logic [31:0] place_onehot;
+  logic [5:0] place_start;
   logic place_in1;
-  logic [3:0] place_in1_slots;
-  logic [3:0] place_out_slots;
+  logic [4:0] place_length0;
+  logic [4:0] place_length1;
+  logic [4:0] place_length2;
+  logic [5:0] place_sum01;
+  logic [5:0] place_sum12;
+  logic [6:0] place_sum012;
   logic [5:0] placed_in0_slot;
   logic [5:0] placed_in1_slot;
   logic [5:0] placed_out_slot;
@@ -150,6 +158,7 @@ module tsu #(
   logic [5:0] load_slot;
   logic [3:0] sent_valid;
   logic [23:0] sent_tag;
+  logic [11:0] sent_pe;
 
   // the flow stitches the scan chains after synthesis
   assign scan_out = '0;
@@ -303,49 +312,49 @@ module tsu #(
     .desc_ready   (desc_ready),
     .run          (core_ready),
     .entry_free   (entry_free),
+    .admit_offer  (admit_offer),
     .admit_valid  (admit_valid),
     .admit_desc   (admit_desc)
   );
 
   depcheck #(.ENTRIES(ENTRIES)) u_depcheck (
-    .clk             (core_clk),
-    .rst             (core_rst),
-    .scan_en         (scan_en),
-    .admit_valid     (admit_valid),
-    .admit_desc      (admit_desc),
-    .entry_free      (entry_free),
-    .payload_write   (payload_write),
-    .payload_index   (payload_index),
-    .payload_data    (payload_data),
-    .admit_out_valid (admit_out_valid),
-    .admit_out_start (admit_out_start),
-    .admit_out_end   (admit_out_end),
-    .clear           (clear),
-    .done_valid      (done_valid),
-    .done_pe         (done_pe),
-    .credit          (credit),
-    .select_valid    (select_valid),
-    .select_index    (select_index),
-    .select_type     (select_type),
-    .record_keep     (record_keep),
-    .read_index      (read_index),
-    .read_in0_start  (read_in0_start),
-    .read_in0_length (read_in0_length),
-    .read_in1_used   (read_in1_used),
-    .read_in0_slots  (read_in0_slots),
-    .read_in1_slots  (read_in1_slots),
-    .read_out_slots  (read_out_slots),
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .admit_offer      (admit_offer),
+    .admit_valid      (admit_valid),
+    .admit_desc       (admit_desc),
+    .entry_free       (entry_free),
+    .payload_write    (payload_write),
+    .payload_index    (payload_index),
+    .payload_data     (payload_data),
+    .admit_out_valid  (admit_out_valid),
+    .admit_out_start  (admit_out_start),
+    .admit_out_end    (admit_out_end),
+    .wake_clear       (wake_clear),
+    .clear            (clear),
+    .any_stale        (any_stale),
+    .stale_kept       (stale_kept),
+    .tag_hits         (tag_hits),
+    .done_valid       (done_valid),
+    .done_pe          (done_pe),
+    .credit           (credit),
+    .record_keep      (record_keep),
+    .e2_valid         (e2_valid),
+    .e2_index         (e2_index),
+    .e2_type          (e2_type),
+    .read_in0_start   (read_in0_start),
+    .read_in0_length  (read_in0_length),
+    .read_in1_used    (read_in1_used),
+    .read_length1     (read_length1),
+    .read_length2     (read_length2),
+    .read_length12    (read_length12),
     .read_waker_valid (read_waker_valid),
-    .read_waker_pe   (read_waker_pe),
-    .assign_valid    (choose_valid),
-    .assign_index    (choose_index),
-    .assign_pe       (choose_pe),
-    .cancel_valid    (cancel_valid),
-    .cancel_index    (cancel_index),
-    .sent_valid      (sent_valid),
-    .sent_tag        (sent_tag),
-    .running         (running),
-    .entry_pe        (entry_pe)
+    .read_waker_pe    (read_waker_pe),
+    .cancel_valid     (cancel_valid),
+    .cancel_index     (cancel_index),
+    .sent_valid       (sent_valid),
+    .sent_tag         (sent_tag)
   );
 
   retire #(.ENTRIES(ENTRIES)) u_retire (
@@ -353,10 +362,17 @@ module tsu #(
     .rst         (core_rst),
     .cmpl_valid  (cmpl_valid),
     .cmpl_data   (cmpl_data),
-    .running     (running),
-    .entry_pe    (entry_pe),
+    .sent_valid  (sent_valid),
+    .sent_tag    (sent_tag),
+    .sent_pe     (sent_pe),
     .record_keep (record_keep),
+    .record_lost (record_lost),
+    .wake_clear  (wake_clear),
     .clear       (clear),
+    .any_stale   (any_stale),
+    .arrive_valid (arrive_valid),
+    .stale_kept  (stale_kept),
+    .tag_hits    (tag_hits),
     .done_valid  (done_valid),
     .done_pe     (done_pe),
     .done_keep   (done_keep),
@@ -367,8 +383,7 @@ module tsu #(
     .clk           (core_clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
-    .choose_valid  (choose_valid),
-    .choose_pe     (choose_pe),
+    .choose_onehot (choose_onehot),
     .done_valid    (done_valid),
     .done_pe       (done_pe),
     .done_keep     (done_keep),
@@ -380,6 +395,7 @@ module tsu #(
     .admit_valid   (admit_out_valid),
     .admit_start   (admit_out_start),
     .admit_end     (admit_out_end),
+    .record_lost   (record_lost),
     .busy          (busy),
     .record_valid  (record_valid),
     .record_start  (record_start),
@@ -396,6 +412,7 @@ module tsu #(
     .lookup_set     (lookup_set),
     .way_data       (way_data),
     .lookup_blocked (lookup_blocked),
+    .arrive_valid   (arrive_valid),
     .done_valid     (done_valid),
     .done_pe        (done_pe),
     .done_keep      (done_keep),
@@ -404,88 +421,99 @@ module tsu #(
   );
 
   allocator u_allocator (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .sweep_valid (sweep_valid),
-    .sweep_index (sweep_index),
-    .done_valid  (done_valid),
-    .done_pe     (done_pe),
-    .read_valid  (choose_valid),
-    .read_pe     (choose_pe),
-    .place_valid (place_valid),
-    .place_pe    (place_pe),
-    .place_in0   (place_in0),
-    .in0_slots   (place_in0_slots),
-    .place_in1   (place_in1),
-    .in1_slots   (place_in1_slots),
-    .out_slots   (place_out_slots),
-    .in0_slot    (placed_in0_slot),
-    .in1_slot    (placed_in1_slot),
-    .out_slot    (placed_out_slot),
-    .pointer     (pointer)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .sweep_valid  (sweep_valid),
+    .sweep_index  (sweep_index),
+    .done_valid   (done_valid),
+    .done_pe      (done_pe),
+    .read_valid   (choose_valid),
+    .read_pe      (choose_pe),
+    .read_onehot  (choose_onehot),
+    .place_valid  (place_valid),
+    .place_pe     (place_pe),
+    .place_onehot (place_onehot),
+    .place_start  (place_start),
+    .place_in1    (place_in1),
+    .length0      (place_length0),
+    .length1      (place_length1),
+    .length2      (place_length2),
+    .sum01        (place_sum01),
+    .sum12        (place_sum12),
+    .sum012       (place_sum012),
+    .in0_slot     (placed_in0_slot),
+    .in1_slot     (placed_in1_slot),
+    .out_slot     (placed_out_slot),
+    .pointer      (pointer)
   );
 
   dispatcher u_dispatcher (
-    .clk             (core_clk),
-    .rst             (core_rst),
-    .port_rst        (core_port_rst),
-    .run             (core_ready),
-    .select_valid    (select_valid),
-    .select_index    (select_index),
-    .select_type     (select_type),
-    .credit          (credit),
-    .read_index      (read_index),
-    .read_in0_start  (read_in0_start),
-    .read_in0_length (read_in0_length),
-    .read_in1_used   (read_in1_used),
-    .read_in0_slots  (read_in0_slots),
-    .read_in1_slots  (read_in1_slots),
-    .read_out_slots  (read_out_slots),
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .port_rst         (core_port_rst),
+    .run              (core_ready),
+    .e2_valid         (e2_valid),
+    .e2_index         (e2_index),
+    .e2_type          (e2_type),
+    .credit           (credit),
+    .done_valid       (done_valid),
+    .done_pe          (done_pe),
+    .read_in0_start   (read_in0_start),
+    .read_in0_length  (read_in0_length),
+    .read_in1_used    (read_in1_used),
+    .read_length1     (read_length1),
+    .read_length2     (read_length2),
+    .read_length12    (read_length12),
     .read_waker_valid (read_waker_valid),
-    .read_waker_pe   (read_waker_pe),
-    .lookup_valid    (lookup_valid),
-    .lookup_set      (lookup_set),
-    .way_data        (way_data),
-    .lookup_blocked  (lookup_blocked),
-    .busy            (busy),
-    .pe_enable       (pe_enable),
-    .record_valid    (record_valid),
-    .record_start    (record_start),
-    .record_length   (record_length),
-    .record_slot     (record_slot),
-    .pointer         (pointer),
-    .choose_valid    (choose_valid),
-    .choose_pe       (choose_pe),
-    .choose_index    (choose_index),
-    .cancel_valid    (cancel_valid),
-    .cancel_index    (cancel_index),
-    .place_valid     (place_valid),
-    .place_pe        (place_pe),
-    .place_in0       (place_in0),
-    .place_in0_slots (place_in0_slots),
-    .place_in1       (place_in1),
-    .place_in1_slots (place_in1_slots),
-    .place_out_slots (place_out_slots),
-    .placed_in0_slot (placed_in0_slot),
-    .placed_in1_slot (placed_in1_slot),
-    .placed_out_slot (placed_out_slot),
-    .load_valid      (load_valid),
-    .load_pe         (load_pe),
-    .load_start      (load_start),
-    .load_length     (load_length),
-    .load_slot       (load_slot),
-    .payload_write   (payload_write),
-    .payload_index   (payload_index),
-    .payload_data    (payload_data),
-    .sent_valid      (sent_valid),
-    .sent_tag        (sent_tag),
-    .disp_valid      (disp_valid),
-    .disp_data       (disp_data),
-    .disp_ready      (disp_ready),
-    .dma_valid       (dma_valid),
-    .dma_cmd         (dma_cmd),
-    .dma_ready       (dma_ready),
-    .fence_clear     (fence_clear)
+    .read_waker_pe    (read_waker_pe),
+    .lookup_valid     (lookup_valid),
+    .lookup_set       (lookup_set),
+    .way_data         (way_data),
+    .lookup_blocked   (lookup_blocked),
+    .busy             (busy),
+    .pe_enable        (pe_enable),
+    .record_valid     (record_valid),
+    .record_start     (record_start),
+    .record_length    (record_length),
+    .record_slot      (record_slot),
+    .pointer          (pointer),
+    .choose_valid     (choose_valid),
+    .choose_pe        (choose_pe),
+    .choose_onehot    (choose_onehot),
+    .cancel_valid     (cancel_valid),
+    .cancel_index     (cancel_index),
+    .place_valid      (place_valid),
+    .place_pe         (place_pe),
+    .place_onehot     (place_onehot),
+    .place_start      (place_start),
+    .place_in1        (place_in1),
+    .place_length0    (place_length0),
+    .place_length1    (place_length1),
+    .place_length2    (place_length2),
+    .place_sum01      (place_sum01),
+    .place_sum12      (place_sum12),
+    .place_sum012     (place_sum012),
+    .placed_in0_slot  (placed_in0_slot),
+    .placed_in1_slot  (placed_in1_slot),
+    .placed_out_slot  (placed_out_slot),
+    .load_valid       (load_valid),
+    .load_pe          (load_pe),
+    .load_start       (load_start),
+    .load_length      (load_length),
+    .load_slot        (load_slot),
+    .payload_write    (payload_write),
+    .payload_index    (payload_index),
+    .payload_data     (payload_data),
+    .sent_valid       (sent_valid),
+    .sent_tag         (sent_tag),
+    .sent_pe          (sent_pe),
+    .disp_valid       (disp_valid),
+    .disp_data        (disp_data),
+    .disp_ready       (disp_ready),
+    .dma_valid        (dma_valid),
+    .dma_cmd          (dma_cmd),
+    .dma_ready        (dma_ready),
+    .fence_clear      (fence_clear)
   );
 
 endmodule
