@@ -29,3 +29,44 @@ what the routed design will show.
      - not run
      - 71,171 at synthesis, 79,179 placed
      - 9,087 at synthesis
+   * - `rtl-timing-1 <rtl-timing-1.rst>`_
+     - working tree after b3029c2's first change set
+     - global placement
+     - -650
+     - -859
+     - not run
+     - not run
+     - not run
+     - 76,505 at synthesis
+     - not measured
+   * - `rtl-timing-2 <rtl-timing-2.rst>`_
+     - working tree, second change set
+     - global placement
+     - -454
+     - -514
+     - not run
+     - not run
+     - not run
+     - 84,005 at synthesis
+     - not measured
+   * - `rtl-timing-3 <rtl-timing-3.rst>`_
+     - b3029c2
+     - global placement
+     - -493
+     - -423
+     - not run
+     - not run
+     - not run
+     - 83,810 at synthesis
+     - not measured
+
+Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
+(``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and
+-1115 ns.
+
+The flow after placement was proven on the CI placement of commit 869259c,
+which was not timing driven and had no setup repair (variant ``proof``):
+the clock tree built in 4.8 minutes with 120 to 426 ps of latency at the
+slow corner, global route took 19 minutes with no overflow (M2 50%, M4 50%,
+M7 3% of tracks), and detailed route was stopped after 30 minutes at 20% of
+its first pass and 15.7 GB. No routed database exists yet.

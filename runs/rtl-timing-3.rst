@@ -87,3 +87,18 @@ read. The bench passed with the same figures (``tasks_per_cycle`` 0.444,
 wake-up 6, loop 72), and so did the assertions (every test, two seeds) and
 the four-state reset check. Later flow stages, which size the flops, were
 not run.
+
+Placement picture
+-----------------
+
+.. image:: rtl-timing-3.png
+
+Registers by unit (made by ``scripts/placement_map.tcl`` and
+``scripts/placement_map.py`` from this run's ``3_3_place_gp.odb``): depcheck
+red, dispatcher blue, intake green, retire orange, allocator purple, PE
+table brown, other logic grey, macros dark grey. The dependency matrix fills
+the west half below the queue row, while the completion registers sit on the
+east edge and the directory, free-mask and payload files form a row across
+the middle. The next attempt moves that macro row into a block against the
+east register strip, so that the matrix can be placed next to the east
+ports.
