@@ -533,6 +533,19 @@ def build_wakeup():
     for step in range(15):
         previous = case.add(0, 2, in0=previous.out, duration=8, group=7)
     case.add(1, 2, duration=8, group=8)
+
+    # selection order over the whole window, on an empty window and one carrier
+    # A held DSP task and eight held FFT tasks take entries 0 to 8. FFT tasks in
+    # entries 9 to 31 either read the DSP task's output (woken by its completion)
+    # or depend on nothing (plain). All are ready before an FFT engine frees.
+    # Seven woken tasks leave the plain ones below the starvation bound, twelve
+    # take them past it.
+    for group, woken in ((9, {10, 12, 14, 17, 21, 26, 30}), (11, {9, 11, 13, 14, 16, 18, 20, 22, 25, 27, 29, 31})):
+        producer = case.add(0, 0, duration=HELD, group=group)
+        for _ in range(PE_PER_TYPE):
+            case.add(0, 1, duration=HELD, group=group)
+        for entry in range(1 + PE_PER_TYPE, WINDOW_ENTRIES):
+            case.add(0, 1, in0=producer.out if entry in woken else None, duration=8, group=group + 1)
     return case
 
 

@@ -780,6 +780,8 @@ module tsu_tb
       worst_five = value > worst_five ? value : worst_five;
     end
     $display("FIGURE wakeup_five_cycles %0d", worst_five);
+    // the requirement's 9 cycles has no fan-out limit, so the worst wake-up counts this case too
+    $display("FIGURE wakeup_cycles %0d", worst_five > worst ? worst_five : worst);
 
     // a woken chain keeps the one free LDPC decoder; the independent task must still get it
     send_group(6);
@@ -798,6 +800,120 @@ module tsu_tb
       fail($sformatf("an independent ready task was passed over by %0d woken tasks", chain_before));
     wait_group_done(7);
     release_held(6);
+    wait_group_done(6);
+    wait_group_done(8);
+
+    // exact selection order over the whole window
+    check_selection(9);
+    check_selection(11);
+  endtask
+
+  // a task of the selection cases is woken when it waits on the held DSP task
+  function automatic bit woken_task(input int id);
+    return pair_total(id) > 0;
+  endfunction
+
+  function automatic string order_label(input int id);
+    return woken_task(id) ? $sformatf(" %0dw", id) : $sformatf(" %0d", id);
+  endfunction
+
+  // Group blockers holds a DSP task and every FFT engine. Group blockers + 1 is
+  // admitted behind them on one carrier, so its age order is its task order.
+  // Once the DSP task completes, every task of the group is ready, and the FFT
+  // link must then carry them in the order of the selection rule: starved plain
+  // tasks, woken tasks and plain tasks, each oldest first, with one pass for
+  // every plain task at each woken selection.
+  task automatic check_selection(input int blockers);
+    int first;
+    int count;
+    int producer;
+    int choice;
+    int expected [32];
+    int actual [32];
+    int passes [32];
+    bit taken [32];
+    bit differs;
+    string expected_text;
+    string actual_text;
+
+    wait_drained();
+    wait_cycles(10);
+    producer = group_first[blockers];
+    first = group_first[blockers + 1];
+    count = group_size[blockers + 1];
+    if (count > 32 || type_of(producer) != 0)
+      fail($sformatf("case %s: group %0d does not fit the selection check", test, blockers + 1));
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    for (int id = first; id < first + count; id++)
+      while (u_sb.accepted_cycle[id] < 0)
+        wait_cycles(1);
+    wait_cycles(20);
+    for (int id = first; id < first + count; id++) begin
+      if (u_sb.seen_cycle[id] >= 0)
+        fail($sformatf("task %0d dispatched while every PE of its type runs a held task", id));
+      if (id > first && u_sb.accepted_cycle[id] <= u_sb.accepted_cycle[id - 1])
+        fail($sformatf("task %0d taken before task %0d of the same carrier", id, id - 1));
+    end
+    released[producer] = 1;
+    wait_done(producer);
+    wait_cycles(20);
+    release_group(blockers);
+    wait_group_done(blockers + 1);
+    wait_group_done(blockers);
+
+    // order by the rule
+    for (int index = 0; index < count; index++) begin
+      passes[index] = 0;
+      taken[index] = 0;
+    end
+    for (int step = 0; step < count; step++) begin
+      choice = -1;
+      for (int index = 0; index < count && choice < 0; index++)
+        if (!taken[index] && !woken_task(first + index) && passes[index] >= 8)
+          choice = index;
+      if (choice < 0) begin
+        for (int index = 0; index < count && choice < 0; index++)
+          if (!taken[index] && woken_task(first + index))
+            choice = index;
+        if (choice >= 0)
+          for (int index = 0; index < count; index++)
+            if (!taken[index] && !woken_task(first + index) && passes[index] < 8)
+              passes[index]++;
+      end
+      for (int index = 0; index < count && choice < 0; index++)
+        if (!taken[index])
+          choice = index;
+      taken[choice] = 1;
+      expected[step] = first + choice;
+    end
+
+    // order on the link
+    for (int index = 0; index < count; index++)
+      taken[index] = 0;
+    for (int step = 0; step < count; step++) begin
+      choice = -1;
+      for (int index = 0; index < count; index++)
+        if (!taken[index] && (choice < 0 || u_sb.seen_cycle[first + index] < u_sb.seen_cycle[first + choice]))
+          choice = index;
+      taken[choice] = 1;
+      actual[step] = first + choice;
+    end
+
+    differs = 0;
+    expected_text = "";
+    actual_text = "";
+    for (int step = 0; step < count; step++) begin
+      differs |= expected[step] != actual[step];
+      expected_text = {expected_text, order_label(expected[step])};
+      actual_text = {actual_text, order_label(actual[step])};
+    end
+    $display("selection order of group %0d, tags %0d to %0d:%s", blockers + 1, u_sb.task_tag[first],
+             u_sb.task_tag[first + count - 1], actual_text);
+    if (differs)
+      fail($sformatf("group %0d left in the order%s, the selection rule gives%s", blockers + 1, actual_text,
+                     expected_text));
   endtask
 
   task automatic run_fence();
