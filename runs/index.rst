@@ -60,6 +60,17 @@ what the routed design will show.
      - 83,810 at synthesis
      - not measured
 
+   * - `floorplan-4 <floorplan-4.rst>`_
+     - b3029c2, floorplan of this run
+     - global placement
+     - -476
+     - -389
+     - not run
+     - not run
+     - not run
+     - 83,810 at synthesis
+     - not measured
+
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and
 -1115 ns.

@@ -1,0 +1,46 @@
+floorplan-4: directory, free-mask and payload files as a block at the east edge
+===============================================================================
+
+After three RTL attempts (``rtl-timing-1`` to ``-3``) every failing class
+still started at the east completion registers, with the dependency matrix
+placed in the west half behind a row of seven macros that crossed the middle
+of the die. This run keeps the RTL of commit b3029c2 and its synthesis, and
+changes only the floorplan: the four residency ways now form the upper row
+and the payload halves and the free-mask file the lower row of one block
+against the east register strip, under the queues, so that the area between
+the queues and that block is free for the matrix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+   * - ``rtl-timing-3`` (macro row across the middle)
+     - -493
+     - -423
+     - 2688
+   * - ``floorplan-4`` (macro block at the east edge)
+     - -476
+     - -389
+     - 2613
+
+Both were measured the same way (``3_3_place_gp.odb``, slow corner, ideal
+clocks, ``estimate_parasitics -placement``). The worst endpoints are still
+the E1 selection registers::
+
+  u_depcheck.e2_entry[27]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)   958  1434  -476 (VIOLATED)
+  u_depcheck.ready[27]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)   964  1436  -473 (VIOLATED)
+
+.. image:: floorplan-4.png
+
+The gain is small, and within the spread of 39 ps seen between two
+placements of one netlist. The picture shows why: the placer still puts the
+matrix (red) in the west half, pulled by its own size and by the intake
+along the north, so the completion still crosses the die. The floorplan is
+kept because it frees the middle of the die and shortens the way from the
+directory to the dispatch logic. Placing the matrix itself next to the east
+block needs a placement region for the depcheck cells, which flat synthesis
+does not name, so it needs hierarchical synthesis first. That is the next
+step, and it is not run here.
