@@ -422,8 +422,13 @@ costs about 150 flops of ranges and state, ten 21-bit comparators and a row
 and a column of the matrix, which grows with the square of the size. The
 window is set within 32 to 48 to come nearest 50,000 cells, counted after
 synthesis and again after placement. If 32 entries already exceed that count,
-the planned size is corrected and the window stays at 32. The sizing run record
-gives both counts and the choice.
+the planned size is corrected and the window stays at 32.
+
+At 32 entries the first synthesis gave 71,171 cells (9,087 um2 of cells, close
+to the estimate) and the first placement 79,179 (run ``place-1``). The window
+therefore stays at 32 and the planned size is corrected to the count. The
+restructuring for timing raised the synthesis count to 83,810 (run
+``rtl-timing-3``), within the 1.5 times of 100,000 cells that the limits allow.
 
 Floorplan
 ---------
@@ -468,11 +473,11 @@ The macros are placed along the data flow.
        high macros as a mirrored pair with their pins facing a common channel
      - R0 and MY
    * - Residency ways
-     - north-east, between the window logic and the east edge, in two mirrored
-       pairs
+     - upper row of a block against the east register strip, under the
+       queues, in two mirrored pairs
      - R0 and MY
    * - Free-mask and payload files
-     - east, below the residency ways
+     - lower row of the same block, the payload halves as a mirrored pair
      - R0 and MY
    * - PLL
      - south-west corner, 6 um halo
@@ -481,11 +486,12 @@ The macros are placed along the data flow.
 Every fakeram has its pins on its left edge on M4, so only R0 and MY are used,
 and each macro faces the logic that it serves. A queue pair is 33.4 um wide
 and its channel carries 278 nets, about 9 um at half the M3, M5 and M7
-tracks. Four pairs take about 170 um of the north row. The residency ways in
-two pairs with 5 um channels take 46 um. Together that is 216 um of the
-217 um left beside the east register strip, so the row is full and the
-floorplan run confirms the channel widths. Channels between macros carry soft
-placement blockages.
+tracks. Four pairs take about 170 um of the north row. The residency ways,
+the free-mask and the payload files form one block of two rows, about 61 um
+wide and 74 um tall, between the window logic and the east edge. An earlier
+floorplan put them in one row across the middle of the die, and the block
+frees that area for the matrix (run ``floorplan-4``). Channels between macros
+carry soft placement blockages.
 
 A 15 um register strip runs along the north edge and another along the east
 edge. Every north and east port register is placed within 15 um of its pin,
@@ -727,15 +733,16 @@ Targets and where they are checked
      - ``scripts/check_pll_views.py``
    * - Insertion to port registers
      - at most 350 ps
-     - no script yet
+     - ``scripts/check_clock.tcl`` at each corner
    * - SLVT share
      - at most 35%
-     - no script yet
+     - ``scripts/check_vt.py``
    * - Shift through all chains
      - 
-     - no script yet
+     - ``scripts/scan_shift.sh``
    * - No unknown control output after reset (four-state)
      - 
-     - no script yet
+     - ``scripts/xcheck.sh`` on the RTL and the synthesized netlist
 
-Until each check exists and passes, the target stands in ``signoff/pending``.
+Until each check passes on the final database, the target stands in
+``signoff/pending``.
