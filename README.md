@@ -39,7 +39,7 @@ with the dependency matrix (red) far from the east completion registers.
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | halo and blockages in place; ref_clk 11.3 um from REFCLK | `scripts/check_floorplan.py` |
 | Scan | eight chains, full scan | eight chains of 1,603 and 1,604 flops; shift simulation passes on the placed netlist | `scripts/scan_shift.sh` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, 968bb5e |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | `signoff --only coverage`, f19c906 |
+| Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage`, 192222c |
 | Cells | about 50,000 planned | 83,810 at synthesis; the window stays at 32 for throughput | `runs/rtl-timing-3` |
 
 ## Using the repository
