@@ -473,11 +473,12 @@ The macros are placed along the data flow.
        high macros as a mirrored pair with their pins facing a common channel
      - R0 and MY
    * - Residency ways
-     - upper row of a block against the east register strip, under the
-       queues, in two mirrored pairs
+     - north-east, between the window logic and the east edge, in two mirrored
+       pairs
      - R0 and MY
    * - Free-mask and payload files
-     - lower row of the same block, the payload halves as a mirrored pair
+     - east, in the same row as the residency ways, the payload halves as a
+       mirrored pair
      - R0 and MY
    * - PLL
      - south-west corner, 6 um halo
@@ -487,11 +488,12 @@ Every fakeram has its pins on its left edge on M4, so only R0 and MY are used,
 and each macro faces the logic that it serves. A queue pair is 33.4 um wide
 and its channel carries 278 nets, about 9 um at half the M3, M5 and M7
 tracks. Four pairs take about 170 um of the north row. The residency ways,
-the free-mask and the payload files form one block of two rows, about 61 um
-wide and 74 um tall, between the window logic and the east edge. An earlier
-floorplan put them in one row across the middle of the die, and the block
-frees that area for the matrix (run ``floorplan-4``). Channels between macros
-carry soft placement blockages.
+the free-mask and the payload files form one row under the queues,
+right-aligned against the east register strip, between the window logic and
+the east edge. A block of two rows against the east strip was tried (run
+``floorplan-4``): it gained little, and its short rows between the macros
+lost their supply connection, so the single row stands. Channels between
+macros carry soft placement blockages.
 
 A 15 um register strip runs along the north edge and another along the east
 edge. Every north and east port register is placed within 15 um of its pin,

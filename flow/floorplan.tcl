@@ -84,10 +84,9 @@ foreach {low high} $queues {
 }
 set queue_x2 [expr {$x - $back_gap}]
 
-# Against the east register strip, under the queues: the residency ways in
-# mirrored pairs on top, and below them the payload halves and the free-mask
-# file. Kept as one block at the east edge, so that the matrix can sit between
-# it and the queues, close to the completion registers.
+# Under the queues and right-aligned against the east register strip, from west
+# to east: payload halves and residency ways in mirrored pairs, then the
+# free-mask file facing the dispatch logic at the east edge.
 set payloads {}
 set free_masks {}
 foreach inst [insts_of_master fakeregfile_64x64] {
@@ -97,43 +96,37 @@ foreach inst [insts_of_master fakeregfile_64x64] {
     lappend payloads $inst
   }
 }
-set way_row {}
-foreach {left right} [insts_of_master fakeram7_256x34] {
-  lappend way_row $left MY $pin_channel $right R0 $back_gap
-}
-set file_row {}
-foreach {left right} $payloads {
-  lappend file_row $left MY $pin_channel $right R0 $back_gap
+set east_row {}
+foreach group [list $payloads [insts_of_master fakeram7_256x34]] {
+  foreach {left right} $group {
+    lappend east_row $left MY $pin_channel $right R0 $back_gap
+  }
 }
 foreach inst $free_masks {
-  lappend file_row $inst MY $back_gap
+  lappend east_row $inst MY $back_gap
 }
+set east_row [lrange $east_row 0 end-1]
 set east_limit [expr {$core_x2 - $strip - $halo_x}]
-set east_top [expr {$queue_y - 2.0 * $halo_y - $row_gap}]
-set east_x1 $east_limit
-set row_top $east_top
-foreach row [list [lrange $way_row 0 end-1] [lrange $file_row 0 end-1]] {
-  set row_width 0.0
-  set row_height 0.0
-  foreach {inst orient gap} [concat $row 0] {
-    set row_width [expr {$row_width + [microns [[$inst getMaster] getWidth]] + $gap}]
-    set row_height [expr {max($row_height, [microns [[$inst getMaster] getHeight]])}]
-  }
-  set x [expr {$east_limit - $row_width}]
-  set east_x1 [expr {min($east_x1, $x)}]
-  foreach {inst orient gap} [concat $row 0] {
-    set width [microns [[$inst getMaster] getWidth]]
-    set height [microns [[$inst getMaster] getHeight]]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$row_top - $height}]] -orientation $orient
-    set x [expr {$x + $width + $gap}]
-    if {$gap == $back_gap} {
-      lappend soft_blockages [list [expr {$x - $gap}] [expr {$row_top - $row_height}] $x $row_top]
-    }
-  }
-  set row_top [expr {$row_top - $row_height - 2.0 * $halo_y}]
+set row_width 0.0
+set row_height 0.0
+foreach {inst orient gap} [concat $east_row 0] {
+  set row_width [expr {$row_width + [microns [[$inst getMaster] getWidth]] + $gap}]
+  set row_height [expr {max($row_height, [microns [[$inst getMaster] getHeight]])}]
 }
-set east_y1 [expr {$row_top + 2.0 * $halo_y}]
-lappend soft_blockages [list $east_x1 $east_top $east_limit $queue_y]
+set east_top [expr {$queue_y - 2.0 * $halo_y - $row_gap}]
+set x [expr {$east_limit - $row_width}]
+set east_x1 $x
+lappend soft_blockages [list $east_x1 $east_top [expr {min($queue_x2, $east_limit)}] $queue_y]
+foreach {inst orient gap} [concat $east_row 0] {
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$east_top - $height}]] -orientation $orient
+  set x [expr {$x + $width + $gap}]
+  if {$gap == $back_gap} {
+    lappend soft_blockages [list [expr {$x - $gap}] [expr {$east_top - $row_height}] $x $east_top]
+  }
+}
+set east_y1 [expr {$east_top - $row_height}]
 
 # the macro rows must clear the PLL keep-out and leave a logic band in the south
 lassign [pll_keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2

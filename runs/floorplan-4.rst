@@ -38,9 +38,19 @@ the E1 selection registers::
 The gain is small, and within the spread of 39 ps seen between two
 placements of one netlist. The picture shows why: the placer still puts the
 matrix (red) in the west half, pulled by its own size and by the intake
-along the north, so the completion still crosses the die. The floorplan is
-kept because it frees the middle of the die and shortens the way from the
-directory to the dispatch logic. Placing the matrix itself next to the east
-block needs a placement region for the depcheck cells, which flat synthesis
-does not name, so it needs hierarchical synthesis first. That is the next
-step, and it is not run here.
+along the north, so the completion still crosses the die.
+
+The floorplan was not kept. This run went straight to global placement, and
+the flow's floorplan check, run afterwards in CI on the same floorplan,
+failed::
+
+  [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_163_3_Right_2779/VSS at location (229.176um, 46.440um).
+  [ERROR PSM-0069] Check connectivity failed on VSS.
+  FAIL supply VSS is not connected
+
+The short row pieces in the 4 um gap between the block's two rows, and in
+the back gaps beside them, are reached by no stripe. The macro row across the
+middle stands. Placing the matrix next to the east ports needs a placement
+region for the depcheck cells, which flat synthesis does not name, so it
+needs hierarchical synthesis first. That is the next step, and it is not run
+here.

@@ -61,7 +61,7 @@ what the routed design will show.
      - not measured
 
    * - `floorplan-4 <floorplan-4.rst>`_
-     - b3029c2, floorplan of this run
+     - b3029c2, floorplan of 2677501 (reverted)
      - global placement
      - -476
      - -389

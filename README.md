@@ -11,13 +11,13 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![placement of run floorplan-4, registers coloured by unit](runs/floorplan-4.png)
+![placement of run rtl-timing-3, registers coloured by unit](runs/rtl-timing-3.png)
 
 **The design is not signed off.** The RTL is complete at full size and passes
 its testbench and mutant checks, but setup at placement still misses the
-period by 476 ps after three RTL attempts and a floorplan change, no database has been routed yet,
+period by 493 ps after three RTL attempts, no database has been routed yet,
 and so no full `signoff` run has been made. Every open item is listed in
-`signoff/pending`. The picture shows the placement of run `floorplan-4`,
+`signoff/pending`. The picture shows the placement of run `rtl-timing-3`,
 with the dependency matrix (red) far from the east completion registers.
 
 ## Targets and results
@@ -28,7 +28,7 @@ with the dependency matrix (red) far from the east completion registers.
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, 968bb5e |
 | Wake-up, completion to dispatch | at most 9 cycles | 6 for one task, 9 for four woken at once, **10** for five woken at once (open) | bench `+test=wakeup`, 968bb5e |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, b3029c2 |
-| Setup at SS, 0.63 V, 100 C | no negative slack | **-476 ps** at placement (ideal clocks), bound for placement -51 ps | `runs/floorplan-4` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | **-493 ps** at placement (ideal clocks), bound for placement -51 ps | `runs/rtl-timing-3`, b3029c2 |
 | Hold at SS and FF | no negative slack | not run (no routed database) | |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early`, f0b1249 |
