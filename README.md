@@ -88,7 +88,7 @@ bad input.
 - Setup timing: the E1 and admission paths start at the east completion
   registers, and the wire to the matrix costs 400 to 500 ps at placement
   (`runs/rtl-timing-3`, `runs/floorplan-4`). The next step is a placement
-  region for the matrix next to the east block, which needs hierarchical
+  region for the matrix near the east ports, which needs hierarchical
   synthesis, then detailed routing and the full sign-off.
 - Wake-up of five tasks woken by one completion takes 10 cycles, since E1
   selects one task a cycle (`doc/design_review.rst`, R13 and R17).
