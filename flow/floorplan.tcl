@@ -58,7 +58,7 @@ set strip $::env(PORT_STRIP_UM)
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set pin_channel 10.0
-set back_gap [expr {2.0 * $halo_x + 1.0}]
+set back_gap [expr {2.0 * $halo_x}]
 set row_gap 6.0
 set soft_blockages {}
 
