@@ -491,9 +491,10 @@ tracks. Four pairs take about 170 um of the north row. The residency ways,
 the free-mask and the payload files form one row under the queues,
 right-aligned against the east register strip, between the window logic and
 the east edge. A block of two rows against the east strip was tried (run
-``floorplan-4``): it gained little, and its short rows between the macros
-lost their supply connection, so the single row stands. Channels between
-macros carry soft placement blockages.
+``floorplan-4``) and gained little, so the single row stands. Macros that
+back onto each other are set two halos apart, so that no piece of row is left
+between them without a stripe. Channels between macros carry soft placement
+blockages.
 
 A 15 um register strip runs along the north edge and another along the east
 edge. Every north and east port register is placed within 15 um of its pin,

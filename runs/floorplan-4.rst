@@ -48,9 +48,14 @@ failed::
   [ERROR PSM-0069] Check connectivity failed on VSS.
   FAIL supply VSS is not connected
 
-The short row pieces in the 4 um gap between the block's two rows, and in
-the back gaps beside them, are reached by no stripe. The macro row across the
-middle stands. Placing the matrix next to the east ports needs a placement
+The same failure then appeared in CI with the macro row across the middle,
+once the restructured RTL had widened the die: with 2 um halos, the 5 um back
+gap between two macros left a 1 um piece of row that the macro grid's halo
+cut off from every M5 stripe (236 edge cells between way 3 and the free-mask
+file). Commit b6b8185 makes the back gap exactly the two halos, so that no row
+remains there, and the floorplan check passes again. The block was not
+retried after that fix: its gain was within the spread between placements,
+so the macro row across the middle stands. Placing the matrix next to the east ports needs a placement
 region for the depcheck cells, which flat synthesis does not name, so it
 needs hierarchical synthesis first. That is the next step, and it is not run
 here.
