@@ -22,6 +22,15 @@ if {![info exists ::sram_clock_pins]} {
     }
   }
 
+  # The tree builder's latency balancing crashes (signal 11) on a clock whose
+  # source is the PLL's output pin, so for the tree core_clk starts at the
+  # functional clock mux. The constraints are read again after the tree.
+  set core_mux [get_cells -quiet -hierarchical *core_clk_mux*u_mux]
+  if {[llength $core_mux] == 1} {
+    create_clock -name core_clk -period [get_property [get_clocks core_clk] period] \
+      [get_pins -of_objects $core_mux -filter "direction == output"]
+  }
+
   set ::sram_clock_pins {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -82,7 +91,18 @@ proc net_driver_location {net} {
   return {}
 }
 
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # SRAM clock pins on the nearest leaf of their own tree
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::sram_buffers 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -102,29 +122,33 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 941 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+  # An SRAM clock pin loads a leaf like 50 flops, so it gets a buffer of its
+  # own beside the leaf buffer, driven from the same net. Behind a clock gate
+  # it goes on the leaf itself.
+  set leaf_driver [net_driver_iterm $best]
+  if {$leaf_driver != "NULL" && [is_tree_buffer [$leaf_driver getInst]]} {
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    set name sram_clkbuf_[incr ::sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    $buffer setLocation [expr {$x - [$sram_buffer_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block ${name}_net]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    set best $sram_net
+  } else {
+    $iterm connect $best
+  }
+  utl::info FLW 941 [format "%s/%s on %s, %.1f um from the leaf driver" $inst_name $pin_name [$best getName] \
     [microns [expr {max($best_distance, 0)}]]]
 }
+global_connect
 
-# constraints again, so that port budgets count from the built tree
+# the tree's latency as built
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_skew -setup -digits 1
 report_clock_latency -clocks core_clk -digits 1
-
-# Setup repair can be left out while the RTL misses its clock by far, since it
-# then takes most of the stage and changes little downstream.
-set_dont_use $::env(DONT_USE_CELLS)
-if {"setup" in $::env(REPAIR_TIMING)} {
-  repair_timing_helper
-} elseif {"hold" in $::env(REPAIR_TIMING)} {
-  repair_timing_helper -hold
-}
-detailed_placement
-check_placement -verbose
-report_tns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

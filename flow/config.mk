@@ -26,7 +26,10 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ASAP7_USE_VT ?= LVT RVT
+# LVT first, so that flops and clock buffers are LVT. Synthesis maps to LVT
+# and RVT only (Makefile), and repair takes SLVT on critical paths, whose
+# share scripts/check_vt.py holds to 35%.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 
 # synthesis
 # The stock adder map and the ABC inside synth are left out, since both lose
@@ -38,6 +41,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan
 export UTILIZATION_TARGET = 0.52
+# core outline fixed at RTL freeze, from the synthesis of run placement-5
+export CORE_OUTLINE_UM = 254.448 157.410
 export OUTLINE_RATIO = 1.6
 export CORE_MARGIN_UM = 2.16
 export PORT_STRIP_UM = 15
@@ -75,10 +80,10 @@ export SCAN_EXCLUDE = *sync* u_core_reset.* u_reg_reset.* u_ref_reset.*
 # SRAM clock pins are taken off before the tree and hung on it after, and the
 # constraints are read again there with the built tree (CLOCK_TREE_SDC).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# The tree builder puts the clock gates on a macro tree, and balancing that
-# against the register tree crashes (signal 11 in LatencyBalancer) on a clock
-# that starts at an instance pin, so the balancing is left out.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
+# The tree builder balances the clock gates' subtrees against the registers.
+# Its balancing crashed on a clock whose source is the PLL pin, so clock.tcl
+# starts core_clk at the clock mux for the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -86,6 +91,9 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 15
 # setup, hold or none, after the tree and at global route
 export REPAIR_TIMING ?= setup hold
+# share of failing endpoints whose total slack repair works on after the worst
+# ones; all of them took most of a stage at 2,700 failing endpoints
+export TNS_END_PERCENT ?= 25
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 
 # routing

@@ -38,6 +38,14 @@ if {[llength [$block getRows]] == 0} {
   set core_width [expr {round(($ratio * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
   set die_width [expr {$core_width + 2.0 * $margin}]
 
+  # the outline fixed at RTL freeze
+  if {[info exists ::env(CORE_OUTLINE_UM)] && [llength $::env(CORE_OUTLINE_UM)] == 2} {
+    puts [format "outline from synthesis: core %.3f x %.3f um" $core_width $core_height]
+    lassign $::env(CORE_OUTLINE_UM) core_width core_height
+    set die_width [expr {$core_width + 2.0 * $margin}]
+    set die_height [expr {$core_height + 2.0 * $margin}]
+  }
+
   set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -42,8 +42,9 @@ if {$vdd == "NULL" || [llength [$vdd getSWires]] == 0} {
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
-  # default arrays break via spacing above M6 (V6 wants 45 nm between cuts)
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+  # The default arrays put M6-M7 cuts 34 nm apart, and the deck wants 45 nm
+  # (V6.S.1-2-3): a 0.34 um pitch across the strap and 0.08 um along it.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -55,8 +55,13 @@ do-check-floorplan-bad:
 # The clock check is reported here but does not stop the stage, so that a
 # design that misses it can still be taken to GDS; make clock-check judges it.
 do-cts-stage:
-	$(MAKE) --no-print-directory do-cts
+	$(MAKE) --no-print-directory do-4_1_cts
+	$(MAKE) --no-print-directory do-cts-repair
 	-$(MAKE) --no-print-directory do-check-clock CLOCK_CHECK_ODB=4_cts.odb
+
+.PHONY: do-cts-repair
+do-cts-repair:
+	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/cts_repair.tcl 2>&1 | tee $(LOG_DIR)/4_2_cts_repair.log
 
 do-grt-stage:
 	$(MAKE) --no-print-directory do-grt

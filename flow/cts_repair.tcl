@@ -1,0 +1,33 @@
+# Timing repair against the built tree, in a session of its own: in the tree
+# builder's session the timer found no core_clk path once the constraints had
+# been read again, and repair saw no setup violation.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 3_place.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup repair can be left out while the RTL misses its clock by far, since it
+# then takes most of the stage and changes little downstream.
+set_dont_use $::env(DONT_USE_CELLS)
+if {"setup" in $::env(REPAIR_TIMING)} {
+  repair_timing_helper -setup
+}
+if {"hold" in $::env(REPAIR_TIMING)} {
+  repair_timing_helper -hold
+}
+detailed_placement
+check_placement -verbose
+
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
