@@ -25,12 +25,15 @@ ORFS_VARS += PLL_LEF=$(abspath $(PLL_VIEWS)/clock_pll.lef) PLL_LIB=$(abspath $(P
 endif
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
-.PHONY: cts grt route final gds clock-check layout-checks netlist scan-shift stage-checks-bad
+.PHONY: cts cts-repair grt route final gds clock-check layout-checks netlist scan-shift stage-checks-bad
 .PHONY: synth floorplan place ci-flow ci-stage floorplan-check floorplan-check-bad flow-checks-bad clean \
   ci bench signoff-function early cases model xcheck xcheck-bad xcheck-netlist checks-fail-on-bad-input
 
+# SLVT is left to repair on critical paths, so synthesis maps without it
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
 synth:
-	TMPDIR=/tmp $(ORFS) synth
+	TMPDIR=/tmp $(ORFS) synth 'DONT_USE_CELLS=$(SYNTH_DONT_USE_CELLS)'
 	grep -E "cells$$|Chip area" $(REPORTS)/synth_stat.txt | head -3
 
 floorplan: synth
@@ -46,6 +49,11 @@ place: floorplan
 # so a placement from elsewhere can be copied into the variant and taken on.
 cts:
 	$(ORFS) do-cts-stage
+
+# repair against the built tree alone, on the tree stage's database
+cts-repair:
+	$(ORFS) do-cts-repair
+	-$(ORFS) do-check-clock CLOCK_CHECK_ODB=4_cts.odb
 
 grt:
 	$(ORFS) do-grt-stage
@@ -81,6 +89,42 @@ stage-checks-bad: netlist
 	$(ORFS) do-layout-checks-bad
 	scripts/scan_shift.sh --bad $(SCAN_NETLIST)
 
+# hand-off views of a routed variant, with each corner's timing model written
+# in an openroad session of its own
+HANDOFF_DIR ?= build/handoff/$(FLOW_VARIANT)
+HANDOFF_RESULTS := $(BUILD_DIR)/results/asap7/tsu/$(FLOW_VARIANT)
+HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SPEF ?= $(wildcard $(HANDOFF_RESULTS)/6_final.spef)
+HANDOFF_RUN = $(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/handoff.tcl \
+  LOG_DIR=$(abspath $(HANDOFF_DIR))/run HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_GDS=$(abspath $(HANDOFF_GDS)) \
+  HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_CONSTRAINTS=$(CURDIR)/constraints
+HANDOFF_CHECK = openroad -no_splash -exit -threads 2 -python scripts/check_handoff.py \
+  --odb $(HANDOFF_ODB) --gds $(HANDOFF_GDS) --constraints constraints
+.PHONY: handoff handoff-bad
+handoff:
+	$(HANDOFF_RUN) HANDOFF_STEP=sdc RUN_LOG_NAME_STEM=sdc
+	$(HANDOFF_RUN) HANDOFF_STEP=views RUN_LOG_NAME_STEM=views
+	$(HANDOFF_RUN) HANDOFF_STEP=model HANDOFF_CORNER=slow RUN_LOG_NAME_STEM=slow
+	$(HANDOFF_RUN) HANDOFF_STEP=model HANDOFF_CORNER=fast RUN_LOG_NAME_STEM=fast
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR)/run/check.log
+
+# every rule of the hand-off check is broken once in a copy of the views
+HANDOFF_BAD_DIR := build/handoff/bad
+handoff-bad:
+	rm -rf $(HANDOFF_BAD_DIR)
+	BAD_INPUT=$(HANDOFF_DIR) BAD_OUTPUT=$(HANDOFF_BAD_DIR) openroad -no_init -no_splash -exit tests/cases/handoff_bad.tcl
+	! $(HANDOFF_CHECK) $(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/run/check.log 2>&1
+	cat $(HANDOFF_BAD_DIR)/run/check.log
+	for rule in $$(sed -n 's/^# expect //p' tests/cases/handoff_bad.tcl); do \
+	  grep -q "^FAIL $$rule" $(HANDOFF_BAD_DIR)/run/check.log || { echo "bad case not caught: $$rule"; exit 1; }; \
+	done
+	! HANDOFF_STEP=sdc HANDOFF_DIR=$(HANDOFF_BAD_DIR)/sdc HANDOFF_CONSTRAINTS=$(HANDOFF_BAD_DIR)/constraints \
+	  openroad -no_init -no_splash -exit scripts/handoff.tcl > $(HANDOFF_BAD_DIR)/run/sdc.log 2>&1
+	grep "does not create core_clk" $(HANDOFF_BAD_DIR)/run/sdc.log
+	@echo "hand-off checks failed on the bad cases as expected"
+
 # CI stage: synthesis, floorplan and global placement with the flow checks and
 # the floorplan check, in a variant of its own. Placement there is not timing
 # driven, which halves its time and changes none of the checks.
@@ -113,6 +157,22 @@ CI_PLACED := $(BUILD_DIR)/results/asap7/tsu/ci/3_3_place_gp.odb
 # every landing
 ci:
 	scripts/ci.sh
+
+# The block from a clean checkout to GDS, then the sign-off command and the
+# project's own layout checks. Every step runs, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds
+	status=0; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	exit $$status
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench

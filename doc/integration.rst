@@ -150,34 +150,162 @@ stage would lengthen the wake-up.
 Views delivered
 ---------------
 
-The views are built from the checkout by ``make handoff`` and none is
-committed. Each Liberty view is written in a session with one corner loaded,
-so that no view takes another corner's clock to output.
+The block's own views are built from the checkout by ``make handoff`` and
+none is committed (Hand-off views, below). The PLL's abstract and timing are
+``views/clock_pll.lef`` and ``views/clock_pll.lib`` (typical only). The IR
+drop maps, one voltage and current map a supply, are written by the sign-off
+run into ``build/signoff/full/ir/``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of one routed variant of the flow
+(``FLOW_VARIANT``, ``base`` by default) into ``build/handoff/<variant>/``,
+or into ``HANDOFF_DIR``. They are taken from that variant's
+``6_final.odb``, ``6_final.gds`` and ``6_final.spef``, and
+``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_SPEF`` can name other inputs.
+The logs and the constraints from which the timing models were written are
+kept in ``run/`` beside the views.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``build/handoff/tsu.gds``
-   * - Abstract
-     - ``build/handoff/tsu.lef``
-   * - Timing, one file a corner
-     - ``build/handoff/tsu_ss.lib``, ``build/handoff/tsu_tt.lib``,
-       ``build/handoff/tsu_ff.lib``
-   * - Netlist with scan
-     - ``build/handoff/tsu.v``
-   * - Parasitics
-     - ``build/handoff/tsu.spef``
-   * - Constraints, functional mode
-     - ``build/handoff/tsu_func.sdc``, from ``constraints/func.sdc``
-   * - Constraints, shift mode
-     - ``build/handoff/tsu_shift.sdc``, from ``constraints/shift.sdc``
-   * - PLL abstract and timing
-     - ``views/clock_pll.lef``, ``views/clock_pll.lib`` (typical only)
-   * - IR drop
-     - ``build/signoff/tsu/ir/``, one voltage and current map a supply
+   * - File
+     - Contents
+     - Written by
+   * - ``tsu.gds``
+     - layout
+     - copy of ``6_final.gds``
+   * - ``tsu.lef``
+     - abstract with size, pins and an obstruction on every layer that the
+       block uses
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``tsu_slow.lib``
+     - timing model at SS, 0.63 V, 100 C
+     - ``write_timing_model``, slow Liberty alone
+   * - ``tsu_fast.lib``
+     - timing model at FF, 0.77 V, 0 C
+     - ``write_timing_model``, fast Liberty alone
+   * - ``tsu.v``
+     - gate-level netlist with scan, without taps, fillers and other
+       physical-only cells
+     - ``write_verilog``
+   * - ``tsu_pg.v``
+     - the same netlist with the ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``
+       ports and connections
+     - ``write_verilog -include_pwr_gnd``
+   * - ``tsu.spef``
+     - parasitics of the routed block
+     - ``6_final.spef`` of the flow, or ``extract_parasitics`` with the
+       platform's rules where the flow wrote none
+   * - ``func.sdc``, ``shift.sdc``, ``common.tcl``
+     - constraints of both modes as shipped
+     - copy of ``constraints/``
+
+Both SDC files source ``common.tcl`` from their own folder and the
+``sdc.tcl`` of the sign-off command, which provides ``at_mean_arrival``.
+
+Corners
+~~~~~~~
+
+The slow model is written with the SS views of the LVT, RVT and SLVT cells
+and the fast model with their FF views. Both use the typical-only views of
+the SRAMs and of the PLL (``views/clock_pll.lib``), as the flow's two
+corners do. Each model is written in an OpenROAD session of its own with
+only its corner loaded, because with both corners loaded the fast model
+takes the slow corner's delays and hides hold misses at the top. Setup is
+timed with the slow model and hold with both.
+
+Clock of the arcs
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` starts at ``u_pll/CLKOUT`` and has no port, while a Liberty arc
+can only refer to a pin of the cell. The arcs of the north and east ports
+therefore refer to ``ref_clk``. This rests on the PLL's phase rule (see
+Clocks): every rising edge of ``REFCLK`` is a rising edge of ``CLKOUT``, so
+a ``core_clk`` edge at a register is a ``ref_clk`` edge at the pin plus the
+insertion of the tree. For the models, ``core_clk`` is created on the
+``ref_clk`` port as well as on ``u_pll/CLKOUT`` and stopped at the loads of
+the ``ref_clk`` net, so it still reaches the registers through the PLL
+alone. The net from the ``ref_clk`` pin to ``REFCLK`` (at most 20 um) is
+left out. At the chip, the block's ``ref_clk`` pin carries the 122.88 MHz
+reference, and the clocks of the neighbours must be created in phase with
+it at eight times its frequency. Setup on a north or east path is then timed
+over one ``core_clk`` period and hold at the same edge, as inside the
+block. The arcs of the register port refer to ``reg_clk``.
+
+Contents of the models
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each model describes the functional mode (``test_mode`` and ``scan_en`` at
+0). It holds the setup and hold time of every input, the clock-to-output
+delay and transition of every output against its load, the pin
+capacitances, and the clock tree delay of ``reg_clk``. The insertion of the
+block's clock trees is inside every arc. A port bit that is constant or
+unused has no arc.
+
+The models leave out the following.
+
+* The driving cell of ``common.tcl``. ``write_timing_model`` counts the
+  driving cell of the clock port into every arc, so the models are written
+  from a copy of the constraints without ``set_driving_cell``. Input
+  transitions are ideal in the model, and the chip's own drivers apply.
+* Derates and uncertainty. Every arc is nominal at its corner, so the chip
+  applies its own on-chip variation and uncertainty to the block.
+* The port budgets. The input and output delays of ``func.sdc`` are not in
+  the model, and the budgets of ``doc/interface.rst`` stay the contract.
+* The shift mode. The chip times the scan ports flat, with ``shift.sdc``
+  and the netlist.
+* A clock tree delay for ``ref_clk``, since ``core_clk`` shares its pin in
+  the models.
+* Supply pins. ``VDD``, ``VSS``, ``VDDA`` and ``VSSA`` appear as input
+  pins with no arcs.
+
+Parasitics and checks
+~~~~~~~~~~~~~~~~~~~~~
+
+On a database before routing, the views step estimates parasitics from
+placement (``estimate_parasitics -placement``) and says so in
+``run/views.log`` and ``run/parasitics.txt``. Views made that way serve
+trials of the scripts only.
+
+``scripts/check_handoff.py`` ends ``make handoff``, and the target fails if
+any of its rules fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Passes when
+   * - ``files``
+     - every view exists and is not empty
+   * - ``gds``
+     - ``tsu.gds`` equals the flow's layout
+   * - ``lef_ports``, ``lef_size``
+     - macro ``tsu`` has a pin for every port of the database and no
+       other, and the die's size
+   * - ``liberty_ports``
+     - each model has a pin for every port and no other
+   * - ``liberty_clocks``
+     - each model has an arc on ``ref_clk`` for every north and east port
+       and on ``reg_clk`` for every port of the register port
+   * - ``corners``
+     - the fast model has the higher nominal voltage and the shorter delay
+       on every clock-to-output arc
+   * - ``netlist_ports``
+     - both netlists declare every port
+   * - ``spef``
+     - the SPEF names design ``tsu`` and every signal port
+   * - ``sdc``
+     - the three constraint files equal those of ``constraints/``
+   * - ``model_sdc``
+     - the models' constraints have no ``set_driving_cell`` and create
+       ``core_clk`` on ``ref_clk``
+
+``make handoff-bad`` breaks every rule once in a copy of the views
+(``tests/cases/handoff_bad.tcl``) and fails unless each is reported. It also
+shows that the models' constraints are not written from a ``func.sdc`` that
+no longer creates ``core_clk`` on ``u_pll/CLKOUT``.
 
 Known limits
 ------------

@@ -40,7 +40,7 @@ signoff_step() {
 make ci-flow >"$out/flow.log" 2>&1 &
 flow_pid=$!
 
-signoff_step function --only lock,design,bench,mutants
+signoff_step function --only lock,design,bench,coverage,mutants
 
 python3 model/tsu_model.py --selftest >"$out/model.log" 2>&1
 record model $?
