@@ -630,10 +630,17 @@ the clock wire estimate set to M5, since the platform default has nearly three
 times its resistance. Port registers sit on ungated branches. All ``core_clk``
 port registers, north and east, are balanced to one latency, because sign-off
 holds each near the clock's mean arrival at every corner (for ASAP7, within 5%
-of the period or 30 ps). The SRAM clock pins are taken off the macro tree and
-connected to the register tree once it is built. Clock gates are ICG cells
-behind ``clock_gate`` with ``SE`` on ``scan_en``. The measured insertion and
-skew are in the clock tree run record.
+of the period or 30 ps). The SRAM clock pins are taken off the macro tree
+before the tree is built. Each is then driven by a buffer of its own from the
+net that feeds the nearest leaf buffer, since one SRAM clock pin (25 fF)
+loads a leaf as much as 50 flops. Clock gates are ICG cells behind
+``clock_gate`` with ``SE`` on ``scan_en``, and the tree builder balances
+their subtrees against the ungated registers. While the tree is built,
+``core_clk`` is defined at the clock mux output, because the builder's
+balancing stops with a crash on a clock whose source is the PLL pin. The
+constraints are read again afterwards, and the timing repair against the
+built tree runs in a session of its own on the written database. The
+measured insertion and skew are in the run records.
 
 Power grid and IR drop
 ----------------------

@@ -59,7 +59,6 @@ what the routed design will show.
      - not run
      - 83,810 at synthesis
      - not measured
-
    * - `floorplan-4 <floorplan-4.rst>`_
      - b3029c2, floorplan of 2677501 (reverted)
      - global placement
@@ -69,6 +68,16 @@ what the routed design will show.
      - not run
      - not run
      - 83,810 at synthesis
+     - not measured
+   * - `placement-5 <placement-5.rst>`_
+     - b3029c2, three flow variants
+     - placement with worst-path repair
+     - -55 (``p1``, kept), -59 (``s1``), -41 (``e1``, not kept)
+     - -5.7, -18.2, -2.8
+     - not run
+     - not run
+     - not run
+     - 83,810, 83,790, 83,669 at synthesis
      - not measured
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
