@@ -5,7 +5,7 @@ The architecture was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case are listed. R1 to R10 are the findings of that
 review, R11 to R16 come from a second reading of the plan against the
-requirements, and R17 to R20 were found while the specification was derived, and R21 to R25
+requirements, and R17 to R20 were found while the specification was derived, and R21 to R26
 while the design was built and checked.
 A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
 
@@ -254,11 +254,24 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        placement. The completion registers sit at the east edge and the
        matrix about 170 um away.
      - high
-     - Open; three RTL attempts are recorded in ``runs/``. The next step is a
-       floorplan that puts the directory, free-mask and payload files in a
-       block against the east strip rather than a row across the middle, so
-       that the matrix can sit near the east ports.
-     - ``runs/rtl-timing-1.rst`` and its successors
+     - Mostly fixed. With SLVT available to repair and the cells sized, the
+       placed design misses by 55 ps (bound -51 ps). A transfer register
+       after the east input register gained 14 ps more but adds a cycle to
+       every wake-up, so that four tasks woken at once take 10 cycles, and
+       it was not kept.
+     - ``runs/rtl-timing-1.rst`` to ``runs/placement-5.rst``
+   * - R26
+     - The clock tree spreads ``core_clk`` over 150 to 410 ps. Clock gates
+       sit on the main tree with their subtrees below, the SRAM pins load
+       the leaves, and in shift mode the three domain trees meet on
+       ``scan_clk`` with no balance between them. Setup after the tree is
+       -178 ps against -55 ps placed, hold -226 ps at 10,938 endpoints, and
+       insertion to the north port registers 462 ps against 350 ps.
+     - high
+     - Open. The tree is now balanced over the gated subtrees and each SRAM
+       has its own buffer. A trunk of its own from the PLL, balanced domain
+       trees for shift, and hold repair remain.
+     - ``runs/signoff-1.rst``
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.
