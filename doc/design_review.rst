@@ -271,7 +271,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - Open. The tree is now balanced over the gated subtrees and each SRAM
        has its own buffer. A trunk of its own from the PLL, balanced domain
        trees for shift, and hold repair remain.
-     - ``runs/signoff-1.rst``
+     - ``runs/route-1.rst``
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

@@ -92,7 +92,7 @@ export HOLD_SLACK_MARGIN = 15
 # setup, hold or none, after the tree and at global route. None for now:
 # against the present tree, setup repair stalled near -92 ps after 20 minutes
 # and hold repair took 4,400 buffers without moving the worst path, so the
-# tree comes first (runs/signoff-1).
+# tree comes first (runs/route-1).
 export REPAIR_TIMING ?= none
 # share of failing endpoints whose total slack repair works on after the worst
 # ones; all of them took most of a stage at 2,700 failing endpoints

@@ -79,6 +79,16 @@ what the routed design will show.
      - not run
      - 83,810, 83,790, 83,669 at synthesis
      - not measured
+   * - `route-1 <route-1.rst>`_
+     - b3029c2, variant ``p1``
+     - global route; detailed route stopped in its second pass
+     - -178 after the tree, -180.7 at global route
+     - -73.4, -105.8
+     - -226.5 after the tree, -206.9 at global route
+     - 0
+     - 30,908 half way through the second pass
+     - 91,484 instances after the tree, taps included
+     - not measured
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and

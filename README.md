@@ -11,36 +11,50 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![placement of run rtl-timing-3, registers coloured by unit](runs/rtl-timing-3.png)
+![cells of run route-1 after global routing, registers coloured by unit](runs/route-1.png)
 
-**The design is not signed off.** The RTL is complete at full size and passes
-its testbench and mutant checks, but setup at placement still misses the
-period by 493 ps after three RTL attempts, no database has been routed yet,
-and so no full `signoff` run has been made. Every open item is listed in
-`signoff/pending`. The picture shows the placement of run `rtl-timing-3`,
-with the dependency matrix (red) far from the east completion registers.
+**The design is not signed off.** The RTL is complete at full size, passes
+its testbench, coverage and mutant checks, and is frozen (below). The block
+has been taken through placement, the clock tree and global routing
+(`runs/route-1.rst`), but detailed routing did not finish, so there is no
+final database, no GDS and no full `signoff` run yet. Setup and hold fail
+after the clock tree, and the insertion delay misses its 350 ps limit.
+Every open item is listed in `signoff/pending`. The picture shows the cells
+of run `route-1` after global routing.
+
+## RTL freeze
+
+RTL freeze is declared at commit b3029c2: `rtl/` has not changed since.
+The reports of this pass called for one RTL change, a transfer register on
+the completion path, which gained 14 ps at placement but makes four tasks
+woken at once take 10 cycles, over the specification's 9, so it was not
+kept (`runs/placement-5.rst`). The remaining misses come from the clock
+tree, not from the logic. From this commit on, an RTL change needs a reason
+from a run report, the review table or a failing test. The core outline is
+fixed at 254.448 x 157.410 um, at (2.16, 2.16) inside a die of
+258.768 x 161.730 um (`CORE_OUTLINE_UM` in `flow/config.mk`).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 64-cycle tasks | at least 0.43 tasks a cycle | 0.444 | bench `+test=workload`, 968bb5e |
-| Window entries | 24 to 48 | 32 | bench `+test=workload`, 968bb5e |
-| Wake-up, completion to dispatch | at most 9 cycles | 6 for one task, 9 for four woken at once, **10** for five woken at once (open) | bench `+test=wakeup`, 968bb5e |
+| Throughput, 64-cycle tasks | at least 0.43 tasks a cycle | 0.444 | bench `+test=workload`, b3029c2 |
+| Window entries | 24 to 48 | 32 | bench `+test=workload`, b3029c2 |
+| Wake-up, completion to dispatch | at most 9 cycles | 6 for one task, 9 for four woken at once, **10** for five woken at once (open) | bench `+test=wakeup`, b3029c2 |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, b3029c2 |
-| Setup at SS, 0.63 V, 100 C | no negative slack | **-493 ps** at placement (ideal clocks), bound for placement -51 ps | `runs/rtl-timing-3`, b3029c2 |
-| Hold at SS and FF | no negative slack | not run (no routed database) | |
+| Setup at SS, 0.63 V, 100 C | no negative slack | -55 ps placed with ideal clocks (bound -51 ps); **-178 ps** after the tree, **-180.7 ps** at global route | `runs/placement-5`, `runs/route-1` |
+| Hold at SS and FF | no negative slack | **-226.5 ps** at 10,938 endpoints after the tree, -206.9 ps at global route (not repaired) | `runs/route-1` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
-| Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early`, f0b1249 |
-| SLVT share | at most 35% of cells | 0% (the flow uses LVT and RVT) | `scripts/check_vt.py` on a trial tree |
-| Insertion, PLL output to port registers | at most 350 ps | **392.6 ps** at SS in a trial tree (open) | `scripts/check_clock.tcl`, CI placement of 869259c |
-| Utilization | 52% | 51.9% | `scripts/check_floorplan.py`, `place-1` |
-| Static IR drop | at most 2% on each supply | not run by `signoff`; the flow's own analysis on a global-route trial gave 1.44% on VDD | |
-| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | halo and blockages in place; ref_clk 11.3 um from REFCLK | `scripts/check_floorplan.py` |
-| Scan | eight chains, full scan | eight chains of 1,603 and 1,604 flops; shift simulation passes on the placed netlist | `scripts/scan_shift.sh` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, 968bb5e |
-| Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage`, 192222c |
-| Cells | about 50,000 planned | 83,810 at synthesis; the window stays at 32 for throughput | `runs/rtl-timing-3` |
+| Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
+| SLVT share | at most 35% of cells | 0% at synthesis; SLVT only from repair | `scripts/check_vt.py`, `runs/placement-5` |
+| Insertion, PLL output to port registers | at most 350 ps | **462.1 ps** at SS, 325.4 ps at FF (open) | `scripts/check_clock.tcl`, `runs/route-1` |
+| Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
+| Static IR drop | at most 2% on each supply | not run (no routed database) | |
+| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | halo and blockages in place; checked on the placed database in CI | `scripts/check_floorplan.py` |
+| Scan | eight chains, full scan | eight chains stitched by placement; shift simulation not run on this pass | `scripts/scan_shift.sh` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` in CI |
+| Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
+| Cells | about 50,000 planned | 83,810 at synthesis; the window stays at 32 for throughput | `runs/placement-5` |
 
 ## Using the repository
 
@@ -53,18 +67,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/tsu.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections and the
 floorplan rules of `scripts/check_floorplan.py`), `signoff run --early` on
 the placed database, the four-state reset check, the PLL view check and the
 reference model's self-test, and shows each project check failing on its
-bad input.
+bad input. It takes about 35 minutes on this machine, over the 20-minute
+aim, mostly synthesis and global placement of 84,000 cells beside the
+mutant runs.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages, databases under `build/flow/results/asap7/tsu/base` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | stages after placement, each from the database before it |
+| `make cts-repair` | timing repair against the built tree alone, on the tree stage's database |
+| `make signoff` | the block from a clean checkout to GDS, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (not yet run to the end: detailed routing has not finished) |
+| `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF and SDC (`doc/integration.rst`); so far tried on a placed database only, with estimated parasitics |
+| `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
 | `make bench` | the testbench through `signoff` |
 | `make signoff-function` | lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/*.hex` from the reference model |
@@ -85,11 +105,14 @@ bad input.
 
 ## Open items
 
-- Setup timing: the E1 and admission paths start at the east completion
-  registers, and the wire to the matrix costs 400 to 500 ps at placement
-  (`runs/rtl-timing-3`, `runs/floorplan-4`). The next step is a placement
-  region for the matrix near the east ports, which needs hierarchical
-  synthesis, then detailed routing and the full sign-off.
+- Clock tree: `core_clk` spreads over 150 to 410 ps after the tree, so
+  setup drops from -55 ps placed to -178 ps, hold fails by 226 ps at 10,938
+  endpoints (the worst on a shift path from the register tree to the core
+  tree, both on `scan_clk`), and insertion to the north port registers is 462 ps
+  against 350 ps (`doc/design_review.rst`, R26; `runs/route-1.rst`). A
+  trunk of its own from the PLL, balanced domain trees for shift and hold
+  repair come next; timing repair after the tree is off until then
+  (`REPAIR_TIMING` in `flow/config.mk`).
 - Wake-up of five tasks woken by one completion takes 10 cycles, since E1
   selects one task a cycle (`doc/design_review.rst`, R13 and R17).
-- RTL freeze has not been declared.
+- Every other open item is a row of `signoff/pending`.
