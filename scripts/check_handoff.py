@@ -7,6 +7,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import load  # noqa: E402
+
 VIEWS = [
     "tsu.gds",
     "tsu.lef",
@@ -74,14 +77,6 @@ def compare_names(report, rule, found, expected, what):
         report.result(rule, False, f"{what}: " + ", ".join(problems))
     else:
         report.result(rule, True, f"{what}: all {len(expected)} ports")
-
-
-def load(path):
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    if db.getChip() is None or db.getChip().getBlock() is None:
-        raise SystemExit(f"error: {path} holds no design")
-    return db.getChip().getBlock()
 
 
 def check_files(report, directory):
