@@ -81,12 +81,12 @@ what the routed design will show.
      - not measured
    * - `route-1 <route-1.rst>`_
      - b3029c2, variant ``p1``
-     - global route; detailed route stopped in its second pass
+     - global route; detailed route stopped in its third pass
      - -178 after the tree, -180.7 at global route
      - -73.4, -105.8
      - -226.5 after the tree, -206.9 at global route
      - 0
-     - 30,908 half way through the second pass
+     - 7,903 after the second router pass
      - 91,484 instances after the tree, taps included
      - not measured
 

@@ -31,9 +31,9 @@ Stages
      - no overflow, 996,171 um of wire, no antenna violation
      - 12 min
    * - Detailed route (``5_2_route``)
-     - first pass 47 min with 40,731 violations; second pass at 50% after
-       27 min with 30,908; 35 GB. Stopped with the session
-     - over 75 min
+     - first pass 47 min with 40,731 violations, second pass 61 min with
+       7,903; peak 36.8 GB. Stopped with the session in its third pass
+     - over 110 min
 
 Global route use by layer::
 
@@ -93,8 +93,8 @@ Next pass
   balanced at the gates' outputs rather than by moving the gates early.
 * Balance the core, register and reference trees against each other for
   shift, or repair hold on the shift paths between them.
-* Detailed routing took 47 minutes a pass at 40,000 violations with M2 to
-  M4 carrying most of the wire. Larger global-route adjustments on M2 and
+* Detailed routing took 47 and 61 minutes for its first two passes
+  (40,731 and 7,903 violations) with M2 to M4 carrying most of the wire. Larger global-route adjustments on M2 and
   M3 move wire to M5 to M7, and a bounded number of router passes keeps a
   run inside a session.
 * Restart from ``5_1_grt.odb`` only once timing at global route is near
