@@ -3,10 +3,14 @@ design = "design.json"
 # 84,000 cells and 15 macros: every tool gets four times its usual time
 patience = 4
 
+# the flow variant judged; make signoff builds base
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/tsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tsu/base/6_final.odb"
-gds = "build/flow/results/asap7/tsu/base/6_final.gds"
+synth = "build/flow/results/asap7/tsu/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tsu/$variant/6_final.odb"
+gds = "build/flow/results/asap7/tsu/$variant/6_final.gds"
 
 # memories and the pll
 [[macro]]
@@ -26,6 +30,27 @@ name = "clock_pll"
 lef = "views/clock_pll.lef"
 lib = { typical = "views/clock_pll.lib" }
 model = ["models/clock_pll.sv"]
+
+# outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["disp_data[111]", "disp_data[223]", "disp_data[335]", "disp_data[447]"]
+reason = "bit 111 of each link's dispatch message is reserved and 0 (interface manual, dispatch message)"
+
+[[allow]]
+what = "constant_output"
+names = ["disp_data[5]", "disp_data[117]", "disp_data[229]", "disp_data[341]", "dma_cmd[10]"]
+reason = "bit 5 of the six-bit tag in the dispatch message and the DMA command: the window has 32 entries, so tags run from 0 to 31"
+
+[[allow]]
+what = "constant_output"
+names = ["dma_cmd[79]", "dma_cmd[80]", "dma_cmd[81]", "dma_cmd[82]", "dma_cmd[83]", "dma_cmd[84]", "dma_cmd[85]", "dma_cmd[86]", "dma_cmd[87]", "dma_cmd[88]", "dma_cmd[89]", "dma_cmd[90]", "dma_cmd[91]", "dma_cmd[92]", "dma_cmd[93]", "dma_cmd[94]", "dma_cmd[95]"]
+reason = "bits 95:79 of the DMA command are reserved and 0 (interface manual, DMA command)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmpl_data[9]", "cmpl_data[10]", "cmpl_data[11]", "cmpl_data[21]", "cmpl_data[22]", "cmpl_data[23]", "cmpl_data[33]", "cmpl_data[34]", "cmpl_data[35]", "cmpl_data[45]", "cmpl_data[46]", "cmpl_data[47]"]
+reason = "bits 11:9 of each link's completion are reserved and ignored (interface manual, completion)"
 
 # modes
 [[mode]]
