@@ -103,6 +103,13 @@ export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Bound on the detailed router's passes. On this design a pass takes 42 to 61
+# minutes at 12 threads and the violations fell only from 40,731 to 6,662 in
+# three passes (runs/signoff-1), so a first full sign-off takes the first
+# pass as it is, without the repair of antennas after it, which would route
+# again. Both are open items until routing converges.
+export DETAILED_ROUTE_END_ITERATION ?= 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 include $(FLOW_DIR)/steps.mk
