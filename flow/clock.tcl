@@ -2,50 +2,236 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 
-# The flow sources this file before the tree is built, to take the SRAM clock
-# pins off the tree builder's macro tree, and again after it, to hang them on
-# the register tree and repair timing against the built tree.
+# The flow sources this file twice: before the tree is built and again after
+# it, once ::sram_clock_pins is set.
 if {![info exists ::sram_clock_pins]} {
-  # The platform's clock wire is 51 ohm/um. The trunk and the upper levels run
-  # on M5 to M7 (MIN_CLK_ROUTING_LAYER is M4), so the tree is sized for M5.
+  # The tree builder sizes its own levels for M5, which carries them with M6
+  # and M7 (MIN_CLK_ROUTING_LAYER is M4).
   set_wire_rc -clock -layer M5
 
-  # The functional clock mux sits beside CLKOUT, east of the PLL keep-out, so
-  # that the trunk toward the die centre starts at the PLL.
+  # The functional clock mux sits beside CLKOUT, east of the PLL keep-out. It
+  # is held there (FIRM): left as PLACED, the tree builder took it to the
+  # tree's root at the die centre, which left CLKOUT to drive 160 um of wire
+  # on its own (runs/route-1).
   set pll [pll_instance]
   set clkout [[$pll findITerm CLKOUT] getBBox]
   lassign [pll_keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+  set core_mux_inst NULL
   foreach inst [$block getInsts] {
     if {[string match *core_clk_mux* [$inst getName]] && [string match AO22* [[$inst getMaster] getName]]} {
-      $inst setLocation [expr {$keepout_x2 + [dbu 0.5]}] [expr {([$clkout yMin] + [$clkout yMax]) / 2}]
+      place_on_site $inst [expr {$keepout_x2 + [dbu 0.5]}] [expr {([$clkout yMin] + [$clkout yMax]) / 2}]
+      $inst setPlacementStatus FIRM
+      set core_mux_inst $inst
       utl::info FLW 942 "[$inst getName] placed beside u_pll/CLKOUT"
     }
   }
-
-  # The tree builder's latency balancing crashes (signal 11) on a clock whose
-  # source is the PLL's output pin, so for the tree core_clk starts at the
-  # functional clock mux. The constraints are read again after the tree.
-  set core_mux [get_cells -quiet -hierarchical *core_clk_mux*u_mux]
-  if {[llength $core_mux] == 1} {
-    create_clock -name core_clk -period [get_property [get_clocks core_clk] period] \
-      [get_pins -of_objects $core_mux -filter "direction == output"]
+  if {$core_mux_inst == "NULL"} {
+    utl::error FLW 943 "no functional clock mux found beside the PLL"
   }
 
+  # SRAM clock pins off the tree
   set ::sram_clock_pins {}
+  set macro_boxes {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] == "clock_pll"} {
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - [dbu 1]}] [expr {[$box yMin] - [dbu 1]}] \
+      [expr {[$box xMax] + [dbu 1]}] [expr {[$box yMax] + [dbu 1]}]]
+    if {[$master getName] == "clock_pll"} {
       continue
     }
     foreach iterm [$inst getITerms] {
       if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL"} {
         continue
       }
-      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
       $iterm disconnect
     }
   }
   utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+  # Regions: columns of CLOCK_REGION_UM and rows between the SRAM rows, so
+  # that the registers north of the queue SRAMs form regions of their own.
+  # Each region's sinks move to a net of their own, driven by a root buffer at
+  # their centre.
+  set mux_out [$core_mux_inst findITerm Y]
+  set tree_net [$mux_out getNet]
+  set core [$block getCoreArea]
+  set candidates {}
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y1 > [dbu 30]} {
+      lappend candidates [expr {$y1 + [dbu 1]}] [expr {$y2 - [dbu 1]}]
+    }
+  }
+  set row_edges [list [$core yMin]]
+  foreach edge [lsort -integer $candidates] {
+    if {$edge - [lindex $row_edges end] > [dbu 20]} {
+      lappend row_edges $edge
+    }
+  }
+  set pitch [dbu $::env(CLOCK_REGION_UM)]
+  set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
+  set column_width [expr {double([$core dx]) / $columns}]
+  set regions [dict create]
+  foreach iterm [$tree_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $column_width)))}]
+    set row 0
+    foreach edge [lrange $row_edges 1 end] {
+      if {$y >= $edge} {
+        incr row
+      }
+    }
+    dict lappend regions [format "%d_%d" $row $column] $iterm
+  }
+  set ::clock_regions {}
+  foreach key [lsort -dictionary [dict keys $regions]] {
+    set sinks [dict get $regions $key]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [point_off_macros $x $y 0 [dbu 1] $macro_boxes] x y
+    set root [clock_buffer clock_region_$key $::env(CLOCK_REGION_CELL) $tree_net $x $y]
+    set net [clock_net $root core_clk_region_$key]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::clock_regions $root
+  }
+  utl::info FLW 947 [format "%d clock regions in %d rows and %d columns" [llength $::clock_regions] \
+    [llength $row_edges] $columns]
+
+  # Hubs beside the mux, each driving at most CLOCK_HUB_FANOUT spines. The
+  # spines start here rather than at the die centre because the clock gates
+  # and most of their registers lie west of the centre, where a trunk to the
+  # centre would add up to 250 um of detour to the deepest subtrees.
+  lassign [$core_mux_inst getLocation] mux_x mux_y
+  set hub_x [expr {$mux_x + [dbu 2]}]
+  set hub_y $mux_y
+  $mux_out disconnect
+  set net [odb::dbNet_create $block clock_mux_out]
+  $net setSigType CLOCK
+  $mux_out connect $net
+  set ::clock_cells {}
+  set hub_count [expr {int(ceil(double([llength $::clock_regions]) / $::env(CLOCK_HUB_FANOUT)))}]
+  set hub_nets {}
+  for {set k 0} {$k < $hub_count} {incr k} {
+    set hub [clock_buffer clock_hub_$k $::env(CLOCK_HUB_CELL) $net $hub_x $hub_y]
+    lappend hub_nets [clock_net $hub clock_hub_${k}_out]
+    lappend ::clock_cells $hub
+  }
+  utl::info FLW 944 [format "%d clock hubs of %s at (%.1f, %.1f)" $hub_count $::env(CLOCK_HUB_CELL) \
+    [microns $hub_x] [microns $hub_y]]
+
+  # One spine from a hub to each region root, with a repeater at the hub and
+  # one every CLOCK_SPINE_STEP_UM, none of them on a macro. A spine runs east
+  # and then north, or to a region west of the hubs north first, to keep its
+  # wire off the PLL keep-out.
+  set step [dbu $::env(CLOCK_SPINE_STEP_UM)]
+  set repeaters 0
+  set spine 0
+  foreach root $::clock_regions {
+    lassign [$root getLocation] root_x root_y
+    set leg_x [expr {$root_x - $hub_x}]
+    set leg_y [expr {$root_y - $hub_y}]
+    set length [expr {abs($leg_x) + abs($leg_y)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set sign_x [expr {$leg_x < 0 ? -1 : 1}]
+    set sign_y [expr {$leg_y < 0 ? -1 : 1}]
+    set input [$root findITerm A]
+    $input disconnect
+    set net [lindex $hub_nets [expr {$spine % $hub_count}]]
+    incr spine
+    set name [string map {clock_region_ clock_spine_} [$root getName]]
+    for {set k 0} {$k < $count} {incr k} {
+      set along [expr {double($length) * $k / $count}]
+      if {$leg_x < 0 && $along <= abs($leg_y)} {
+        set x $hub_x
+        set y [expr {$hub_y + $sign_y * $along}]
+        set back_x 0
+        set back_y [expr {$sign_y * [dbu 1]}]
+      } elseif {$leg_x < 0} {
+        set x [expr {$hub_x + $sign_x * ($along - abs($leg_y))}]
+        set y $root_y
+        set back_x [expr {$sign_x * [dbu 1]}]
+        set back_y 0
+      } elseif {$along <= abs($leg_x)} {
+        set x [expr {$hub_x + $sign_x * $along}]
+        set y $hub_y
+        set back_x [expr {$sign_x * [dbu 1]}]
+        set back_y 0
+      } else {
+        set x $root_x
+        set y [expr {$hub_y + $sign_y * ($along - abs($leg_x))}]
+        set back_x 0
+        set back_y [expr {$sign_y * [dbu 1]}]
+      }
+      lassign [point_off_macros $x $y $back_x $back_y $macro_boxes] x y
+      set buffer [clock_buffer ${name}_$k $::env(CLOCK_SPINE_CELL) $net $x $y]
+      set net [clock_net $buffer ${name}_${k}_out]
+      lappend ::clock_cells $buffer
+      incr repeaters
+    }
+    $input connect $net
+    lappend ::clock_cells $root
+  }
+  utl::info FLW 948 "$repeaters spine repeaters of $::env(CLOCK_SPINE_CELL) every $::env(CLOCK_SPINE_STEP_UM) um"
+
+  # supply pins first: global connection passes over cells marked do not touch
+  global_connect
+  foreach buffer $::clock_cells {
+    $buffer setDoNotTouch 1
+  }
+  # the hubs' and spines' buffers are legalized now and then held in place
+  detailed_placement
+  foreach buffer $::clock_cells {
+    $buffer setPlacementStatus FIRM
+  }
+
+  # The tree builder's latency balancing crashes (signal 11) on a clock whose
+  # source is the PLL's output pin, and it would build trees of its own on the
+  # hubs' nets. So for the tree core_clk starts at the region roots and the
+  # nets above them are left alone. The constraints are read again after the
+  # tree.
+  set root_pins {}
+  foreach root $::clock_regions {
+    lappend root_pins [$root getName]/Y
+  }
+  set skipped [list [$mux_out getNet]]
+  foreach buffer $::clock_cells {
+    if {![string match clock_region_* [$buffer getName]]} {
+      lappend skipped [[$buffer findITerm Y] getNet]
+    }
+  }
+  set ::core_clock_period [get_property [get_clocks core_clk] period]
+  set ::core_clock_sources {}
+  foreach pin [get_property [get_clocks core_clk] sources] {
+    lappend ::core_clock_sources [get_full_name $pin]
+  }
+  set pins {}
+  foreach name $root_pins {
+    lappend pins {*}[get_pins $name]
+  }
+  create_clock -name core_clk -period $::core_clock_period $pins
+  set skipped_names {}
+  foreach net $skipped {
+    lappend skipped_names [$net getName]
+  }
+  set_cts_config -skip_nets $skipped_names
   return
 }
 
@@ -100,25 +286,31 @@ proc net_driver_iterm {net} {
   return NULL
 }
 
-# SRAM clock pins on the nearest leaf of their own tree
+# leaves of every region's register tree, with their drivers' locations
+set leaves {}
+foreach root $::clock_regions {
+  foreach leaf [leaf_nets [[$root findITerm Y] getNet]] {
+    set location [net_driver_location $leaf]
+    if {$location != {} && [lindex $location 0]} {
+      lappend leaves [list $leaf [lindex $location 1] [lindex $location 2]]
+    }
+  }
+}
+
+# SRAM clock pins on the nearest leaf
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::sram_buffers 0
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set root [$block findNet $net_name]
   lassign [$iterm getAvgXY] found x y
-  set best $root
+  set best NULL
   set best_distance -1
-  foreach leaf [leaf_nets $root] {
-    set location [net_driver_location $leaf]
-    if {$location == {} || ![lindex $location 0]} {
-      continue
-    }
-    lassign $location found leaf_x leaf_y
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
@@ -146,7 +338,116 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-# the tree's latency as built
+# The region trees differ in depth (clock gates) and their spines in length,
+# so the early regions get delay in front of their roots until their mean
+# register arrival meets the latest one's. Arrivals are from the functional
+# constraints and the flow's own parasitic estimate, as the clock check has
+# them: core_clk from its own source again and the muxes on their functional
+# inputs.
+source $::env(PLATFORM_DIR)/setRC.tcl
+create_clock -name core_clk -period $::core_clock_period [get_pins $::core_clock_sources]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set region_registers [dict create]
+foreach root $::clock_regions {
+  dict set region_registers [$root getName] [clock_tree_registers [[$root findITerm Y] getNet]]
+}
+# The target is the latest region as built. Each pass adds whole delay
+# buffers short of it, at the delay per buffer seen in the pass before.
+set delay_cell $::env(CLOCK_DELAY_CELL)
+estimate_parasitics -placement
+set means [dict create]
+dict for {name registers} $region_registers {
+  dict set means $name [mean_arrival $registers core_clk]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {name mean} $means {
+  utl::info FLW 953 [format "%s: %d registers, mean arrival %.1f ps" $name [llength [dict get $region_registers $name]] $mean]
+}
+set delay_step 25.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set added [dict create]
+  dict for {name mean} $means {
+    set count [expr {int(($target - $mean) / $delay_step + 0.3)}]
+    if {$mean < 0 || $count < 1} {
+      continue
+    }
+    set root [$block findInst $name]
+    delay_chain [$root findITerm A] $count $delay_cell [string map {clock_region_ clock_delay_} $name]_$pass
+    dict set added $name $count
+  }
+  set total 0
+  foreach count [dict values $added] {
+    incr total $count
+  }
+  utl::info FLW 949 [format "region balance pass %d: target %.1f ps, regions from %.1f ps, %d delay buffers added" \
+    $pass $target [tcl::mathfunc::min {*}[dict values $means]] $total]
+  if {[dict size $added] == 0 || $pass == 3} {
+    break
+  }
+  estimate_parasitics -placement
+  set gained 0.0
+  set buffers 0
+  dict for {name count} $added {
+    set mean [mean_arrival [dict get $region_registers $name] core_clk]
+    set gained [expr {$gained + $mean - [dict get $means $name]}]
+    incr buffers $count
+    dict set means $name $mean
+  }
+  set delay_step [expr {max(5.0, $gained / $buffers)}]
+}
+
+# In shift mode scan_clk reaches the core, register and reference trees
+# through their muxes. The register and reference trees are far shorter than
+# the core tree, so their scan_clk inputs get delay until their registers
+# meet the core registers' mean arrival, to keep hold between the domains.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set core_registers {}
+dict for {name registers} $region_registers {
+  lappend core_registers {*}$registers
+}
+set muxes {}
+foreach pattern {*reg_clk_mux* *ref_clk_mux*} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match AO22* [[$inst getMaster] getName]]} {
+      lappend muxes $inst [clock_tree_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+}
+estimate_parasitics -placement
+set core_mean [mean_arrival $core_registers scan_clk]
+set means [dict create]
+dict for {inst registers} $muxes {
+  dict set means $inst [mean_arrival $registers scan_clk]
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set added [dict create]
+  dict for {inst mean} $means {
+    set count [expr {int(($core_mean - $mean) / $delay_step + 0.3)}]
+    utl::info FLW 952 [format "shift pass %d: core registers at %.1f ps, %s registers at %.1f ps, %d delay buffers added" \
+      $pass $core_mean [$inst getName] $mean [expr {max(0, $count)}]]
+    if {$mean < 0 || $count < 1} {
+      continue
+    }
+    delay_chain [$inst findITerm B1] $count $delay_cell [string map {. _} [$inst getName]]_scan_delay_$pass
+    dict set added $inst $count
+  }
+  if {[dict size $added] == 0 || $pass == 2} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {inst count} $added {
+    dict set means $inst [mean_arrival [dict get $muxes $inst] scan_clk]
+  }
+}
+global_connect
+
+# the tree's latency as built, with the mode settings of the measurements
+# above taken off first
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]

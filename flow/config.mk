@@ -80,10 +80,26 @@ export SCAN_EXCLUDE = *sync* u_core_reset.* u_reg_reset.* u_ref_reset.*
 # SRAM clock pins are taken off before the tree and hung on it after, and the
 # constraints are read again there with the built tree (CLOCK_TREE_SDC).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# The tree builder balances the clock gates' subtrees against the registers.
-# Its balancing crashed on a clock whose source is the PLL pin, so clock.tcl
-# starts core_clk at the clock mux for the tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+# Leaf clusters of up to 30 registers within 30 um, and clock gates in fours
+# within 30 um, where the builder's own choice hung leaves 70 to 100 um from
+# their parents (runs/cts-2)
+export CTS_CLUSTER_SIZE ?= 30
+export CTS_CLUSTER_DIAMETER ?= 30
+# The tree builder balances the clock gates' subtrees against the registers
+# within each region. Its balancing crashed on a clock whose source is the PLL
+# pin, so clock.tcl starts core_clk at the region roots for the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30
+# core_clk regions and their spines from hubs beside the clock mux (flow/clock.tcl)
+export CLOCK_REGION_UM ?= 42
+export CLOCK_REGION_CELL ?= BUFx12f_ASAP7_75t_L
+export CLOCK_HUB_CELL ?= BUFx24_ASAP7_75t_L
+export CLOCK_HUB_FANOUT ?= 8
+export CLOCK_SPINE_CELL ?= BUFx12f_ASAP7_75t_L
+export CLOCK_SPINE_STEP_UM ?= 60
+# delay cell for region and shift-mode balancing after the tree
+export CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

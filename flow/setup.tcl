@@ -61,6 +61,22 @@ proc pll_instance {} {
   return [lindex $plls 0]
 }
 
+# an instance on the nearest site of the row that holds y, in the row's orientation
+proc place_on_site {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set width [[$row getSite] getWidth]
+    set x0 [lindex [$row getOrigin] 0]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$x0 + round(double($x - $x0) / $width) * $width}] [$box yMin]
+    return
+  }
+  utl::error FLW 945 "no row at y = [microns $y] um for [$inst getName]"
+}
+
 # PLL keep-out, the PLL box grown by its halo and clipped to the die
 proc pll_keepout {} {
   set block [ord::get_db_block]
@@ -69,4 +85,118 @@ proc pll_keepout {} {
   set die [$block getDieArea]
   return [list [expr {max([$die xMin], [$box xMin] - $halo)}] [expr {max([$die yMin], [$box yMin] - $halo)}] \
     [expr {min([$die xMax], [$box xMax] + $halo)}] [expr {min([$die yMax], [$box yMax] + $halo)}]]
+}
+
+# a clock buffer of the given master, placed and with its input on a net
+proc clock_buffer {name master_name net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  place_on_site $buffer $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  return $buffer
+}
+
+# a new clock net on a buffer's output
+proc clock_net {buffer name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# a point moved back along a path until it leaves every macro, so that
+# a repeater is not put on top of an SRAM
+proc point_off_macros {x y dx dy boxes} {
+  for {set step 0} {$step < 200} {incr step} {
+    set inside 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      break
+    }
+    set x [expr {$x - $dx}]
+    set y [expr {$y - $dy}]
+  }
+  return [list $x $y]
+}
+
+# register clock pins at and below a clock net, through buffers and clock gates
+proc clock_tree_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend registers $iterm
+      } elseif {[regexp {^(BUF|CLKBUF|HB|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# mean late arrival in ps of a clock's rising edge over clock pins
+proc mean_arrival {iterms clock} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin == ""} {
+      continue
+    }
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> name] && $name == $clock} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest == "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+    if {$latest != ""} {
+      set sum [expr {$sum + $latest}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return -1
+  }
+  return [expr {$sum / $count}]
+}
+
+# a chain of delay buffers in front of an input pin, placed beside it
+proc delay_chain {iterm count master_name prefix} {
+  set inst [$iterm getInst]
+  set untouchable [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [clock_buffer ${prefix}_$k $master_name $net $x $y]
+    set net [clock_net $buffer ${prefix}_${k}_net]
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $untouchable
 }

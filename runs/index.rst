@@ -89,6 +89,16 @@ what the routed design will show.
      - 7,903 after the second router pass
      - 91,484 instances after the tree, taps included
      - not measured
+   * - `cts-2 <cts-2.rst>`_
+     - b3029c2, placement of ``p1``
+     - clock tree, seven trees
+     - -142.9 after the tree (``c6``, kept)
+     - -101.5
+     - -115.1 after the tree
+     - not run
+     - not run
+     - placement of ``p1``
+     - not measured
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and
