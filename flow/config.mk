@@ -12,6 +12,9 @@ PLL_LEF ?= $(PROJECT_DIR)/views/clock_pll.lef
 PLL_LIB ?= $(PROJECT_DIR)/views/clock_pll.lib
 
 export SYNTH_HDL_FRONTEND = slang
+# register arrays mapped word by word and state machines left in their RTL
+# encoding, so that every flip-flop keeps the name of its RTL register
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(FLOW_SDC)
 
@@ -119,11 +122,12 @@ export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Bound on the detailed router's passes. On this design a pass takes 42 to 61
-# minutes at 12 threads and the violations fell only from 40,731 to 6,662 in
-# three passes (runs/signoff-1), so a first full sign-off takes the first
-# pass as it is, without the repair of antennas after it, which would route
-# again. Both are open items until routing converges.
+# Bound on the detailed router's passes: the last pass is number 1, the
+# second. On this design a pass takes 42 to 61 minutes at 12 threads and the
+# violations fell only from 40,731 to 6,662 in three passes (runs/signoff-1),
+# so a first full sign-off takes the first two passes as they are, without
+# the repair of antennas after them, which would route again. Both are open
+# items until routing converges.
 export DETAILED_ROUTE_END_ITERATION ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -99,6 +99,16 @@ what the routed design will show.
      - not run
      - placement of ``p1``
      - not measured
+   * - `synth-names <synth-names.rst>`_
+     - b3029c2
+     - synthesis, ``rtl`` and ``equiv`` checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 80,406 at synthesis (``n4``)
+     - 19,225 at synthesis
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and
