@@ -268,10 +268,14 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        -178 ps against -55 ps placed, hold -226 ps at 10,938 endpoints, and
        insertion to the north port registers 462 ps against 350 ps.
      - high
-     - Open. The tree is now balanced over the gated subtrees and each SRAM
-       has its own buffer. A trunk of its own from the PLL, balanced domain
-       trees for shift, and hold repair remain.
-     - ``runs/route-1.rst``
+     - Open. Each SRAM has its own buffer, the core is fed by regions with
+       spines of their own from beside the PLL, the regions are balanced
+       after the tree, and the domain trees are balanced for shift. On the
+       placement estimate this gives -142.9 ps of setup and -115.1 ps of
+       hold after the tree, and 508.4 ps of insertion at the slow corner.
+       The gated intake subtrees in the north strip still set the latency,
+       and this tree has not been routed yet.
+     - ``runs/route-1.rst``, ``runs/cts-2.rst``
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

@@ -634,9 +634,22 @@ of the period or 30 ps). The SRAM clock pins are taken off the macro tree
 before the tree is built. Each is then driven by a buffer of its own from the
 net that feeds the nearest leaf buffer, since one SRAM clock pin (25 fF)
 loads a leaf as much as 50 flops. Clock gates are ICG cells behind
-``clock_gate`` with ``SE`` on ``scan_en``, and the tree builder balances
-their subtrees against the ungated registers. While the tree is built,
-``core_clk`` is defined at the clock mux output, because the builder's
+``clock_gate`` with ``SE`` on ``scan_en``.
+
+As built, the single trunk is replaced by spines. The clock gates and most
+of the registers behind them lie west of the middle, and a tree that began
+in the middle reached them only by a detour, so its gated subtrees set the
+latency of the whole tree (``runs/cts-2.rst``). The core is cut into
+columns of 42 um and into rows between the SRAM rows, so that the north port
+registers above the queue SRAMs form regions of their own. Hubs beside the
+clock mux drive one spine of repeaters to each region's root, and the tree
+builder makes only the region trees, balancing each region's clock gate
+subtrees against its ungated registers. Delay buffers in front of the early
+regions' roots then bring every region's mean arrival to the latest one's.
+In shift mode the register and reference domain trees are far shorter than
+the core tree, so delay on their muxes' ``scan_clk`` inputs lines them up
+with it, to keep hold between the domains. While the tree is built,
+``core_clk`` is defined at the region roots, because the builder's
 balancing stops with a crash on a clock whose source is the PLL pin. The
 constraints are read again afterwards, and the timing repair against the
 built tree runs in a session of its own on the written database. The
