@@ -35,9 +35,16 @@ netlist, include = sys.argv[1], sys.argv[2]
 text = open(netlist).read()
 instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
+alias = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$", re.S)
 sinks = {}
 outputs = {}
+aliases = {}
 for statement in text.split(";"):
+    # a port driven straight from a register's net is written as an assign
+    match = alias.match(statement)
+    if match:
+        aliases.setdefault(match.group(2), []).append(match.group(1))
+        continue
     match = instance.match(statement)
     if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "assign"):
         continue
@@ -60,6 +67,8 @@ def next_link(net, chain):
         net, inversions, depth = queue.pop(0)
         if net == f"scan_out[{chain}]":
             return None, inversions
+        for other in aliases.get(net, []):
+            queue.append((other, inversions, depth))
         for name, pin in sinks.get(net, []):
             if pin == "SI" and outputs[name][0].startswith("SDF"):
                 return name, inversions
