@@ -109,6 +109,16 @@ what the routed design will show.
      - not run
      - 80,406 at synthesis (``n4``)
      - 19,225 at synthesis
+   * - `signoff-1 <signoff-1.rst>`_
+     - b3029c2, variant ``p1``
+     - detailed route (two passes), final, GDS, full sign-off
+     - -194.1
+     - -95.2
+     - -84.2 func, -192.3 shift
+     - 0
+     - 7,903 router violations, 707 shorts
+     - 91,502 at final
+     - 13,454
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and
@@ -119,4 +129,4 @@ which was not timing driven and had no setup repair (variant ``proof``):
 the clock tree built in 4.8 minutes with 120 to 426 ps of latency at the
 slow corner, global route took 19 minutes with no overflow (M2 50%, M4 50%,
 M7 3% of tracks), and detailed route was stopped after 30 minutes at 20% of
-its first pass and 15.7 GB. No routed database exists yet.
+its first pass and 15.7 GB.

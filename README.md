@@ -11,16 +11,16 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![cells of run route-1 after global routing, registers coloured by unit](runs/route-1.png)
+![cells of run signoff-1 in the final layout, coloured by unit](runs/signoff-1.png)
 
 **The design is not signed off.** The RTL is complete at full size, passes
 its testbench, coverage and mutant checks, and is frozen (below). The block
-has been taken through placement, the clock tree and global routing
-(`runs/route-1.rst`), but detailed routing did not finish, so there is no
-final database, no GDS and no full `signoff` run yet. Setup and hold fail
-after the clock tree, and the insertion delay misses its 350 ps limit.
-Every open item is listed in `signoff/pending`. The picture shows the cells
-of run `route-1` after global routing.
+has been taken to GDS and through a full `signoff` run with every group
+(`runs/signoff-1.rst`): the function, logic equivalence, crossings,
+placement, grid, power and constraint checks pass, while setup, hold, the
+unfinished detailed route (two router passes, 7,903 violations), DRC, LVS
+and IR drop fail. Every open item is listed in `signoff/pending`. The
+picture shows the cells of run `signoff-1` in the final layout.
 
 ## RTL freeze
 
@@ -28,8 +28,9 @@ RTL freeze is declared at commit b3029c2: `rtl/` has not changed since.
 The reports of this pass called for one RTL change, a transfer register on
 the completion path, which gained 14 ps at placement but makes four tasks
 woken at once take 10 cycles, over the specification's 9, so it was not
-kept (`runs/placement-5.rst`). The remaining misses come from the clock
-tree, not from the logic. From this commit on, an RTL change needs a reason
+kept (`runs/placement-5.rst`). At sign-off the worst setup path is that
+wake-up logic, 1.12 ns between registers on a 1.017 ns period, and most of
+the other misses come from the clock tree and the unfinished route. From this commit on, an RTL change needs a reason
 from a run report, the review table or a failing test. The core outline is
 fixed at 254.448 x 157.410 um, at (2.16, 2.16) inside a die of
 258.768 x 161.730 um (`CORE_OUTLINE_UM` in `flow/config.mk`).
@@ -42,16 +43,18 @@ fixed at 254.448 x 157.410 um, at (2.16, 2.16) inside a die of
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, b3029c2 |
 | Wake-up, completion to dispatch | at most 9 cycles | 6 for one task, 9 for four woken at once, **10** for five woken at once (open) | bench `+test=wakeup`, b3029c2 |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, b3029c2 |
-| Setup at SS, 0.63 V, 100 C | no negative slack | -55 ps placed with ideal clocks (bound -51 ps); **-178 ps** after the tree, **-180.7 ps** at global route | `runs/placement-5`, `runs/route-1` |
-| Hold at SS and FF | no negative slack | **-226.5 ps** at 10,938 endpoints after the tree, -206.9 ps at global route (not repaired) | `runs/route-1` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | -55 ps placed with ideal clocks (bound -51 ps); **-194.1 ps** at sign-off (2,330 endpoints) | `runs/placement-5`, `runs/signoff-1` |
+| Hold at SS and FF | no negative slack | **-84.2 ps** in func, **-192.3 ps** in shift at sign-off (not repaired) | `runs/signoff-1` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
-| SLVT share | at most 35% of cells | 0% at synthesis; SLVT only from repair | `scripts/check_vt.py`, `runs/placement-5` |
-| Insertion, PLL output to port registers | at most 350 ps | **462.1 ps** at SS, 325.4 ps at FF (open) | `scripts/check_clock.tcl`, `runs/route-1` |
+| SLVT share | at most 35% of cells | 4.9% in the final layout | `scripts/check_vt.py`, `runs/signoff-1` |
+| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics (open); the unrouted region tree gives 508.4 ps on the placement estimate | `scripts/check_clock.tcl`, `runs/signoff-1`, `runs/cts-2` |
+| Port registers on one edge | sign-off's band, 50.9 ps | 34.2 ps at SS | `signoff` clocks, `runs/signoff-1` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
-| Static IR drop | at most 2% on each supply | not run (no routed database) | |
-| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | halo and blockages in place; checked on the placed database in CI | `scripts/check_floorplan.py` |
-| Scan | eight chains, full scan | eight chains stitched by placement; shift simulation not run on this pass | `scripts/scan_shift.sh` |
+| Static IR drop | at most 2% on each supply | **7.88%** on VDD and **6.01%** on VSS at the east macro group, 0.36% on VDDA (open) | `signoff` ir, `runs/signoff-1` |
+| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/signoff-1` |
+| Scan | eight chains, full scan | eight chains of 1,861 and 1,862 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/signoff-1` |
+| Routing, DRC, LVS | clean | **7,903** router violations after two passes, **424** shorts in LVS (open) | `signoff`, `runs/signoff-1` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 83,810 at synthesis; the window stays at 32 for throughput | `runs/placement-5` |
@@ -82,8 +85,8 @@ mutant runs.
 | `make synth`, `make floorplan`, `make place` | flow stages, databases under `build/flow/results/asap7/tsu/base` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | stages after placement, each from the database before it |
 | `make cts-repair` | timing repair against the built tree alone, on the tree stage's database |
-| `make signoff` | the block from a clean checkout to GDS, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (not yet run to the end: detailed routing has not finished) |
-| `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF and SDC (`doc/integration.rst`); so far tried on a placed database only, with estimated parasitics |
+| `make signoff` | the block from a clean checkout to GDS, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (about five hours; `runs/signoff-1.rst` ran its stages one by one on variant `p1`) |
+| `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF and SDC (`doc/integration.rst`) |
 | `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
 | `make bench` | the testbench through `signoff` |
 | `make signoff-function` | lock, design, bench, coverage and mutants |
@@ -105,14 +108,19 @@ mutant runs.
 
 ## Open items
 
-- Clock tree: `core_clk` spreads over 150 to 410 ps after the tree, so
-  setup drops from -55 ps placed to -178 ps, hold fails by 226 ps at 10,938
-  endpoints (the worst on a shift path from the register tree to the core
-  tree, both on `scan_clk`), and insertion to the north port registers is 462 ps
-  against 350 ps (`doc/design_review.rst`, R26; `runs/route-1.rst`). A
-  trunk of its own from the PLL, balanced domain trees for shift and hold
-  repair come next; timing repair after the tree is off until then
-  (`REPAIR_TIMING` in `flow/config.mk`).
+- Timing: setup misses by 194 ps on the wake-up logic and hold by 84 ps at
+  the north input registers and 192 ps at shift-mode synchronizer inputs
+  (`runs/signoff-1.rst`). The tree of that run is the route-1 tree. The
+  flow now builds `core_clk` by regions fed by spines from beside the PLL
+  (`runs/cts-2.rst`), which gives -142.9 ps of setup and -115.1 ps of hold
+  on the placement estimate and lines up the shift domains, but it has not
+  been routed. Timing repair after the tree is off (`REPAIR_TIMING`).
+- Routing: two detailed router passes leave 7,903 violations, mostly
+  end-of-line keep-out on M2, so DRC and LVS fail; each pass takes about an
+  hour (`DETAILED_ROUTE_END_ITERATION` in `flow/config.mk`).
+- IR drop: 7.88% on VDD at the east macro group, against 2%.
+- The netlist of that run predates `flow/synth_names.tcl`, so the `rtl`
+  check fails on lost register names (`runs/synth-names.rst`).
 - Wake-up of five tasks woken by one completion takes 10 cycles, since E1
   selects one task a cycle (`doc/design_review.rst`, R13 and R17).
 - Every other open item is a row of `signoff/pending`.
