@@ -93,3 +93,8 @@ max = 9
 figure = "bench_window_entries"
 min = 24
 max = 48
+
+# outline at RTL freeze: 52% utilization, 1.6:1, die 258.768 x 161.730 um
+[[goal]]
+figure = "die_area_um2"
+max = 41851
