@@ -5,8 +5,10 @@ The architecture was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case are listed. R1 to R10 are the findings of that
 review, R11 to R16 come from a second reading of the plan against the
-requirements, and R17 to R20 were found while the specification was derived, and R21 to R26
-while the design was built and checked.
+requirements, R17 to R20 were found while the specification was derived, R21 to R26
+while the design was built and checked, and R27 to R35 in a reading of the
+four-stage wake-up pipeline (E0 to E4) against the requirements and the
+specification alone, by working cases cycle by cycle.
 A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
 
 .. list-table::
@@ -25,8 +27,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        entries / 73 could not be met at all, because 32 PEs with a 72-cycle
        loop give at most 0.444.
      - high
-     - A0 may choose an entry freed at the same edge, so the loop is 72
-       cycles. The goal is 0.43 at any window size.
+     - A0 may choose an entry freed at the same edge, so the loop was 72
+       cycles, and 71 since the wake-up pipeline lost a stage (R13). The
+       goal is 0.43 at any window size.
      - ``+test=workload`` (``tasks_per_cycle``), ``+test=loop``
    * - R2
      - The one-port memories were overbooked. Four completions and an E4
@@ -42,7 +45,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        the queue is full. Queue reads go first and a head bypass serves a
        short queue. A backlog on one carrier admits one task every two
        cycles, as stated in the specification.
-     - ``+test=burst``, ``+test=backlog``
+     - ``+test=backlog``
    * - R3
      - Tasks were selected with no PE or output place. With one idle FFT
        engine and two ready FFT tasks, both were selected and the second had
@@ -53,7 +56,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        tasks in flight. Each link and the DMA output have a FIFO that the
        credits keep from overflowing. A fence completes only when the
        pipeline holds nothing for that PE.
-     - ``+test=credits``, ``+test=fence``
+     - ``+test=loop``, ``+test=fence``
    * - R4
      - A directory hit was overwritten by its own task. On PE 0 a buffer in
        slots 16 to 31 counted as fresh, the consumer's ``in1`` and ``out`` runs
@@ -63,7 +66,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - A hit is accepted only if the runs that E4 will place from the ring
        pointer do not overlap it. Otherwise it is a miss and ``in0`` comes by
        DMA.
-     - ``+test=fresh``, ``make model``
+     - ``+test=locality``, ``make model``
    * - R5
      - Coinciding wake-ups exceeded 9 cycles. One wake-up took 8 cycles and
        the selection took one task a cycle, so a completion that woke four
@@ -73,8 +76,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - Selection happens in the cycle that applies the clear, the free-mask
        row is addressed from the PE choice, woken tasks go first, and a task
        whose ``in0`` is the completed output takes the completing PE. One
-       wake-up takes 6 cycles and four coinciding ones 6 to 9. The latency is
-       defined at the ports.
+       wake-up took 6 cycles and four coinciding ones 6 to 9; since R13 one
+       takes 5 and five coinciding ones 5 to 9. The latency is defined at the
+       ports.
      - ``+test=wakeup``, worst ``wakeup_cycles`` over all runs
    * - R6
      - Ports took transfers in reset. A ready output driven by a register was
@@ -86,7 +90,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - Port handshake registers take the reset one cycle before the logic
        behind them. A completion whose tag does not name an entry running on
        that PE is dropped and counted in ``STALE_COMPLETIONS``.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=reg_reset``, ``+test=ref_reset``
    * - R7
      - The free masks and the directory keep their contents through a core
        reset and start at random in gate simulation, so an old way could hit
@@ -95,7 +99,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - high
      - After every core reset the core writes all free-mask rows and
        directory sets and fetches the enable mask before ``CORE_READY``.
-     - ``signoff`` gatesim from random and all-ones starts, ``+test=resets``
+     - ``signoff`` gatesim from random and all-ones starts, ``+test=core_reset``, ``+test=reg_reset``, ``+test=ref_reset``
        with PEs fenced before the reset
    * - R8
      - ``LOCK`` was synchronized on ``CLKOUT``, the clock it judges, and held
@@ -105,7 +109,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - medium
      - ``LOCK`` is status in the register domain. The core runs only while
        ``CORE_RUN`` is 1, and ``PLL_CTRL`` writes are refused while it is.
-     - ``+test=pll``, bring-up at the start of each run
+     - ``+test=reg_reset``, bring-up at the start of each run
    * - R9
      - The north row of 42 um macros on the edge put 131 descriptor and 98 DMA
        port registers 42 um from their pins, against a 15 um rule.
@@ -139,11 +143,15 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - ``+test=fence``
    * - R13
      - One completion that wakes five tasks (two DSP, one FFT, one LDPC, one
-       channel estimator) sends the fifth in cycle 10, with one selection a
-       cycle.
+       channel estimator) sent the fifth in cycle 10, with one selection a
+       cycle and six stages.
      - medium
-     - Open. The cure restructures E1 to E5 for two selections a cycle. The
-       bench measures the case, and the specification's limit stays at 9.
+     - Fixed in part. The payload is read at the E3 edge and E4 writes the
+       message into the output FIFO, so the pipeline is E0 to E4, one task
+       leaves in cycle 5 and five woken tasks in cycles 5 to 9. A sixth task
+       woken in the same cycle leaves in cycle 10, one more cycle for each
+       further task; that part stays open, since one selection a cycle and
+       one-port macros serve one task a cycle.
      - ``+test=wakeup``
    * - R14
      - A fenced PE could still receive work. A message for PE 9 waited in the
@@ -178,8 +186,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        tasks of four types. R takes the selection at the end of cycle 1, and
        the woken tasks leave in cycles 7, 8, 9 and 10.
      - medium
-     - Open, with R13. Two selections a cycle would close both. The limit
-       stays at 9.
+     - Fixed by the shorter pipeline of R13: R goes in cycle 1 and the four
+       woken tasks leave in cycles 6 to 9. Five woken tasks behind R leave
+       the fifth in cycle 10, which is open with R13.
      - ``+test=wakeup`` with this case added
    * - R18
      - A fully fenced type fills the window. With ``PE_ENABLE`` =
@@ -276,6 +285,79 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        The gated intake subtrees in the north strip still set the latency,
        and this tree has not been routed yet.
      - ``runs/route-1.rst``, ``runs/cts-2.rst``
+   * - R27
+     - The link credit let only four tasks of one type leave in five cycles.
+       One completion wakes five DSP tasks with eight DSP PEs idle. In cycle
+       5 the first message is still at the FIFO head and three tasks are in
+       E2 to E4, so 1 + 3 = 4 is not below 4, and the fifth task leaves in
+       cycle 10. A task holds its credit for four cycles.
+     - high
+     - Fixed. The link FIFOs have five places and the credit limit is five,
+       which costs 444 flops. The DMA credit (six) never stops a selection
+       in this case.
+     - ``+test=wakeup`` (five woken tasks of one type)
+   * - R28
+     - Woken tasks go oldest first, not in wake order. A completion in cycle
+       0 wakes five tasks and one in cycle 1 wakes a task older than all of
+       them, which takes the selection of cycle 2, so the fifth of the first
+       group leaves in cycle 10.
+     - medium
+     - Open. Wake order needs a second order among the woken tasks in E1,
+       the block's most critical stage (R25).
+     - ``+test=wakeup`` (two completions)
+   * - R29
+     - Two ready tasks at their starvation bound take two selections ahead
+       of four woken tasks, and the fourth leaves in cycle 10.
+     - medium
+     - Open. The bound is kept, because it is what keeps a ready task from
+       waiting forever behind woken tasks.
+     - ``+test=wakeup`` (two starved tasks)
+   * - R30
+     - A stale completion in the cycle of a valid one cancels that cycle's
+       selection, so five tasks woken by the valid one leave the fifth in
+       cycle 10.
+     - low
+     - Open. A stale completion does not occur in normal operation. The
+       specification lists the case.
+     - ``+test=wakeup`` (stale and valid completion)
+   * - R31
+     - The DMA credit gates every selection, so with ``dma_ready`` held low
+       and the DMA FIFO full a woken task that needs no transfer also waits.
+     - low
+     - Kept. E1 cannot know whether a task will hit, and the DMA engine
+       must take commands for the PEs to run. The interface states that
+       ``dma_ready`` low stalls dispatch once six commands wait.
+     - ``+test=stall``
+   * - R32
+     - The specification did not say at which edge a chosen PE becomes busy,
+       and a PE marked busy only at the FIFO push could be given twice.
+     - medium
+     - Fixed in the specification: the PE is marked busy at the E3 edge, as
+       the RTL does.
+     - RTL assertion (PE given twice)
+   * - R33
+     - A pending slot free written to the free-mask file at the edge of a
+       woken task's E3 read could be lost to that read.
+     - medium
+     - No fault. The bypass bit is loaded at that same edge from the
+       pending flag, so E4 sees the row free, and the E4 write-back carries
+       the free into the file. An RTL assertion now checks it.
+     - RTL assertion (pending free bypass)
+   * - R34
+     - The shortcut to the completing PE and the freshness check need the
+       completed output after its entry is freed and reused.
+     - medium
+     - No fault. Both read the per-PE output record, whose valid bit and the
+       PE's busy flag change at the same edge. The specification says so.
+     - ``+test=locality``
+   * - R35
+     - A repeated completion for a tag that was reused on the same PE could
+       be taken as the new task's.
+     - low
+     - No fault before the new task's dispatch handshake, which sets the
+       running bit a cycle later. A repeat that arrives after that cannot be
+       told from the new task's completion; the interface states the window.
+     - ``+test=core_reset`` (stale completion), RTL assertion (running PE sent again)
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

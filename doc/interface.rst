@@ -214,7 +214,10 @@ A descriptor is taken at a rising edge of ``core_clk`` where ``desc_valid``
 is 1 and bit ``desc_carrier`` of ``desc_ready`` is 1. A dispatch message on
 link ``t`` is taken where ``disp_valid[t]`` and ``disp_ready[t]`` are both 1,
 and a DMA command where ``dma_valid`` and ``dma_ready`` are both 1. A valid
-output holds its data until it is taken. ``desc_ready[c]`` is 1 while queue
+output holds its data until it is taken. The block selects a task only while
+the commands waiting in its six-place DMA FIFO and the tasks between selection
+and dispatch number fewer than six, so with ``dma_ready`` held at 0 dispatch
+stops once six commands wait, also for tasks that need no transfer. ``desc_ready[c]`` is 1 while queue
 ``c`` has room, and does not depend on ``desc_valid`` in the same cycle. It is
 computed from registers a cycle ahead, so it may fall a cycle before the queue
 is full, and a sender must not count on a fixed number of free places.
@@ -381,10 +384,13 @@ Completion
 A completion on link ``t`` is used only if its tag names an entry that is
 running on PE ``8t + pe``. Any other completion (a stale one from before a
 core reset, a repeated one, or one from the wrong PE) is dropped and counted
-in ``STALE_COMPLETIONS``. The check cannot tell a completion from before a
-core reset from one of a new task that holds the same tag on the same PE, so
-the PE array must send none after ``disp_rst_n`` has fallen: it is held in
-reset from that output until the core is ready again.
+in ``STALE_COMPLETIONS``. A task counts as running on a PE from the cycle
+after its dispatch handshake. The check cannot tell a completion from before a
+core reset, or a repeat that arrives after the handshake of a new task with
+the same tag on the same PE, from that new task's own completion, so a PE must
+send each completion once, and the PE array must send none after
+``disp_rst_n`` has fallen: it is held in reset from that output until the core
+is ready again.
 
 DMA command
 -----------
@@ -679,7 +685,7 @@ The block admits at most one task a cycle. One carrier that drains a backlog
 admits one task every two cycles, and two or more carriers with work admit one
 a cycle. With ``WINDOW_ENTRIES`` entries and PEs that take ``L`` cycles from
 their dispatch handshake to their completion, the sustained rate is
-``WINDOW_ENTRIES / (L + 8)`` tasks a cycle, one cycle a task better than the
+``WINDOW_ENTRIES / (L + 7)`` tasks a cycle, two cycles a task better than the
 specification's ``WINDOW_ENTRIES / (L + 9)``, and at least 0.43 for 32 entries
 and ``L`` = 64. Above 32 entries the 32 PEs bound the rate instead, since a PE
 is busy for about ``L + 6`` cycles a task.
@@ -687,7 +693,8 @@ is busy for about ``L + 6`` cycles a task.
 The wake-up latency is counted at the ports: cycle 0 is the cycle in which
 ``cmpl_valid`` is 1, and the latency is the cycle in which ``disp_valid``
 rises for a task that waited only on that completion, whose type has an idle
-enabled PE and whose link FIFO has room. It is 6 for one task and at most 9
-for up to four tasks woken in one cycle. A ready task that has been passed
-over eight times goes ahead of woken tasks, and then delays each of them by
-one cycle.
+enabled PE and whose link FIFO has room. It is 5 for one task and at most 9
+for up to five tasks woken in one cycle, one of which leaves each cycle. A
+ready task that has been passed over eight times goes ahead of woken tasks and
+delays each of them by one cycle, so four woken tasks then leave within 9.
+A sixth woken task, or a fifth behind such a ready task, leaves in cycle 10.

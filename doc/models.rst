@@ -5,7 +5,7 @@ The admission, completion, dispatch, fence and DMA protocol of ``tsu`` and
 its hazard-ordering rules are model-checked with two Murphi models in
 ``murphi/``. ``messages.m`` treats each message as one atomic step and checks
 the protocol. ``pipeline.m`` follows the admission stages A0 and A1 and the
-wake-up stages E0 to E5 cycle by cycle, with the tables that they read and
+wake-up stages E0 to E4 cycle by cycle, with the tables that they read and
 write. Both are checked with Rumur, the checker of the Debian package
 ``rumur``.
 
@@ -84,8 +84,8 @@ Size and results
 
 Both models use two PEs of type 0 and one of type 1, two address ranges of
 one slot each, and tasks with one input ``in0`` and one output ``out``. The
-table gives the results of the ``make -C murphi model`` run of this revision
-(Rumur 2025.02.02, four threads).
+table gives the results of the ``make -C murphi model THREADS=3`` run of this
+revision (Rumur 2025.02.02, three threads).
 
 .. list-table::
    :header-rows: 1
@@ -102,18 +102,18 @@ table gives the results of the ``make -C murphi model`` run of this revision
      - 4
      - one message a PE
      - 621,787
-     - 48 s
+     - 46 s
      - no error
    * - ``pipeline.m``
      - 2
      - 3
      - 1 and 1
-     - 987,412
-     - 104 s
+     - 871,256
+     - 119 s
      - no error
 
-The wake-up latency of ``pipeline.m`` is exactly 6 cycles at its size. The
-model passes with a limit of 6 and fails with a limit of 5.
+The wake-up latency of ``pipeline.m`` is exactly 5 cycles at its size. The
+model passes with a limit of 5 and fails with a limit of 4.
 
 What the models leave out
 -------------------------
@@ -159,7 +159,7 @@ Findings
 known only in E3, two cycles after E1 spent the credit. With credits that
 count only PEs and link places, ``dma_ready`` held low for two cycles
 overflows the DMA FIFO. Each type's credit must therefore include the DMA
-FIFO places less every task in E2 to E5, whatever its type
+FIFO places less every task in E2 to E4, whatever its type
 (``murphi_no_dma_credit``).
 
 **The pending slot free must be bypassed into the E3 read.** A PE whose
@@ -191,9 +191,9 @@ the buffer starts above slot 32 and the wrapped runs stay below it. If only
 15 at most. The check is kept, because it costs one compare in E3, and the
 models keep it too.
 
-**A passed-over task can push a woken task past 9 cycles.** Four woken tasks
-leave at 6, 7, 8 and 9. If a task that has been passed over eight times is
-taken between them, the last woken task leaves at 10. This follows from the
+**A passed-over task can push a woken task past 9 cycles.** Five woken tasks
+leave at 5 to 9. If a task that has been passed over eight times is taken
+between them, the last woken task leaves at 10. This follows from the
 plan and the interface and is outside the size that ``pipeline.m`` explores.
 
 Decisions for the specification
@@ -204,8 +204,8 @@ The models had to settle the following points, which the specification and
 
 #. The credit of type ``t`` is positive when every one of these is positive:
    idle enabled PEs of type ``t`` less the tasks of type ``t`` in E2 and E3,
-   link FIFO places less the tasks of type ``t`` in E2 to E5, and DMA FIFO
-   places less every task in E2 to E5.
+   link FIFO places less the tasks of type ``t`` in E2 to E4, and DMA FIFO
+   places less every task in E2 to E4.
 #. A PE is busy from its choice in E3 until the E1 edge that takes its
    completion. "The edge that takes its completion" in the interface is that
    E1 edge.
@@ -223,10 +223,10 @@ The models had to settle the following points, which the specification and
 #. Software must keep at least one PE of every type enabled. A fully fenced
    type holds its tasks in the window, and once they fill it admission stops
    for every type.
-#. The wake-up bound of 9 cycles holds for up to four tasks woken in one
-   cycle when no passed-over task is taken between them. Either the bound is
-   stated with that condition, or a passed-over task is taken only in a cycle
-   with no woken task.
+#. The wake-up bound of 9 cycles holds for up to five tasks woken in one
+   cycle, and for four when a passed-over task is taken between them. Either
+   the bound is stated with that condition, or a passed-over task is taken
+   only in a cycle with no woken task.
 
 Directed tests
 --------------
@@ -289,12 +289,14 @@ and every case runs after the bring-up sequence.
    * - Base wake-up latency
      - One task waits only on a task running on a PE of another type. That
        PE raises ``cmpl_valid`` in cycle 0.
-     - ``disp_valid`` of the waiting task rises in cycle 6.
+     - ``disp_valid`` of the waiting task rises in cycle 5.
    * - Passed-over task among woken tasks
      - One ready task is passed over by woken tasks seven times. Then one
        completion wakes four tasks of four types.
-     - The woken tasks leave at 6, 7, 8 and 9, or at 6, 7, 8 and 10 if the
-       specification allows the passed-over task between them.
+     - The first woken task leaves in cycle 5, the passed-over task in
+       cycle 6 and the other woken tasks in cycles 7, 8 and 9. After eight
+       passes the passed-over task leaves first, in cycle 5, and the woken
+       tasks in cycles 6 to 9.
 
 Negative cases
 --------------
@@ -308,14 +310,17 @@ Negative cases
    * - ``murphi_no_dma_credit``
      - credits without DMA places
      - DMA FIFO overflow
+   * - ``murphi_link_limit_over_depth``
+     - link credit limit one above the FIFO depth
+     - link FIFO overflow
    * - ``murphi_no_free_bypass``
      - E3 read without the pending free
      - slot owned twice
    * - ``murphi_row_ignores_clear``
      - A1 row keeps a bit cleared at its edge
      - dependency only on live entries
-   * - ``murphi_wakeup_five``
-     - wake-up limit 5
+   * - ``murphi_wakeup_four``
+     - wake-up limit 4
      - wake-up over the limit
    * - ``murphi_stale_completion_late``
      - old completion after the sweep

@@ -26,8 +26,8 @@ edge" of a stage is the rising edge that ends it.
      - east input register, task running on each PE, completion check, stale
        completion count
    * - ``dispatcher``
-     - stage registers E3 to E5, payload files, PE choice, credits, link and
-       DMA FIFOs
+     - stage registers E3 and E4, payload files, PE choice, credits, link
+       and DMA FIFOs
    * - ``pe_table``
      - busy flag and output record of each PE
    * - ``allocator``
@@ -108,7 +108,7 @@ its entry younger than every other entry.
      - row zero, not selected
      - E1 edge that selects the task
    * - Issued
-     - selected, in E2 to E5 or in a link FIFO
+     - selected, in E2 to E4 or in a link FIFO
      - edge that hands its message to the PE (to Running), or E3 cancel
        (to Ready)
    * - Running
@@ -262,15 +262,11 @@ Wake-up
      - E3 register
    * - E3
      - directory read data, busy flags, enable mask, record valid bits
-     - E4 register, PE busy flag, free-mask read (at the E3 edge), or a
-       cancel
+     - E4 register, PE busy flag, free-mask read and payload read (at the E3
+       edge), or a cancel
    * - E4
-     - free-mask read data, E4 register
-     - free-mask write-back, ring pointer, payload read (at the E4 edge), E5
-       register
-   * - E5
-     - payload read data, E5 register
-     - link FIFO, DMA FIFO, PE record
+     - free-mask read data, payload read data, E4 register
+     - free-mask write-back, ring pointer, link FIFO, DMA FIFO, PE record
 
 A completion on link ``t`` with tag ``i`` and PE ``pe`` is taken in E1 if
 entry ``i`` is Running on PE ``8t + pe``. ``retire`` keeps, for each PE, the
@@ -281,7 +277,10 @@ compare for each PE of the link, of which the PE field selects one. Entry
 is ``i``. The handshake is written into the table one cycle after it, from a
 register. A PE raises its completion no earlier than the cycle after the
 handshake, and E0 adds a cycle, so the table is always written before E1
-checks the completion. The E1 edge
+checks the completion. E3 and E4 do not write the table. A repeated
+completion of a tag that has since been given to a new task on the same PE
+therefore finds the running bit clear until that task's message is taken,
+and it is stale. The E1 edge
 then clears column ``i`` in every row, frees the entry, marks the PE idle,
 sets the PE's pending free, sets or clears its record valid bit, and offers
 the PE's output range to the directory. Any other completion is stale. Stale
@@ -312,8 +311,8 @@ to eight. The pass is held in a pending bit and added to the count in the
 next cycle, and the classes use the count plus the pending bit, which is the
 same value, so that the selection drives one flop per entry. A ready task passed over eight times therefore takes the next
 selection for which its type has credit. One task is selected a cycle, so
-four tasks woken in one cycle leave in cycles 6 to 9 after the completion at
-the port, and a fifth in cycle 10.
+five tasks woken in one cycle leave in cycles 5 to 9 after the completion at
+the port, and a sixth in cycle 10.
 
 Only the tasks woken in the cycle depend on the completions. The oldest
 starved and plain tasks, and for each entry whether an older woken Ready task
@@ -333,12 +332,14 @@ Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
    * - PE
      - idle enabled PEs of type ``t`` > tasks of type ``t`` in E2 and E3
    * - link
-     - link ``t`` FIFO count + tasks of type ``t`` in E2 to E5 < 4
+     - link ``t`` FIFO count + tasks of type ``t`` in E2 to E4 < 5
    * - DMA
-     - DMA FIFO count + tasks of any type in E2 to E5 < 6
+     - DMA FIFO count + tasks of any type in E2 to E4 < 6
 
-A task in E4 or E5 already holds its PE, since E3 marks it busy. Every task
-counts against the DMA FIFO, because E1 cannot know whether it will hit.
+A task in E4 already holds its PE, since E3 marks it busy. Every task counts
+against the DMA FIFO, because E1 cannot know whether it will hit. The task in
+E4 is written into the FIFOs at the edge, so for the next cycle it counts as
+a FIFO place, and against the DMA FIFO only if it pushes a command.
 
 Credits come from registers. Each edge loads three versions of the next
 cycle's credits, from the counts, FIFO pushes and pops, busy flags and
@@ -380,21 +381,21 @@ feeds only the tag compare and a one-hot way and PE choice before the busy
 flags and the free-mask read address.
 
 The chosen PE is marked busy at the E3 edge and its record valid bit is
-cleared. E3 hands the chosen PE's ring pointer and record slot to E4, with the
-run lengths and their sums for both outcomes of the hit. If no PE of the type is idle and enabled (a fence removed it after
-E1), the task returns to Ready and its credit is released, since credits
-count stage registers.
+cleared. E3 hands the chosen PE's ring pointer to E4, with the slot to name
+for ``in0`` (the record slot on a hit, else the pointer) and the run lengths
+and their sums for both outcomes of the hit. If no PE of the type is idle and
+enabled (a fence removed it after E1), the task returns to Ready and its
+credit is released, since credits count stage registers.
 
 PE records
 ----------
 
 Each PE has an output record in flops: start (20 bits), length less one (7),
-end (21), first slot (6) and a valid bit. The range and slot are loaded at E5
-with the output of the task given to the PE, and the end one cycle later
-from a register, since the adder would follow the payload read. The record
-is not valid before its task completes, so the end is never used in that
-cycle. The valid bit follows these
-rules.
+end (21), first slot (6) and a valid bit. The range and slot are loaded at the
+E4 edge with the output of the task given to the PE, and the end one cycle
+later from a register, since the adder would follow the payload read. The
+record is not valid before its task completes, so the end is never used in
+that cycle. The valid bit follows these rules.
 
 .. list-table::
    :header-rows: 1
@@ -419,6 +420,14 @@ is valid therefore names a range whose data in shared memory has not changed
 since the PE wrote it, and the PE has not run another task since, so its
 slots still hold it. A hit is never needed for correctness, and every case
 that cannot be shown fresh is a miss.
+
+The shortcut and the freshness check read the PE record and the task's own
+entry, never the entry of the completed task, which is freed at the E1 edge
+and can be written by A1 at the next edge. The record's valid bit is set at
+the E1 edge that marks the PE idle and cleared at the E3 edge that marks it
+busy, and the range and slot are loaded only at the E4 edge after that. A PE
+that E3 sees idle with a valid record has therefore run no task since the one
+whose output the record names.
 
 Residency directory
 -------------------
@@ -471,6 +480,13 @@ are computed in parallel from the pointer and the sums of the run lengths.
 E3 registers the pointer and the sums for E4, so the placement starts from
 flops.
 
+E4 runs from the free-mask read data through the run search into the FIFO
+heads and the PE record, and nothing is selected after the run search but
+the FIFO's own write. A hit places no ``in0`` run, so the ``in0`` run always
+fits at the pointer, and the slot that E3 registered for ``in0`` passes
+through unchanged. The message therefore takes all three slots straight from
+the run search.
+
 The free-mask file (``freemask_rf``, row = PE index, bit = slot, 1 = free)
 is read at the E3 edge for the chosen PE and written back at the E4 edge
 with the placed bits cleared. The write-back writes the whole row (bit mask
@@ -481,8 +497,11 @@ as a row of ones and clears the flag, so it merges into that PE's next
 write-back. In a cycle with no write-back and no sweep, the lowest-numbered
 pending PE has its row written as all ones and its flag cleared. The only
 write that can meet the E3 read on the same row is such a pending free, so
-the bypass is a row of ones. An assertion checks that every placed slot is
-free in the row.
+the bypass is a row of ones. The bypass bit is registered at the read edge
+from the flag as it was before that edge. A pending free written at that
+edge clears the flag, and the file returns the old row, but E4 still sees a
+row of ones. Assertions check that such a read gives a row of ones in E4 and
+that every placed slot is free in the row.
 
 Memory accesses per cycle
 -------------------------
@@ -501,8 +520,8 @@ Memory accesses per cycle
      - A1
    * - Payload files
      - read
-     - E4 (the data reaches the FIFOs at E5, so it is not carried through
-       the stage registers)
+     - E3, at the entry index of the task in E3 (the data meets the placed
+       slots in E4, so it is not carried through the stage registers)
    * - Free-mask file
      - read
      - E3
@@ -513,40 +532,88 @@ Memory accesses per cycle
      - one
      - sweep, lookup (E2), insert read or insert write
 
-The payload row written by A1 is a Free entry, and the row read by E4 is an
-Issued one, so they never meet.
+The payload row written by A1 is a Free entry, and the row read at the E3
+edge is an Issued one, so they never meet. A task that E3 cancels returns to
+Ready at that edge, not to Free, so its read is no exception. The entry is
+written at least three edges before its first read, since E1 selects it no
+earlier than the edge after A1.
 
 Output FIFOs
 ------------
 
-Each link has a four-place FIFO and the DMA output a six-place one. The head
+Each link has a five-place FIFO and the DMA output a six-place one. The head
 of each FIFO is the port register, and the other places form a ring behind
-it. A message is written at the E5 edge into the head when the ring is empty
+it. A message is written at the E4 edge into the head when the ring is empty
 and the head is free or taken, else into the ring, so ``disp_valid`` rises in
-cycle 6 after ``cmpl_valid`` in cycle 0. The port's ready only enables the
+cycle 5 after ``cmpl_valid`` in cycle 0. The port's ready only enables the
 head load. The head register drives the port alone, and an inverted copy of
 its tag and PE serves the dispatch handshake and the fence.
 
 A task holds a place from the cycle after its selection until the edge that
-hands its message over, that is five cycles when the port takes it at once.
-Credits are counted at the start of the cycle, so one selection a cycle needs
-six places. The DMA FIFO has six because every task counts against it, and
-two carriers admit a task a cycle. A link has four, enough for four tasks of
-one type woken in one cycle, and one type is bound by its eight PEs well below
-four tasks in five cycles. Credits make a push into a full FIFO impossible,
-which an assertion checks.
+hands its message over, that is four cycles (E2, E3, E4 and the head) when
+the port takes it at once. Credits are counted at the start of the cycle and
+do not see that cycle's handshake, so one selection a cycle needs five
+places. A link has five, so that tasks of one type can be selected one a
+cycle. The DMA FIFO has six because every task counts against it, and two
+carriers admit a task a cycle. The sixth place lets the DMA port miss one
+handshake without stopping selection. Credits make a push into a full FIFO
+impossible, which an assertion checks.
+
+The table follows five tasks of one type woken by one completion in cycle 0,
+with idle PEs of the type and both ports ready. Every task misses, so each
+pushes a DMA command, and the link and DMA sums are equal. Counts are taken
+at the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Selected
+     - In the FIFO
+     - In E2 to E4
+     - Sum (link limit 5, DMA limit 6)
+   * - 1
+     - W1
+     - none
+     - none
+     - 0
+   * - 2
+     - W2
+     - none
+     - W1
+     - 1
+   * - 3
+     - W3
+     - none
+     - W1, W2
+     - 2
+   * - 4
+     - W4
+     - none
+     - W1 to W3
+     - 3
+   * - 5
+     - W5
+     - W1 (handed over at the end of the cycle)
+     - W2 to W4
+     - 4
+
+W1 to W5 leave in cycles 5 to 9. A link limit of 4 would hold W5 until
+cycle 6, when W1 has left the head, and it would leave in cycle 10.
 
 Fences
 ------
 
 ``core_regs`` synchronizes ``mask_req``. When it is seen high in the idle
 state, ``mask_data`` is copied into the enable mask at that edge. The
-handshake then waits until no task is in E4, E5 or a link FIFO for a PE that
-the mask disables, raises ``mask_ack``, and lowers it after ``mask_req``
-falls. E3 choices after the copying edge use the new mask, so a task for a
-disabled PE can only be one that was given the PE before, which is sent to
-it. The DMA FIFO is not waited for, since the PE needs those commands to
-finish the task.
+handshake then waits until no task is in E4 or a link FIFO for a PE that the
+mask disables, raises ``mask_ack``, and lowers it after ``mask_req`` falls. E3
+choices after the copying edge use the new mask, so a task for a disabled PE
+can only be one that was given the PE before, which is sent to it. A task
+given the PE in the cycle of the copying edge is in E4 in the next cycle and
+in its link FIFO from the cycle after, so the wait sees it in every cycle
+until the PE takes it. The DMA FIFO is not waited for, since the PE needs
+those commands to finish the task.
 
 A type whose PEs are all disabled gets no credit. Its tasks stay in the
 window, and if they fill it, admission stops until a PE of that type is
@@ -594,11 +661,13 @@ Checks in the RTL
      - the placed slots equal the three runs; every placed slot is free; no
        second free of a PE before its row is
        written; no read of a row written at the same edge except a pending
-       free; no placement during the sweep
+       free; a read whose free is pending gives a row of ones in E4; no
+       placement during the sweep
    * - ``dispatcher``
      - no payload row written and read at one edge; the runs of a hit task do
-       not overlap its input buffer; the ring pointer and record slot handed
-       to E4 equal the PE's own
+       not overlap its input buffer; the ring pointer handed to E4 equals the
+       PE's own, and the ``in0`` slot equals the PE's record slot on a hit
+       and its pointer on a miss
    * - ``pe_table``
      - no PE chosen while busy; no completion of an idle PE
    * - ``directory``

@@ -295,9 +295,9 @@ Each macro serves a fixed set of accesses a cycle.
        lookup. An insert that finds the queue full is dropped, and a lookup of
        a set with an insert still waiting is a miss.
 
-At the sustained rate of 0.444 tasks a cycle, lookups take 44% of the cycles
+At the sustained rate of 0.451 tasks a cycle, lookups take 45% of the cycles
 and inserts arrive at the same average rate, so the insert queue drains in the
-other 56% and overflows only in bursts. A dropped insert costs a DMA transfer,
+other 55% and overflows only in bursts. A dropped insert costs a DMA transfer,
 not correctness, because the directory is a hint.
 
 Admission
@@ -342,36 +342,98 @@ Wake-up
      - matrix column cleared, entry freed, one task selected from the rows
        with the clear applied
    * - E2
-     - residency ways and payload read for the selected entry
+     - residency ways read for the selected entry
    * - E3
-     - tag compare, freshness check, PE choice, free-mask row read for that PE
+     - tag compare, freshness check, PE choice, free-mask row and payload
+       read for that PE and entry
    * - E4
-     - runs placed from the PE's ring pointer, masked write-back
-   * - E5
-     - dispatch message and DMA command written into the output FIFOs
+     - runs placed from the PE's ring pointer, masked write-back, dispatch
+       message and DMA command written into the output FIFOs
 
 E1 selects for a type only while it has credit, that is an idle enabled PE and
-a place in its link FIFO that no task of that type in E2 to E5 has already
+a place in its link FIFO that no task of that type in E2 to E4 has already
 claimed. Woken tasks go first, oldest first, then other ready tasks, oldest
 first. A ready task passed over eight times by woken tasks goes next. A woken
 task whose ``in0`` equals the completed task's output takes the completing PE
 when that PE is of its type, idle and enabled at E3. Otherwise E3 takes a
 directory hit that passes the freshness check, or else the lowest-numbered
-idle enabled PE with DMA. If a fence has removed every idle PE of the type
-since E1, E3 returns the task to the ready tasks and releases its credit. The
+idle enabled PE with DMA. The chosen PE is marked busy at the E3 edge. If E3
+finds no idle enabled PE of the type, because a fence has removed one since
+E1, it returns the task to the ready tasks and releases its credit. The
 freshness rule, the credit counts and the FIFO depths are in
 ``doc/pipeline.rst``.
 
 The wake-up latency is defined at the ports in ``doc/interface.rst``. With
-``cmpl_valid`` in cycle 0, E0 to E5 end cycles 0 to 5 and ``disp_valid``
-rises in cycle 6. E1 selects one task a cycle, so four tasks woken in one
-cycle leave in cycles 6, 7, 8 and 9, within the specification's 9.
+``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and ``disp_valid``
+rises in cycle 5. In general the task selected at the E1 edge that ends cycle
+``k`` leaves in cycle ``k + 4``, when its link FIFO is empty and the PE array
+takes each message in the cycle it is offered. E1 selects one task a cycle,
+so the selections made in cycles 1 to 5 leave in cycles 5 to 9, within the
+specification's 9. Woken tasks take the selections first. Every task woken by
+one completion, or by completions taken in one cycle, therefore leaves within
+9 cycles when they number five or fewer, of any mix of types, as in a
+completion that wakes two DSP tasks and one task of each other type (cycles 5
+to 9). A task holds its link credit for four cycles (E2, E3, E4 and the FIFO
+head), so five tasks of one type in five cycles need a limit of five. A ready
+task at its starvation bound takes one selection ahead of the woken tasks, so
+four woken tasks then leave in cycles 6 to 9.
 
-Two cases exceed 9 and are open (``doc/design_review.rst``, R13 and R17). A
-completion that wakes five tasks sends the fifth in cycle 10. A ready task that
-has reached its starvation bound takes the first selection after a four-task
-wake-up, so the fourth woken task leaves in cycle 10. A second selection a
-cycle in E1 would close both, and it restructures E1 to E5.
+The limit of 9 is exceeded in the following cases, by one cycle for each
+selection taken ahead of the task (``doc/design_review.rst``, R13, R17 and
+R27 to R29). They are open against the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Last task leaves in cycle
+   * - Six or more tasks woken by one completion, or in one cycle
+     - 10 for the sixth, one more for each further task
+   * - Five woken tasks behind a task at its starvation bound
+     - 10
+   * - Two ready tasks at their starvation bound ahead of four woken tasks
+     - 10
+   * - A completion that wakes five tasks, and one in the next cycle that
+       wakes a task older than the fifth (woken tasks go oldest first, not
+       in wake order)
+     - 10
+   * - A stale completion in the cycle of a valid one that wakes five tasks
+       (the selection of that cycle is cancelled)
+     - 10
+
+Two tasks of one type leave on one link, so the second leaves no earlier than
+the cycle after the first.
+
+Each stage holds at most one task, and each memory port serves at most one
+access a cycle, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Per cycle
+   * - Selection (E1)
+     - one task, for a type with credit
+   * - Residency ways (one port each)
+     - one lookup (E2), else one waiting insert read or write, else the sweep
+   * - Payload files (one read and one write port)
+     - one read (E3 edge) and one write (A1)
+   * - Free-mask file (one read and one write port)
+     - one read (E3 edge), one write (E4 write-back, else one pending free,
+       else the sweep)
+   * - Link credits, type ``t``
+     - link ``t`` FIFO count + tasks of type ``t`` in E2 to E4 < 5, and an
+       idle enabled PE of type ``t`` not taken by a task in E2 or E3
+   * - DMA credits
+     - DMA FIFO count + tasks of any type in E2 to E4 < 6
+   * - Link FIFO ``t`` (five places), DMA FIFO (six places)
+     - one push (E4 edge) and one pop (handshake)
+
+The payload is read at the E3 edge, in the same cycle as the free-mask row,
+so that the message is complete in E4. E4 places the runs, forms the message
+from the payload read data and the placed slots, and writes it into the link
+FIFO at its edge. E5 of the earlier pipeline, which only registered the
+message, is gone.
 
 Throughput
 ----------
@@ -395,15 +457,16 @@ dispatch handshake, the entry's loop is as follows.
      - A1 writes task B into the entry
    * - 67
      - E1 selects B if it depends on nothing in flight
-   * - 72
+   * - 71
      - ``disp_valid`` for B rises, dispatch handshake of B
 
-The loop is 72 cycles, that is task length plus 8, so the sustained rate is
-``WINDOW_ENTRIES / 72``, which is 32 / 72 = 0.444 tasks a cycle for 32
+The loop is 71 cycles, that is task length plus 7, so the sustained rate is
+``WINDOW_ENTRIES / 71``, which is 32 / 71 = 0.451 tasks a cycle for 32
 entries. The specification's formula, entries / (task length + 9), gives
-32 / 73 = 0.438, and both meet the 0.43 goal, so the loop has one cycle in
-hand. A PE becomes idle at the edge that takes its completion, and the next
-task can reach it in cycle 70, so the 32 PEs bound the rate at 32 / 70 = 0.457
+32 / 73 = 0.438, and both meet the 0.43 goal, so the loop has two cycles in
+hand. A PE becomes idle at the E1 edge that takes its completion (the end of
+cycle 65), its credit is seen from the next cycle, and the next task selected
+for it reaches it in cycle 70, so the 32 PEs bound the rate at 32 / 70 = 0.457
 at any window size. Admission is not the limit, since two carriers admit one
 task a cycle and one carrier one every two cycles.
 
@@ -735,6 +798,12 @@ Targets and where they are checked
      - at most 9 cycles
      - bench figure ``wakeup_cycles``, worst over the runs, goal in the
        limits file
+   * - Completion to dispatch in the cases beyond the limit under Wake-up
+     - cycle 10, exactly
+     - bench figures ``wakeup_six_woken_cycles``,
+       ``wakeup_starved_five_cycles``, ``wakeup_two_starved_cycles``,
+       ``wakeup_older_woken_cycles`` and ``wakeup_stale_cycles`` of the
+       wake-up run, each checked by the bench
    * - Dependency row in the admitting cycle
      - 
      - assertion in ``depcheck``, hazard checks of the bench

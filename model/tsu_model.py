@@ -11,9 +11,9 @@ SLOTS = 64
 GRANULES_PER_SLOT = 8
 PE_PER_TYPE = 8
 TYPES = 4
-WAKEUP_BASE = 6
+WAKEUP_BASE = 5
 WAKEUP_LIMIT = 9
-LOOP_OVERHEAD = 8
+LOOP_OVERHEAD = 7
 ADDRESS_TOP = 1 << 20
 
 ORDER = 1
@@ -25,6 +25,7 @@ WAW = 4
 
 HELD = 0
 FENCE_STEPS = 24
+SWEEP_BURST = 6
 QUIET_GROUPS = range(8, 12)
 QUIET_GROUPS_END = 12
 
@@ -142,11 +143,21 @@ def expected_rate(window, length):
     return window / (length + LOOP_OVERHEAD)
 
 
+def wakeup_departures(woken, starved=0):
+    """Cycles in which disp_valid rises for the tasks woken by a completion in cycle 0.
+
+    E1 selects one task a cycle from cycle 1, a task at its starvation bound
+    first, and the task selected at the edge that ends cycle k leaves in cycle
+    k + WAKEUP_BASE - 1, given idle PEs and empty link FIFOs.
+    """
+    return [edge + WAKEUP_BASE - 1 for edge in range(1 + starved, 1 + starved + woken)]
+
+
 class Schedule:
     """Cycle model of the steady loop, for independent tasks of equal length.
 
     A task admitted at the end of cycle a is selected at a + 1 and its message
-    is valid at a + 6.  Its completion in cycle c frees the entry at c + 1, the
+    is valid at a + 5.  Its completion in cycle c frees the entry at c + 1, the
     next task of the carriers is admitted at c + 2, and so on round the loop.
     """
 
@@ -484,6 +495,16 @@ def build_locality():
                      group=group + 1)
             case.add(0, consumer.pe_type, in0=consumer.out, out=case.fresh(8), duration=16, group=group + 1)
 
+        # tasks admitted around each producer's completion, writing just above its output
+        # The first writes the granule at the output's end where that granule lies
+        # in the producer's own region. None overlaps the output, so the record
+        # must stay fresh and the consumer must still take the producer's PE.
+        for consumer in consumers:
+            end = consumer.in0[0] + consumer.in0[1]
+            for index in range(SWEEP_BURST):
+                out = (end, 1) if index == 0 and end % 128 else case.fresh(8)
+                case.add(1 + index % 2, (consumer.pe_type + 1) % 4, out=out, duration=8, group=group + 1)
+
     # quiet directory cases, run first after bring-up so that their sets are empty
     # Group 8 completes four producers in one cycle into one set, so four inserts
     # wait at once and fill ways 0 to 3. Group 10 fills another set one quiet
@@ -546,7 +567,78 @@ def build_wakeup():
             case.add(0, 1, duration=HELD, group=group)
         for entry in range(1 + PE_PER_TYPE, WINDOW_ENTRIES):
             case.add(0, 1, in0=producer.out if entry in woken else None, duration=8, group=group + 1)
+
+    # one completion wakes six, one more than the selections that leave by cycle 9
+    producer = case.add(2, 2, duration=HELD, group=13)
+    for index, pe_type in enumerate([0, 0, 1, 1, 2, 3]):
+        case.add(index % 4, pe_type, in0=producer.out, duration=16, group=14)
+
+    # a ready channel estimator task at its starvation bound ahead of four woken tasks, then five
+    # Every channel estimator runs a held task, so the plain task has no credit
+    # until the first blocker completes, which the bench times so that the task
+    # is eligible from the selection at the end of cycle -7. Eight producers
+    # (DSP, FFT and LDPC) complete in cycles -8 to -1 and each wake one task.
+    # Those eight selections pass the plain task over, so it takes the selection
+    # after the completion in cycle 0, ahead of the tasks that this one wakes.
+    for group, woken_types in ((15, [0, 1, 2, 3]), (17, [0, 0, 1, 2, 3])):
+        starved_wakeup_groups(case, group, woken_types)
+
+    # a plain channel estimator task waits for a PE while all eight run held tasks
+    for index in range(PE_PER_TYPE):
+        case.add(index % 4, 3, duration=HELD, group=19)
+    case.add(0, 3, duration=16, group=20)
+
+    # as groups 15 and 16, with the plain task eligible from cycle -6, so seven passes before cycle 1
+    starved_wakeup_groups(case, 21, [0, 1, 2, 3])
+
+    # one completion wakes five DSP tasks, which share one link
+    producer = case.add(1, 1, duration=HELD, group=23)
+    for index in range(5):
+        case.add(index % 4, 0, in0=producer.out, duration=16, group=24)
+
+    # two plain tasks at their starvation bound, a channel estimator and an LDPC task, ahead of four woken tasks
+    # Two producers wake four tasks each, so that every group fits the window.
+    starved_wakeup_groups(case, 25, [0, 1, 0, 3], plain_types=(3, 2), producer_count=2)
+
+    # a completion wakes five tasks, and one in the next cycle wakes an older task
+    # All are admitted on one carrier, the older task first.
+    first = case.add(1, 1, duration=HELD, group=27)
+    second = case.add(2, 2, duration=HELD, group=27)
+    case.add(0, 2, in0=second.out, duration=16, group=28)
+    for pe_type in [0, 0, 1, 2, 3]:
+        case.add(0, pe_type, in0=first.out, duration=16, group=28)
+
+    # a completion that wakes five tasks meets a stale completion in its cycle
+    producer = case.add(1, 1, duration=HELD, group=29)
+    for index, pe_type in enumerate([0, 0, 1, 2, 3]):
+        case.add(index % 4, pe_type, in0=producer.out, duration=16, group=30)
     return case
+
+
+def starved_wakeup_groups(case, group, woken_types, plain_types=(3,), producer_count=8):
+    """Blockers: one to free for each plain type, the producers, the last producer and fillers.
+
+    Dependants: the plain tasks, the eight tasks that the producers wake (as
+    many for each), and the tasks that the last producer wakes. Every PE of a
+    plain type runs a held task, and the last producer is a channel estimator.
+    """
+    for pe_type in plain_types:
+        case.add(pe_type, pe_type, duration=HELD, group=group)
+    producer_types = [pe_type for pe_type in range(3) if pe_type not in plain_types]
+    producers = [case.add(step % 4, producer_types[step % len(producer_types)], duration=HELD, group=group)
+                 for step in range(producer_count)]
+    last = case.add(3, 3, duration=HELD, group=group)
+    for pe_type in plain_types:
+        for index in range(PE_PER_TYPE - 1 - (pe_type == 3)):
+            case.add(index % 4, pe_type, duration=HELD, group=group)
+    for pe_type in plain_types:
+        case.add(0, pe_type, duration=16, group=group + 1)
+    for step in range(8):
+        producer = producers[step * producer_count // 8]
+        case.add((step + 1) % 4, producer_types[step % len(producer_types)], in0=producer.out, duration=16,
+                 group=group + 1)
+    for index, pe_type in enumerate(woken_types):
+        case.add(index % 4, pe_type, in0=last.out, duration=16, group=group + 1)
 
 
 def build_fence():
@@ -616,8 +708,10 @@ def figures():
     print(f"tasks_per_cycle bound {expected_rate(WINDOW_ENTRIES, 64):.3f} (entries / (L + {LOOP_OVERHEAD}))")
     print(f"tasks_per_cycle from the loop schedule {rate:.3f}")
     print(f"loop_cycles {64 + LOOP_OVERHEAD}")
-    print(f"wakeup_cycles {WAKEUP_BASE} for one task, {WAKEUP_BASE + 3} for four")
-    print(f"wakeup_five_cycles {WAKEUP_BASE + 4}")
+    print(f"wakeup_cycles {max(wakeup_departures(1))} for one task, {max(wakeup_departures(5))} for five, "
+          f"{max(wakeup_departures(4, starved=1))} for four behind a starved task")
+    print(f"wakeup_six_woken_cycles {max(wakeup_departures(6))}")
+    print(f"wakeup_starved_five_cycles {max(wakeup_departures(5, starved=1))}")
     print("backlog rates 0.5 (one carrier) and 1.0 (two carriers)")
 
 
@@ -713,6 +807,48 @@ def selftest_builtin():
     if rate < 0.43:
         print(f"loop schedule gives {rate:.3f} tasks a cycle, expected at least 0.43")
         failures += 1
+    if abs(rate - expected_rate(WINDOW_ENTRIES, 64)) > 0.002:
+        print(f"loop schedule gives {rate:.3f} tasks a cycle, the loop of {64 + LOOP_OVERHEAD} cycles "
+              f"{expected_rate(WINDOW_ENTRIES, 64):.3f}")
+        failures += 1
+
+    # wake-up counts within the limit and the first one beyond it
+    for woken, starved, last in [(1, 0, WAKEUP_BASE), (5, 0, WAKEUP_LIMIT), (4, 1, WAKEUP_LIMIT),
+                                 (6, 0, WAKEUP_LIMIT + 1), (5, 1, WAKEUP_LIMIT + 1)]:
+        found = max(wakeup_departures(woken, starved))
+        if found != last:
+            print(f"{woken} woken tasks behind {starved} starved: last leaves in cycle {found}, expected {last}")
+            failures += 1
+
+    # wake-up cases of the bench: producers, woken tasks and the starved task
+    case = build_wakeup()
+    groups = {group: [case.tasks[i] for i in ids] for group, ids in case.groups.items()}
+    for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
+                         (24, 5), (26, 14), (28, 6), (30, 5)):
+        if len(groups[group]) != count:
+            print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
+            failures += 1
+    for group, plain_types, count in ((15, (3,), 8), (17, (3,), 8), (21, (3,), 8), (25, (3, 2), 2)):
+        blockers = groups[group]
+        dependants = groups[group + 1]
+        plain = len(plain_types)
+        if len(blockers) + len(dependants) > WINDOW_ENTRIES:
+            print(f"groups {group} and {group + 1} do not fit the window")
+            failures += 1
+        for index, pe_type in enumerate(plain_types):
+            if [t.pe_type for t in blockers].count(pe_type) != PE_PER_TYPE or dependants[index].pe_type != pe_type \
+                    or any(hazards(dependants[index], t) for t in case.tasks if t is not dependants[index]):
+                print(f"group {group} does not hold every PE of type {pe_type} or its plain task has a hazard")
+                failures += 1
+        for step, woken in enumerate(dependants[plain:plain + 8]):
+            producer = blockers[plain + step * count // 8]
+            if producer.pe_type in plain_types or woken.pe_type in plain_types or woken.in0 != producer.out:
+                print(f"group {group}: task {woken.ident} is not woken by producer {producer.ident} of another type")
+                failures += 1
+        if blockers[plain + count].pe_type != 3 or any(t.in0 != blockers[plain + count].out
+                                                       for t in dependants[plain + 8:]):
+            print(f"group {group}: the last producer is not a channel estimator that wakes the last tasks")
+            failures += 1
     return failures
 
 

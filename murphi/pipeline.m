@@ -4,6 +4,8 @@ const
   PE_COUNT: 3;
   SLOT_COUNT: 3;
   RANGE_COUNT: 2;
+  -- FIFO places, 5 a link and 6 for DMA in the design; each credit limit
+  -- equals its depth, and with two entries only one place makes it bind
   LINK_DEPTH: 1;
   DMA_DEPTH: 1;
 
@@ -36,7 +38,7 @@ type
   PeType: 0..1;
   Slot: 0..SLOT_COUNT-1;
   Range: 0..RANGE_COUNT-1;
-  Count: 0..ENTRY_COUNT+DMA_DEPTH;
+  Count: 0..ENTRY_COUNT+LINK_DEPTH+DMA_DEPTH;
   Cycle: 0..15;
 
   Task: record
@@ -102,10 +104,9 @@ var
   e2: Entry;
   e3: Lookup;
   e4: Place;
-  e5: Entry;
 
   -- output FIFOs, head first
-  link: array[PeType] of Entry;
+  link: array[PeType] of array[0..LINK_DEPTH-1] of Entry;
   dma: array[0..DMA_DEPTH-1] of Entry;
 
   -- allocator and residency
@@ -176,6 +177,18 @@ begin
   return pe_type(p) = t & enabled[p] & !busy(p);
 end;
 
+function link_count(t: PeType): Count;
+var n: Count;
+begin
+  n := 0;
+  for k: 0..LINK_DEPTH-1 do
+    if !isundefined(link[t][k]) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function dma_count(): Count;
 var n: Count;
 begin
@@ -188,7 +201,7 @@ begin
   return n;
 end;
 
--- credits: free enabled PEs, link places and DMA places less the tasks in E2 to E5
+-- credits: free enabled PEs, link places and DMA places less the tasks in E2 to E4
 function credit(t: PeType): boolean;
 var pes: Count; unplaced: Count; flight: Count; all_flight: Count;
 begin
@@ -217,7 +230,7 @@ begin
   if pes <= unplaced then
     return false;
   end;
-  if (isundefined(link[t]) ? LINK_DEPTH : LINK_DEPTH - 1) <= flight then
+  if link_count(t) + flight >= LINK_DEPTH then
     return false;
   end;
   return !CREDIT_DMA | DMA_DEPTH - dma_count() > all_flight;
@@ -321,7 +334,6 @@ begin
   undefine e2;
   undefine e3;
   undefine e4;
-  undefine e5;
   undefine link;
   undefine dma;
   for p: Pe do
@@ -368,8 +380,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     (shape = 0 | isundefined(a0.pe_type)) &
     (done0 = 2 ? PE_DELAY | !(pe_started[0] | pe_started[1]) : pe_started[done0]) &
     (done1 ? pe_started[2] : PE_DELAY | !pe_started[2]) &
-    (ready0 ? !isundefined(link[0]) : LINK_STALL | isundefined(link[0])) &
-    (ready1 ? !isundefined(link[1]) : LINK_STALL | isundefined(link[1])) &
+    (ready0 ? !isundefined(link[0][0]) : LINK_STALL | isundefined(link[0][0])) &
+    (ready1 ? !isundefined(link[1][0]) : LINK_STALL | isundefined(link[1][0])) &
     (dma_ready ? !isundefined(dma[0]) : DMA_STALL | isundefined(dma[0])) &
     (hint = PE_COUNT | (!isundefined(e2) & isundefined(entry[e2].shortcut)))
   ==>
@@ -558,7 +570,7 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       end;
     end;
 
-    -- E4: run search from the ring pointer and masked write-back
+    -- E4: run search from the ring pointer, masked write-back, FIFO room
     if !isundefined(e4.entry) then
       i := e4.entry;
       p := e4.pe;
@@ -579,6 +591,12 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       end;
       free_mask[p][entry[i].in0_slot] := false;
       free_mask[p][entry[i].out_slot] := false;
+
+      t := entry[i].task.pe_type;
+      assert isundefined(link[t][LINK_DEPTH-1]) "link FIFO overflow";
+      if entry[i].in0_dma then
+        assert isundefined(dma[DMA_DEPTH-1]) "DMA FIFO overflow";
+      end;
     end;
     if !isundefined(idle_write) then
       for s: Slot do
@@ -587,30 +605,24 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       end;
     end;
 
-    -- E5: message and DMA command into their FIFOs
-    if !isundefined(e5) then
-      i := e5;
-      t := entry[i].task.pe_type;
-      assert isundefined(link[t]) "link FIFO overflow";
-      if entry[i].in0_dma then
-        assert isundefined(dma[DMA_DEPTH-1]) "DMA FIFO overflow";
-      end;
-      if !isundefined(wake_cycle[i]) then
-        assert wake_cycle[i] + 1 <= WAKEUP_LIMIT "wake-up over the limit";
-        undefine wake_cycle[i];
-      end;
-    end;
-
     -- output handshakes
     for l: PeType do
       if (l = 0 & ready0) | (l = 1 & ready1) then
-        i := link[l];
+        i := link[l][0];
         p := entry[i].pe;
         assert isundefined(pe_task[p]) "dispatch to a busy PE";
         entry[i].state := Running;
         pe_task[p] := i;
         pe_started[p] := false;
-        undefine link[l];
+        for k: 0..LINK_DEPTH-1 do
+          if k = LINK_DEPTH-1 then
+            undefine link[l][k];
+          elsif isundefined(link[l][k+1]) then
+            undefine link[l][k];
+          else
+            link[l][k] := link[l][k+1];
+          end;
+        end;
         start(p);
       end;
     end;
@@ -631,10 +643,23 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       start(p);
     end;
 
-    if !isundefined(e5) then
-      i := e5;
+    -- E4 edge: message and DMA command into their FIFOs
+    -- the wake-up is measured for a message that reaches the port register,
+    -- since one queued behind another waits only for the link
+    if !isundefined(e4.entry) then
+      i := e4.entry;
       t := entry[i].task.pe_type;
-      link[t] := i;
+      placed := false;
+      for k: 0..LINK_DEPTH-1 do
+        if !placed & isundefined(link[t][k]) then
+          link[t][k] := i;
+          placed := true;
+          if !isundefined(wake_cycle[i]) & k = 0 then
+            assert wake_cycle[i] + 1 <= WAKEUP_LIMIT "wake-up over the limit";
+          end;
+        end;
+      end;
+      undefine wake_cycle[i];
       entry[i].state := Queued;
       pe_dma[entry[i].pe] := !entry[i].in0_dma;
       if entry[i].in0_dma then
@@ -649,10 +674,6 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     end;
 
     -- stage registers
-    undefine e5;
-    if !isundefined(e4.entry) then
-      e5 := e4.entry;
-    end;
     undefine e4;
     if !isundefined(next_e4.entry) then
       e4 := next_e4;

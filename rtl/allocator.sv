@@ -23,6 +23,7 @@ module allocator (
   input  logic [5:0]   sum01,
   input  logic [5:0]   sum12,
   input  logic [6:0]   sum012,
+  input  logic [5:0]   in0_first,
   output logic [5:0]   in0_slot,
   output logic [5:0]   in1_slot,
   output logic [5:0]   out_slot,
@@ -194,7 +195,9 @@ module allocator (
     end
   end
 
-  assign in0_slot = first0[5:0];
+  // a hit places no in0 run, so fit0 holds and the buffer slot from E3 comes
+  // through with no select after the run search
+  assign in0_slot = fit0 ? in0_first : 6'd0;
   assign in1_slot = place_in1 ? first1[5:0] : 6'd0;
   assign out_slot = first2[5:0];
 
@@ -240,6 +243,10 @@ module allocator (
   assert property (@(posedge clk) disable iff (rst)
       ~(read_valid & write_enable & (write_row == {1'b0, read_pe}) & ~pending_free[read_pe]))
     else $error("allocator: row %0d read and written at one edge without a bypass", read_pe);
+
+  // a free written to the file at the read edge is seen only through the bypass
+  assert property (@(posedge clk) disable iff (rst) (read_valid & |(pending_free & read_onehot)) |=> (row == {64{1'b1}}))
+    else $error("allocator: free of PE %0d pending at its read is missing from the placed row", place_pe);
 
   assert property (@(posedge clk) disable iff (rst) ~(place_valid & sweep_valid))
     else $error("allocator: placement during the sweep");

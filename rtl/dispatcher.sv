@@ -50,6 +50,7 @@ module dispatcher (
   output logic [5:0]   place_sum01,
   output logic [5:0]   place_sum12,
   output logic [6:0]   place_sum012,
+  output logic [5:0]   place_in0_first,
   input  logic [5:0]   placed_in0_slot,
   input  logic [5:0]   placed_in1_slot,
   input  logic [5:0]   placed_out_slot,
@@ -76,8 +77,9 @@ module dispatcher (
   output logic         fence_clear
 );
 
-  // four places a link cover four tasks of one type woken in one cycle
-  localparam int LINK_DEPTH = 4;
+  // a link credit is held in E2, E3, E4 and the head, so one task of a type a
+  // cycle needs five places while the PE array takes each message at once
+  localparam int LINK_DEPTH = 5;
   localparam int DMA_DEPTH = 6;
 
   // runs that E4 places for in1 and out when in0 is a hit, checked against the buffer
@@ -163,22 +165,13 @@ module dispatcher (
   logic        e4_hit;
   logic        e4_in1_used;
   logic [5:0]  e4_pointer;
-  logic [5:0]  e4_buffer_slot;
+  logic [5:0]  e4_in0_first;
   logic [4:0]  e4_length0;
   logic [4:0]  e4_length1;
   logic [4:0]  e4_length2;
   logic [5:0]  e4_sum01;
   logic [5:0]  e4_sum12;
   logic [6:0]  e4_sum012;
-
-  logic        e5_valid;
-  logic [5:0]  e5_index;
-  logic [4:0]  e5_pe;
-  logic        e5_hit;
-  logic        e5_in1_used;
-  logic [5:0]  e5_in0_slot;
-  logic [5:0]  e5_in1_slot;
-  logic [5:0]  e5_out_slot;
 
   // E3 signals
   logic [7:0]  candidate;
@@ -201,7 +194,7 @@ module dispatcher (
   logic [5:0]  chosen_pointer;
   logic [5:0]  chosen_slot;
 
-  // E5 signals
+  // E4 signals
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  payload_low;
   logic [63:0]  payload_high;
@@ -211,10 +204,10 @@ module dispatcher (
   logic [95:0]  command;
   logic         push_dma;
 
-  logic [2:0]  link_count [4];
-  logic [3:0]  link_slot_valid [4];
-  logic [35:0] link_slot_key [4];
-  logic [2:0]  dma_count;
+  logic [2:0]              link_count [4];
+  logic [LINK_DEPTH-1:0]   link_slot_valid [4];
+  logic [LINK_DEPTH*9-1:0] link_slot_key [4];
+  logic [2:0]              dma_count;
 
   logic [3:0]  credit_none;
   logic [3:0]  credit_same;
@@ -362,7 +355,7 @@ module dispatcher (
     e4_hit <= hit;
     e4_in1_used <= e3_in1_used;
     e4_pointer <= chosen_pointer;
-    e4_buffer_slot <= chosen_slot;
+    e4_in0_first <= hit ? chosen_slot : chosen_pointer;
     e4_length0 <= hit ? 5'd0 : length0;
     e4_length1 <= e3_length1;
     e4_length2 <= e3_length2;
@@ -383,30 +376,13 @@ module dispatcher (
   assign place_sum01 = e4_sum01;
   assign place_sum12 = e4_sum12;
   assign place_sum012 = e4_sum012;
+  assign place_in0_first = e4_in0_first;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      e5_valid <= 1'b0;
-    end else begin
-      e5_valid <= e4_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e5_index <= e4_index;
-    e5_pe <= e4_pe;
-    e5_hit <= e4_hit;
-    e5_in1_used <= e4_in1_used;
-    e5_in0_slot <= e4_hit ? e4_buffer_slot : placed_in0_slot;
-    e5_in1_slot <= placed_in1_slot;
-    e5_out_slot <= placed_out_slot;
-  end
-
-  // payload: written at admission, read at E4 so that it meets the message at E5
+  // payload: written at admission, read at E3 beside the free-mask row
   payload_rf u_payload_low (
     .clk   (clk),
-    .ren   (e4_valid),
-    .raddr (e4_index),
+    .ren   (e3_valid),
+    .raddr (e3_index),
     .rdata (payload_low),
     .wen   (payload_write),
     .waddr (payload_index),
@@ -415,56 +391,56 @@ module dispatcher (
 
   payload_rf u_payload_high (
     .clk   (clk),
-    .ren   (e4_valid),
-    .raddr (e4_index),
+    .ren   (e3_valid),
+    .raddr (e3_index),
     .rdata (payload_high),
     .wen   (payload_write),
     .waddr (payload_index),
     .wdata (payload_data[127:64])
   );
 
-  // E5 message and command
+  // E4 message and command
   assign desc = {payload_high, payload_low};
 
   assign message = {
     1'b0,
-    e5_in1_used,
-    ~e5_hit,
-    e5_in1_used,
+    e4_in1_used,
+    ~e4_hit,
+    e4_in1_used,
     desc[73:54],
     desc[80:74],
-    e5_out_slot,
+    placed_out_slot,
     desc[53:47],
-    e5_in1_slot,
+    placed_in1_slot,
     desc[26:20],
-    e5_in0_slot,
+    placed_in0_slot,
     desc[123:92],
     desc[91:84],
-    e5_pe[2:0],
-    e5_index
+    e4_pe[2:0],
+    e4_index
   };
 
   assign command = {
     17'd0,
-    e5_in1_slot,
-    e5_in1_used ? desc[53:47] : 7'd0,
-    e5_in1_used ? desc[46:27] : 20'd0,
-    e5_in1_used,
-    e5_hit ? 6'd0 : e5_in0_slot,
-    e5_hit ? 7'd0 : desc[26:20],
-    e5_hit ? 20'd0 : desc[19:0],
-    ~e5_hit,
-    e5_index,
-    e5_pe
+    placed_in1_slot,
+    e4_in1_used ? desc[53:47] : 7'd0,
+    e4_in1_used ? desc[46:27] : 20'd0,
+    e4_in1_used,
+    e4_hit ? 6'd0 : placed_in0_slot,
+    e4_hit ? 7'd0 : desc[26:20],
+    e4_hit ? 20'd0 : desc[19:0],
+    ~e4_hit,
+    e4_index,
+    e4_pe
   };
 
-  assign push_dma = e5_valid & (~e5_hit | e5_in1_used);
+  assign push_dma = e4_valid & (~e4_hit | e4_in1_used);
 
-  assign load_valid = e5_valid;
-  assign load_pe = e5_pe;
+  assign load_valid = e4_valid;
+  assign load_pe = e4_pe;
   assign load_start = desc[73:54];
   assign load_length = desc[80:74];
-  assign load_slot = e5_out_slot;
+  assign load_slot = placed_out_slot;
 
   for (genvar link = 0; link < 4; link++) begin : g_link
     link_fifo #(
@@ -475,7 +451,7 @@ module dispatcher (
     ) u_fifo (
       .clk        (clk),
       .port_rst   (port_rst),
-      .push       (e5_valid & (e5_pe[4:3] == 2'(link))),
+      .push       (e4_valid & (e4_pe[4:3] == 2'(link))),
       .push_data  (message),
       .out_valid  (disp_valid[link]),
       .out_data   (disp_data[link*112 +: 112]),
@@ -515,15 +491,15 @@ module dispatcher (
   // the enable mask is seen one cycle late here, and E3 cancels a task whose
   // PE was fenced in that cycle
   always_comb begin
-    logic [2:0] in_flight;
+    logic [1:0] in_flight;
     logic [3:0] dma_places;
-    in_flight = {2'd0, e2_valid} + {2'd0, choose_valid} + {2'd0, e4_valid};
-    dma_places = {1'b0, dma_count} + {3'd0, push_dma} + {1'b0, in_flight};
+    in_flight = {1'b0, e2_valid} + {1'b0, choose_valid};
+    dma_places = {1'b0, dma_count} + {3'd0, push_dma} + {2'd0, in_flight};
     for (int t = 0; t < 4; t++) begin
       logic [7:0] idle;
       logic [3:0] idle_next;
       logic [1:0] unchosen;
-      logic [2:0] claimed;
+      logic [1:0] claimed;
       logic [3:0] link_places;
       logic [3:0] link_limit;
       logic [3:0] dma_limit;
@@ -542,9 +518,8 @@ module dispatcher (
       idle_next = idle_next - {3'd0, choose_valid & (e3_type == 2'(t))};
       freed = done_valid[t] & pe_enable[{2'(t), done_pe[t*3 +: 3]}];
       unchosen = count_type(e2_valid, e2_type, 2'(t));
-      claimed = {1'b0, unchosen} + {1'b0, count_type(choose_valid, e3_type, 2'(t))}
-              + {1'b0, count_type(e4_valid, e4_pe[4:3], 2'(t))};
-      link_places = {1'b0, link_count[t]} + {3'd0, e5_valid & (e5_pe[4:3] == 2'(t))} + {1'b0, claimed};
+      claimed = unchosen + count_type(choose_valid, e3_type, 2'(t));
+      link_places = {1'b0, link_count[t]} + {3'd0, e4_valid & (e4_pe[4:3] == 2'(t))} + {2'd0, claimed};
       link_limit = sent_valid[t] ? 4'(LINK_DEPTH + 1) : 4'(LINK_DEPTH);
       dma_limit = (dma_valid & dma_ready) ? 4'(DMA_DEPTH + 1) : 4'(DMA_DEPTH);
       // the PE freed by this cycle's completion enters last
@@ -591,7 +566,7 @@ module dispatcher (
 
   // fence drain
   always_comb begin
-    fence_clear = ~(e4_valid & ~pe_enable[e4_pe]) & ~(e5_valid & ~pe_enable[e5_pe]);
+    fence_clear = ~(e4_valid & ~pe_enable[e4_pe]);
     for (int link = 0; link < 4; link++) begin
       for (int slot = 0; slot < LINK_DEPTH; slot++) begin
         if (link_slot_valid[link][slot] & ~pe_enable[{2'(link), link_slot_key[link][slot*9 + 6 +: 3]}]) begin
@@ -601,8 +576,8 @@ module dispatcher (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) ~(payload_write & e4_valid & (payload_index == e4_index)))
-    else $error("dispatcher: payload row %0d written and read at one edge", e4_index);
+  assert property (@(posedge clk) disable iff (rst) ~(payload_write & e3_valid & (payload_index == e3_index)))
+    else $error("dispatcher: payload row %0d written and read at one edge", e3_index);
 
   assert property (@(posedge clk) disable iff (rst)
       (e4_valid & e4_hit) |-> runs_clear(pointer[e4_pe*6 +: 6], record_slot[e4_pe*6 +: 6], record_length[e4_pe*7 + 3 +: 4],
@@ -610,7 +585,8 @@ module dispatcher (
     else $error("dispatcher: runs of a hit task overlap its input buffer on PE %0d", e4_pe);
 
   assert property (@(posedge clk) disable iff (rst)
-      e4_valid |-> (e4_pointer == pointer[e4_pe*6 +: 6]) & (~e4_hit | (e4_buffer_slot == record_slot[e4_pe*6 +: 6])))
+      e4_valid |-> (e4_pointer == pointer[e4_pe*6 +: 6])
+                 & (e4_in0_first == (e4_hit ? record_slot[e4_pe*6 +: 6] : pointer[e4_pe*6 +: 6])))
     else $error("dispatcher: pointer or record of PE %0d changed between E2 and E4", e4_pe);
 
 endmodule

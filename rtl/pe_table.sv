@@ -92,7 +92,7 @@ module pe_table (
     end
   end
 
-  // output record, loaded at E5
+  // output record, loaded at E4
   for (genvar pe = 0; pe < PES; pe++) begin : g_record
     logic        record_clk;
     logic [19:0] start_q;

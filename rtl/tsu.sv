@@ -148,6 +148,7 @@ module tsu #(
   logic [5:0] place_sum01;
   logic [5:0] place_sum12;
   logic [6:0] place_sum012;
+  logic [5:0] place_in0_first;
   logic [5:0] placed_in0_slot;
   logic [5:0] placed_in1_slot;
   logic [5:0] placed_out_slot;
@@ -441,6 +442,7 @@ module tsu #(
     .sum01        (place_sum01),
     .sum12        (place_sum12),
     .sum012       (place_sum012),
+    .in0_first    (place_in0_first),
     .in0_slot     (placed_in0_slot),
     .in1_slot     (placed_in1_slot),
     .out_slot     (placed_out_slot),
@@ -493,6 +495,7 @@ module tsu #(
     .place_sum01      (place_sum01),
     .place_sum12      (place_sum12),
     .place_sum012     (place_sum012),
+    .place_in0_first  (place_in0_first),
     .placed_in0_slot  (placed_in0_slot),
     .placed_in1_slot  (placed_in1_slot),
     .placed_out_slot  (placed_out_slot),

@@ -68,6 +68,7 @@ module tsu_scoreboard
   int busy_dispatch_cycle;
   int worst_wakeup;
   int wakeup_samples;
+  int last_stale_cycle;
   int last_crowded_cycle;
   int carrier_accepted [4];
   int carrier_seen [4];
@@ -124,6 +125,7 @@ module tsu_scoreboard
     busy_dispatch_cycle = -100;
     worst_wakeup = 0;
     wakeup_samples = 0;
+    last_stale_cycle = -1000;
     last_crowded_cycle = 0;
   end
 
@@ -331,13 +333,19 @@ module tsu_scoreboard
   endfunction
 
   // wake-up latency, counted only where its conditions can be shown at the ports
+  // The selections of cycles 1 to limit - base leave by the limit, so a task
+  // with more messages ahead of it since the base cycle does not count. A stale
+  // completion cancels a selection, so none may fall in the interval either.
   function automatic void measure_wakeup(input int id, input int link, input int wake);
     int others;
     int later;
-    if (wake < accepted_cycle[id] + 60 || last_crowded_cycle >= accepted_cycle[id] || cycle - wake > HISTORY - 8)
+    int base;
+    if (wake < accepted_cycle[id] + 60 || last_crowded_cycle >= accepted_cycle[id] || cycle - wake > HISTORY - 8
+        || last_stale_cycle >= wake)
       return;
+    base = int'(case_info[6]);
     others = 0;
-    for (int at = wake + 6; at < cycle; at++)
+    for (int at = wake + base; at < cycle; at++)
       others += seen_at[at % HISTORY];
     later = 0;
     for (int at = wake + 1; at < cycle; at++)
@@ -345,7 +353,7 @@ module tsu_scoreboard
     for (int at = wake; at < cycle; at++)
       if (!link_clear_at[at % HISTORY][link])
         return;
-    if (others > 3 || idle_at[(wake + 1) % HISTORY][link] < 5 + later)
+    if (others > int'(case_info[5]) - base || idle_at[(wake + 1) % HISTORY][link] < 5 + later)
       return;
     wakeup_samples++;
     if (cycle - wake > worst_wakeup)
@@ -401,6 +409,7 @@ module tsu_scoreboard
       pe_owner[pe] = -1;
     end else begin
       expected_stale++;
+      last_stale_cycle = cycle;
     end
   endfunction
 

@@ -384,10 +384,6 @@ module tsu_tb
     return real'(span) * real'(starts) / total;
   endfunction
 
-  function automatic int latency(input int woken, input int waker);
-    return u_sb.seen_cycle[woken] - u_sb.done_cycle[waker];
-  endfunction
-
   function automatic int popcount(input logic [63:0] bits);
     int total;
     total = 0;
@@ -436,6 +432,9 @@ module tsu_tb
       fail("no wake-up of the chain phase met the conditions of a measurement");
     $display("FIGURE wakeup_cycles %0d", u_sb.worst_wakeup);
     $display("wake-up measured on %0d tasks", u_sb.wakeup_samples);
+    if (u_sb.worst_wakeup > int'(case_info[5]))
+      fail($sformatf("a wake-up of the chain phase takes %0d cycles, at most %0d allowed", u_sb.worst_wakeup,
+                     int'(case_info[5])));
   endtask
 
   task automatic run_loop();
@@ -450,8 +449,8 @@ module tsu_tb
     wait_seen(next);
     loop = u_sb.seen_cycle[next] - u_sb.handshake_cycle[producer];
     $display("FIGURE loop_cycles %0d", loop);
-    if (loop > int'(case_info[3]) + 1)
-      fail($sformatf("one entry's loop takes %0d cycles, at most %0d allowed", loop, int'(case_info[3]) + 1));
+    if (loop != int'(case_info[3]))
+      fail($sformatf("one entry's loop takes %0d cycles, the specification gives %0d", loop, int'(case_info[3])));
     release_held(0);
     wait_group_done(0);
     wait_group_done(1);
@@ -560,7 +559,10 @@ module tsu_tb
     int writer;
     int reader;
     int expected;
+    int burst;
+    int burst_size;
     fillers = group_size[group] - 12;
+    burst_size = (group_size[group + 1] - 8) / 4;
     send_group(group);
     for (int id = group_first[group]; id < group_first[group] + fillers; id++)
       wait_done(id);
@@ -575,9 +577,17 @@ module tsu_tb
       if (u_sb.task_pe[producer] != expected)
         fail($sformatf("task %0d went to PE %0d, not to the lowest idle PE %0d of its type",
                        producer, u_sb.task_pe[producer], expected));
+      // writers of the ranges just above the producer's output are admitted around its completion
+      burst = group_first[group + 1] + 8 + burst_size * pe_type;
+      for (int id = burst; id < burst + burst_size; id++)
+        u_desc.push(id);
+      while (u_sb.accepted_cycle[burst + 1] < 0)
+        wait_cycles(1);
       released[producer] = 1;
       wait_done(consumer);
       check_pair(producer, consumer);
+      for (int id = burst; id < burst + burst_size; id++)
+        wait_done(id);
 
       // a task of another type writes over the consumer's output after it completed
       writer = group_first[group + 1] + 2 * pe_type;
@@ -722,66 +732,326 @@ module tsu_tb
              shortcuts_checked);
   endtask
 
-  task automatic run_wakeup();
+  // Wake-up cases, each timed from the cycle of the completion that wakes its
+  // tasks. Other tasks (tasks at their starvation bound, or an older task woken
+  // a cycle later) may take selections after the first ahead_at woken tasks,
+  // and lost selections (cancelled by a stale completion) come before them all.
+  localparam int WAKE_CASES = 40;
+  string wake_name [WAKE_CASES];
+  int wake_first [WAKE_CASES];
+  int wake_count [WAKE_CASES];
+  int wake_cycle [WAKE_CASES];
+  int wake_other [WAKE_CASES];
+  int wake_other_count [WAKE_CASES];
+  int wake_ahead_at [WAKE_CASES];
+  int wake_lost [WAKE_CASES];
+  bit wake_excess [WAKE_CASES];
+  int wake_cases;
+
+  task automatic add_wake_case(input string name, input int first, input int count, input int completed,
+                               input int other, input int other_count, input int ahead_at, input int lost,
+                               input bit excess);
+    if (wake_cases == WAKE_CASES)
+      fail("more wake-up cases than the bench records");
+    wake_name[wake_cases] = name;
+    wake_first[wake_cases] = first;
+    wake_count[wake_cases] = count;
+    wake_cycle[wake_cases] = completed;
+    wake_other[wake_cases] = other;
+    wake_other_count[wake_cases] = other_count;
+    wake_ahead_at[wake_cases] = ahead_at;
+    wake_lost[wake_cases] = lost;
+    wake_excess[wake_cases] = excess;
+    for (int id = other; id < other + other_count; id++)
+      $display("%s: task %0d, not woken by this completion, leaves in cycle %0d", name, id,
+               u_sb.seen_cycle[id] - completed);
+    for (int id = first; id < first + count; id++)
+      $display("%s: woken task %0d leaves in cycle %0d", name, id, u_sb.seen_cycle[id] - completed);
+    wake_cases++;
+  endtask
+
+  function automatic int first_departure(input int index);
+    int first;
+    first = u_sb.seen_cycle[wake_first[index]] - wake_cycle[index];
+    for (int id = wake_first[index]; id < wake_first[index] + wake_count[index]; id++)
+      if (u_sb.seen_cycle[id] - wake_cycle[index] < first)
+        first = u_sb.seen_cycle[id] - wake_cycle[index];
+    return first;
+  endfunction
+
+  function automatic int last_departure(input int index);
+    int last;
+    last = 0;
+    for (int id = wake_first[index]; id < wake_first[index] + wake_count[index]; id++)
+      if (u_sb.seen_cycle[id] - wake_cycle[index] > last)
+        last = u_sb.seen_cycle[id] - wake_cycle[index];
+    return last;
+  endfunction
+
+  task automatic wait_taken(input int group);
+    for (int id = group_first[group]; id < group_first[group] + group_size[group]; id++)
+      while (u_sb.accepted_cycle[id] < 0)
+        wait_cycles(1);
+    wait_cycles(20);
+  endtask
+
+  // a held producer completes once every task that waits on it is in the window
+  task automatic wake_by_one(input int producers, input string name, input bit excess);
     int producer;
+    producer = group_first[producers];
+    send_group(producers);
+    wait_seen(producer);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    released[producer] = 1;
+    wait_group_done(producers + 1);
+    add_wake_case(name, group_first[producers + 1], group_size[producers + 1], u_sb.done_cycle[producer], 0, 0, 0,
+                  0, excess);
+  endtask
+
+  // A plain channel estimator task waits while every channel estimator runs a
+  // held task. One completes, and the cycle in which the task leaves, counted
+  // from that completion, is returned.
+  task automatic pe_reuse(input int blockers, output int reuse);
+    int waiting;
+    waiting = group_first[blockers + 1];
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    if (u_sb.seen_cycle[waiting] >= 0)
+      fail($sformatf("task %0d dispatched while every PE of its type runs a held task", waiting));
+    released[group_first[blockers]] = 1;
+    wait_done(waiting);
+    reuse = u_sb.seen_cycle[waiting] - u_sb.done_cycle[group_first[blockers]];
+    release_held(blockers);
+    wait_group_done(blockers);
+  endtask
+
+  // Every PE of each plain task's type runs a held task, so the plain tasks
+  // have no credit until the first blockers complete. The producers complete
+  // from cycle -8 on, evenly spaced, and the last producer in cycle 0, and
+  // together they wake one task for each selection from the end of cycle -7
+  // to the end of cycle 0. The first blockers complete in cycle
+  // -(lead + passes), so that the plain tasks become eligible with the
+  // selection at the end of cycle 1 - passes and each woken task that follows
+  // passes them over. The lead is the measured wait for a freed PE less the
+  // measured base wake-up, because the two are not timed by one rule.
+  task automatic starved_wakeup(input int blockers, input int plain_count, input int producer_count,
+                                input int lead, input int passes, input string name, input bit excess);
+    int freer;
+    int first_producer;
+    int last;
+    int plain;
+    int blocker_cycle;
+    int spacing;
+    freer = group_first[blockers];
+    first_producer = freer + plain_count;
+    last = first_producer + producer_count;
+    plain = group_first[blockers + 1];
+    blocker_cycle = -(lead + passes);
+    spacing = 8 / producer_count;
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    for (int id = plain; id < plain + group_size[blockers + 1]; id++)
+      if (u_sb.seen_cycle[id] >= 0)
+        fail($sformatf("%s: task %0d dispatched with no idle PE of its type or before its producer completed", name, id));
+
+    for (int at = blocker_cycle < -8 ? blocker_cycle : -8; at <= 0; at++) begin
+      if (at == blocker_cycle)
+        for (int id = freer; id < first_producer; id++)
+          released[id] = 1;
+      if (at >= -8 && at < 0 && (at + 8) % spacing == 0)
+        released[first_producer + (at + 8) / spacing] = 1;
+      if (at == 0)
+        released[last] = 1;
+      if (at < 0)
+        wait_cycles(1);
+    end
+    wait_group_done(blockers + 1);
+    for (int id = freer; id < first_producer; id++)
+      if (u_sb.done_cycle[id] != u_sb.done_cycle[last] + blocker_cycle)
+        fail($sformatf("%s: blocker %0d completed in cycle %0d, not in cycle %0d", name, id,
+                       u_sb.done_cycle[id] - u_sb.done_cycle[last], blocker_cycle));
+    for (int step = 0; step < producer_count; step++)
+      if (u_sb.done_cycle[first_producer + step] != u_sb.done_cycle[last] - 8 + spacing * step)
+        fail($sformatf("%s: producer %0d completed in cycle %0d, not in cycle %0d", name, first_producer + step,
+                       u_sb.done_cycle[first_producer + step] - u_sb.done_cycle[last], spacing * step - 8));
+
+    for (int step = 0; step < producer_count; step++)
+      add_wake_case($sformatf("%s, passes %0d to %0d", name, spacing * step + 1, spacing * step + spacing),
+                    plain + plain_count + spacing * step, spacing, u_sb.done_cycle[first_producer + step], 0, 0, 0, 0,
+                    0);
+    add_wake_case(name, plain + plain_count + 8, group_size[blockers + 1] - plain_count - 8, u_sb.done_cycle[last],
+                  plain, plain_count, 8 - passes, 0, excess);
+    release_held(blockers);
+    wait_group_done(blockers);
+  endtask
+
+  // a completion wakes five tasks, and one in the next cycle wakes a task admitted before them
+  task automatic older_woken(input int producers, input string name);
+    int first;
+    int older;
+    first = group_first[producers];
+    older = group_first[producers + 1];
+    send_group(producers);
+    wait_group_seen(producers);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    for (int id = older + 1; id < older + group_size[producers + 1]; id++)
+      if (u_sb.accepted_cycle[id] <= u_sb.accepted_cycle[older])
+        fail($sformatf("%s: task %0d was taken before the older task %0d", name, id, older));
+    released[first] = 1;
+    wait_cycles(1);
+    released[first + 1] = 1;
+    wait_group_done(producers + 1);
+    if (u_sb.done_cycle[first + 1] != u_sb.done_cycle[first] + 1)
+      fail($sformatf("%s: the second producer completed %0d cycles after the first, not 1", name,
+                     u_sb.done_cycle[first + 1] - u_sb.done_cycle[first]));
+    add_wake_case($sformatf("%s, the older task", name), older, 1, u_sb.done_cycle[first + 1], 0, 0, 0, 0, 0);
+    add_wake_case(name, older + 1, group_size[producers + 1] - 1, u_sb.done_cycle[first], older, 1, 1, 0, 1);
+  endtask
+
+  // a stale completion on the channel estimator link meets the producer's completion
+  task automatic stale_wakeup(input int producers, input string name);
+    int producer;
+    producer = group_first[producers];
+    send_group(producers);
+    wait_seen(producer);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    if (u_sb.pe_owner[31] >= 0 || type_of(producer) == 3)
+      fail($sformatf("%s: PE 31 is busy or the producer completes on its link", name));
+    u_pe.inject(3, 0, 7);
+    released[producer] = 1;
+    wait_group_done(producers + 1);
+    if (u_sb.last_stale_cycle != u_sb.done_cycle[producer])
+      fail($sformatf("%s: the stale completion came in cycle %0d, not with the producer's", name,
+                     u_sb.last_stale_cycle - u_sb.done_cycle[producer]));
+    add_wake_case(name, group_first[producers + 1], group_size[producers + 1], u_sb.done_cycle[producer], 0, 0, 0,
+                  1, 1);
+  endtask
+
+  // The limit is checked first, so that a late task is named before a shifted
+  // schedule. Then each case must follow the schedule exactly: one selection a
+  // cycle from cycle 1, lost selections first, the other tasks after the first
+  // ahead_at woken tasks, and base - 1 cycles from a selection to disp_valid.
+  task automatic check_wakeups();
+    int limit;
+    int base;
+    int departures [$];
+    string found;
+    string expected;
+    limit = int'(case_info[5]);
+    base = int'(case_info[6]);
+    for (int index = 0; index < wake_cases; index++)
+      if (!wake_excess[index] && last_departure(index) > limit)
+        fail($sformatf("%s: a woken task leaves in cycle %0d after the completion, at most %0d allowed",
+                       wake_name[index], last_departure(index), limit));
+
+    for (int index = 0; index < wake_cases; index++) begin
+      departures.delete();
+      for (int id = wake_other[index]; id < wake_other[index] + wake_other_count[index]; id++)
+        departures.push_back(u_sb.seen_cycle[id] - wake_cycle[index]);
+      departures.sort();
+      found = "";
+      expected = "";
+      for (int step = 0; step < departures.size(); step++) begin
+        found = {found, $sformatf(" %0d", departures[step])};
+        expected = {expected, $sformatf(" %0d", base + wake_lost[index] + wake_ahead_at[index] + step)};
+      end
+      if (found != expected)
+        fail($sformatf("%s: tasks not woken by the completion leave in cycles%s, the selection rule gives%s",
+                       wake_name[index], found, expected));
+
+      departures.delete();
+      for (int id = wake_first[index]; id < wake_first[index] + wake_count[index]; id++)
+        departures.push_back(u_sb.seen_cycle[id] - wake_cycle[index]);
+      departures.sort();
+      found = "";
+      expected = "";
+      for (int step = 0; step < departures.size(); step++) begin
+        found = {found, $sformatf(" %0d", departures[step])};
+        expected = {expected, $sformatf(" %0d", base + wake_lost[index] + step
+                                                + (step >= wake_ahead_at[index] ? wake_other_count[index] : 0))};
+      end
+      if (found != expected)
+        fail($sformatf("%s: woken tasks leave in cycles%s, one selection a cycle gives%s", wake_name[index], found,
+                       expected));
+    end
+  endtask
+
+  task automatic run_wakeup();
     int worst;
-    int worst_five;
-    int value;
+    int reuse;
+    int lead;
     int first;
     int chain_before;
     int independent;
+    int excess_case [5];
+    string excess_figure [5];
 
-    // one completion wakes four tasks of four types
-    producer = group_first[0];
-    send_group(0);
-    wait_seen(producer);
-    send_group(1);
-    wait_cycles(60);
-    released[producer] = 1;
-    wait_group_done(1);
-    worst = 0;
-    for (int id = group_first[1]; id < group_first[1] + 4; id++) begin
-      value = latency(id, producer);
-      $display("wake-up of task %0d by task %0d: %0d cycles", id, producer, value);
-      worst = value > worst ? value : worst;
-    end
+    wake_cases = 0;
+    wake_by_one(0, "one completion, four types", 0);
 
     // four completions in one cycle, each waking one task
     send_group(2);
     wait_group_seen(2);
     send_group(3);
-    wait_cycles(60);
+    wait_taken(3);
     release_group(2);
     wait_group_done(3);
     first = group_first[2];
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 1; index < 4; index++)
       if (u_sb.done_cycle[first + index] != u_sb.done_cycle[first])
         fail("the four producers did not complete in one cycle");
-      value = latency(group_first[3] + index, first + index);
-      $display("wake-up of task %0d by task %0d: %0d cycles", group_first[3] + index, first + index, value);
-      worst = value > worst ? value : worst;
-    end
-    $display("FIGURE wakeup_cycles %0d", worst);
-    if (worst > int'(case_info[5]))
-      fail($sformatf("wake-up takes %0d cycles, at most %0d allowed", worst, int'(case_info[5])));
+    add_wake_case("four completions in one cycle", group_first[3], 4, u_sb.done_cycle[first], 0, 0, 0, 0, 0);
 
-    // one completion wakes five tasks, beyond the four that the limit covers
-    producer = group_first[4];
-    send_group(4);
-    wait_seen(producer);
-    send_group(5);
-    wait_cycles(60);
-    released[producer] = 1;
-    wait_group_done(5);
-    worst_five = 0;
-    for (int id = group_first[5]; id < group_first[5] + 5; id++) begin
-      value = latency(id, producer);
-      $display("wake-up of task %0d by task %0d: %0d cycles", id, producer, value);
-      worst_five = value > worst_five ? value : worst_five;
-    end
-    $display("FIGURE wakeup_five_cycles %0d", worst_five);
-    // the requirement's 9 cycles has no fan-out limit, so the worst wake-up counts this case too
-    $display("FIGURE wakeup_cycles %0d", worst_five > worst ? worst_five : worst);
+    wake_by_one(4, "one completion, two DSP and three types", 0);
+    wake_by_one(23, "one completion, five DSP", 0);
+
+    // a task at its starvation bound ahead of four woken tasks
+    pe_reuse(19, reuse);
+    $display("FIGURE pe_reuse_cycles %0d", reuse);
+    lead = reuse - first_departure(0);
+    if (lead < 0 || lead > 3)
+      fail($sformatf("a task waiting for a PE leaves %0d cycles after the completion that frees it, and a woken task %0d",
+                     reuse, first_departure(0)));
+    starved_wakeup(15, 1, 8, lead, 8, "starved task, four woken", 0);
+    starved_wakeup(21, 1, 8, lead, 7, "task passed over seven times, four woken", 0);
+
+    // beyond the limit, one cycle for each selection taken ahead of the task
+    wake_by_one(13, "one completion, six woken", 1);
+    excess_case[0] = wake_cases - 1;
+    excess_figure[0] = "wakeup_six_woken_cycles";
+    starved_wakeup(17, 1, 8, lead, 8, "starved task, five woken", 1);
+    excess_case[1] = wake_cases - 1;
+    excess_figure[1] = "wakeup_starved_five_cycles";
+    starved_wakeup(25, 2, 2, lead, 8, "two starved tasks, four woken", 1);
+    excess_case[2] = wake_cases - 1;
+    excess_figure[2] = "wakeup_two_starved_cycles";
+    older_woken(27, "five woken, then an older task");
+    excess_case[3] = wake_cases - 1;
+    excess_figure[3] = "wakeup_older_woken_cycles";
+    stale_wakeup(29, "five woken with a stale completion");
+    excess_case[4] = wake_cases - 1;
+    excess_figure[4] = "wakeup_stale_cycles";
+
+    // the worst over every case, those beyond the limit included, and the scoreboard's samples
+    worst = u_sb.worst_wakeup;
+    for (int index = 0; index < wake_cases; index++)
+      if (last_departure(index) > worst)
+        worst = last_departure(index);
+    $display("FIGURE wakeup_cycles %0d", worst);
+    for (int index = 0; index < 5; index++)
+      $display("FIGURE %s %0d", excess_figure[index], last_departure(excess_case[index]));
+    check_wakeups();
+    for (int index = 0; index < 5; index++)
+      if (last_departure(excess_case[index]) != int'(case_info[5]) + 1)
+        fail($sformatf("%s: the last woken task leaves in cycle %0d, the specification gives %0d",
+                       wake_name[excess_case[index]], last_departure(excess_case[index]), int'(case_info[5]) + 1));
 
     // a woken chain keeps the one free LDPC decoder; the independent task must still get it
     send_group(6);

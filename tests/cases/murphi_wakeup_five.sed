@@ -1,4 +1,0 @@
-# model: pipeline
-# expect: wake-up over the limit
-# below the base latency of six cycles
-s/^  WAKEUP_LIMIT: 9;/  WAKEUP_LIMIT: 5;/
