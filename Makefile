@@ -96,23 +96,35 @@ HANDOFF_RESULTS := $(BUILD_DIR)/results/asap7/tsu/$(FLOW_VARIANT)
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SPEF ?= $(wildcard $(HANDOFF_RESULTS)/6_final.spef)
-HANDOFF_RUN = $(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/handoff.tcl \
-  LOG_DIR=$(abspath $(HANDOFF_DIR))/run HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+# the power of the sign-off run made on the same database
+HANDOFF_POWER_REPORT ?= build/signoff/full/report.json
+handoff_run = $(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/handoff.tcl \
+  LOG_DIR=$(abspath $(1))/run HANDOFF_DIR=$(abspath $(1)) \
   HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_GDS=$(abspath $(HANDOFF_GDS)) \
-  HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_CONSTRAINTS=$(CURDIR)/constraints
+  HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_CONSTRAINTS=$(CURDIR)/constraints \
+  HANDOFF_POWER_REPORT=$(abspath $(HANDOFF_POWER_REPORT)) HANDOFF_PLL_MODEL=$(CURDIR)/models/clock_pll.sv
 HANDOFF_CHECK = openroad -no_splash -exit -threads 2 -python scripts/check_handoff.py \
-  --odb $(HANDOFF_ODB) --gds $(HANDOFF_GDS) --constraints constraints
+  --odb $(HANDOFF_ODB) --gds $(HANDOFF_GDS) --constraints constraints --signoff-config $(SIGNOFF_CONFIG) \
+  --power-report $(HANDOFF_POWER_REPORT) --pll-views $(or $(PLL_VIEWS),views) --pll-model models/clock_pll.sv \
+  --pll-stub rtl/clock_pll.sv --pin-map doc/integration.rst
 .PHONY: handoff handoff-bad
 handoff:
-	$(HANDOFF_RUN) HANDOFF_STEP=sdc RUN_LOG_NAME_STEM=sdc
-	$(HANDOFF_RUN) HANDOFF_STEP=views RUN_LOG_NAME_STEM=views
-	$(HANDOFF_RUN) HANDOFF_STEP=model HANDOFF_CORNER=slow RUN_LOG_NAME_STEM=slow
-	$(HANDOFF_RUN) HANDOFF_STEP=model HANDOFF_CORNER=fast RUN_LOG_NAME_STEM=fast
+	$(call handoff_run,$(HANDOFF_DIR)) HANDOFF_STEP=sdc RUN_LOG_NAME_STEM=sdc
+	$(call handoff_run,$(HANDOFF_DIR)) HANDOFF_STEP=views RUN_LOG_NAME_STEM=views
+	$(call handoff_run,$(HANDOFF_DIR)) HANDOFF_STEP=model HANDOFF_CORNER=slow RUN_LOG_NAME_STEM=slow
+	$(call handoff_run,$(HANDOFF_DIR)) HANDOFF_STEP=model HANDOFF_CORNER=fast RUN_LOG_NAME_STEM=fast
+	$(call handoff_run,$(HANDOFF_DIR)) HANDOFF_STEP=read HANDOFF_MODE=func RUN_LOG_NAME_STEM=read_func
+	$(call handoff_run,$(HANDOFF_DIR)) HANDOFF_STEP=read HANDOFF_MODE=shift RUN_LOG_NAME_STEM=read_shift
 	$(HANDOFF_CHECK) $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR)/run/check.log
 
-# every rule of the hand-off check is broken once in a copy of the views
-HANDOFF_BAD_DIR := build/handoff/bad
+# Every rule of the hand-off check is broken once in a copy of the views of
+# HANDOFF_DIR, which must hold a passing hand-off of the same database, since
+# the check compares the copy with HANDOFF_ODB and HANDOFF_GDS.
+HANDOFF_BAD_DIR := $(HANDOFF_DIR)-bad
 handoff-bad:
+	grep -qx "note design: $(HANDOFF_ODB), .*" $(HANDOFF_DIR)/run/check.log && \
+	  grep -qx "[0-9]* passed, 0 failed" $(HANDOFF_DIR)/run/check.log || \
+	  { echo "$(HANDOFF_DIR) holds no passing hand-off of $(HANDOFF_ODB); run make handoff with the same settings first"; exit 1; }
 	rm -rf $(HANDOFF_BAD_DIR)
 	BAD_INPUT=$(HANDOFF_DIR) BAD_OUTPUT=$(HANDOFF_BAD_DIR) openroad -no_init -no_splash -exit tests/cases/handoff_bad.tcl
 	! $(HANDOFF_CHECK) $(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/run/check.log 2>&1
@@ -123,6 +135,9 @@ handoff-bad:
 	! HANDOFF_STEP=sdc HANDOFF_DIR=$(HANDOFF_BAD_DIR)/sdc HANDOFF_CONSTRAINTS=$(HANDOFF_BAD_DIR)/constraints \
 	  openroad -no_init -no_splash -exit scripts/handoff.tcl > $(HANDOFF_BAD_DIR)/run/sdc.log 2>&1
 	grep "does not create core_clk" $(HANDOFF_BAD_DIR)/run/sdc.log
+	! $(call handoff_run,$(HANDOFF_BAD_DIR)/read) HANDOFF_STEP=read HANDOFF_MODE=shift RUN_LOG_NAME_STEM=read_shift \
+	  > $(HANDOFF_BAD_DIR)/run/read_shift.log 2>&1
+	grep "FLW-0965.*shift.sdc on tsu.v" $(HANDOFF_BAD_DIR)/run/read_shift.log
 	@echo "hand-off checks failed on the bad cases as expected"
 
 # CI stage: synthesis, floorplan and global placement with the flow checks and

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that the PLL's LEF, Liberty, synthesis stub and simulation model agree on pins."""
+"""Check that the PLL's LEF, Liberty, synthesis stub and simulation model agree on pins, and that the
+Liberty carries the datasheet figures."""
 
 import argparse
 import re
@@ -14,6 +15,16 @@ TRACK_OFFSET_UM = 0.012
 TRACK_PITCH_UM = {"M4": 0.048, "M5": 0.048}
 SUPPLY_LAYER = "M8"
 OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+# datasheet
+CONFIG_PINS = ["EN", "FBDIV"]
+CONFIG_SETUP_PS = 150.0
+CONFIG_HOLD_PS = 50.0
+OUTPUT_JITTER_PS = 12.0
+POWER_MW = 3.0
+TIME_PS = {"1ps": 1.0, "1ns": 1000.0, "10ps": 10.0, "100ps": 100.0}
+POWER_MW_PER_UNIT = {"1pW": 1e-9, "10pW": 1e-8, "100pW": 1e-7, "1nW": 1e-6, "10nW": 1e-5,
+                     "100nW": 1e-4, "1uW": 1e-3, "1mW": 1.0}
 
 
 class ViewError(Exception):
@@ -143,6 +154,103 @@ def read_liberty(path):
     return signals, supplies
 
 
+def values(text, group):
+    """Numbers of every values() inside the named groups of text."""
+    numbers = []
+    for kind, _, start, end in liberty_groups(text, 0, len(text)):
+        if kind == group:
+            for row in re.findall(r"values\s*\(([^)]*)\)", text[start:end]):
+                numbers += [float(value) for value in re.findall(r"[-+\d.eE]+", row)]
+    return numbers
+
+
+def read_figures(path):
+    """Datasheet figures as the Liberty view gives them, in ps and mW."""
+    text = strip_comments(path.read_text(), r"(?<!:)//")
+    library = liberty_groups(text, 0, len(text))[0]
+    header = text[library[2]:library[3]]
+    time_scale = TIME_PS.get((attribute(header, "time_unit") or "").replace('"', ""))
+    power_scale = POWER_MW_PER_UNIT.get((attribute(header, "leakage_power_unit") or "").replace('"', ""))
+    if time_scale is None or power_scale is None:
+        raise ViewError(f"{path}: time_unit or leakage_power_unit missing or not understood")
+
+    cell = [group for group in liberty_groups(text, library[2], library[3]) if group[:2] == ("cell", CELL)][0]
+    cell_body = text[cell[2]:cell[3]]
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([-\d.eE+]+)\s*;", cell_body, re.M)
+    figures = {"power_mw": float(leakage[1]) * power_scale if leakage else None, "pins": {}}
+    for kind, name, start, end in liberty_groups(text, cell[2], cell[3]):
+        if kind not in ("pin", "bus"):
+            continue
+        body = text[start:end]
+        own = body
+        arcs = []
+        for inner_kind, _, inner_start, inner_end in liberty_groups(text, start, end):
+            own = own.replace(text[inner_start:inner_end], "")
+            if inner_kind != "timing":
+                continue
+            timing = text[inner_start:inner_end]
+            constraint = values(timing, "rise_constraint") + values(timing, "fall_constraint")
+            arcs.append({
+                "related": attribute(timing, "related_pin"),
+                "type": attribute(timing, "timing_type") or "combinational",
+                "constraint_ps": [value * time_scale for value in constraint],
+            })
+        jitter = attribute(own, "output_jitter")
+        figures["pins"][name] = {
+            "arcs": arcs,
+            "asynchronous": attribute(own, "asynchronous") == "true",
+            "jitter_ps": float(jitter) * time_scale if jitter else None,
+        }
+    return figures
+
+
+def setup_uncertainty_ps(path):
+    match = re.search(r"^\s*set_clock_uncertainty\s+-setup\s+([\d.]+)", path.read_text(), re.M)
+    if not match:
+        raise ViewError(f"{path}: no setup uncertainty")
+    return float(match[1])
+
+
+def figure_faults(figures, uncertainty_ps):
+    faults = []
+    pins = figures["pins"]
+    for name in CONFIG_PINS:
+        arcs = pins.get(name, {}).get("arcs", [])
+        for kind, figure in (("setup_rising", CONFIG_SETUP_PS), ("hold_rising", CONFIG_HOLD_PS)):
+            found = [value for arc in arcs if arc["type"] == kind and arc["related"] == "REFCLK"
+                     for value in arc["constraint_ps"]]
+            if not found or any(abs(value - figure) > 0.01 for value in found):
+                faults.append(f"{name} {kind} to REFCLK is {found or 'missing'}, the datasheet gives {figure:g} ps")
+
+    lock = pins.get("LOCK")
+    if lock is None or not lock["asynchronous"]:
+        faults.append("LOCK is not marked asynchronous")
+    elif any(arc["type"] not in ("rising_edge", "falling_edge") for arc in lock["arcs"]):
+        faults.append("LOCK carries a timing check")
+
+    jitter = pins.get("CLKOUT", {}).get("jitter_ps")
+    if jitter is None or abs(jitter - OUTPUT_JITTER_PS) > 0.01:
+        faults.append(f"CLKOUT output jitter is {jitter}, the datasheet gives {OUTPUT_JITTER_PS:g} ps")
+    elif jitter > uncertainty_ps:
+        faults.append(f"output jitter {jitter:g} ps exceeds the {uncertainty_ps:g} ps of setup uncertainty")
+
+    power = figures["power_mw"]
+    if power is None or abs(power - POWER_MW) > 1e-6:
+        faults.append(f"power is {power} mW, the datasheet gives {POWER_MW:g} mW")
+    return faults
+
+
+def figure_summary(figures):
+    pins = figures["pins"]
+    setup = sorted({value for name in CONFIG_PINS for arc in pins.get(name, {}).get("arcs", [])
+                    if arc["type"] == "setup_rising" for value in arc["constraint_ps"]})
+    hold = sorted({value for name in CONFIG_PINS for arc in pins.get(name, {}).get("arcs", [])
+                   if arc["type"] == "hold_rising" for value in arc["constraint_ps"]})
+    return (f"config setup {setup} ps and hold {hold} ps to REFCLK, "
+            f"LOCK {'asynchronous' if pins.get('LOCK', {}).get('asynchronous') else 'synchronous'}, "
+            f"output jitter {pins.get('CLKOUT', {}).get('jitter_ps')} ps, power {figures['power_mw']} mW")
+
+
 def read_verilog_ports(path):
     text = strip_comments(path.read_text(), "//")
     match = re.search(r"\bmodule\s+" + CELL + r"\s*\((.*?)\)\s*;", text, re.S)
@@ -243,7 +351,9 @@ def check(arguments):
     kinds = {"primary_power": "POWER", "primary_ground": "GROUND"}
     faults += compare("supply", [("LEF", lef_supplies), ("Liberty", {name: kinds.get(kind, kind) for name, kind in liberty_supplies.items()})])
     faults += geometry_faults(macro, pins, obstructions)
-    return faults, views[0][1]
+    figures = read_figures(arguments.lib)
+    faults += figure_faults(figures, setup_uncertainty_ps(arguments.constraints))
+    return faults, views[0][1], figures
 
 
 def main():
@@ -252,18 +362,21 @@ def main():
     parser.add_argument("--lib", type=Path, default=ROOT / "views/clock_pll.lib")
     parser.add_argument("--stub", type=Path, default=ROOT / "rtl/clock_pll.sv")
     parser.add_argument("--model", type=Path, default=ROOT / "models/clock_pll.sv")
+    parser.add_argument("--constraints", type=Path, default=ROOT / "constraints/common.tcl",
+                        help="the file that sets the clock uncertainty")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the views are found faulty")
     arguments = parser.parse_args()
 
     try:
-        faults, signals = check(arguments)
-    except (OSError, ValueError, ViewError) as error:
+        faults, signals, figures = check(arguments)
+    except (OSError, ValueError, IndexError, ViewError) as error:
         print(f"ERROR {error}")
         return 1
     for fault in faults:
         print(f"FAIL {fault}")
     if not faults:
         print(f"PASS {len(signals)} signal ports agree in LEF, Liberty, stub and model")
+        print(f"PASS datasheet figures in the Liberty: {figure_summary(figures)}")
     if arguments.expect_fail:
         print("PASS the faulty views were rejected" if faults else "FAIL the faulty views were accepted")
         return 0 if faults else 1

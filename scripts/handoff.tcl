@@ -1,8 +1,8 @@
 set handoff_dir $::env(HANDOFF_DIR)
 set run_dir [file join $handoff_dir run]
 set constraints $::env(HANDOFF_CONSTRAINTS)
-if {$::env(HANDOFF_STEP) ni {sdc views model}} {
-  error "HANDOFF_STEP must be sdc, views or model"
+if {$::env(HANDOFF_STEP) ni {sdc views model read}} {
+  error "HANDOFF_STEP must be sdc, views, model or read"
 }
 
 # The flow names each database after its stage, and the clock tree exists
@@ -70,7 +70,8 @@ if {$::env(HANDOFF_STEP) == "sdc"} {
 
 if {$::env(HANDOFF_STEP) == "views"} {
   set odb $::env(HANDOFF_ODB)
-  foreach name {tsu.gds tsu.lef tsu_slow.lib tsu_fast.lib tsu.v tsu_pg.v tsu.spef func.sdc shift.sdc common.tcl} {
+  foreach name {tsu.gds tsu.lef tsu_slow.lib tsu_fast.lib tsu.v tsu_pg.v tsu.spef func.sdc shift.sdc common.tcl
+                clock_pll.lef clock_pll.lib clock_pll.sv} {
     file delete [file join $handoff_dir $name]
   }
   file delete [file join $run_dir parasitics.txt]
@@ -79,6 +80,14 @@ if {$::env(HANDOFF_STEP) == "views"} {
   foreach name {func.sdc shift.sdc common.tcl} {
     file copy [file join $constraints $name] [file join $handoff_dir $name]
   }
+
+  # pll views as the flow read them, and its model
+  foreach file [concat $::env(ADDITIONAL_LEFS) $::env(ADDITIONAL_LIBS)] {
+    if {[file tail $file] in {clock_pll.lef clock_pll.lib}} {
+      file copy $file [file join $handoff_dir [file tail $file]]
+    }
+  }
+  file copy $::env(HANDOFF_PLL_MODEL) [file join $handoff_dir clock_pll.sv]
 
   # layout
   if {[file exists $::env(HANDOFF_GDS)]} {
@@ -153,5 +162,115 @@ if {$::env(HANDOFF_STEP) == "model"} {
   report_worst_slack -max
   report_worst_slack -min
 
-  write_timing_model -library_name tsu_$corner -cell_name tsu [file join $handoff_dir tsu_$corner.lib]
+  set lib [file join $handoff_dir tsu_$corner.lib]
+  write_timing_model -library_name tsu_$corner -cell_name tsu $lib
+
+  # The sign-off run measures the power once, at TT on the bench's workload, so
+  # both models carry that figure. It is held as leakage, as in the pll's view,
+  # so that the top needs no activity inside the block.
+  set report $::env(HANDOFF_POWER_REPORT)
+  if {![regexp {"power_mw":\s*([-0-9.eE+]+)} [read_text $report] -> power_mw]} {
+    error "no power_mw in $report"
+  }
+  lassign [sta::instance_power [get_cells u_pll] [sta::cmd_scene]] - - pll_w
+  set pll_mw [expr {$pll_w * 1e3}]
+  set core_mw [expr {$power_mw - $pll_mw}]
+  utl::info FLW 964 "power [format %.3f $power_mw] mW from $report, [format %.3f $pll_mw] mW of it on VDDA"
+  write_text [file join $run_dir power_$corner.txt] \
+    "source $report\npower_mw $power_mw\nvdd_mw $core_mw\nvdda_mw $pll_mw\n"
+
+  # supplies as pg pins, with the power split between VDD and VDDA
+  set text [read_text $lib]
+  if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)} $text -> nominal]} {
+    error "no nom_voltage in $lib"
+  }
+  set pll_lib [lsearch -inline $::env(ADDITIONAL_LIBS) */clock_pll.lib]
+  if {![regexp {voltage_map\s*\(\s*VDDA\s*,\s*([0-9.]+)} [read_text $pll_lib] -> pll_volts]} {
+    error "no VDDA voltage in $pll_lib"
+  }
+  set maps "  voltage_map (VDD, $nominal);\n  voltage_map (VSS, 0);\n  voltage_map (VDDA, $pll_volts);\n  voltage_map (VSSA, 0);\n"
+  if {[regsub {(\n\s*nom_voltage\s*:[^;]*;\n)} $text "\\1$maps" text] != 1} {
+    error "no nom_voltage in $lib"
+  }
+  foreach {supply kind} {VDD primary_power VSS primary_ground VDDA primary_power VSSA primary_ground} {
+    set pin [format {pin\("%s"\) \{[^\}]*\}} $supply]
+    set pg "pg_pin(\"$supply\") {\n      voltage_name : \"$supply\";\n      pg_type : $kind;\n    }"
+    if {[regsub $pin $text $pg text] != 1} {
+      error "no pin $supply in $lib"
+    }
+  }
+  set pw_per_mw 1e9
+  set power "    cell_leakage_power : [format %.1f [expr {$power_mw * $pw_per_mw}]];\n"
+  foreach {supply share} [list VDD $core_mw VDDA $pll_mw] {
+    append power "    leakage_power () {\n      related_pg_pin : \"$supply\";\n      value : [format %.1f [expr {$share * $pw_per_mw}]];\n    }\n"
+  }
+  if {![regexp {leakage_power_unit\s*:\s*1pW;} $text]} {
+    error "the power unit of $lib is not 1pW"
+  }
+  if {[regsub {(\n\s*is_macro_cell\s*:\s*true;\n)} $text "\\1$power" text] != 1} {
+    error "no is_macro_cell in $lib"
+  }
+  write_text $lib $text
+}
+
+# The shipped constraints of one mode, read as the top reads them: on the
+# delivered netlist, with the clock trees propagated for at_mean_arrival.
+if {$::env(HANDOFF_STEP) == "read"} {
+  set mode $::env(HANDOFF_MODE)
+  foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $file
+  }
+  foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty $file
+  }
+  read_verilog [file join $handoff_dir tsu.v]
+  link_design tsu
+  read_spef [file join $handoff_dir tsu.spef]
+  set ::clock_tree_built 1
+
+  sta::redirect_string_begin
+  set status [catch {read_sdc [file join $handoff_dir $mode.sdc]} message]
+  set sdc_log [sta::redirect_string_end]
+  puts $sdc_log
+  set problems {}
+  if {$status} {
+    lappend problems "read_sdc stopped: $message"
+  }
+  foreach line [split $sdc_log "\n"] {
+    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+      lappend problems $line
+    }
+  }
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+  }
+  set clocks [lsort $clocks]
+  set summary "mode $mode\nclocks $clocks\n"
+
+  # both timing models, read beside the netlist
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    set status [catch {read_liberty [file join $handoff_dir tsu_$corner.lib]} message]
+    set liberty_log [sta::redirect_string_end]
+    puts $liberty_log
+    if {$status} {
+      lappend problems "tsu_$corner.lib not read: $message"
+      continue
+    }
+    foreach line [split $liberty_log "\n"] {
+      if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+        lappend problems $line
+      }
+    }
+    append summary "model tsu_$corner [llength [get_lib_pins tsu_$corner/tsu/*]] pins\n"
+  }
+  foreach problem $problems {
+    append summary "problem $problem\n"
+  }
+  write_text [file join $run_dir read_$mode.txt] $summary
+  if {[llength $problems]} {
+    utl::error FLW 965 "$mode.sdc on tsu.v: [lindex $problems 0]"
+  }
+  utl::info FLW 965 "$mode.sdc read on tsu.v, clocks $clocks"
 }

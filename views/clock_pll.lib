@@ -33,6 +33,7 @@ library (clock_pll) {
   }
   default_operating_conditions : PVT_0P7V_25C;
   define (asynchronous, pin, boolean);
+  define (output_jitter, pin, float);
   type (FBDIV_6) {
     base_type : array;
     data_type : bit;
@@ -124,9 +125,11 @@ library (clock_pll) {
         }
       }
     }
-    /* core_clk is created on this pin by the constraints, so it has no arc from REFCLK */
+    /* core_clk is created on this pin by the constraints, so it has no arc from REFCLK.
+       Its output jitter is held in the setup uncertainty of core_clk. */
     pin (CLKOUT) {
       direction : output;
+      output_jitter : 12;
       max_capacitance : 46.08;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
@@ -134,6 +137,7 @@ library (clock_pll) {
     /* LOCK changes with no relation to any clock and is read through a synchronizer */
     pin (LOCK) {
       direction : output;
+      asynchronous : true;
       max_capacitance : 46.08;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
