@@ -119,6 +119,16 @@ what the routed design will show.
      - 7,903 router violations, 707 shorts
      - 91,502 at final
      - 13,454
+   * - `wakeup-e4 <wakeup-e4.rst>`_
+     - d96219c, variant ``w1``
+     - placement
+     - -107.9
+     - -40.8
+     - -13.5
+     - not run
+     - not run
+     - 84,417 at synthesis, 87,886 placed
+     - 19,618 at synthesis
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and
