@@ -705,25 +705,73 @@ in the middle reached them only by a detour, so its gated subtrees set the
 latency of the whole tree (``runs/cts-2.rst``). The core is cut into
 columns of 42 um and into rows between the SRAM rows, so that the north port
 registers above the queue SRAMs form regions of their own. Hubs beside the
-clock mux drive one spine of repeaters to each region's root, and the tree
-builder makes only the region trees, balancing each region's clock gate
-subtrees against its ungated registers. Delay buffers in front of the early
-regions' roots then bring every region's mean arrival to the latest one's.
-In shift mode the register and reference domain trees are far shorter than
-the core tree, so delay on their muxes' ``scan_clk`` inputs lines them up
-with it, to keep hold between the domains. While the tree is built,
-``core_clk`` is defined at the region roots, because the builder's
-balancing stops with a crash on a clock whose source is the PLL pin. The
-constraints are read again afterwards, and the timing repair against the
-built tree runs in a session of its own on the written database. The
-measured insertion and skew are in the run records.
+clock mux each drive the first segment of three spines, and a spine has a
+repeater every 100 um on its way to its region's root. Hub and spine wires
+are routed at twice the width and spacing. The tree builder makes only the
+region trees, from the ungated registers. Delay buffers in front of the
+early regions' roots then bring every region's mean arrival to the latest
+one's.
+
+A clock gate drives at most 24 registers (``CLOCK_GATE_FANOUT``). Each
+gate of the RTL whose registers exceed that is copied, one copy for each
+group of nearby registers, with the same enable and test enable. The gates
+are ``ICGx4``, strong enough to drive a group of 24 within about 40 um
+without a buffer. They are kept off the tree while it is built and then hung
+on the net above their nearest leaf buffer, so that the gate's own delay
+stands in for the leaf buffer's and its registers arrive with the ungated
+ones. Left to the builder, each gate got a root and a leaf buffer of its
+own, and the ungated registers beside it up to three delay buffers in
+series, which put 60 to 100 ps on every region (``runs/cts-3.rst``).
+
+The insertion is budgeted as follows at the slow corner. A stage of a
+buffer and its wire takes 35 to 50 ps. The segments are sized so that the
+farthest region, the east column at up to 310 um from the hubs, stays
+inside the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Stages
+     - Budget (ps)
+   * - Clock mux, beside ``CLKOUT``
+     - 1
+     - 45
+   * - Hub, ``BUFx24``, and the first 100 um of spine
+     - 1
+     - 45
+   * - Spine repeaters, ``BUFx16f``, every 100 um up to 310 um
+     - 2
+     - 90
+   * - Region root and the builder's root
+     - 2
+     - 60
+   * - Region tree, one level and the leaf (or the clock gate)
+     - 2
+     - 80
+   * - Total
+     -
+     - 320
+
+This leaves 30 ps of the 350 ps limit for the extracted wires and the
+region balancing. The clock wire estimate during the tree is the M5 layer's
+resistance (19.3 ohm/um), while the spines are routed on M5 to M7 at twice
+the width, so the estimate is pessimistic for them. In shift mode the
+register and reference domain trees are far shorter than the core tree, so
+delay on their muxes' ``scan_clk`` inputs lines them up with it, to keep
+hold between the domains. While the tree is built, ``core_clk`` is defined
+at the region roots, because the builder's balancing stops with a crash on
+a clock whose source is the PLL pin. The constraints are read again
+afterwards, and the timing repair against the built tree runs in a session
+of its own on the written database. The measured insertion and skew are in
+the run records.
 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 rails along the rows, stripes on M5 and M6, and straps on M8
-and M9 fed from VDD and VSS bumps on M9. The bumps are the sources of the IR
-analysis and stand in ``signoff/tsu.toml``. VDDA and VSSA come from two
+The grid has M1 and M2 rails along the rows, stripes on M5 and M6, and straps
+on M7, M8 and M9 fed from VDD and VSS bumps on M9. The bumps are the sources of
+the IR analysis and stand in ``signoff/tsu.toml``. VDDA and VSSA come from two
 dedicated bumps over the PLL down to its M8 pins. The core grid below M8 is
 cut out over the PLL and its halo, and the VDD and VSS straps on M8 and M9
 leave that area to the VDDA and VSSA bumps.
@@ -731,15 +779,155 @@ leave that area to the VDDA and VSSA bumps.
 The limit is 2% of the supply on each of VDD, VSS, VDDA and VSSA. Sign-off
 computes power and drop at the typical corner, so the supply is the kit's
 nominal 0.7 V and the limit is 14 mV. At the slow corner's 0.63 V the same 2%
-would be 12.6 mV. The loads are 1.5 mW for each of the 15 SRAMs at full rate
-(22.5 mW), 3 mW for the PLL on VDDA (4.3 mA), and the logic's power from the
-workload run.
+would be 12.6 mV. The loads are the power of the workload run, 3 mW for the
+PLL on VDDA (4.3 mA), and 1.5 mW for each of the 15 SRAMs at full rate, which
+the sign-off configuration adds to the SRAM's own Liberty power.
 
-The 14 mV cover the drop from the bump to the cell rails. If the block is
-placed in a hierarchy under a chip grid, the chip's drop from its bumps to the
-block's M9 straps adds to the block's drop. The block then keeps 1% (7 mV)
-measured from its straps, and the chip level gets the other 7 mV. The
-drop figures are recorded with the power run.
+Bumps, straps and the drop budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bump sites lie on a square array of 24 um pitch with 16 um pads, 11 columns by
+7 rows, centred on the die to the 80 nm track grid. The site in column ``i``
+and row ``j`` is at (9.36 + 24 ``i``, 8.88 + 24 ``j``) um. VDD and VSS
+alternate as on a checkerboard, VDD where ``i + j`` is even and VSS where it is
+odd, except that sites (0, 0) and (1, 0) over the PLL carry VDDA and VSSA.
+This gives 38 VDD, 37 VSS, one VDDA and one VSSA bump. ``flow/pdn.tcl``
+records the array in the database, and ``scripts/power_sources.tcl`` writes
+the sign-off sources from it. A bump is given as every crossing of its net's
+M8 and M9 straps whose centre lies under its pad, nine for a full pad, because
+sign-off feeds a square of strap width around each point and its solver has
+nodes only at vias. The VDDA and VSSA bumps are the crossings of their M9 strap
+with the PLL's M8 pins under the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails, out to the core ring
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, over SRAMs 1.08
+     - first pair at the east edge of the PLL keep-out
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4, over SRAMs 2.16
+     -
+   * - M7
+     - vertical
+     - 0.544
+     - 24, over SRAMs 4.8
+     -
+   * - M8
+     - horizontal
+     - 2.0
+     - 6
+     - VDD 1.5 um below and VSS 1.5 um above each bump row
+   * - M9
+     - vertical
+     - 2.0
+     - 6
+     - VDD 1.5 um left and VSS 1.5 um right of each bump column, block pins
+   * - VDDA, VSSA on M9
+     - vertical
+     - 2.0
+     -
+     - one strap under each PLL bump, at the side of its pad nearest the
+       middle of the PLL
+   * - Rings on M5 and M6
+     -
+     - 0.12, 0.288
+     -
+     - 0.5 um outside the core, and around each SRAM 2.1 um beside it and
+       0.5 um above and below it
+
+The 2% is shared along the path from a bump to a cell as follows. Each part
+is sized for its share at the load of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Share
+     - mV
+     - Set by
+   * - Bump to M8 (M9, V8 and M8 spreading)
+     - 0.4%
+     - 2.8
+     - bump pitch, M8 and M9 straps
+   * - M7 to M5 (straps, stripes and V5 to V7)
+     - 0.2%
+     - 1.4
+     - M7 pitch, M5 and M6 stripes
+   * - SRAM supply pins (M5 over the macro and V4)
+     - 0.3%
+     - 2.1
+     - SRAM grid
+   * - Rails and M2 to M5 via stacks
+     - 0.5%
+     - 3.5
+     - M5 pitch, rings
+   * - Margin for placement and power
+     - 0.6%
+     - 4.2
+     -
+
+The workload draws 86.2 mW from VDD (123 mA), 2.9 A/mm2 over the die. The
+SRAMs draw 66.6 mW of it, so the current gathers at the macros. The east group
+of three register files and four residency ways draws about 53 mA in 103 by
+42 um, about 12 A/mm2, and one register file 9.0 mA through its M4 pins.
+
+A bump of one net on a checkerboard of pitch ``p`` feeds an area of ``2p^2``
+and carries ``I = 2p^2 J``. Spreading from a pad of radius ``r0`` through a
+sheet of ``Rs`` ohm a square to the edge of that area, a circle of radius
+``R = p sqrt(2/pi)``, drops ``I Rs / (2 pi) (ln(R / r0) - 1/2)``. With
+``r0`` = 8 um, ``Rs`` = 1.2 ohm a square and the east group's 12 A/mm2, the
+drop stays within its 2.8 mV up to ``p`` = 31 um, and 24 um gives 1.0 mV
+(0.24 mV at the average density). Two neighbouring sites over the 30 um wide
+PLL, each with a 2 um strap inside its pad and over the PLL's pins, bound the
+pitch to 30 um. At 24 um four strap pitches fit in one bump pitch, and 11
+columns and 7 rows fit on the die.
+
+M8 and M9 straps have the kit's greatest width, 2.0 um (M8.W.5 and M9.W.5),
+with the 1.0 um spacing that this width needs. At 6 um per net each layer
+gives 0.401 x 6 / 2 = 1.2 ohm a square for each net in its direction, and
+every pad covers three straps of its net on each layer. M8 to M9 vias use a
+0.114 um cut pitch and M6 to M7 vias 0.34 by 0.08 um (V6.S.1-2-3). M7 straps
+have the widest M7 width, 0.544 um, one pair to a bump pitch in the core.
+
+Over each SRAM a grid of its own carries the current from M8 down to the M4
+pins. A register file's 9.0 mA enter 19 VDD pin strips, and the M5 stripes at
+1.08 um give each strip seven or eight two-cut V4 vias. M6 at 2.16 um and M7
+at 4.8 um over the macro keep the path to M8 within its outline.
+
+An M2 to M5 via stack has 20 ohm (three V2 cuts, two V3 and two V4 at the
+kit's 17.2, 17.2 and 11.8 ohm a cut), and the M1 and M2 rails together 28
+ohm/um. A load midway between stacks ``L`` um apart therefore sees
+``7 L + 10`` ohm, so two clock buffers (50 uA) drop 2.4 mV at ``L`` = 5.4 um
+and 4.3 mV at 10.8 um. A row end with no stack is worse, so the rows that end
+at an SRAM's row halo and at the core edge end on a ring, and those that end
+at the PLL keep-out on the first M5 pair. The M5 pitch also sets the number
+of via stacks, which block M3 tracks under the stripes and cut the M4 track
+at each rail. The grid keeps 5.4 um. The budget also allows 10.8 um, which
+removes 39% of the stacks and keeps the rails within their 3.5 mV share
+(``runs/ir-1.rst``).
+
+If the block is placed in a hierarchy under a chip grid, the chip's drop from
+its bumps to the block's M9 straps takes the place of the first line of the
+budget, and the two levels' drops add. The block then keeps 1% (7 mV)
+measured from its M9 pins, the second to fourth lines, and the chip level gets
+the other 1% for its bumps, its own grid down to the block's pins and the
+margin.
+The drop figures are recorded in the run records.
 
 Threshold voltage
 -----------------

@@ -119,6 +119,16 @@ what the routed design will show.
      - 7,903 router violations, 707 shorts
      - 91,502 at final
      - 13,454
+   * - `ir-1 <ir-1.rst>`_
+     - b3029c2, variant ``ir2`` (route of ``p1``, grid rebuilt)
+     - static IR drop only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 91,502
+     - 13,454
    * - `wakeup-e4 <wakeup-e4.rst>`_
      - d96219c, variant ``w1``
      - placement

@@ -1,22 +1,31 @@
-# VDD and VSS bumps stand on two staggered arrays of 50 um pitch with 16 um pads, VDDA and
-# VSSA have one bump each over the pll, and each bump feeds the M9 straps of its net under
-# its pad (the nearest one where the pad covers none)
+# Writes the [power] sources of signoff/tsu.toml from a database built by
+# flow/pdn.tcl, which records its bump array on the block:
+#   ODB=build/flow/results/asap7/tsu/base/2_floorplan.odb openroad -no_splash -exit scripts/power_sources.tcl
+# Each bump is given as the crossings of its net's M8 and M9 straps whose
+# centres lie under its pad, since sign-off feeds a square of strap width
+# around each point and its solver has nodes only at the vias.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-set die_x [expr {[$die xMin] / $scale}]
-set die_y [expr {[$die yMin] / $scale}]
-set die_width [expr {[$die dx] / $scale}]
-set die_height [expr {[$die dy] / $scale}]
+set die_x2 [expr {[$die xMax] / $scale}]
+set die_y2 [expr {[$die yMax] / $scale}]
 
-set pitch 50.0
-set pad 16.0
-set halo 6.0
+proc property {name} {
+  set found [odb::dbDoubleProperty_find $::block $name]
+  if {$found == "NULL"} {
+    error "the database has no $name; build its grid with flow/pdn.tcl"
+  }
+  return [$found getValue]
+}
+set pitch [property bump_pitch_um]
+set pad [property bump_pad_um]
+set first_x [property bump_x_um]
+set first_y [property bump_y_um]
 
-# m9 straps as {x1 y1 x2 y2} in um
-proc straps {net_name} {
+# straps of a net on one layer, as {x1 y1 x2 y2} in um
+proc straps {net_name layer} {
   global block scale
   set net [$block findNet $net_name]
   if {$net == "NULL"} {
@@ -25,46 +34,57 @@ proc straps {net_name} {
   set found {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] != "M9"} {
-        continue
+      if {![$box isVia] && [[$box getTechLayer] getName] == $layer} {
+        lappend found [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
+          [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
       }
-      lappend found [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
-        [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
     }
-  }
-  if {![llength $found]} {
-    error "net $net_name has no M9 strap"
   }
   return $found
 }
 
-# feed points of one bump on the vertical m9 straps
-proc bump_points {shapes x y} {
-  global pad
-  set points {}
-  set nearest {}
-  set distance inf
-  foreach shape $shapes {
-    lassign $shape x1 y1 x2 y2
-    if {$y < $y1 || $y > $y2} {
-      continue
-    }
-    set center [expr {($x1 + $x2) / 2}]
-    if {$x2 >= $x - $pad / 2 && $x1 <= $x + $pad / 2} {
-      lappend points [list $center $y]
-    }
-    if {abs($center - $x) < $distance} {
-      set distance [expr {abs($center - $x)}]
-      set nearest [list $center $y]
+# pin shapes of the PLL on one layer, as {x1 y1 x2 y2} in um
+proc pin_shapes {inst term_name layer} {
+  global scale
+  if {[$inst getOrient] != "R0"} {
+    error "the PLL must be placed R0"
+  }
+  lassign [$inst getLocation] x y
+  set found {}
+  foreach mpin [[[$inst findITerm $term_name] getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] == $layer} {
+        lappend found [list [expr {($x + [$geometry xMin]) / $scale}] [expr {($y + [$geometry yMin]) / $scale}] \
+          [expr {($x + [$geometry xMax]) / $scale}] [expr {($y + [$geometry yMax]) / $scale}]]
+      }
     }
   }
-  if {![llength $points] && [llength $nearest]} {
-    lappend points $nearest
-  }
-  return $points
+  return $found
 }
 
-# pll keep-out
+# crossings of vertical M9 straps and horizontal M8 shapes under the pad at x y
+proc bump_points {verticals horizontals x y} {
+  global pad
+  set points {}
+  foreach vertical $verticals {
+    lassign $vertical vx1 vy1 vx2 vy2
+    set cx [expr {($vx1 + $vx2) / 2}]
+    if {abs($cx - $x) > $pad / 2} {
+      continue
+    }
+    foreach horizontal $horizontals {
+      lassign $horizontal hx1 hy1 hx2 hy2
+      set cy [expr {($hy1 + $hy2) / 2}]
+      if {abs($cy - $y) <= $pad / 2 && $cx >= $hx1 && $cx <= $hx2 && $cy >= $vy1 && $cy <= $vy2} {
+        lappend points [list $cx $cy]
+      }
+    }
+  }
+  return [lmap point [lsort -real -index 1 [lsort -real -index 0 [lsort -unique $points]]] {
+    format {["M9", %.3f, %.3f]} {*}$point
+  }]
+}
+
 set pll {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "clock_pll"} {
@@ -74,44 +94,54 @@ foreach inst [$block getInsts] {
 if {$pll == ""} {
   error "no clock_pll instance in the database"
 }
-set pll_box [$pll getBBox]
-set keepout [list [expr {[$pll_box xMin] / $scale - $halo}] [expr {[$pll_box yMin] / $scale - $halo}] \
-  [expr {[$pll_box xMax] / $scale + $halo}] [expr {[$pll_box yMax] / $scale + $halo}]]
 
-# core supplies, both arrays together centred on the die
-set step [expr {$pitch / 2}]
-set first_x [expr {$die_x + fmod($die_width - $pad, $step) / 2 + $pad / 2}]
-set first_y [expr {$die_y + fmod($die_height - $pad, $step) / 2 + $pad / 2}]
-set lines {}
-foreach {net_name offset} [list VDD 0 VSS $step] {
-  set shapes [straps $net_name]
-  set points {}
-  for {set y [expr {$first_y + $offset}]} {$y <= $die_y + $die_height - $pad / 2} {set y [expr {$y + $pitch}]} {
-    for {set x [expr {$first_x + $offset}]} {$x <= $die_x + $die_width - $pad / 2} {set x [expr {$x + $pitch}]} {
-      lassign $keepout kx1 ky1 kx2 ky2
-      if {$x + $pad / 2 > $kx1 && $x - $pad / 2 < $kx2 && $y + $pad / 2 > $ky1 && $y - $pad / 2 < $ky2} {
-        continue
-      }
-      foreach point [bump_points $shapes $x $y] {
-        lappend points [format {["M9", %.3f, %.3f]} {*}$point]
-      }
+# checkerboard: VDD where the column and row numbers add up to an even number,
+# VSS elsewhere, and the first two sites of the bottom row over the PLL
+foreach net_name {VDD VSS VDDA VSSA} {
+  set bumps($net_name) {}
+  set count($net_name) 0
+}
+for {set row 0} {$first_y + $row * $pitch + $pad / 2 <= $die_y2} {incr row} {
+  for {set column 0} {$first_x + $column * $pitch + $pad / 2 <= $die_x2} {incr column} {
+    set x [expr {$first_x + $column * $pitch}]
+    set y [expr {$first_y + $row * $pitch}]
+    set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    if {$row == 0 && $column < 2} {
+      set net_name [expr {$column ? "VSSA" : "VDDA"}]
+      set points [bump_points [straps $net_name M9] [pin_shapes $pll $net_name M8] $x $y]
+    } else {
+      set points [bump_points [straps $net_name M9] [straps $net_name M8] $x $y]
+    }
+    if {[llength $points]} {
+      lappend bumps($net_name) "  [join $points {, }],"
+      incr count($net_name) [llength $points]
     }
   }
-  if {![llength $points]} {
+}
+
+set lines [list [format "# generated by scripts/power_sources.tcl from %s: bumps at %g um pitch with %g um pads, first at (%g, %g) um" \
+  [file tail $::env(ODB)] $pitch $pad $first_x $first_y]]
+foreach net_name {VDD VSS VDDA VSSA} {
+  if {![llength $bumps($net_name)]} {
     error "no bump of $net_name lands on its straps"
   }
-  lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+  puts [format "%-4s %3d bumps, %4d points" $net_name [llength $bumps($net_name)] $count($net_name)]
+  lappend lines "sources.$net_name = \[" {*}$bumps($net_name) "\]"
 }
+lappend lines "# end of generated sources"
 
-# pll supplies, one bump each at the middle of its strap over the pll
-foreach net_name {VDDA VSSA} {
-  set points {}
-  foreach shape [straps $net_name] {
-    lassign $shape x1 y1 x2 y2
-    lappend points [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
-  }
-  lappend lines "sources.$net_name = \[[join $points {, }]\]"
+# the generated block of the configuration is replaced in place
+set path [expr {[info exists ::env(TOML)] ? $::env(TOML) : [file join [file dirname [info script]] .. signoff tsu.toml]}]
+set file [open $path]
+set text [read $file]
+close $file
+set start [string first "# generated by scripts/power_sources.tcl" $text]
+set end [string first "# end of generated sources\n" $text]
+if {$start < 0 || $end < $start} {
+  error "$path has no block of generated sources"
 }
-
-puts [format "# generated by scripts/power_sources.tcl from %s, die %.3f x %.3f um" [file tail $::env(ODB)] $die_width $die_height]
-puts [join $lines \n]
+set text "[string range $text 0 [expr {$start - 1}]][join $lines \n][string range $text [expr {$end + [string length "# end of generated sources"]}] end]"
+set file [open $path w]
+puts -nonewline $file $text
+close $file
+puts "wrote $path"
