@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 # The flow sources this file twice: before the tree is built and again after
 # it, once ::sram_clock_pins is set.
 if {![info exists ::sram_clock_pins]} {
-  # The tree builder sizes its own levels for M5, which carries them with M6
-  # and M7 (MIN_CLK_ROUTING_LAYER is M4).
+  # Clock wires are estimated as M5, which carries the tree with M4, M6 and
+  # M7, rather than at the platform's 51 ohm/um, which overstated the routed
+  # insertion by about 60 ps (runs/signoff-1).
   set_wire_rc -clock -layer M5
 
   # The functional clock mux sits beside CLKOUT, east of the PLL keep-out. It
@@ -52,6 +53,88 @@ if {![info exists ::sram_clock_pins]} {
     }
   }
   utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+  # Clock gates split by location. One gate drives up to 207 registers over
+  # as much as 130 x 100 um, and the three levels the builder hangs below it
+  # set the latest region (runs/cts-2). Each gate's registers are clustered
+  # into groups of at most CLOCK_GATE_FANOUT, and every group gets its own
+  # copy of the gate at its centre, with the same enable and test enable,
+  # strong enough to drive its group without a buffer.
+  set gate_limit $::env(CLOCK_GATE_FANOUT)
+  set copies 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    # a quarter more groups than the limit needs, so that no group is pressed
+    # into taking far registers
+    set count [expr {int(ceil(1.25 * [llength $sinks] / $gate_limit))}]
+    if {[llength $sinks] <= $gate_limit} {
+      set count 1
+    }
+    set groups [cluster_sinks $sinks $count $gate_limit]
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    set k 0
+    foreach group $groups {
+      lassign [group_centre $group] x y
+      lassign [point_off_macros $x $y 0 [dbu 1] $macro_boxes] x y
+      if {$k == 0} {
+        place_on_site $inst $x $y
+        set net $gated
+      } else {
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$k]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated getName]_copy$k]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        place_on_site $copy $x $y
+        $copy setPlacementStatus PLACED
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      incr k
+    }
+  }
+  utl::info FLW 954 "$split clock gates split by location into $copies more copies of at most $gate_limit registers"
+
+  # The gates' registers off the tree while it is built, so that the builder
+  # takes each gate for a register. Left on, every gate got a root and a leaf
+  # buffer of its own, and the ungated registers beside it up to three delay
+  # buffers in series to match (runs/cts-3). The registers go back on their
+  # gates after the tree, and each gate moves one level above its leaf, so
+  # that its own delay stands in for the leaf buffer's.
+  set ::gated_registers {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+      }
+    }
+    lappend ::gated_registers [$inst getName] $loads
+  }
+  utl::info FLW 956 "registers of [expr {[llength $::gated_registers] / 2}] clock gates taken off the tree"
 
   # Regions: columns of CLOCK_REGION_UM and rows between the SRAM rows, so
   # that the registers north of the queue SRAMs form regions of their own.
@@ -137,8 +220,9 @@ if {![info exists ::sram_clock_pins]} {
   utl::info FLW 944 [format "%d clock hubs of %s at (%.1f, %.1f)" $hub_count $::env(CLOCK_HUB_CELL) \
     [microns $hub_x] [microns $hub_y]]
 
-  # One spine from a hub to each region root, with a repeater at the hub and
-  # one every CLOCK_SPINE_STEP_UM, none of them on a macro. A spine runs east
+  # One spine from a hub to each region root, the hub driving its first
+  # segment and a repeater every CLOCK_SPINE_STEP_UM after it, none of them on
+  # a macro. A spine runs east
   # and then north, or to a region west of the hubs north first, to keep its
   # wire off the PLL keep-out.
   set step [dbu $::env(CLOCK_SPINE_STEP_UM)]
@@ -157,7 +241,7 @@ if {![info exists ::sram_clock_pins]} {
     set net [lindex $hub_nets [expr {$spine % $hub_count}]]
     incr spine
     set name [string map {clock_region_ clock_spine_} [$root getName]]
-    for {set k 0} {$k < $count} {incr k} {
+    for {set k 1} {$k < $count} {incr k} {
       set along [expr {double($length) * $k / $count}]
       if {$leg_x < 0 && $along <= abs($leg_y)} {
         set x $hub_x
@@ -191,6 +275,18 @@ if {![info exists ::sram_clock_pins]} {
   }
   utl::info FLW 948 "$repeaters spine repeaters of $::env(CLOCK_SPINE_CELL) every $::env(CLOCK_SPINE_STEP_UM) um"
 
+  # hub and spine wires at twice the width and spacing
+  create_ndr -name clock_spine -spacing {M4:M7 *2} -width {M4:M7 *2}
+  set spine_nets {}
+  foreach buffer $::clock_cells {
+    if {![string match clock_region_* [$buffer getName]]} {
+      lappend spine_nets [[[$buffer findITerm Y] getNet] getName]
+    }
+  }
+  foreach name [lsort -unique [concat clock_mux_out $spine_nets]] {
+    assign_ndr -ndr clock_spine -net $name
+  }
+
   # supply pins first: global connection passes over cells marked do not touch
   global_connect
   foreach buffer $::clock_cells {
@@ -217,6 +313,7 @@ if {![info exists ::sram_clock_pins]} {
       lappend skipped [[$buffer findITerm Y] getNet]
     }
   }
+
   set ::core_clock_period [get_property [get_clocks core_clk] period]
   set ::core_clock_sources {}
   foreach pin [get_property [get_clocks core_clk] sources] {
@@ -336,6 +433,29 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 941 [format "%s/%s on %s, %.1f um from the leaf driver" $inst_name $pin_name [$best getName] \
     [microns [expr {max($best_distance, 0)}]]]
 }
+
+# gated registers back on their gates, and each gate one level above its leaf
+set raised 0
+foreach {inst_name loads} $::gated_registers {
+  set gate [$block findInst $inst_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach load $loads {
+    lassign $load name pin
+    [[$block findInst $name] findITerm $pin] connect $gated
+  }
+  set clock_pin [$gate findITerm CLK]
+  set leaf_driver [net_driver_iterm [$clock_pin getNet]]
+  if {$leaf_driver == "NULL"} {
+    continue
+  }
+  set driver [$leaf_driver getInst]
+  if {[is_tree_buffer $driver] && [string match clkbuf_* [$driver getName]]} {
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    incr raised
+  }
+}
+utl::info FLW 957 "[expr {[llength $::gated_registers] / 2}] clock gates back on their registers, $raised of them one level above their leaf"
 global_connect
 
 # The region trees differ in depth (clock gates) and their spines in length,
@@ -345,6 +465,7 @@ global_connect
 # them: core_clk from its own source again and the muxes on their functional
 # inputs.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 create_clock -name core_clk -period $::core_clock_period [get_pins $::core_clock_sources]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

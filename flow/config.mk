@@ -94,13 +94,16 @@ export CTS_CLUSTER_DIAMETER ?= 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30
+# clock gates split into copies of at most this many registers each
+export CLOCK_GATE_FANOUT ?= 24
+export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 # core_clk regions and their spines from hubs beside the clock mux (flow/clock.tcl)
 export CLOCK_REGION_UM ?= 42
 export CLOCK_REGION_CELL ?= BUFx12f_ASAP7_75t_L
 export CLOCK_HUB_CELL ?= BUFx24_ASAP7_75t_L
-export CLOCK_HUB_FANOUT ?= 8
-export CLOCK_SPINE_CELL ?= BUFx12f_ASAP7_75t_L
-export CLOCK_SPINE_STEP_UM ?= 60
+export CLOCK_HUB_FANOUT ?= 3
+export CLOCK_SPINE_CELL ?= BUFx16f_ASAP7_75t_L
+export CLOCK_SPINE_STEP_UM ?= 100
 # delay cell for region and shift-mode balancing after the tree
 export CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl

@@ -200,3 +200,88 @@ proc delay_chain {iterm count master_name prefix} {
   $iterm connect $net
   $inst setDoNotTouch $untouchable
 }
+
+proc group_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {max(1, [llength $iterms])}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# pins split into count groups by location (k-means, seeded along the longer
+# side of their box), none larger than limit
+proc cluster_sinks {iterms count limit} {
+  if {$count < 2} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set size [expr {int(ceil(double([llength $points]) / $count))}]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set member [lindex $sorted [expr {min([llength $sorted] - 1, $k * $size + $size / 2)}]]
+    lappend centres [lrange $member 1 2]
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    # each point to its nearest centre with room, nearest pairs first
+    set pairs {}
+    foreach point $points {
+      set k 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend pairs [list [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}] $k $point]
+        incr k
+      }
+    }
+    set groups [lrepeat $count {}]
+    set taken [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance k point
+      set iterm [lindex $point 0]
+      if {[dict exists $taken $iterm] || [llength [lindex $groups $k]] >= $limit} {
+        continue
+      }
+      dict set taken $iterm 1
+      lset groups $k [concat [lindex $groups $k] [list $point]]
+    }
+    set moved 0
+    set next {}
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $groups $k]
+      if {[llength $group] == 0} {
+        lappend next [lindex $centres $k]
+        continue
+      }
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+      if {[list $cx $cy] != [lindex $centres $k]} {
+        set moved 1
+      }
+      lappend next [list $cx $cy]
+    }
+    set centres $next
+    if {!$moved} {
+      break
+    }
+  }
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 0} {
+      lappend result [lmap point $group {lindex $point 0}]
+    }
+  }
+  return $result
+}
