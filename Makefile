@@ -25,7 +25,7 @@ ORFS_VARS += PLL_LEF=$(abspath $(PLL_VIEWS)/clock_pll.lef) PLL_LIB=$(abspath $(P
 endif
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
-.PHONY: cts cts-repair grt route final gds clock-check layout-checks netlist scan-shift stage-checks-bad
+.PHONY: cts cts-repair grt route eco regrid final gds clock-check layout-checks netlist scan-shift stage-checks-bad
 .PHONY: synth floorplan place ci-flow ci-stage floorplan-check floorplan-check-bad flow-checks-bad clean \
   ci bench signoff-function early cases model xcheck xcheck-bad xcheck-netlist checks-fail-on-bad-input
 
@@ -60,6 +60,13 @@ grt:
 
 route:
 	$(ORFS) do-route-stage
+
+eco:
+	$(ORFS) do-eco-stage
+
+# the present grid on a database made with an earlier one (REGRID_ODB, REGRID_SDC)
+regrid:
+	$(ORFS) do-regrid
 
 final:
 	$(ORFS) do-final-stage
@@ -181,6 +188,7 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory gds
 	status=0; \

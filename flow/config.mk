@@ -69,7 +69,11 @@ export MAX_ROUTING_LAYER = M7
 # the project's own checks and reports replace the stock metrics, which cost
 # about half a minute a stage
 export SKIP_REPORT_METRICS = 1
-export PLACE_DENSITY_LB_ADDON = 0.20
+# Cells spread to 0.08 above the lowest density: at 0.20 the dependency
+# matrix packed densely enough that global routing needed ten extra rounds
+# and the detailed router left thousands of end-of-line markers on M2 there
+# (runs/route-2).
+export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
@@ -111,11 +115,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 15
-# setup, hold or none, after the tree and at global route. None for now:
-# against the present tree, setup repair stalled near -92 ps after 20 minutes
-# and hold repair took 4,400 buffers without moving the worst path, so the
-# tree comes first (runs/route-1).
-export REPAIR_TIMING ?= none
+# setup, hold or none, after the tree and at global route. Each repair is
+# bounded in iterations: one took 9 to 15 s here, and unbounded setup repair
+# gained 25 ps in 15 minutes after the tree (runs/route-2).
+export REPAIR_TIMING ?= setup hold
+export REPAIR_MAX_ITERATIONS ?= 40
 # share of failing endpoints whose total slack repair works on after the worst
 # ones; all of them took most of a stage at 2,700 failing endpoints
 export TNS_END_PERCENT ?= 25
@@ -125,14 +129,8 @@ export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Bound on the detailed router's passes: the last pass is number 1, the
-# second. On this design a pass takes 42 to 61 minutes at 12 threads and the
-# violations fell only from 40,731 to 6,662 in three passes (runs/signoff-1),
-# so a first full sign-off takes the first two passes as they are, without
-# the repair of antennas after them, which would route again. Both are open
-# items until routing converges.
-export DETAILED_ROUTE_END_ITERATION ?= 1
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+# repair rounds on the routed database (flow/eco.tcl)
+export ECO_ROUNDS ?= 2
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 include $(FLOW_DIR)/steps.mk

@@ -7,20 +7,25 @@ load_design 4_1_cts.odb 3_place.sdc
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup repair can be left out while the RTL misses its clock by far, since it
-# then takes most of the stage and changes little downstream.
+# slew, capacitance and fanout first, above all the enables of the split
+# clock gates
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+
+# Each repair is bounded in iterations, since unbounded setup repair ran for
+# 20 minutes near -92 ps on an earlier tree (runs/route-1).
 if {"setup" in $::env(REPAIR_TIMING)} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 }
 if {"hold" in $::env(REPAIR_TIMING)} {
-  repair_timing_helper -hold
+  repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 }
 detailed_placement
 check_placement -verbose

@@ -56,8 +56,10 @@ if {$vdd == "NULL" || [llength [$vdd getSWires]] == 0} {
   set strap_pitch [expr {$bump_pitch / 4}]
   set m9_offset [expr {fmod($bump_x + 1.5 - [microns [$core xMin]] + 10 * $strap_pitch, $strap_pitch)}]
   set m8_offset [expr {fmod($bump_y + 1.5 - [microns [$core yMin]] + 10 * $strap_pitch, $strap_pitch)}]
-  # 10.8 um would also meet the drop limit, with half the M2-M5 via stacks
-  set m5_pitch 5.4
+  # M5 at 10.8 um, twice the stock pitch: each M2-M5 via stack cuts M3 and
+  # M4 tracks at every rail, and the drop budget allows the wider pitch
+  # (0.64% estimated against 0.57% at 5.4 um, runs/ir-1)
+  set m5_pitch 10.8
   set m5_offset [expr {fmod([microns [lindex $keepout 2]] + 0.2 - [microns [$core xMin]], $m5_pitch)}]
 
   # core grid: rails on M1 and M2 out to a ring on M5 and M6 in the core margin,

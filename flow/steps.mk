@@ -69,6 +69,17 @@ do-grt-stage:
 do-route-stage:
 	$(MAKE) --no-print-directory do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the grid of flow/pdn.tcl rebuilt on a later stage's database
+.PHONY: do-regrid
+do-regrid:
+	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/regrid.tcl 2>&1 | tee $(LOG_DIR)/regrid.log
+
+# repair on extracted parasitics with incremental routing, from the filled
+# route into 5_route.odb
+.PHONY: do-eco-stage
+do-eco-stage:
+	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+
 do-final-stage:
 	$(MAKE) --no-print-directory do-finish
 	-$(MAKE) --no-print-directory do-layout-checks
