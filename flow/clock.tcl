@@ -5,10 +5,13 @@ set block [ord::get_db_block]
 # The flow sources this file twice: before the tree is built and again after
 # it, once ::sram_clock_pins is set.
 if {![info exists ::sram_clock_pins]} {
-  # Clock wires are estimated as M5, which carries the tree with M4, M6 and
-  # M7, rather than at the platform's 51 ohm/um, which overstated the routed
-  # insertion by about 60 ps (runs/signoff-1).
-  set_wire_rc -clock -layer M5
+  # Clock wires are estimated on CLOCK_WIRE_LAYER rather than at the
+  # platform's 51 ohm/um, which overstated the routed insertion by about
+  # 60 ps (runs/signoff-1). The long spines are routed on M5 to M7 at twice
+  # the width, and with M5's figures the far regions read about 85 ps later
+  # than on the global route, so the balancing delayed the near ones too
+  # much (runs/cts-3).
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
   # The functional clock mux sits beside CLKOUT, east of the PLL keep-out. It
   # is held there (FIRM): left as PLACED, the tree builder took it to the
@@ -118,8 +121,8 @@ if {![info exists ::sram_clock_pins]} {
   # takes each gate for a register. Left on, every gate got a root and a leaf
   # buffer of its own, and the ungated registers beside it up to three delay
   # buffers in series to match (runs/cts-3). The registers go back on their
-  # gates after the tree, and each gate moves one level above its leaf, so
-  # that its own delay stands in for the leaf buffer's.
+  # gates after the tree, and each gate moves up to CLOCK_GATE_LEVELS levels
+  # above its leaf, so that its own delay stands in for the buffers skipped.
   set ::gated_registers {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -444,18 +447,25 @@ foreach {inst_name loads} $::gated_registers {
     [[$block findInst $name] findITerm $pin] connect $gated
   }
   set clock_pin [$gate findITerm CLK]
-  set leaf_driver [net_driver_iterm [$clock_pin getNet]]
-  if {$leaf_driver == "NULL"} {
-    continue
-  }
-  set driver [$leaf_driver getInst]
-  if {[is_tree_buffer $driver] && [string match clkbuf_* [$driver getName]]} {
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $::env(CLOCK_GATE_LEVELS)} {incr level} {
+    set driver_pin [net_driver_iterm $net]
+    if {$driver_pin == "NULL"} {
+      break
+    }
+    set driver [$driver_pin getInst]
+    if {![is_tree_buffer $driver] || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
     incr raised
   }
+  if {$net != [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
 }
-utl::info FLW 957 "[expr {[llength $::gated_registers] / 2}] clock gates back on their registers, $raised of them one level above their leaf"
+utl::info FLW 957 "[expr {[llength $::gated_registers] / 2}] clock gates back on their registers, raised by $raised tree levels in all"
 global_connect
 
 # The region trees differ in depth (clock gates) and their spines in length,
@@ -465,7 +475,7 @@ global_connect
 # them: core_clk from its own source again and the muxes on their functional
 # inputs.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 create_clock -name core_clk -period $::core_clock_period [get_pins $::core_clock_sources]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

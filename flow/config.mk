@@ -101,6 +101,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # clock gates split into copies of at most this many registers each
 export CLOCK_GATE_FANOUT ?= 24
 export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
+# tree levels that a gate is hung above its leaf: a gate with its group
+# takes about 100 ps at SS, a level 35 to 45 ps
+export CLOCK_GATE_LEVELS ?= 2
 # core_clk regions and their spines from hubs beside the clock mux (flow/clock.tcl)
 export CLOCK_REGION_UM ?= 42
 export CLOCK_REGION_CELL ?= BUFx12f_ASAP7_75t_L
@@ -108,6 +111,9 @@ export CLOCK_HUB_CELL ?= BUFx24_ASAP7_75t_L
 export CLOCK_HUB_FANOUT ?= 3
 export CLOCK_SPINE_CELL ?= BUFx16f_ASAP7_75t_L
 export CLOCK_SPINE_STEP_UM ?= 100
+# layer whose resistance and capacitance the tree, its balancing and the
+# clock check give clock wires before routing
+export CLOCK_WIRE_LAYER ?= M7
 # delay cell for region and shift-mode balancing after the tree
 export CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl

@@ -7,7 +7,7 @@ load_design 4_1_cts.odb 3_place.sdc
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_tns -digits 1

@@ -26,9 +26,9 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_CHECK_SPEF)] && $::env(CLOCK_CHECK_SPEF) != ""} {
   read_spef $::env(CLOCK_CHECK_SPEF)
 } else {
-  # before routing, clock wires as M5, as the flow's tree estimates them
+  # before routing, clock wires as the flow's tree estimates them
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
 }
 

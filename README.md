@@ -14,50 +14,56 @@ a black box whose LEF, Liberty and model are the project's own.
 ![cells of run signoff-1 in the final layout, coloured by unit](runs/signoff-1.png)
 
 **The design is not signed off.** The RTL is complete at full size, passes
-its testbench, coverage and mutant checks, and is frozen (below). The block
-has been taken to GDS and through a full `signoff` run with every group
-(`runs/signoff-1.rst`): the function, logic equivalence, crossings,
-placement, grid, power and constraint checks pass, while setup, hold, the
-unfinished detailed route (two router passes, 7,903 violations), DRC, LVS
-and IR drop fail. Every open item is listed in `signoff/pending`. The
-picture shows the cells of run `signoff-1` in the final layout.
+its testbench, coverage and mutant checks, and was frozen at b3029c2 with
+one later change (below). The block has been taken to GDS and through a
+full `signoff` run with every group (`runs/signoff-1.rst`, frozen RTL): the
+function, logic equivalence, crossings, placement, grid, power and
+constraint checks pass, while setup, hold, the unfinished detailed route,
+DRC and LVS fail. Since then the power grid has been rebuilt for the IR
+limit (`runs/ir-1.rst`), the clock tree restructured (`runs/cts-3.rst`)
+and the wake-up pipeline shortened (`runs/wakeup-e4.rst`); no layout of
+the present RTL has been routed yet. Every open item is listed in
+`signoff/pending`. The picture shows the cells of run `signoff-1` in the
+final layout.
 
 ## RTL freeze
 
-RTL freeze is declared at commit b3029c2: `rtl/` has not changed since.
-The reports of this pass called for one RTL change, a transfer register on
-the completion path, which gained 14 ps at placement but makes four tasks
-woken at once take 10 cycles, over the specification's 9, so it was not
-kept (`runs/placement-5.rst`). At sign-off the worst setup path is that
-wake-up logic, 1.12 ns between registers on a 1.017 ns period, and most of
-the other misses come from the clock tree and the unfinished route. From this commit on, an RTL change needs a reason
-from a run report, the review table or a failing test. The core outline is
-fixed at 254.448 x 157.410 um, at (2.16, 2.16) inside a die of
-258.768 x 161.730 um (`CORE_OUTLINE_UM` in `flow/config.mk`).
+RTL freeze was declared at commit b3029c2. One change has been made since,
+with its reason from the review table and a failing bench case: the
+wake-up pipeline lost its fifth stage (E5) and the link FIFOs gained a
+fifth place (d96219c), so that five tasks woken by one completion, and the
+starvation case R17, leave within 9 cycles (`doc/design_review.rst`, R13,
+R17 and R27). A transfer register on the completion path, tried before
+the freeze, gained 14 ps at placement but made four woken tasks take 10
+cycles, so it was not kept (`runs/placement-5.rst`). From the freeze on, an
+RTL change needs a reason from a run report, the review table or a failing
+test. The core outline is fixed at 254.448 x 157.410 um, at (2.16, 2.16)
+inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
+`flow/config.mk`), 41,851 um2 against the locked goal.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 64-cycle tasks | at least 0.43 tasks a cycle | 0.444 | bench `+test=workload`, b3029c2 |
-| Window entries | 24 to 48 | 32 | bench `+test=workload`, b3029c2 |
-| Wake-up, completion to dispatch | at most 9 cycles | 6 for one task, 9 for four woken at once, **10** for five woken at once (open) | bench `+test=wakeup`, b3029c2 |
-| Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, b3029c2 |
-| Setup at SS, 0.63 V, 100 C | no negative slack | -55 ps placed with ideal clocks (bound -51 ps); **-194.1 ps** at sign-off (2,330 endpoints) | `runs/placement-5`, `runs/signoff-1` |
+| Throughput, 64-cycle tasks | at least 0.43 tasks a cycle | 0.451 | bench `+test=workload`, d96219c |
+| Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
+| Wake-up, completion to dispatch | at most 9 cycles | 5 for one task, 9 for five woken at once of any types and for R17; **10** for a sixth woken task and four other listed cases (open) | bench `+test=wakeup`, d96219c, `runs/wakeup-e4.rst` |
+| Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
+| Setup at SS, 0.63 V, 100 C | no negative slack | -107.9 ps placed with ideal clocks (bound -51 ps) for the present RTL, -55 ps for `p1`; **-194.1 ps** at sign-off of the frozen RTL (2,330 endpoints) | `runs/wakeup-e4`, `runs/placement-5`, `runs/signoff-1` |
 | Hold at SS and FF | no negative slack | **-84.2 ps** in func, **-192.3 ps** in shift at sign-off (not repaired) | `runs/signoff-1` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 4.9% in the final layout | `scripts/check_vt.py`, `runs/signoff-1` |
-| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics (open); the unrouted region tree gives 508.4 ps on the placement estimate | `scripts/check_clock.tcl`, `runs/signoff-1`, `runs/cts-2` |
+| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the present tree gives 399 ps on the placement estimate | `scripts/check_clock.tcl`, `runs/signoff-1`, `runs/cts-3` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 34.2 ps at SS | `signoff` clocks, `runs/signoff-1` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
-| Static IR drop | at most 2% on each supply | **7.88%** on VDD and **6.01%** on VSS at the east macro group, 0.36% on VDDA (open) | `signoff` ir, `runs/signoff-1` |
+| Static IR drop | at most 2% on each supply | 0.57% on VDD, 0.54% on VSS, 0.02% on VDDA and 0.46% on VSSA with the present grid on the route of `signoff-1` | `signoff` ir, `runs/ir-1` |
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/signoff-1` |
 | Scan | eight chains, full scan | eight chains of 1,861 and 1,862 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/signoff-1` |
 | Routing, DRC, LVS | clean | **7,903** router violations after two passes, **424** shorts in LVS (open) | `signoff`, `runs/signoff-1` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` in CI, d96219c |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
-| Cells | about 50,000 planned | 83,810 at synthesis; the window stays at 32 for throughput | `runs/placement-5` |
+| Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
 
 ## Using the repository
 
@@ -85,8 +91,10 @@ mutant runs.
 | `make synth`, `make floorplan`, `make place` | flow stages, databases under `build/flow/results/asap7/tsu/base` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | stages after placement, each from the database before it |
 | `make cts-repair` | timing repair against the built tree alone, on the tree stage's database |
-| `make signoff` | the block from a clean checkout to GDS, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (about five hours; `runs/signoff-1.rst` ran its stages one by one on variant `p1`) |
-| `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF and SDC (`doc/integration.rst`) |
+| `make eco` | repair on extracted parasitics of the routed database, with incremental routing (`flow/eco.tcl`) |
+| `make regrid` | the present power grid rebuilt on a later stage's database (`REGRID_ODB`, `REGRID_SDC`) |
+| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (about five hours; `runs/signoff-1.rst` ran its stages one by one on variant `p1`) |
+| `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF, SDC and the PLL's views as delivered, each checked against the layout (`doc/integration.rst`) |
 | `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
 | `make bench` | the testbench through `signoff` |
 | `make signoff-function` | lock, design, bench, coverage and mutants |
@@ -108,19 +116,23 @@ mutant runs.
 
 ## Open items
 
-- Timing: setup misses by 194 ps on the wake-up logic and hold by 84 ps at
-  the north input registers and 192 ps at shift-mode synchronizer inputs
-  (`runs/signoff-1.rst`). The tree of that run is the route-1 tree. The
-  flow now builds `core_clk` by regions fed by spines from beside the PLL
-  (`runs/cts-2.rst`), which gives -142.9 ps of setup and -115.1 ps of hold
-  on the placement estimate and lines up the shift domains, but it has not
-  been routed. Timing repair after the tree is off (`REPAIR_TIMING`).
-- Routing: two detailed router passes leave 7,903 violations, mostly
-  end-of-line keep-out on M2, so DRC and LVS fail; each pass takes about an
-  hour (`DETAILED_ROUTE_END_ITERATION` in `flow/config.mk`).
-- IR drop: 7.88% on VDD at the east macro group, against 2%.
-- The netlist of that run predates `flow/synth_names.tcl`, so the `rtl`
-  check fails on lost register names (`runs/synth-names.rst`).
-- Wake-up of five tasks woken by one completion takes 10 cycles, since E1
-  selects one task a cycle (`doc/design_review.rst`, R13 and R17).
+- Timing: at the sign-off of the frozen RTL, setup missed by 194 ps on the
+  wake-up logic and hold by 84 ps at the north input registers and 192 ps
+  at shift-mode synchronizer inputs (`runs/signoff-1.rst`). The present
+  synthesis, which keeps register names, places 35 to 50 ps worse than the
+  netlist of `p1` (`runs/wakeup-e4.rst`). Timing repair after the tree and
+  at global route is back on, bounded in iterations (`REPAIR_TIMING`,
+  `REPAIR_MAX_ITERATIONS`), and `flow/eco.tcl` repairs the routed database.
+- Clock: the present tree gives 399 ps on the placement estimate against
+  350 ps; its clock gates take about 100 ps and the east spine sets the
+  latency (`runs/cts-3.rst`). It has not been measured on a routed clock.
+- Routing: the route of `signoff-1` was bounded to two router passes and
+  left 7,903 violations, so DRC and LVS fail. The flow now holds back more
+  of M2 to M4 in global routing, places at a lower density and uses the
+  router's normal pass count; no design has been routed with it yet.
+- Wake-up: a sixth task woken in one cycle, five woken behind a task at its
+  starvation bound, two starved tasks ahead of four woken, an older task
+  woken in the next cycle, and a stale completion beside a valid one each
+  send the last task in cycle 10 (`doc/design_review.rst`, R13 and R28 to
+  R30).
 - Every other open item is a row of `signoff/pending`.
