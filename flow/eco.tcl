@@ -1,18 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# the routed and filled database, so that the stage can run again from it
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 # The stage's constraints were written after the tree with its latencies.
 # Reading the flow's constraints over them again stops the timer (ORD-2018).
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-proc extract_corners {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-}
 
 proc report_eco {stage} {
   puts "eco $stage"
@@ -22,62 +15,117 @@ proc report_eco {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# cell, location and orientation of every instance, to find what repair moved
+# Extraction runs in a session of its own. Once extract_parasitics had run,
+# the detailed router of the same session broke the nets it had not touched
+# (thousands of markers, DRT checkConnectivity, then a crash).
+if {$::env(ECO_STEP) == "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
+  report_eco $::env(ECO_LABEL)
+  exit
+}
+
+# cell, location, orientation and nets of every instance, to find what
+# repair changed: a load moved onto another net by a removed buffer counts
+# as changed, although the load itself stays where it was
 proc placement_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net == "NULL" ? "-" : [$net getName]}]
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
   }
   return $snapshot
 }
 
-define_process_corner -ext_model_index 0 X
-extract_corners
-report_eco before
-
-# repair on extracted parasitics, in as many rounds as ECO_ROUNDS allows
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set before [placement_snapshot]
-  remove_fillers
-  global_route -start_incremental
-  repair_design -verbose
-  repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
-    -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  detailed_placement
-  set after [placement_snapshot]
-
-  # wires of every net on a cell that is new, resized or moved are rerouted
-  set touched [dict create]
-  dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] == $state} {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+# Cells that repair left alone are locked while the new and resized ones are
+# legalized, so that only those move, and get their status back after.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {$status == "PLACED" && [dict exists $before $name]} {
+      set master [[$inst getMaster] getName]
+      if {[lindex [dict get $before $name] 0] == $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
   }
-  utl::info FLW 960 "eco round $round: [dict size $touched] nets rerouted"
-  if {[dict size $touched] == 0} {
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
-    break
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  dict for {name net} $touched {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  utl::info FLW 961 "[llength $locked] unchanged cells held in place during legalization"
+
+  # where new cells find no room beside locked ones, their neighbours move too
+  if {$failed} {
+    utl::warn FLW 962 "legalization with unchanged cells locked failed ($message), repeated with all cells free"
+    detailed_placement
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  extract_corners
-  report_eco "after round $round"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Repair on the extracted parasitics, with the nets that it changes
+# estimated and routed globally. The global router must hold a route of
+# every net first: without one, repair crashed in its pin swaps, and
+# started incremental around the repair, it stopped on nets routed to only
+# some of their pins (RSZ-0074).
+read_spef $::env(ECO_SPEF)
+report_eco before
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+read_spef $::env(ECO_SPEF)
+
+set before [placement_snapshot]
+remove_fillers
+repair_design -verbose
+repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
+  -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+legalize_changed $before
+global_route -end_incremental
+set after [placement_snapshot]
+
+# wires of every net on a cell that is new, resized, moved or reconnected
+set touched [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] == $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 960 "eco: [dict size $touched] nets rerouted"
+
+# The router takes the guides stored with each net, and global routing
+# stored new ones for every net, so the nets that keep their wires lose them.
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $touched [$net getName]]} {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    } elseif {[$net getWire] != "NULL"} {
+      $net clearGuides
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(ECO_OUTPUT)

@@ -74,11 +74,24 @@ do-route-stage:
 do-regrid:
 	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/regrid.tcl 2>&1 | tee $(LOG_DIR)/regrid.log
 
-# repair on extracted parasitics with incremental routing, from the filled
-# route into 5_route.odb
+# Repair on extracted parasitics with incremental routing, from the filled
+# route into 5_route.odb. Each round extracts in a session of its own and
+# repairs in the next.
 .PHONY: do-eco-stage
+ECO_RUN = $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee
 do-eco-stage:
-	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+	set -o pipefail; input=5_3_fillcell.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  spef=$(RESULTS_DIR)/5_4_eco_$$round.spef; \
+	  ECO_STEP=extract ECO_INPUT=$$input ECO_SPEF=$$spef ECO_LABEL="before round $$round" \
+	    $(ECO_RUN) $(LOG_DIR)/5_4_eco_$${round}_extract.log; \
+	  ECO_STEP=repair ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco_$$round.odb \
+	    $(ECO_RUN) $(LOG_DIR)/5_4_eco_$$round.log; \
+	  input=5_4_eco_$$round.odb; \
+	done; \
+	ECO_STEP=extract ECO_INPUT=$$input ECO_SPEF=$(RESULTS_DIR)/5_4_eco.spef ECO_LABEL=after \
+	  $(ECO_RUN) $(LOG_DIR)/5_4_eco_after_extract.log; \
+	cp $(RESULTS_DIR)/$$input $(RESULTS_DIR)/5_route.odb
 
 do-final-stage:
 	$(MAKE) --no-print-directory do-finish
