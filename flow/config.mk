@@ -101,9 +101,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # clock gates split into copies of at most this many registers each
 export CLOCK_GATE_FANOUT ?= 24
 export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
-# tree levels that a gate is hung above its leaf: a gate with its group
-# takes about 100 ps at SS, a level 35 to 45 ps
-export CLOCK_GATE_LEVELS ?= 2
+# Tree levels that a gate is hung above its leaf. A gate with its group
+# takes about 100 ps at SS and a level 35 to 45 ps, but two levels hung the
+# gates of the dependency matrix on their region's first buffer, 78 loads
+# at 189 ps of slew, and made that region the latest at 385 ps.
+export CLOCK_GATE_LEVELS ?= 1
 # core_clk regions and their spines from hubs beside the clock mux (flow/clock.tcl)
 export CLOCK_REGION_UM ?= 42
 export CLOCK_REGION_CELL ?= BUFx12f_ASAP7_75t_L
@@ -126,9 +128,10 @@ export HOLD_SLACK_MARGIN = 15
 # gained 25 ps in 15 minutes after the tree (runs/route-2).
 export REPAIR_TIMING ?= setup hold
 export REPAIR_MAX_ITERATIONS ?= 40
-# share of failing endpoints whose total slack repair works on after the worst
-# ones; all of them took most of a stage at 2,700 failing endpoints
-export TNS_END_PERCENT ?= 25
+# Share of failing endpoints whose total slack repair works on after the
+# worst ones. After the tree, 25% of 2,922 had not ended after 35 minutes
+# and 555 iterations, with the worst slack fixed at -146 ps after the first 60.
+export TNS_END_PERCENT ?= 5
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 
 # routing

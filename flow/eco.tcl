@@ -86,7 +86,7 @@ read_spef $::env(ECO_SPEF)
 set before [placement_snapshot]
 remove_fillers
 repair_design -verbose
-repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
+repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) -repair_tns $::env(TNS_END_PERCENT) \
   -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 legalize_changed $before
