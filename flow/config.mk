@@ -129,9 +129,11 @@ export HOLD_SLACK_MARGIN = 15
 export REPAIR_TIMING ?= setup hold
 export REPAIR_MAX_ITERATIONS ?= 40
 # Share of failing endpoints whose total slack repair works on after the
-# worst ones. After the tree, 25% of 2,922 had not ended after 35 minutes
-# and 555 iterations, with the worst slack fixed at -146 ps after the first 60.
-export TNS_END_PERCENT ?= 5
+# worst ones. The iteration bound holds for each endpoint, not for the
+# repair: after the tree, 25% of 2,922 endpoints had not ended after 35
+# minutes, and 5% of 2,779 after 20, each with the worst slack settled in
+# the first 60 to 80 iterations.
+export TNS_END_PERCENT ?= 0
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 
 # routing
