@@ -134,6 +134,10 @@ export REPAIR_MAX_ITERATIONS ?= 40
 # minutes, and 5% of 2,779 after 20, each with the worst slack settled in
 # the first 60 to 80 iterations.
 export TNS_END_PERCENT ?= 0
+# Hold buffers at most, as a share of the cells. After the tree the hold
+# total stopped improving at 3,262 buffers (3.7%), and repair went on adding
+# about 200 a minute without gain.
+export HOLD_MAX_BUFFER_PERCENT ?= 4
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 
 # routing

@@ -25,7 +25,8 @@ if {"setup" in $::env(REPAIR_TIMING)} {
   repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 }
 if {"hold" in $::env(REPAIR_TIMING)} {
-  repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS)
+  repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 }
 detailed_placement
 check_placement -verbose

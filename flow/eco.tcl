@@ -87,7 +87,7 @@ set before [placement_snapshot]
 remove_fillers
 repair_design -verbose
 repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) -repair_tns $::env(TNS_END_PERCENT) \
-  -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
 global_route -start_incremental
 legalize_changed $before
 global_route -end_incremental
