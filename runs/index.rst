@@ -139,6 +139,16 @@ what the routed design will show.
      - not run
      - 84,417 at synthesis, 87,886 placed
      - 19,618 at synthesis
+   * - `synth-timing-1 <synth-timing-1.rst>`_
+     - d96219c, variants ``sy1`` to ``sy6``
+     - placement
+     - -82.6 (``sy1``) to -129.4
+     - -27.3 to -132.9
+     - -12.1 to -17.1 (FF)
+     - not run
+     - not run
+     - 83,169 to 98,525 at synthesis
+     - 19,529 to 20,631 at synthesis
 
 Timing of ``place-1`` as measured the same way as the ``rtl-timing`` runs
 (``estimate_parasitics -placement`` on ``3_3_place_gp.odb``) is -736 ps and

@@ -128,9 +128,11 @@ take a register without bringing it back to 10.
 Neither netlist meets the placement bound of about 5% of the period
 (-51 ps) that ``p1`` nearly met (-55.1 ps, runs/placement-5). That netlist
 came from synthesis before register names were kept; the same RTL through
-the present synthesis gives -90.6 ps at the same density, so the bound is
-lost in synthesis, not in this change, and is carried as an open timing
-item.
+the present synthesis gives -90.6 ps at the same density. The bound is
+carried as an open timing item. The loss was first put down to the
+synthesis that keeps the names, which ``runs/synth-timing-1.rst`` did not
+confirm: leaving each part of that script out placed no better, and one
+placement of a netlist varies by 40 to 100 ps on a path family.
 
 Not checked
 -----------

@@ -118,9 +118,9 @@ mutant runs.
 
 - Timing: at the sign-off of the frozen RTL, setup missed by 194 ps on the
   wake-up logic and hold by 84 ps at the north input registers and 192 ps
-  at shift-mode synchronizer inputs (`runs/signoff-1.rst`). The present
-  synthesis, which keeps register names, places 35 to 50 ps worse than the
-  netlist of `p1` (`runs/wakeup-e4.rst`). Timing repair after the tree and
+  at shift-mode synchronizer inputs (`runs/signoff-1.rst`). No synthesis
+  variant reaches the placement bound of -51 ps; the one that keeps
+  register names places best (`runs/synth-timing-1.rst`). Timing repair after the tree and
   at global route is back on, bounded in iterations (`REPAIR_TIMING`,
   `REPAIR_MAX_ITERATIONS`), and `flow/eco.tcl` repairs the routed database.
 - Clock: the present tree gives 399 ps on the placement estimate against
