@@ -24,9 +24,13 @@ repair_design_helper
 if {"setup" in $::env(REPAIR_TIMING)} {
   repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 }
+# Hold repair stops with an error once it reaches its buffer bound
+# (RSZ-0060), and the buffers it placed stay.
 if {"hold" in $::env(REPAIR_TIMING)} {
-  repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  if {[catch {repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
+      -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 963 "hold repair stopped: $message"
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -86,8 +86,11 @@ read_spef $::env(ECO_SPEF)
 set before [placement_snapshot]
 remove_fillers
 repair_design -verbose
-repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) -repair_tns $::env(TNS_END_PERCENT) \
-  -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
+if {[catch {repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) -repair_tns $::env(TNS_END_PERCENT) \
+    -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+    -verbose} message]} {
+  utl::warn FLW 963 "timing repair stopped: $message"
+}
 global_route -start_incremental
 legalize_changed $before
 global_route -end_incremental

@@ -17,6 +17,8 @@ proc repair_timing_helper {args} {
   append_env_var options SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var options HOLD_SLACK_MARGIN -hold_margin 1
   append_env_var options TNS_END_PERCENT -repair_tns 1
-  log_cmd repair_timing {*}$options -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) {*}$args -verbose
+  if {[catch {log_cmd repair_timing {*}$options -max_iterations $::env(REPAIR_MAX_ITERATIONS) \
+      -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) {*}$args -verbose} message]} {
+    utl::warn FLW 963 "timing repair stopped: $message"
+  }
 }
