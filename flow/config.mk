@@ -138,6 +138,8 @@ export TNS_END_PERCENT ?= 0
 # total stopped improving at 3,262 buffers (3.7%), and repair went on adding
 # about 200 a minute without gain.
 export HOLD_MAX_BUFFER_PERCENT ?= 4
+# setup, hold or both at global route
+export GRT_REPAIR_TIMING ?= setup
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 
 # routing

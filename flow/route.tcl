@@ -11,9 +11,14 @@ set_global_routing_layer_adjustment M4 0.40
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # The stage's repair after global routing, bounded in iterations like the
-# repair after the tree.
+# repair after the tree. Hold repair here took about 33 iterations a minute,
+# a fifth of the rate after the tree, since every buffer is routed again,
+# so GRT_REPAIR_TIMING can leave hold to the tree stage and the ECO.
 proc repair_timing_helper {args} {
   set options {}
+  foreach kind $::env(GRT_REPAIR_TIMING) {
+    lappend options -$kind
+  }
   append_env_var options SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var options HOLD_SLACK_MARGIN -hold_margin 1
   append_env_var options TNS_END_PERCENT -repair_tns 1
