@@ -139,6 +139,26 @@ what the routed design will show.
      - not run
      - 84,417 at synthesis, 87,886 placed
      - 19,618 at synthesis
+   * - `cts-4 <cts-4.rst>`_
+     - d96219c, closing run ``base``
+     - clock tree and its repair
+     - -127.7
+     - -107.4
+     - -68.2
+     - not run
+     - not run
+     - 84,417 at synthesis, 87,791 placed
+     - 19,618 at synthesis
+   * - `route-2 <route-2.rst>`_
+     - d96219c, closing run ``base``
+     - global route, first detailed pass
+     - -186.4
+     - -124.8
+     - -126.3 before hold repair
+     - 0
+     - 30,988 router markers
+     - 92,731 at global route
+     - not read
    * - `synth-timing-1 <synth-timing-1.rst>`_
      - d96219c, variants ``sy1`` to ``sy6``
      - placement

@@ -11,20 +11,20 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![cells of run signoff-1 in the final layout, coloured by unit](runs/signoff-1.png)
+![cells of the global route of run route-2, coloured by unit](runs/route-2.png)
 
 **The design is not signed off.** The RTL is complete at full size, passes
 its testbench, coverage and mutant checks, and was frozen at b3029c2 with
-one later change (below). The block has been taken to GDS and through a
-full `signoff` run with every group (`runs/signoff-1.rst`, frozen RTL): the
+one later change (below). The frozen RTL has been taken to GDS and through
+a full `signoff` run with every group (`runs/signoff-1.rst`): the
 function, logic equivalence, crossings, placement, grid, power and
 constraint checks pass, while setup, hold, the unfinished detailed route,
-DRC and LVS fail. Since then the power grid has been rebuilt for the IR
-limit (`runs/ir-1.rst`), the clock tree restructured (`runs/cts-3.rst`)
-and the wake-up pipeline shortened (`runs/wakeup-e4.rst`); no layout of
-the present RTL has been routed yet. Every open item is listed in
-`signoff/pending`. The picture shows the cells of run `signoff-1` in the
-final layout.
+DRC and LVS fail. The present RTL has been placed, given its clock tree
+and routed globally with no overflow by the committed flow
+(`runs/cts-4.rst`, `runs/route-2.rst`); its detailed route left 30,988
+markers after the first pass and has not converged, so no sign-off of it
+exists. Every open item is listed in `signoff/pending`. The picture shows
+the cells of that global route by unit.
 
 ## RTL freeze
 
@@ -49,18 +49,18 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
 | Wake-up, completion to dispatch | at most 9 cycles | 5 for one task, 9 for five woken at once of any types and for R17; **10** for a sixth woken task and four other listed cases (open) | bench `+test=wakeup`, d96219c, `runs/wakeup-e4.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
-| Setup at SS, 0.63 V, 100 C | no negative slack | -107.9 ps placed with ideal clocks (bound -51 ps) for the present RTL, -55 ps for `p1`; **-194.1 ps** at sign-off of the frozen RTL (2,330 endpoints) | `runs/wakeup-e4`, `runs/placement-5`, `runs/signoff-1` |
-| Hold at SS and FF | no negative slack | **-84.2 ps** in func, **-192.3 ps** in shift at sign-off (not repaired) | `runs/signoff-1` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | present RTL: -82.6 ps placed with ideal clocks (bound -51 ps), -127.7 ps after the tree and its repair, **-186.4 ps** at global route after repair; frozen RTL: **-194.1 ps** at sign-off (2,330 endpoints) | `runs/synth-timing-1`, `runs/cts-4`, `runs/route-2`, `runs/signoff-1` |
+| Hold at SS and FF | no negative slack | present RTL: **-68.2 ps** after the tree and 3,783 hold buffers (`scan_in[7]`), **-126.3 ps** on the global route; frozen RTL: **-84.2 ps** in func, **-192.3 ps** in shift at sign-off (not repaired) | `runs/cts-4`, `runs/route-2`, `runs/signoff-1` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 4.9% in the final layout | `scripts/check_vt.py`, `runs/signoff-1` |
-| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the present tree gives 399 ps on the placement estimate | `scripts/check_clock.tcl`, `runs/signoff-1`, `runs/cts-3` |
+| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the present tree gives **376.1 ps** at SS and 234.7 ps at FF on the placement estimate | `scripts/check_clock.tcl`, `runs/signoff-1`, `runs/cts-4` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 34.2 ps at SS | `signoff` clocks, `runs/signoff-1` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
 | Static IR drop | at most 2% on each supply | 0.57% on VDD, 0.54% on VSS, 0.02% on VDDA and 0.46% on VSSA with the present grid on the route of `signoff-1` | `signoff` ir, `runs/ir-1` |
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/signoff-1` |
 | Scan | eight chains, full scan | eight chains of 1,861 and 1,862 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/signoff-1` |
-| Routing, DRC, LVS | clean | **7,903** router violations after two passes, **424** shorts in LVS (open) | `signoff`, `runs/signoff-1` |
+| Routing, DRC, LVS | clean | frozen RTL: **7,903** router violations after two passes, **424** shorts in LVS; present RTL: global route without overflow, **30,988** markers after the first detailed pass (open) | `signoff`, `runs/signoff-1`, `runs/route-2` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` in CI, d96219c |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
@@ -120,16 +120,27 @@ mutant runs.
   wake-up logic and hold by 84 ps at the north input registers and 192 ps
   at shift-mode synchronizer inputs (`runs/signoff-1.rst`). No synthesis
   variant reaches the placement bound of -51 ps; the one that keeps
-  register names places best (`runs/synth-timing-1.rst`). Timing repair after the tree and
-  at global route is back on, bounded in iterations (`REPAIR_TIMING`,
-  `REPAIR_MAX_ITERATIONS`), and `flow/eco.tcl` repairs the routed database.
-- Clock: the present tree gives 399 ps on the placement estimate against
-  350 ps; its clock gates take about 100 ps and the east spine sets the
-  latency (`runs/cts-3.rst`). It has not been measured on a routed clock.
+  register names places best (`runs/synth-timing-1.rst`). Repair after the
+  tree and at global route works on the worst path for 40 iterations and
+  then swaps threshold voltages, since the iteration bound holds for each
+  endpoint and total-slack repair ran past 20 minutes; hold repair after
+  the tree is bounded to 4% of the cells in buffers, and at global route
+  only setup is repaired (`runs/cts-4.rst`). The present RTL reads
+  -186.4 ps of setup and -126.3 ps of hold on its global route.
+- ECO: `flow/eco.tcl` runs each round as an extraction session and a
+  repair session with incremental detailed routing. It was tried on a small
+  block only; the routed database of this block has not reached it.
+- Clock: the present tree gives 376.1 ps on the placement estimate against
+  350 ps, set by the east port registers at the end of the longest spines.
+  Its clock wires are estimated as M7, which suits the spines but not the
+  region trees on M4 and M5, and the slack on the global route differs from
+  that estimate by up to 130 ps (`runs/cts-4.rst`). It has not been
+  measured on extracted parasitics.
 - Routing: the route of `signoff-1` was bounded to two router passes and
-  left 7,903 violations, so DRC and LVS fail. The flow now holds back more
-  of M2 to M4 in global routing, places at a lower density and uses the
-  router's normal pass count; no design has been routed with it yet.
+  left 7,903 violations, so DRC and LVS fail. With more of M2 to M4 held
+  back and a lower placement density, the first detailed pass of the
+  present RTL left 30,988 markers in 32 minutes, most of them end-of-line
+  keep-out on M2 (`runs/route-2.rst`); the route has not converged.
 - Wake-up: a sixth task woken in one cycle, five woken behind a task at its
   starvation bound, two starved tasks ahead of four woken, an older task
   woken in the next cycle, and a stale completion beside a valid one each
