@@ -934,6 +934,20 @@ module tsu_tb
                   1, 1);
   endtask
 
+  // departure cycles of tasks first .. first + count - 1 after a completion,
+  // in order, as text
+  function automatic string departure_text(int first, int count, int start);
+    int departures [$];
+    string text;
+    for (int id = first; id < first + count; id++)
+      departures.push_back(u_sb.seen_cycle[id] - start);
+    departures.sort();
+    text = "";
+    foreach (departures[step])
+      text = {text, $sformatf(" %0d", departures[step])};
+    return text;
+  endfunction
+
   // The limit is checked first, so that a late task is named before a shifted
   // schedule. Then each case must follow the schedule exactly: one selection a
   // cycle from cycle 1, lost selections first, the other tasks after the first
@@ -941,7 +955,6 @@ module tsu_tb
   task automatic check_wakeups();
     int limit;
     int base;
-    int departures [$];
     string found;
     string expected;
     limit = int'(case_info[5]);
@@ -952,31 +965,19 @@ module tsu_tb
                        wake_name[index], last_departure(index), limit));
 
     for (int index = 0; index < wake_cases; index++) begin
-      departures.delete();
-      for (int id = wake_other[index]; id < wake_other[index] + wake_other_count[index]; id++)
-        departures.push_back(u_sb.seen_cycle[id] - wake_cycle[index]);
-      departures.sort();
-      found = "";
+      found = departure_text(wake_other[index], wake_other_count[index], wake_cycle[index]);
       expected = "";
-      for (int step = 0; step < departures.size(); step++) begin
-        found = {found, $sformatf(" %0d", departures[step])};
+      for (int step = 0; step < wake_other_count[index]; step++)
         expected = {expected, $sformatf(" %0d", base + wake_lost[index] + wake_ahead_at[index] + step)};
-      end
       if (found != expected)
         fail($sformatf("%s: tasks not woken by the completion leave in cycles%s, the selection rule gives%s",
                        wake_name[index], found, expected));
 
-      departures.delete();
-      for (int id = wake_first[index]; id < wake_first[index] + wake_count[index]; id++)
-        departures.push_back(u_sb.seen_cycle[id] - wake_cycle[index]);
-      departures.sort();
-      found = "";
+      found = departure_text(wake_first[index], wake_count[index], wake_cycle[index]);
       expected = "";
-      for (int step = 0; step < departures.size(); step++) begin
-        found = {found, $sformatf(" %0d", departures[step])};
+      for (int step = 0; step < wake_count[index]; step++)
         expected = {expected, $sformatf(" %0d", base + wake_lost[index] + step
                                                 + (step >= wake_ahead_at[index] ? wake_other_count[index] : 0))};
-      end
       if (found != expected)
         fail($sformatf("%s: woken tasks leave in cycles%s, one selection a cycle gives%s", wake_name[index], found,
                        expected));
