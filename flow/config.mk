@@ -82,6 +82,8 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # every flop of the three reset synchronizers
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE = *sync* u_core_reset.* u_reg_reset.* u_ref_reset.*
+# output buffer for a scan_out port that placement left without one
+export SCAN_OUT_BUFFER = BUFx4f_ASAP7_75t_L
 
 # clock tree
 # SRAM clock pins are taken off before the tree and hung on it after, and the

@@ -186,6 +186,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set sink [lindex $inputs 0]
     set net [$sink getNet]
   }
+
+  # The placement stage removes every buffer before it buffers the ports, and
+  # a port still tied then gets none, so a port driven straight from the last
+  # flop, whose output also feeds logic, gets a buffer beside its pin.
+  if {$sink == $bterm} {
+    if {$driver != ""} {
+      odb::dbInst_destroy [$driver getInst]
+      set driver ""
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+    [$buffer findITerm Y] connect $net
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - $width)}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+    set sink [$buffer findITerm A]
+  }
   $sink disconnect
   $sink connect $previous
   set loads 0
