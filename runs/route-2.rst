@@ -119,6 +119,19 @@ the repair on the placement estimate, so the clock arrivals on routed clock
 wires differ from the M7 estimate by tens of picoseconds between
 registers.
 
+Port buffers
+------------
+
+On the global route every input port that switches has a buffer, while
+``scan_out[4]`` to ``[7]`` were driven straight from their chain's last
+flop, whose output also feeds logic. Global placement removes every buffer
+before it buffers the ports, the scan_out ports were still tied then, and
+the stitch after it joined them to the flops; repair later buffered the
+long wires of chains 0 to 3 only. The stitch now places a buffer
+(``SCAN_OUT_BUFFER``) beside a port left bare. Tried on the closing run's
+database before global placement, after the same buffer removal: all eight
+ports are buffered. It has not been through a layout and sign-off.
+
 Detailed route
 --------------
 
