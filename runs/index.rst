@@ -151,12 +151,12 @@ what the routed design will show.
      - 19,618 at synthesis
    * - `route-2 <route-2.rst>`_
      - d96219c, closing run ``base``
-     - global route, first detailed pass
+     - global route, two detailed passes
      - -186.4
      - -124.8
      - -126.3 before hold repair
      - 0
-     - 30,988 router markers
+     - 4,058 router markers
      - 92,731 at global route
      - not read
    * - `synth-timing-1 <synth-timing-1.rst>`_

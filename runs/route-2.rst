@@ -154,3 +154,38 @@ M2 to M4 carry 68% of the wire against 81% in route-1, but the end-of-line
 keep-out markers on M2 (10,926) are still the largest class, so the cause lies in
 pin access on M1 and M2 inside dense cell rows rather than in the global
 route's layer use alone.
+
+The second pass took 64 minutes (peak 38.8 GB) and left 4,058 markers,
+against 7,903 after two passes of route-1::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    113      0     46      0     24      0      7      0
+  EOL                  0    327      0     22      0     46      0      3      0      0      0      1
+  Metal Spacing       76     83      0    159      0    122      0     22      0      5      0      1
+  Recheck             13    391      0    262      0     32      0      1      0      0      0      0
+  Rect Only            0      0      0      0      0    161      0     54      0      0      0      0
+  Short                0    107      4     84      0     39      0     12      0      0      0      0
+  eolKeepOut           0   1527      0     93      0    202      0     15      0      0      0      3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - After the first pass
+     - After the second pass
+     - Minutes for the two passes
+   * - route-1 (``p1``, old adjustments, density addon 0.20)
+     - 40,731
+     - 7,903
+     - 108
+   * - closing run (``base``)
+     - 30,988
+     - 4,058
+     - 96
+
+The run was stopped early in the third pass, so the route, the ECO
+stage, GDS, DRC, LVS and the sign-off of the present RTL were not reached.
+The global route (``5_1_grt.odb``) is the point to restart from. Cell
+padding in detailed placement (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``),
+which would give the M2 end-of-line rules room between abutting cells, has
+not been tried.

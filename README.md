@@ -21,8 +21,8 @@ function, logic equivalence, crossings, placement, grid, power and
 constraint checks pass, while setup, hold, the unfinished detailed route,
 DRC and LVS fail. The present RTL has been placed, given its clock tree
 and routed globally with no overflow by the committed flow
-(`runs/cts-4.rst`, `runs/route-2.rst`); its detailed route left 30,988
-markers after the first pass and has not converged, so no sign-off of it
+(`runs/cts-4.rst`, `runs/route-2.rst`); its detailed route left 4,058
+markers after the second pass and has not converged, so no sign-off of it
 exists. Every open item is listed in `signoff/pending`. The picture shows
 the cells of that global route by unit.
 
@@ -60,7 +60,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Static IR drop | at most 2% on each supply | 0.57% on VDD, 0.54% on VSS, 0.02% on VDDA and 0.46% on VSSA with the present grid on the route of `signoff-1` | `signoff` ir, `runs/ir-1` |
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/signoff-1` |
 | Scan | eight chains, full scan | eight chains of 1,861 and 1,862 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/signoff-1` |
-| Routing, DRC, LVS | clean | frozen RTL: **7,903** router violations after two passes, **424** shorts in LVS; present RTL: global route without overflow, **30,988** markers after the first detailed pass (open) | `signoff`, `runs/signoff-1`, `runs/route-2` |
+| Routing, DRC, LVS | clean | frozen RTL: **7,903** router violations after two passes, **424** shorts in LVS; present RTL: global route without overflow, 30,988 markers after the first detailed pass and **4,058** after the second (not converged) | `signoff`, `runs/signoff-1`, `runs/route-2` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` in CI, d96219c |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
@@ -138,9 +138,10 @@ mutant runs.
   measured on extracted parasitics.
 - Routing: the route of `signoff-1` was bounded to two router passes and
   left 7,903 violations, so DRC and LVS fail. With more of M2 to M4 held
-  back and a lower placement density, the first detailed pass of the
-  present RTL left 30,988 markers in 32 minutes, most of them end-of-line
-  keep-out on M2 (`runs/route-2.rst`); the route has not converged.
+  back and a lower placement density, the detailed route of the present
+  RTL left 30,988 markers after its first pass and 4,058 after its second
+  (96 minutes at 12 threads), most of them end-of-line keep-out on M2
+  (`runs/route-2.rst`); the route has not converged.
 - Wake-up: a sixth task woken in one cycle, five woken behind a task at its
   starvation bound, two starved tasks ahead of four woken, an older task
   woken in the next cycle, and a stale completion beside a valid one each
