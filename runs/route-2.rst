@@ -183,7 +183,8 @@ against 7,903 after two passes of route-1::
      - 4,058
      - 96
 
-The run was stopped early in the third pass, so the route, the ECO
+The third pass had worked through 80% of the die with 2,844 markers left
+when the run was stopped, so the route, the ECO
 stage, GDS, DRC, LVS and the sign-off of the present RTL were not reached.
 The global route (``5_1_grt.odb``) is the point to restart from. Cell
 padding in detailed placement (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``),
