@@ -706,7 +706,9 @@ latency of the whole tree (``runs/cts-2.rst``). The core is cut into
 columns of 42 um and into rows between the SRAM rows, so that the north port
 registers above the queue SRAMs form regions of their own. Hubs beside the
 clock mux each drive the first segment of three spines, and a spine has a
-repeater every 100 um on its way to its region's root. Hub and spine wires
+repeater every 140 um on its way to its region's root. The mux drives one
+trunk buffer beside the hubs, and the trunk drives the hubs, since the mux
+cell is too weak to drive every hub input at a sharp slew. Hub and spine wires
 are routed at twice the width and spacing. The tree builder makes only the
 region trees, from the ungated registers. Delay buffers in front of the
 early regions' roots then bring every region's mean arrival to the latest
@@ -724,9 +726,10 @@ own, and the ungated registers beside it up to three delay buffers in
 series, which put 60 to 100 ps on every region (``runs/cts-3.rst``).
 
 The insertion is budgeted as follows at the slow corner. A stage of a
-buffer and its wire takes 35 to 50 ps. The segments are sized so that the
-farthest region, the east column at up to 310 um from the hubs, stays
-inside the limit.
+buffer and its wire takes 25 to 60 ps. The segments are sized so that the
+farthest region, the east column at up to 335 um from the hubs, stays
+inside the limit. A leaf or builder buffer that a raised clock gate leaves
+with more than 30 loads is a ``BUFx24``.
 
 .. list-table::
    :header-rows: 1
@@ -736,11 +739,14 @@ inside the limit.
      - Budget (ps)
    * - Clock mux, beside ``CLKOUT``
      - 1
-     - 45
-   * - Hub, ``BUFx24``, and the first 100 um of spine
+     - 25
+   * - Trunk buffer, ``BUFx24``
      - 1
-     - 45
-   * - Spine repeaters, ``BUFx16f``, every 100 um up to 310 um
+     - 40
+   * - Hub, ``BUFx24``, and the first 140 um of spine
+     - 1
+     - 50
+   * - Spine repeaters, ``BUFx16f``, every 140 um up to 335 um
      - 2
      - 90
    * - Region root and the builder's root
@@ -751,12 +757,15 @@ inside the limit.
      - 80
    * - Total
      -
-     - 320
+     - 345
 
-This leaves 30 ps of the 350 ps limit for the extracted wires and the
-region balancing. The clock wire estimate during the tree is the M5 layer's
-resistance (19.3 ohm/um), while the spines are routed on M5 to M7 at twice
-the width, so the estimate is pessimistic for them. In shift mode the
+This leaves 5 ps of the 350 ps limit for the extracted wires and the
+region balancing, so the balancing target is the latest region as built
+and delay buffers are only added below it. While the tree is built, clock
+wires are estimated with the M7 layer's resistance and capacitance
+(``CLOCK_WIRE_LAYER``). That suits the spines, which are routed on M5 to M7
+at twice the width, and is optimistic for the region trees on M4 and M5.
+In shift mode the
 register and reference domain trees are far shorter than the core tree, so
 delay on their muxes' ``scan_clk`` inputs lines them up with it, to keep
 hold between the domains. While the tree is built, ``core_clk`` is defined

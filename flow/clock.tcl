@@ -213,6 +213,14 @@ if {![info exists ::sram_clock_pins]} {
   $net setSigType CLOCK
   $mux_out connect $net
   set ::clock_cells {}
+
+  # The mux (AO22x2) drives one trunk buffer rather than every hub. On all
+  # eight hubs it took 63 ps at 110 ps of slew, and the hubs 60 ps behind it.
+  if {$::env(CLOCK_TRUNK_CELL) != ""} {
+    set trunk [clock_buffer clock_trunk $::env(CLOCK_TRUNK_CELL) $net $hub_x $hub_y]
+    set net [clock_net $trunk clock_trunk_out]
+    lappend ::clock_cells $trunk
+  }
   set hub_count [expr {int(ceil(double([llength $::clock_regions]) / $::env(CLOCK_HUB_FANOUT)))}]
   set hub_nets {}
   for {set k 0} {$k < $hub_count} {incr k} {
@@ -466,6 +474,27 @@ foreach {inst_name loads} $::gated_registers {
   }
 }
 utl::info FLW 957 "[expr {[llength $::gated_registers] / 2}] clock gates back on their registers, raised by $raised tree levels in all"
+
+# A raised gate shares its new net with the leaf buffers there, and a BUFx12
+# left with 38 to 69 loads took 77 to 119 ps, which made the gated regions
+# among the latest. Such drivers become CLOCK_CROWDED_CELL.
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_tree_buffer $inst]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $::env(CLOCK_CROWDED_LOADS)} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_CROWDED_CELL)]
+    incr strengthened
+  }
+}
+utl::info FLW 959 "$strengthened tree buffers with more than $::env(CLOCK_CROWDED_LOADS) loads made $::env(CLOCK_CROWDED_CELL)"
 global_connect
 
 # The region trees differ in depth (clock gates) and their spines in length,
@@ -485,7 +514,10 @@ foreach root $::clock_regions {
   dict set region_registers [$root getName] [clock_tree_registers [[$root findITerm Y] getNet]]
 }
 # The target is the latest region as built. Each pass adds whole delay
-# buffers short of it, at the delay per buffer seen in the pass before.
+# buffers short of it, at the delay per buffer that the region gained in the
+# pass before. The first buffer in front of a root takes about 30 ps against
+# 20 ps for the next ones, and counted at the average it put regions up to
+# 10 ps above the target, so counts are rounded down.
 set delay_cell $::env(CLOCK_DELAY_CELL)
 estimate_parasitics -placement
 set means [dict create]
@@ -497,10 +529,15 @@ dict for {name mean} $means {
   utl::info FLW 953 [format "%s: %d registers, mean arrival %.1f ps" $name [llength [dict get $region_registers $name]] $mean]
 }
 set delay_step 25.0
+set region_steps [dict create]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set added [dict create]
   dict for {name mean} $means {
-    set count [expr {int(($target - $mean) / $delay_step + 0.3)}]
+    set step 30.0
+    if {[dict exists $region_steps $name]} {
+      set step [dict get $region_steps $name]
+    }
+    set count [expr {int(($target - $mean) / $step + 0.1)}]
     if {$mean < 0 || $count < 1} {
       continue
     }
@@ -522,11 +559,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set buffers 0
   dict for {name count} $added {
     set mean [mean_arrival [dict get $region_registers $name] core_clk]
-    set gained [expr {$gained + $mean - [dict get $means $name]}]
+    set gain [expr {$mean - [dict get $means $name]}]
+    set gained [expr {$gained + $gain}]
     incr buffers $count
     dict set means $name $mean
+    dict set region_steps $name [expr {max(5.0, $gain / $count)}]
   }
   set delay_step [expr {max(5.0, $gained / $buffers)}]
+}
+estimate_parasitics -placement
+dict for {name registers} $region_registers {
+  utl::info FLW 955 [format "%s: mean arrival %.1f ps after balancing" $name [mean_arrival $registers core_clk]]
 }
 
 # In shift mode scan_clk reaches the core, register and reference trees

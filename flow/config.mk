@@ -113,8 +113,14 @@ export CLOCK_REGION_UM ?= 42
 export CLOCK_REGION_CELL ?= BUFx12f_ASAP7_75t_L
 export CLOCK_HUB_CELL ?= BUFx24_ASAP7_75t_L
 export CLOCK_HUB_FANOUT ?= 3
+export CLOCK_TRUNK_CELL ?= BUFx24_ASAP7_75t_L
 export CLOCK_SPINE_CELL ?= BUFx16f_ASAP7_75t_L
-export CLOCK_SPINE_STEP_UM ?= 100
+# Segments of up to 140 um give the east spines (300 to 335 um) two
+# repeaters, where 100 um gave them three at 36 ps each.
+export CLOCK_SPINE_STEP_UM ?= 140
+# tree buffers left with more loads than this by the raised clock gates
+export CLOCK_CROWDED_LOADS ?= 30
+export CLOCK_CROWDED_CELL ?= BUFx24_ASAP7_75t_L
 # layer whose resistance and capacitance the tree, its balancing and the
 # clock check give clock wires before routing
 export CLOCK_WIRE_LAYER ?= M7
