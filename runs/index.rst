@@ -149,6 +149,16 @@ what the routed design will show.
      - not run
      - 84,417 at synthesis, 87,791 placed
      - 19,618 at synthesis
+   * - `cts-5 <cts-5.rst>`_
+     - d96219c, variant ``clk1`` on the closing run's placement
+     - clock tree and setup repair (insertion 342.7 ps on the estimate)
+     - -115.9
+     - -119.8
+     - -103.4 before hold repair
+     - not run
+     - not run
+     - not read
+     - not read
    * - `route-2 <route-2.rst>`_
      - d96219c, closing run ``base``
      - global route, two detailed passes
