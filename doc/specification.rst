@@ -709,7 +709,8 @@ clock mux each drive the first segment of three spines, and a spine has a
 repeater every 140 um on its way to its region's root. The mux drives one
 trunk buffer beside the hubs, and the trunk drives the hubs, since the mux
 cell is too weak to drive every hub input at a sharp slew. Hub and spine wires
-are routed at twice the width and spacing. The tree builder makes only the
+are routed at minimum width and twice the spacing, since M4 to M7 allow
+only the widths of their width tables. The tree builder makes only the
 region trees, from the ungated registers. Delay buffers in front of the
 early regions' roots then bring every region's mean arrival to the latest
 one's.
@@ -763,8 +764,10 @@ This leaves 5 ps of the 350 ps limit for the extracted wires and the
 region balancing, so the balancing target is the latest region as built
 and delay buffers are only added below it. While the tree is built, clock
 wires are estimated with the M7 layer's resistance and capacitance
-(``CLOCK_WIRE_LAYER``). That suits the spines, which are routed on M5 to M7
-at twice the width, and is optimistic for the region trees on M4 and M5.
+(``CLOCK_WIRE_LAYER``). That suits the long spines, which the global
+router takes to M5 to M7, and is optimistic for the region trees on M4 and
+M5. On the global route the hub nets read about twice their estimated
+capacitance (``runs/route-3.rst``).
 In shift mode the
 register and reference domain trees are far shorter than the core tree, so
 delay on their muxes' ``scan_clk`` inputs lines them up with it, to keep

@@ -286,8 +286,11 @@ if {![info exists ::sram_clock_pins]} {
   }
   utl::info FLW 948 "$repeaters spine repeaters of $::env(CLOCK_SPINE_CELL) every $::env(CLOCK_SPINE_STEP_UM) um"
 
-  # hub and spine wires at twice the width and spacing
-  create_ndr -name clock_spine -spacing {M4:M7 *2} -width {M4:M7 *2}
+  # Hub and spine wires at twice the spacing. M4 to M7 allow only the widths
+  # of their width tables (0.024 or 0.12 um on M4 and M5), and at twice the
+  # minimum width the router left rect-only markers at every jog of these
+  # nets for ten passes (runs/route-3).
+  create_ndr -name clock_spine -spacing {M4:M7 *2}
   set spine_nets {}
   foreach buffer $::clock_cells {
     if {![string match clock_region_* [$buffer getName]]} {
