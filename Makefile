@@ -25,7 +25,7 @@ ORFS_VARS += PLL_LEF=$(abspath $(PLL_VIEWS)/clock_pll.lef) PLL_LIB=$(abspath $(P
 endif
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
-.PHONY: cts cts-repair grt route eco regrid final gds clock-check layout-checks netlist scan-shift stage-checks-bad
+.PHONY: cts cts-repair grt route eco regrid final gds clock-check tree-clock-check layout-checks netlist scan-shift stage-checks-bad
 .PHONY: synth floorplan place ci-flow ci-stage floorplan-check floorplan-check-bad flow-checks-bad clean \
   ci bench signoff-function early cases model xcheck xcheck-bad xcheck-netlist checks-fail-on-bad-input
 
@@ -76,6 +76,13 @@ gds:
 
 clock-check:
 	$(ORFS) do-check-clock
+
+# the clock check on a global route of the tree stage's database, whose
+# clock wires lie on the layers that the router gives them
+TREE_SPEF := $(abspath $(BUILD_DIR)/objects/asap7/tsu/$(FLOW_VARIANT))/4_cts_grt.spef
+tree-clock-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/tree_grt.tcl RUN_LOG_NAME_STEM=4_3_tree_grt TREE_SPEF=$(TREE_SPEF)
+	$(ORFS) do-check-clock CLOCK_CHECK_ODB=4_cts.odb CLOCK_CHECK_SPEF=$(TREE_SPEF:.spef=_slow.spef)
 
 layout-checks:
 	$(ORFS) do-layout-checks

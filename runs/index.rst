@@ -169,6 +169,16 @@ what the routed design will show.
      - 4,058 router markers
      - 92,731 at global route
      - not read
+   * - `route-3 <route-3.rst>`_
+     - d96219c, closing run ``base``
+     - eleven detailed passes, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 100 router markers, all on clock spine nets
+     - not read
+     - not read
    * - `synth-timing-1 <synth-timing-1.rst>`_
      - d96219c, variants ``sy1`` to ``sy6``
      - placement

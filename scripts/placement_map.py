@@ -7,7 +7,7 @@ import klayout.lay as lay
 COLOURS = {
     "macro": 0x404040, "u_depcheck": 0xd62728, "u_dispatcher": 0x1f77b4, "u_intake": 0x2ca02c,
     "u_retire": 0xff7f0e, "u_allocator": 0x9467bd, "u_pe_table": 0x8c564b, "u_directory": 0xe377c2,
-    "u_core_regs": 0x17becf, "u_regport": 0xbcbd22, "logic": 0xc8c8c8,
+    "u_core_regs": 0x17becf, "u_regport": 0xbcbd22, "logic": 0xc8c8c8, "marker": 0x000000,
 }
 
 parser = argparse.ArgumentParser()
@@ -44,7 +44,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 # logic first, so that registers and macros are drawn over it
-order = ["logic"] + [name for name in COLOURS if name not in ("logic", "macro")] + ["macro"]
+order = ["logic"] + [name for name in COLOURS if name not in ("logic", "macro", "marker")] + ["macro", "marker"]
 for name in order:
     if name not in layers:
         continue

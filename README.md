@@ -11,7 +11,7 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![cells of the global route of run route-2, coloured by unit](runs/route-2.png)
+![cells of the global route of the closing run by unit, with the last router markers, run route-3](runs/route-3.png)
 
 **The design is not signed off.** The RTL is complete at full size, passes
 its testbench, coverage and mutant checks, and was frozen at b3029c2 with
@@ -21,10 +21,13 @@ function, logic equivalence, crossings, placement, grid, power and
 constraint checks pass, while setup, hold, the unfinished detailed route,
 DRC and LVS fail. The present RTL has been placed, given its clock tree
 and routed globally with no overflow by the committed flow
-(`runs/cts-4.rst`, `runs/route-2.rst`); its detailed route left 4,058
-markers after the second pass and has not converged, so no sign-off of it
-exists. Every open item is listed in `signoff/pending`. The picture shows
-the cells of that global route by unit.
+(`runs/cts-4.rst`, `runs/route-2.rst`). Its detailed route fell to 100
+markers in eleven passes, all of them on the clock spine nets, whose rule
+of twice the minimum width the technology's width tables do not allow, and
+was stopped (`runs/route-3.rst`); the rule is now twice the spacing at the
+minimum width. No sign-off of the present RTL exists. Every open item is
+listed in `signoff/pending`. The picture shows the cells of that global
+route by unit and the markers left after the eleventh pass.
 
 ## RTL freeze
 
@@ -54,13 +57,13 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 4.9% in the final layout | `scripts/check_vt.py`, `runs/signoff-1` |
-| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the closing run's tree gives **376.1 ps** at SS and 234.7 ps at FF on the placement estimate; the tree of the present flow gives 342.7 ps at SS and 223.1 ps at FF on the same estimate (not yet routed) | `scripts/check_clock.tcl`, `runs/signoff-1`, `runs/cts-4`, `runs/cts-5` |
+| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the closing run's tree gives **376.1 ps** at SS and 234.7 ps at FF on the placement estimate; the tree of the present flow gives 342.7 ps at SS and 223.1 ps at FF on the same estimate; on a global route the two trees read **416.2** and **390.5 ps** at SS | `scripts/check_clock.tcl`, `make tree-clock-check`, `runs/signoff-1`, `runs/cts-4`, `runs/cts-5`, `runs/route-3` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 34.2 ps at SS | `signoff` clocks, `runs/signoff-1` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
 | Static IR drop | at most 2% on each supply | 0.57% on VDD, 0.54% on VSS, 0.02% on VDDA and 0.46% on VSSA with the present grid on the route of `signoff-1` | `signoff` ir, `runs/ir-1` |
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/signoff-1` |
 | Scan | eight chains, full scan | eight chains of 1,861 and 1,862 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/signoff-1` |
-| Routing, DRC, LVS | clean | frozen RTL: **7,903** router violations after two passes, **424** shorts in LVS; present RTL: global route without overflow, 30,988 markers after the first detailed pass and **4,058** after the second (not converged) | `signoff`, `runs/signoff-1`, `runs/route-2` |
+| Routing, DRC, LVS | clean | frozen RTL: **7,903** router violations after two passes, **424** shorts in LVS; present RTL: global route without overflow, 30,988 markers after the first detailed pass, 272 after the fourth and **100** after the eleventh, all on the clock spine nets, whose wide-wire rule broke the width tables (rule changed, not yet routed) | `signoff`, `runs/signoff-1`, `runs/route-2`, `runs/route-3` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` in CI, d96219c |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
@@ -93,6 +96,7 @@ mutant runs.
 | `make cts-repair` | timing repair against the built tree alone, on the tree stage's database |
 | `make eco` | repair on extracted parasitics of the routed database, with incremental routing (`flow/eco.tcl`) |
 | `make regrid` | the present power grid rebuilt on a later stage's database (`REGRID_ODB`, `REGRID_SDC`) |
+| `make tree-clock-check` | the clock check on a global route of the tree stage's database (`scripts/tree_grt.tcl`) |
 | `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (about five hours; `runs/signoff-1.rst` ran its stages one by one on variant `p1`) |
 | `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF, SDC and the PLL's views as delivered, each checked against the layout (`doc/integration.rst`) |
 | `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
