@@ -129,10 +129,40 @@ measured, since no route of the present RTL has been extracted. The north
 spread on the global route (61.5 and 57.6 ps) is over sign-off's band of
 50.9 ps for either tree.
 
+The restarted closing run
+-------------------------
+
+``make signoff`` was started again from a clean checkout at d72fc26, with
+the tree of ``runs/cts-5.rst`` and the spacing-only rule (``base`` of a
+new build folder). Its placement gave -80.0 ps and -43.8 ns with 87,805
+cells. After the tree and its repair, setup read -100.4 ps and hold
+-82.5 ps, where hold repair stopped at its bound of 4% of the cells
+(``RSZ-0060``). On the placement estimate the insertion was 341.8 ps at SS
+(``PASS``), with north and east spreads of 42.2 and 39.7 ps.
+
+``make tree-clock-check`` on the same tree (``4_1_cts.odb``) read::
+
+  FAIL insertion/slow: 794 port registers, latest 448.9 ps at u_dispatcher.g_link[1].u_fifo.head_key_n[4]$_DFFE_PP_/CLK (at most 350)
+  note spread/north/slow: 237 registers from 327.8 to 447.1 ps, spread 119.4 ps
+  PASS insertion/fast: 794 port registers, latest 315.9 ps at u_dispatcher.g_link[1].u_fifo.store_valid[0]$_SDFFE_PP0P_/CLK (at most 350)
+
+On the same capture path the hub and the two spine stages took 94.9, 62.8
+and 42.6 ps, against 70.2, 43.5 and 32.3 ps with the rule of twice the
+width, so at the minimum width the spine wires cost about 54 ps more on
+the global route. The legal wide widths (0.12 um on M4 and M5, 0.16 um on
+M6 and M7, with twice the spacing) routed the ``gcd`` clock nets clean in
+four passes, but set on this tree's database they stopped the global
+router at once::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (406, 118) usage=65446 limit=3300
+
+so the flow keeps the spacing-only rule, and the spines need another
+answer (shorter segments at the minimum width, or the wide rule once the
+router accepts it). The run was ended by the end of the session in its
+global route stage.
+
 Not reached
 -----------
 
 Detailed route convergence, the ECO stage, the final stage, GDS and the
-sign-off run of the present RTL. The closing run starts again from a clean
-checkout at d72fc26 with the tree of ``runs/cts-5.rst`` and the spacing
-rule.
+sign-off run of the present RTL.

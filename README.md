@@ -57,7 +57,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 4.9% in the final layout | `scripts/check_vt.py`, `runs/signoff-1` |
-| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the closing run's tree gives **376.1 ps** at SS and 234.7 ps at FF on the placement estimate; the tree of the present flow gives 342.7 ps at SS and 223.1 ps at FF on the same estimate; on a global route the two trees read **416.2** and **390.5 ps** at SS | `scripts/check_clock.tcl`, `make tree-clock-check`, `runs/signoff-1`, `runs/cts-4`, `runs/cts-5`, `runs/route-3` |
+| Insertion, PLL output to port registers | at most 350 ps | **404.5 ps** at SS, 268.0 ps at FF on extracted parasitics of the route-1 tree (open); the closing run's tree gives **376.1 ps** at SS and 234.7 ps at FF on the placement estimate; the tree of the present flow gives 342.7 ps at SS and 223.1 ps at FF on the same estimate; on a global route the two trees read **416.2** and **390.5 ps** at SS, and the present flow's tree with its spacing-only spine rule **448.9 ps** | `scripts/check_clock.tcl`, `make tree-clock-check`, `runs/signoff-1`, `runs/cts-4`, `runs/cts-5`, `runs/route-3` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 34.2 ps at SS | `signoff` clocks, `runs/signoff-1` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
 | Static IR drop | at most 2% on each supply | 0.57% on VDD, 0.54% on VSS, 0.02% on VDDA and 0.46% on VSSA with the present grid on the route of `signoff-1` | `signoff` ir, `runs/ir-1` |
