@@ -124,6 +124,8 @@ export CLOCK_CROWDED_CELL ?= BUFx24_ASAP7_75t_L
 # layer whose resistance and capacitance the tree, its balancing and the
 # clock check give clock wires before routing
 export CLOCK_WIRE_LAYER ?= M7
+# layers of the trunk, hub and spine nets (flow/route.tcl)
+export CLOCK_UPPER_LAYERS ?= M6-M7
 # delay cell for region and shift-mode balancing after the tree
 export CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
@@ -156,6 +158,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repair rounds on the routed database (flow/eco.tcl)
 export ECO_ROUNDS ?= 2
+# detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)
+export ECO_ROUTE_RETRIES ?= 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 include $(FLOW_DIR)/steps.mk

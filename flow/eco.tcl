@@ -71,6 +71,42 @@ proc legalize_changed {before} {
   }
 }
 
+# The detailed router of an ECO can stop with DRT-1231 on a pin of a net that
+# repair did not touch, whose kept wires leave the pin no access point once
+# its neighbours have moved. That net's wires go too and the router runs
+# again, at most ECO_ROUTE_RETRIES times; any other error stops the stage.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+      return
+    }
+    if {$attempt >= $::env(ECO_ROUTE_RETRIES)} {
+      utl::error FLW 967 "eco: detailed routing failed after $attempt retries: $message"
+    }
+    if {[regexp {No access point for PIN/(\S+)\.} $message -> port]} {
+      set net [[$block findBTerm $port] getNet]
+    } elseif {[regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name term]} {
+      set inst [$block findInst $inst_name]
+      if {$inst == "NULL"} {
+        utl::error FLW 968 "eco: detailed routing stopped on an unknown instance: $message"
+      }
+      set net [[$inst findITerm $term] getNet]
+    } else {
+      utl::error FLW 969 "eco: detailed routing failed: $message"
+    }
+    if {$net == "NULL" || [$net getWire] == "NULL"} {
+      utl::error FLW 970 "eco: detailed routing stopped on a pin whose net has no wires to remove: $message"
+    }
+    utl::warn FLW 971 "eco: [$net getName] rerouted as well ($message)"
+    odb::dbWire_destroy [$net getWire]
+    foreach guide [dict get $::eco_guides [$net getName]] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
+
 # Repair on the extracted parasitics, with the nets that it changes
 # estimated and routed globally. The global router must hold a route of
 # every net first: without one, repair crashed in its pin swaps, and
@@ -113,6 +149,7 @@ utl::info FLW 960 "eco: [dict size $touched] nets rerouted"
 
 # The router takes the guides stored with each net, and global routing
 # stored new ones for every net, so the nets that keep their wires lose them.
+set ::eco_guides [dict create]
 if {[dict size $touched] > 0} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -123,10 +160,15 @@ if {[dict size $touched] > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     } elseif {[$net getWire] != "NULL"} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      }
+      dict set ::eco_guides [$net getName] $guides
       $net clearGuides
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  eco_detailed_route
 }
 
 filler_placement $::env(FILL_CELLS)
