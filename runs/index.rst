@@ -179,6 +179,16 @@ what the routed design will show.
      - 100 router markers, all on clock spine nets
      - not read
      - not read
+   * - `cts-6 <cts-6.rst>`_
+     - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
+     - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)
+     - -134.5 after repair at global route
+     - -117.0
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
    * - `synth-timing-1 <synth-timing-1.rst>`_
      - d96219c, variants ``sy1`` to ``sy6``
      - placement
