@@ -173,6 +173,23 @@ Setup at global route, both on the same tree:
      - -134.5
      - 2,574
 
+A trial that did not serve: hubs by direction
+---------------------------------------------
+
+The hubs took the spines in region order, so that one hub's three spines
+could leave in different directions. A trial gave each hub three spines
+in the order of the angle at which they leave the hubs (variant ``clk6``,
+the tree built again on the closing run's ``3_place.odb`` with
+``make cts FLOW_VARIANT=clk6 NUM_CORES=2 REPAIR_TIMING=none``, then
+``make tree-clock-check``, the change above included)::
+
+  placement estimate:  latest 350.1 ps (341.8 in region order), north spread 50.4, east 53.4 ps
+  global route:        latest 367.4 ps (358.0 in region order), north spread 57.2, east 56.6 ps
+
+Balancing rose to a target of 343.8 ps against 333.7 ps in region order,
+so the latest region came later, and both spreads left the band. The
+change was not kept.
+
 Open
 ----
 
@@ -181,6 +198,7 @@ Open
   closing run of ``runs/route-4.rst`` was routed before it.
 * The detailed router's handling of these guides (M6 and M7 over the
   SRAMs, via stacks at the buffers) has not been seen.
-* Next for the remaining 8 ps: one hub for each spine direction (the hub
-  net of ``clock_hub_0`` spans 204 um with three loads), and the leaf nets'
-  wires, which the M7 estimate of the tree builder does not see.
+* Next for the remaining 8 ps: the hub net of ``clock_hub_0`` (three
+  spines, 204 um across; hubs grouped by direction did not help, above),
+  for instance one hub for each of the latest regions' spines, and the leaf
+  nets' wires, which the M7 estimate of the tree builder does not see.
