@@ -764,10 +764,13 @@ This leaves 5 ps of the 350 ps limit for the extracted wires and the
 region balancing, so the balancing target is the latest region as built
 and delay buffers are only added below it. While the tree is built, clock
 wires are estimated with the M7 layer's resistance and capacitance
-(``CLOCK_WIRE_LAYER``). That suits the long spines, which the global
-router takes to M5 to M7, and is optimistic for the region trees on M4 and
-M5. On the global route the hub nets read about twice their estimated
-capacitance (``runs/route-3.rst``).
+(``CLOCK_WIRE_LAYER``). That suits the long spines, and is optimistic for
+the region trees on M4 and M5. The global router gives all clock nets one
+layer range and left the trunk, hub and spine nets on M4 and M5, where the
+hub nets took two to four times their estimated wire delay
+(``runs/route-3.rst``, ``runs/cts-6.rst``), so after each full global route
+these nets are routed again alone on M6 and M7 (``CLOCK_UPPER_LAYERS``,
+``flow/route.tcl``).
 In shift mode the
 register and reference domain trees are far shorter than the core tree, so
 delay on their muxes' ``scan_clk`` inputs lines them up with it, to keep

@@ -179,6 +179,16 @@ what the routed design will show.
      - 100 router markers, all on clock spine nets
      - not read
      - not read
+   * - `route-4 <route-4.rst>`_
+     - d96219c, closing run ``base`` (flow of d72fc26), finished as ``noeco``
+     - detailed route, GDS and sign-off with every group; ECO stopped
+     - -200.5
+     - -101.3
+     - -99.9 (SS), -107.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 93,355
+     - 13,439
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)
