@@ -92,7 +92,7 @@ repair (40 iterations) brought setup to -150.0 ps::
 Hold repair then found 10,221 endpoints with hold misses (the flow's
 constraints, both modes in one view) and took the worst from -133.7 ps to
 -82.8 ps and the total from -35.7 ns to -4.88 ns within about 3,400
-iterations; for the next 4,300 iterations (about 30 minutes) the total
+iterations; for the next 4,300 iterations (about 40 minutes) the total
 stayed at -4,880.043 ps and the worst at -82.8 ps
 (``u_allocator.pointer[102]``, a scan input), while cells were still
 added, to +2.8% of area::

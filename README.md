@@ -132,7 +132,7 @@ mutant runs.
   (`runs/synth-timing-1.rst`).
 - ECO: on the routed closing run, `flow/eco.tcl` took setup from -200.5 to
   -150.0 ps and hold from -133.7 to -82.8 ps (flow constraints), then its
-  hold repair added cells for 30 minutes without moving either figure and
+  hold repair added cells for 40 minutes without moving either figure and
   was stopped before its detailed route; the ECO's detailed route has not
   run on this block (`runs/route-4.rst`).
 - Clock: 391.8 ps on extracted parasitics of the closing run, 358.0 ps on
