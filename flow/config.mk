@@ -156,8 +156,12 @@ export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# repair rounds on the routed database (flow/eco.tcl)
-export ECO_ROUNDS ?= 2
+# repair rounds on the routed database (flow/eco.tcl). One round: on route-4
+# the first round's repair alone took 80 minutes before its detailed route.
+export ECO_ROUNDS ?= 1
+# hold repair passes in an ECO round; about 90 a minute on route-4, whose
+# hold total settled after about 3,400
+export ECO_HOLD_MAX_PASSES ?= 3000
 # detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)
 export ECO_ROUTE_RETRIES ?= 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

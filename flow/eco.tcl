@@ -122,10 +122,17 @@ read_spef $::env(ECO_SPEF)
 set before [placement_snapshot]
 remove_fillers
 repair_design -verbose
-if {[catch {repair_timing -setup -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS) -repair_tns $::env(TNS_END_PERCENT) \
-    -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+# Setup first, bounded in iterations; hold after it, bounded in passes, since
+# -max_iterations bounds setup repair alone: on route-4 hold repair gained
+# nothing after about 3,400 passes and went on adding cells for 4,300 more.
+if {[catch {repair_timing -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS) -repair_tns $::env(TNS_END_PERCENT) \
+    -setup_margin 0 -verbose} message]} {
+  utl::warn FLW 963 "setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -max_passes $::env(ECO_HOLD_MAX_PASSES) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
     -verbose} message]} {
-  utl::warn FLW 963 "timing repair stopped: $message"
+  utl::warn FLW 963 "hold repair stopped: $message"
 }
 global_route -start_incremental
 legalize_changed $before
