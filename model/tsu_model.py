@@ -673,7 +673,7 @@ def build_stall():
     return case
 
 
-def build_reset(name, seed):
+def build_reset(name, seed, clock_stop=False):
     case = Case(name, seed)
     for index in range(80):
         case.add(index % 4, case.random.randrange(4), in1=index % 3 == 0, duration=32, group=0)
@@ -685,13 +685,20 @@ def build_reset(name, seed):
         case.add(index % 4, case.random.randrange(4), in1=index % 2 == 0, duration=24, group=3)
     for index in range(60):
         case.add(index % 4, case.random.randrange(4), in1=index % 2 == 1, duration=32, group=4)
+
+    # two held producers and a task woken by each, completed on either side of the core clock stop
+    if clock_stop:
+        early = case.add(0, 0, duration=HELD, group=5)
+        late = case.add(1, 2, duration=HELD, group=5)
+        case.add(2, 1, in0=early.out, duration=16, group=6)
+        case.add(3, 3, in0=late.out, duration=16, group=6)
     return case
 
 
 def build_cases():
     return [build_workload(), build_loop(), build_backlog(), build_locality(), build_wakeup(),
             build_fence(), build_stall(), build_reset("core_reset", 8), build_reset("reg_reset", 9),
-            build_reset("ref_reset", 10)]
+            build_reset("ref_reset", 10, clock_stop=True)]
 
 
 def write_cases(folder):

@@ -1470,6 +1470,85 @@ module tsu_tb
     active = 1;
     start_core();
     after_reset_traffic();
+    ref_reset_clock_stop();
+  endtask
+
+  // The reference domain's logic takes its reset at the first ref_clk edge
+  // after the pin falls, so EN clears and the PLL stops the core clock at the
+  // second. A task woken six core cycles before that edge must still leave,
+  // and one woken three cycles before it must not.
+  task automatic ref_reset_clock_stop();
+    int early;
+    int late;
+    int early_woken;
+    int late_woken;
+    int base;
+    bit early_offered;
+    bit late_offered;
+    logic [31:0] data;
+
+    wait_drained();
+    early = group_first[5];
+    late = early + 1;
+    early_woken = group_first[6];
+    late_woken = early_woken + 1;
+    send_group(5);
+    wait_seen(early);
+    wait_seen(late);
+    send_group(6);
+    wait_cycles(40);
+
+    // pin low a quarter cycle after the core edge on ref_clk edge 0
+    @(posedge ref_clk);
+    #(core_period / 4.0);
+    base = cycle;
+    ref_rst_n = 0;
+
+    // completions taken at core edges 10 and 13, wake-up 5 cycles
+    repeat (9) @(posedge core_clk);
+    #(core_period / 4.0);
+    released[early] = 1;
+    repeat (3) @(posedge core_clk);
+    #(core_period / 4.0);
+    released[late] = 1;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    active = 0;
+    frozen = 1;
+    if (u_sb.done_cycle[early] != base + 9 || u_sb.done_cycle[late] != base + 12)
+      fail($sformatf("completions of tasks %0d and %0d seen in cycles %0d and %0d after the reference reset, expected 9 and 12",
+                     early, late, u_sb.done_cycle[early] - base, u_sb.done_cycle[late] - base));
+
+    early_offered = 0;
+    late_offered = 0;
+    repeat (40) begin
+      wait_cycles(1);
+      if (disp_valid[type_of(early_woken)] && int'(disp_data[112 * type_of(early_woken) + 17 +: 16]) == early_woken)
+        early_offered = 1;
+      if (disp_valid[type_of(late_woken)] && int'(disp_data[112 * type_of(late_woken) + 17 +: 16]) == late_woken) begin
+        if (!late_offered)
+          $display("task %0d offered in cycle %0d after the reference reset", late_woken, cycle - base);
+        late_offered = 1;
+      end
+    end
+    if (!early_offered)
+      fail($sformatf("task %0d, woken at core edge 10 after ref_rst_n fell, was not offered before the core clock stopped",
+                     early_woken));
+    if (late_offered)
+      fail($sformatf("task %0d, woken at core edge 13 after ref_rst_n fell, was offered: the core clock ran past the second ref_clk edge",
+                     late_woken));
+    ref_rst_n = 1;
+
+    u_reg.read(REG_PLL_CTRL, data);
+    if (data != PLL_RESET_VALUE)
+      fail($sformatf("PLL_CTRL reads %h after the second reference domain reset, expected %h", data, PLL_RESET_VALUE));
+    u_reg.write(REG_CONTROL, 0);
+    u_reg.write(REG_PLL_CTRL, PLL_RUN);
+    wait_lock();
+    wait_cycles(20);
+    frozen = 0;
+    active = 1;
+    start_core();
   endtask
 
   initial begin
