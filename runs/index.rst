@@ -189,6 +189,16 @@ what the routed design will show.
      - 0 router markers, 0 DRC, LVS clean
      - 93,355
      - 13,439
+   * - `route-5 <route-5.rst>`_
+     - d96219c, closing run ``base`` (flow of 1e824b7), finished without its ECO
+     - detailed route, GDS and sign-off with every group; ECO stopped in its detailed route
+     - -155.1
+     - -93.7
+     - -65.8 (SS), -70.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 93,353
+     - 13,439
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)

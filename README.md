@@ -11,26 +11,24 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![cells of the closing run's detailed route by unit, run route-4](runs/route-4.png)
+![cells of the final layout by unit, run route-5](runs/route-5.png)
 
 **The design is not signed off.** The RTL is complete at full size, passes
 its testbench, coverage and mutant checks, and was frozen at b3029c2 with
 one later change (below). The present RTL has been taken by the committed
 flow through placement, clock tree, global route and a detailed route
 without violations to GDS, and judged by `signoff` with every group
-(`runs/route-4.rst`): function, logic equivalence, crossings, placement,
-routing, DRC, LVS, power, IR drop and constraints pass; setup (-200.5 ps),
-hold (-107.9 ps), data slew at SS, clock pin slew at TT, the clock
-insertion (391.8 ps against 350) and the wake-up goal fail and are listed
-in `signoff/pending`, so the run ends SIGNOFF OPEN, not PASS. That layout was finished without repair after the
-global route: the ECO stage stalled in its hold repair and was stopped.
-The hand-off views build from that database and pass their 42 checks
-(`make handoff`), and `doc/integration.rst` carries its figures.
-Since that route, the flow routes the clock's trunk, hub and spine nets on
-M6 and M7, which takes the tree from 448.9 to 358.0 ps on a global route
-and setup at global route from -182.4 to -134.5 ps (`runs/cts-6.rst`); no
-detailed route of that flow has finished yet. The picture shows the cells
-of the routed closing run by unit.
+(`runs/route-5.rst`): function, logic equivalence, crossings, placement,
+routing, DRC, LVS, power, IR drop and constraints pass, and the clock
+insertion to the port registers meets its limit (346.7 ps against 350).
+Setup (-155.1 ps), hold (-70.1 ps), data slew, clock pin slew at TT and
+the wake-up goal fail and are listed in `signoff/pending`, so the run ends
+SIGNOFF OPEN, not PASS. That layout was finished without repair after the
+global route: its ECO stage was stopped in its detailed route, after a
+repair that on its estimate reached -110.2 ps of setup and -47.3 ps of
+hold. The hand-off views were last built and checked (42 checks) from
+the earlier route-4 database, whose figures `doc/integration.rst` still
+carries. The picture shows the cells of route-5 by unit.
 
 ## RTL freeze
 
@@ -55,19 +53,19 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
 | Wake-up, completion to dispatch | at most 9 cycles | 5 for one task, 9 for five woken at once of any types and for R17; **10** for a sixth woken task and four other listed cases (open) | bench `+test=wakeup`, d96219c, `runs/wakeup-e4.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
-| Setup at SS, 0.63 V, 100 C | no negative slack | **-200.5 ps** at sign-off of the routed closing run (2,264 endpoints, no repair after global route), +27.4 ps at TT; -182.4 ps at its global route after repair, -134.5 ps with the clock's long nets on M6-M7; -80.0 ps placed with ideal clocks (bound -51 ps) | `runs/route-4`, `runs/cts-6`, `runs/synth-timing-1` |
-| Hold at SS and FF | no negative slack | **-99.9 ps** at SS and **-107.9 ps** at FF at sign-off of the routed closing run, in both modes, on scan inputs inside `u_depcheck` (2,170 endpoints at FF); -82.5 ps after the tree and its 4% of hold buffers | `runs/route-4`, `runs/route-3` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | **-155.1 ps** at sign-off of route-5 (2,341 endpoints, no repair after global route), +18.2 ps at TT; -110.2 ps on the estimate of its stopped ECO repair; -200.5 ps on route-4 with the clock's long nets on M4-M5; -80.0 ps placed with ideal clocks (bound -51 ps) | `runs/route-5`, `runs/route-4`, `runs/synth-timing-1` |
+| Hold at SS and FF | no negative slack | **-65.8 ps** at SS and **-70.1 ps** at FF at sign-off of route-5, in both modes, on scan inputs inside `u_depcheck` (1,375 endpoints at FF); -47.3 ps on the estimate of the stopped ECO repair | `runs/route-5` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
-| SLVT share | at most 35% of cells | 7.9% in the final layout | `scripts/check_vt.py`, `runs/route-4` |
-| Insertion, PLL output to port registers | at most 350 ps | **391.8 ps** at SS, 272.0 ps at FF on extracted parasitics of the routed closing run, whose trunk, hub and spine nets lie on M4 and M5; that tree reads 341.8 ps on the placement estimate, 448.9 ps on its global route, and **358.0 ps** on a global route with those nets on M6-M7 (the present flow, not yet routed in detail) | `scripts/check_clock.tcl`, `make tree-clock-check`, `runs/route-4`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
-| Port registers on one edge | sign-off's band, 50.9 ps | 41.6 ps at SS, 37.9 ps at FF | `signoff` clocks, `runs/route-4` |
+| SLVT share | at most 35% of cells | 8.3% in the final layout | `scripts/check_vt.py`, `runs/route-5` |
+| Insertion, PLL output to port registers | at most 350 ps | 346.7 ps at SS, 229.9 ps at FF on extracted parasitics of route-5, with the trunk, hub and spine nets on M6-M7; 391.8 ps on route-4 with them on M4-M5 | `scripts/check_clock.tcl`, `runs/route-5`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
+| Port registers on one edge | sign-off's band, 50.9 ps | 24.9 ps | `signoff` clocks, `runs/route-5` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
-| Static IR drop | at most 2% on each supply | 1.17% on VDD, 1.16% on VSS, 0.016% on VDDA and 0.454% on VSSA at 88.0 mW | `signoff` ir, `runs/route-4` |
-| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/route-4` |
-| Scan | eight chains, full scan | eight chains of 1,864 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/route-4` |
-| Routing, DRC, LVS | clean | 0 router violations after five passes (1 h 53 min at 12 threads), 0 DRC violations on sign-off's 89 windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-4` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` in CI, d96219c |
+| Static IR drop | at most 2% on each supply | 1.17% (8.16 mV) on the worst supply at 88.0 mW | `signoff` ir, `runs/route-5` |
+| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/route-5` |
+| Scan | eight chains, full scan | eight chains of 1,864 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/route-5` |
+| Routing, DRC, LVS | clean | 0 router violations after six passes (2 h 29 min at 12 threads), 0 DRC violations on sign-off's windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-5` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; survivors 7, 19, 90 and 93 have no port effect that a test was found to show | `signoff --only mutants` in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
 
@@ -100,7 +98,7 @@ mutant runs.
 | `make eco` | repair on extracted parasitics of the routed database, with incremental routing (`flow/eco.tcl`) |
 | `make regrid` | the present power grid rebuilt on a later stage's database (`REGRID_ODB`, `REGRID_SDC`) |
 | `make tree-clock-check` | the clock check on a global route of the tree stage's database (`scripts/tree_grt.tcl`) |
-| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (about six hours at 12 threads, of which the detailed route takes about two; `runs/route-4.rst` ran it from a clean clone across two sessions and finished it without the ECO stage) |
+| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml`, the layout checks and the scan shift (about six hours at 12 threads, of which the detailed route takes about two; `runs/route-5.rst` ran it from a clean clone to its ECO stage, which was stopped, and finished it without that stage) |
 | `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF, SDC and the PLL's views as delivered, each checked against the layout (`doc/integration.rst`) |
 | `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
 | `make bench` | the testbench through `signoff` |
@@ -123,22 +121,19 @@ mutant runs.
 
 ## Open items
 
-- Timing: the routed closing run misses setup by 200.5 ps at SS (the
-  dependency matrix's ready logic, 2,264 endpoints) and hold by 99.9 to
-  107.9 ps on scan inputs inside `u_depcheck` (`runs/route-4.rst`). It was
-  finished without repair after its global route. The flow's clock change
-  since then gains 48 ps of setup at global route (`runs/cts-6.rst`); no
-  synthesis variant reaches the placement bound of -51 ps
-  (`runs/synth-timing-1.rst`).
-- ECO: on the routed closing run, `flow/eco.tcl` took setup from -200.5 to
-  -150.0 ps and hold from -133.7 to -82.8 ps (flow constraints), then its
-  hold repair added cells for 40 minutes without moving either figure and
-  was stopped before its detailed route; the ECO's detailed route has not
-  run on this block (`runs/route-4.rst`).
-- Clock: 391.8 ps on extracted parasitics of the closing run, 358.0 ps on
-  a global route of the present flow; the rest is the widest hub net and
-  the leaf wires (`runs/cts-6.rst`). Clock pin slew reaches 105.5 ps at TT
-  against 60 ps at 741 register clock pins.
+- Timing: route-5 misses setup by 155.1 ps at SS (the dependency
+  matrix's wake-up logic, 2,341 endpoints) and hold by 65.8 to 70.1 ps on
+  scan inputs inside `u_depcheck` (`runs/route-5.rst`). It was finished
+  without repair after its global route. No synthesis variant reaches the
+  placement bound of -51 ps (`runs/synth-timing-1.rst`).
+- ECO: on route-5, `flow/eco.tcl` took setup from -155.1 to -110.2 ps and
+  hold from -93.4 to -47.3 ps on its estimate; its hold repair settled
+  within 2,000 iterations but ran about 75 minutes to its pass bound, and
+  the stage was stopped in its detailed route. The ECO's detailed route
+  has not run on this block, and the release run waits for it.
+- Clock: insertion meets its limit (346.7 ps at SS, `runs/route-5.rst`).
+  Clock pin slew reaches 105.9 ps at TT against 60 ps at 744 register
+  clock pins, with no attempt at its cause yet.
 - Wake-up: a sixth task woken in one cycle, five woken behind a task at its
   starvation bound, two starved tasks ahead of four woken, an older task
   woken in the next cycle, and a stale completion beside a valid one each
