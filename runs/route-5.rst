@@ -251,6 +251,22 @@ Sign-off (1.6d, every group, 25 minutes)::
 Cells of the final database by unit (``scripts/placement_map.tcl`` and
 ``scripts/placement_map.py``).
 
+Hand-off views
+--------------
+
+``make handoff`` (``HANDOFF_POWER_REPORT=build/signoff/full/report.json``)
+wrote the views of the final database and checked them against it::
+
+  PASS gds_macros: clock_pll x1, fakeram7_256x34 x4, fakeram_256x64 x8, fakeregfile_64x64 x3 referenced by their LEF names, with no layout of their own
+  PASS lef_supplies: VDD 312 bumps on M9, VSS 306 bumps on M9, VDDA 3 bumps on M9, VSSA 2 bumps on M9, the pll's supplies over the pll alone
+  PASS liberty_power/slow: 88.002 mW at the bench's workload (VDD 85.002 mW, VDDA 3.000 mW), as the sign-off run measured on this database
+  PASS corners: all 569 clock-to-output arcs faster in the fast model, at 0.56 to 0.62 of the slow delay
+  PASS spef_nets: 94215 of 94215 routed signal nets have parasitics
+  PASS pin_map: the pin map of doc/integration.rst matches tsu.lef
+  42 passed, 0 failed
+
+``make handoff-bad`` was not repeated on these views.
+
 What failed or went unchecked
 -----------------------------
 
@@ -265,6 +281,7 @@ What failed or went unchecked
   input ``u_allocator.pointer[102]``; the cause (clock skew between gated
   and ungated registers on a scan link) was not traced in this run.
 * The clock pin slew at TT has had no attempt at its cause.
-* The hand-off views were not built from this database.
+* ``doc/integration.rst`` still gives route-4's timing, insertion and
+  skew figures.
 * DRC judged sign-off's windows only; LVS traced metal and vias, with no
   device deck in the kit.

@@ -26,9 +26,9 @@ the wake-up goal fail and are listed in `signoff/pending`, so the run ends
 SIGNOFF OPEN, not PASS. That layout was finished without repair after the
 global route: its ECO stage was stopped in its detailed route, after a
 repair that on its estimate reached -110.2 ps of setup and -47.3 ps of
-hold. The hand-off views were last built and checked (42 checks) from
-the earlier route-4 database, whose figures `doc/integration.rst` still
-carries. The picture shows the cells of route-5 by unit.
+hold. The hand-off views build from that database and pass their 42
+checks (`make handoff`); `doc/integration.rst` still carries the figures
+of the earlier route-4. The picture shows the cells of route-5 by unit.
 
 ## RTL freeze
 
@@ -139,4 +139,11 @@ mutant runs.
   woken in the next cycle, and a stale completion beside a valid one each
   send the last task in cycle 10 (`doc/design_review.rst`, R13 and R28 to
   R30).
+- Mutants: four survivors have no test. 7 (free-mask write data) and 93
+  (intake `stage_load`) change only data that is never read before it is
+  written again; 19 (free-mask read clock) shows only when the macro's read
+  register starts at other than all ones, which the bench cannot set; 90
+  (`pe_enable` reload) moves the new enable mask about two core cycles
+  earlier, and the specification gives no latency from a `PE_ENABLE` write
+  to the mask taking effect.
 - Every other open item is a row of `signoff/pending`.
