@@ -201,7 +201,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
 	exit $$status
 
 bench:

@@ -159,9 +159,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repair rounds on the routed database (flow/eco.tcl). One round: on route-4
 # the first round's repair alone took 80 minutes before its detailed route.
 export ECO_ROUNDS ?= 1
-# hold repair passes in an ECO round; about 90 a minute on route-4, whose
-# hold total settled after about 3,400
-export ECO_HOLD_MAX_PASSES ?= 3000
+# hold repair passes in an ECO round. On route-5 a bound of 3,000 passes let
+# about 8,800 iterations run (75 minutes); its hold total settled within the
+# first 2,000 iterations, about 700 passes.
+export ECO_HOLD_MAX_PASSES ?= 700
 # detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)
 export ECO_ROUTE_RETRIES ?= 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

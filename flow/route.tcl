@@ -55,6 +55,8 @@ proc route_clock_upper_nets {} {
   if {[llength $nets] == 0} {
     return
   }
+  # a new flow variant has no objects folder yet
+  file mkdir $::env(OBJECTS_DIR)
   set prefix $::env(OBJECTS_DIR)/grt_clock
   write_global_route_segments $prefix.all.segs
   set_routing_layers -signal M2-M7 -clock $::env(CLOCK_UPPER_LAYERS)
