@@ -569,6 +569,14 @@ or in a link FIFO. A task that such a PE is running completes normally. While
 ``CORE_READY`` is 0 the write is acknowledged at once, and the core fetches
 the mask when it leaves reset.
 
+While ``CORE_READY`` is 1 the core applies the new mask at the third rising
+edge of ``core_clk`` after the ``reg_clk`` edge that follows the first one to
+see ``reg_req`` at 1, or at the fourth when the first of them comes too close
+to that edge for the synchronizer. On an empty link, a PE that the write
+disables is sent no task whose ``disp_valid`` rises after the edge that
+follows, and a task waiting only for a PE that the write enables has
+``disp_valid`` rise at the fifth edge after it.
+
 ``STALE_COMPLETIONS`` is a copy that the core sends to the register domain
 after each change, and once when a core reset ends, before ``CORE_READY``
 rises. It may lag the core by a few register cycles.

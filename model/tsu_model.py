@@ -25,6 +25,7 @@ WAW = 4
 
 HELD = 0
 FENCE_STEPS = 24
+ENABLE_STEPS = 10
 SWEEP_BURST = 6
 QUIET_GROUPS = range(8, 12)
 QUIET_GROUPS_END = 12
@@ -655,6 +656,11 @@ def build_fence():
     # woken task whose input sits on a fenced PE
     producer = case.add(1, 1, duration=HELD, group=2 * FENCE_STEPS + 1)
     case.add(1, 1, in0=producer.out, duration=16, group=2 * FENCE_STEPS + 2)
+
+    # FFT tasks that wait while the one enabled FFT engine runs a held task
+    case.add(2, 1, duration=HELD, group=2 * FENCE_STEPS + 3)
+    for step in range(ENABLE_STEPS):
+        case.add(step % 4, 1, duration=16, group=2 * FENCE_STEPS + 4)
     return case
 
 

@@ -6,6 +6,11 @@ module tsu_tb
 
   localparam real WATCHDOG_NS = 150000.0;
 
+  // PE_ENABLE timing, in core cycles from the register edge after the one that takes the write
+  localparam int MASK_APPLIED = 3;
+  localparam int FENCE_LAST = MASK_APPLIED + 1;
+  localparam int ENABLE_FIRST = MASK_APPLIED + 5;
+
   // clocks and resets
   logic ref_clk;
   logic reg_clk;
@@ -340,6 +345,13 @@ module tsu_tb
     armed = 1;
     active = 1;
     start_core();
+  endtask
+
+  // core cycle of the register edge after the one that first sees the next request
+  task automatic request_edge(output int edge_cycle);
+    @(posedge reg_clk iff reg_req);
+    @(posedge reg_clk);
+    edge_cycle = cycle;
   endtask
 
   task automatic check_stale();
@@ -1194,15 +1206,18 @@ module tsu_tb
     int pe;
     int steps;
     int sent;
+    int taken;
+    int waiting;
+    int latency;
 
     // only PE 8 of the FFT engines is enabled
     mask = ~32'h0000_fe00;
     u_reg.write(REG_PE_ENABLE, mask);
 
-    // fence PE 8 while a woken FFT task passes the pipeline, one cycle later each
-    // step; the write starts on a register clock edge, so its landing in the
-    // core moves by less than a cycle between steps
-    steps = (int'(case_info[7]) - 3) / 2;
+    // fence PE 8 while a woken FFT task passes the pipeline, its producer
+    // released one cycle later each step after the register edge that takes
+    // the write
+    steps = (int'(case_info[7]) - 5) / 2;
     sent = 0;
     for (int step = 0; step < steps; step++) begin
       producer = group_first[2 * step];
@@ -1215,16 +1230,28 @@ module tsu_tb
       fork
         u_reg.write(REG_PE_ENABLE, mask & ~32'h0000_0100);
         begin
-          wait_cycles(10 + step);
+          @(posedge reg_clk iff reg_req);
+          wait_cycles(step);
           released[producer] = 1;
         end
+        request_edge(taken);
       join
       wait_cycles(20);
+
+      // one cycle more is allowed for a synchronizer that misses the first core edge
       if (u_sb.seen_cycle[woken] >= 0) begin
-        $display("fence step %0d: task %0d sent before the fence", step, woken);
+        $display("fence step %0d: task %0d sent before the fence, in cycle %0d of the write", step, woken,
+                 u_sb.seen_cycle[woken] - taken);
         sent++;
+        if (u_sb.seen_cycle[woken] - taken > FENCE_LAST + 1)
+          fail($sformatf("fence step %0d: task %0d went to the fenced PE 8 in cycle %0d of the write, the last allowed is %0d",
+                         step, woken, u_sb.seen_cycle[woken] - taken, FENCE_LAST + 1));
       end else begin
-        $display("fence step %0d: task %0d held back by the fence", step, woken);
+        latency = u_sb.done_cycle[producer] + int'(case_info[6]) - taken;
+        $display("fence step %0d: task %0d held back by the fence, woken for cycle %0d of the write", step, woken, latency);
+        if (latency <= FENCE_LAST)
+          fail($sformatf("fence step %0d: task %0d was held back, but was woken to leave in cycle %0d of the write, before the fence took effect",
+                         step, woken, latency));
       end
       u_reg.write(REG_PE_ENABLE, mask);
       wait_done(woken);
@@ -1269,6 +1296,36 @@ module tsu_tb
     if (u_sb.task_pe[woken] == pe || !u_sb.task_message[woken][109])
       fail($sformatf("task %0d went to PE %0d with in0_dma %b after PE %0d was fenced",
                      woken, u_sb.task_pe[woken], u_sb.task_message[woken][109], pe));
+
+    // a waiting FFT task leaves on PE 9 once a write enables it, while PE 8 runs a held task
+    mask = ~32'h0000_fe00;
+    u_reg.write(REG_PE_ENABLE, mask);
+    producer = group_first[2 * steps + 3];
+    send_group(2 * steps + 3);
+    wait_seen(producer);
+    if (u_sb.task_pe[producer] != 8)
+      fail($sformatf("task %0d went to PE %0d with only PE 8 enabled", producer, u_sb.task_pe[producer]));
+    for (int step = 0; step < group_size[2 * steps + 4]; step++) begin
+      waiting = group_first[2 * steps + 4] + step;
+      u_desc.push(waiting);
+      wait_cycles(30);
+      if (u_sb.seen_cycle[waiting] >= 0)
+        fail($sformatf("task %0d dispatched while the one enabled FFT engine runs a held task", waiting));
+      fork
+        u_reg.write(REG_PE_ENABLE, mask | 32'h0000_0200);
+        request_edge(taken);
+      join
+      wait_seen(waiting, 100);
+      latency = u_sb.seen_cycle[waiting] - taken;
+      $display("enable step %0d: task %0d sent to PE %0d in cycle %0d of the write", step, waiting,
+               u_sb.task_pe[waiting], latency);
+      if (u_sb.task_pe[waiting] != 9 || latency < ENABLE_FIRST || latency > ENABLE_FIRST + 1)
+        fail($sformatf("enable step %0d: task %0d went to PE %0d in cycle %0d of the write, expected PE 9 in cycle %0d or %0d",
+                       step, waiting, u_sb.task_pe[waiting], latency, ENABLE_FIRST, ENABLE_FIRST + 1));
+      wait_done(waiting);
+      u_reg.write(REG_PE_ENABLE, mask);
+    end
+    released[producer] = 1;
     u_reg.write(REG_PE_ENABLE, '1);
   endtask
 
