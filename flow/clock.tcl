@@ -84,6 +84,15 @@ if {![info exists ::sram_clock_pins]} {
       set count 1
     }
     set groups [cluster_sinks $sinks $count $gate_limit]
+
+    # Groups spread wider than CLOCK_GATE_SPAN_UM get more copies. The
+    # registers of one PE record sit beside their readers, up to 99 um apart
+    # under one gate, whose clock pins then saw 97 ps of slew at TT.
+    set span $::env(CLOCK_GATE_SPAN_UM)
+    while {$span > 0 && [max_group_span $groups] > $span && $count < [llength $sinks]} {
+      incr count
+      set groups [cluster_sinks $sinks $count $gate_limit]
+    }
     $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
     if {[llength $groups] < 2} {
       continue

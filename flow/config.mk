@@ -102,6 +102,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
   -macro_clustering_size 4 -macro_clustering_max_diameter 30
 # clock gates split into copies of at most this many registers each
 export CLOCK_GATE_FANOUT ?= 24
+# and no wider than this, half perimeter of their box in microns (0: no bound)
+export CLOCK_GATE_SPAN_UM ?= 0
 export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 # Tree levels that a gate is hung above its leaf. A gate with its group
 # takes about 100 ps at SS and a level 35 to 45 ps, but two levels hung the
@@ -163,6 +165,10 @@ export ECO_ROUNDS ?= 1
 # about 8,800 iterations run (75 minutes); its hold total settled within the
 # first 2,000 iterations, about 700 passes.
 export ECO_HOLD_MAX_PASSES ?= 700
+# hold buffers on scan inputs left by repair, and their delay at FF with a
+# light load
+export ECO_SCAN_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
+export ECO_SCAN_HOLD_STEP_PS ?= 34
 # detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)
 export ECO_ROUTE_RETRIES ?= 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -134,6 +134,36 @@ if {[catch {repair_timing -hold -max_passes $::env(ECO_HOLD_MAX_PASSES) \
     -verbose} message]} {
   utl::warn FLW 963 "hold repair stopped: $message"
 }
+# Hold left on scan inputs after repair. The chains cross between copies of
+# a clock gate whose arrivals differ by up to 90 ps at FF, and repair stopped
+# there on route-5 (RSZ-0064, -47.3 ps). Each SI pin that misses hold gets
+# hold buffers of its own, enough for its slack and the flow's margin, since
+# the pin's setup has nanoseconds to spare in both modes. Padding every SI
+# pin within the margin took 14,900 buffers on route-5's tree, against 1,160
+# for those that miss.
+unset_dont_use [get_lib_cells */$::env(ECO_SCAN_HOLD_CELL)]
+set hold_cell [lindex [get_lib_cells */$::env(ECO_SCAN_HOLD_CELL)] 0]
+set hold_step $::env(ECO_SCAN_HOLD_STEP_PS)
+set padded 0
+set added 0
+set paths [find_timing_paths -path_delay min -slack_max 0 \
+  -group_path_count 100000 -endpoint_path_count 1]
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  if {![string match */SI [get_full_name $pin]]} {
+    continue
+  }
+  set needed [expr {$::env(HOLD_SLACK_MARGIN) - [get_property $path slack]}]
+  set count [expr {int(ceil($needed / $hold_step))}]
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -buffer_name eco_scan_hold_${padded}_$k -net_name eco_scan_hold_${padded}_$k
+    incr added
+  }
+  incr padded
+}
+utl::info FLW 972 "eco: $added hold buffers on $padded scan inputs"
+
 global_route -start_incremental
 legalize_changed $before
 global_route -end_incremental

@@ -213,6 +213,24 @@ proc group_centre {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# largest half perimeter of the groups' pin boxes, in microns
+proc max_group_span {groups} {
+  set widest 0
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set widest [expr {max($widest, $span)}]
+  }
+  return [expr {$widest / 1000.0}]
+}
+
 # pins split into count groups by location (k-means, seeded along the longer
 # side of their box), none larger than limit
 proc cluster_sinks {iterms count limit} {
