@@ -209,6 +209,16 @@ what the routed design will show.
      - not run
      - not read
      - not read
+   * - `cts-7 <cts-7.rst>`_
+     - d96219c, variants ``ctsA`` to ``ctsF`` on the placement of route-6
+     - tree stage, and a global route of the tree for ``ctsF`` (TT clock pin slew 55.0 ps, insertion 356.5 ps)
+     - -119.9 after the tree's repair (``ctsF``)
+     - -89.7
+     - -68.4 (``ctsF``)
+     - not run
+     - not run
+     - not read
+     - not read
    * - `synth-timing-1 <synth-timing-1.rst>`_
      - d96219c, variants ``sy1`` to ``sy6``
      - placement
