@@ -169,10 +169,23 @@ legalize_changed $before
 global_route -end_incremental
 set after [placement_snapshot]
 
+# A threshold swap keeps the cell's layout and pins, so its nets keep their
+# wires. On route-6 the repair swapped 1,034 cells, and rerouting their nets
+# took the count to 34,911.
+proc threshold_swap_only {before after} {
+  if {[lrange $before 1 end] != [lrange $after 1 end]} {
+    return 0
+  }
+  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $before 0] {} old_footprint
+  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $after 0] {} new_footprint
+  return [expr {$old_footprint == $new_footprint}]
+}
+
 # wires of every net on a cell that is new, resized, moved or reconnected
 set touched [dict create]
 dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] == $state} {
+  if {[dict exists $before $name] && ([dict get $before $name] == $state ||
+      [threshold_swap_only [dict get $before $name] $state])} {
     continue
   }
   foreach iterm [[$block findInst $name] getITerms] {
