@@ -161,14 +161,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repair rounds on the routed database (flow/eco.tcl). One round: on route-4
 # the first round's repair alone took 80 minutes before its detailed route.
 export ECO_ROUNDS ?= 1
-# hold repair passes in an ECO round. On route-5 a bound of 3,000 passes let
-# about 8,800 iterations run (75 minutes); its hold total settled within the
-# first 2,000 iterations, about 700 passes.
-export ECO_HOLD_MAX_PASSES ?= 700
+# hold repair passes in an ECO round. Neither 3,000 (route-5) nor 700
+# (route-6) ended the repair: both ran about 8,800 iterations, and the hold
+# total settled within the first 2,000.
+export ECO_HOLD_MAX_PASSES ?= 150
 # hold buffers on scan inputs left by repair, and their delay at FF with a
-# light load
-export ECO_SCAN_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
-export ECO_SCAN_HOLD_STEP_PS ?= 34
+# light load. With HB4xp67, the platform's delay cell, the ECO's router
+# stalled near 500 markers on route-6, 209 of them M1 spacing.
+export ECO_SCAN_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+export ECO_SCAN_HOLD_STEP_PS ?= 12
 # detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)
 export ECO_ROUTE_RETRIES ?= 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -140,7 +140,7 @@ if {[catch {repair_timing -hold -max_passes $::env(ECO_HOLD_MAX_PASSES) \
 # hold buffers of its own, enough for its slack and the flow's margin, since
 # the pin's setup has nanoseconds to spare in both modes. Padding every SI
 # pin within the margin took 14,900 buffers on route-5's tree, against 1,160
-# for those that miss.
+# for those that miss. The cell may be one that the flow does not use.
 unset_dont_use [get_lib_cells */$::env(ECO_SCAN_HOLD_CELL)]
 set hold_cell [lindex [get_lib_cells */$::env(ECO_SCAN_HOLD_CELL)] 0]
 set hold_step $::env(ECO_SCAN_HOLD_STEP_PS)
