@@ -166,8 +166,8 @@ export ECO_ROUNDS ?= 1
 # total settled within the first 2,000.
 export ECO_HOLD_MAX_PASSES ?= 150
 # hold buffers on scan inputs left by repair, and their delay at FF with a
-# light load. With HB4xp67, the platform's delay cell, the ECO's router
-# stalled near 500 markers on route-6, 209 of them M1 spacing.
+# light load. The ECO's detailed route of route-6 stalled near 500 markers
+# with HB4xp67 and with BUFx2 alike.
 export ECO_SCAN_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 export ECO_SCAN_HOLD_STEP_PS ?= 12
 # detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)

@@ -65,7 +65,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/route-5` |
 | Scan | eight chains, full scan | eight chains of 1,864 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/route-5` |
 | Routing, DRC, LVS | clean | 0 router violations after six passes (2 h 29 min at 12 threads), 0 DRC violations on sign-off's windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-5` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; survivors 7, 19, 90 and 93 have no port effect that a test was found to show | `signoff --only mutants` in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; survivors 7, 19 and 93 have no port effect that a test was found to show | `signoff --only mutants` in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
 
@@ -139,11 +139,10 @@ mutant runs.
   woken in the next cycle, and a stale completion beside a valid one each
   send the last task in cycle 10 (`doc/design_review.rst`, R13 and R28 to
   R30).
-- Mutants: four survivors have no test. 7 (free-mask write data) and 93
+- Mutants: three survivors have no test. 7 (free-mask write data) and 93
   (intake `stage_load`) change only data that is never read before it is
   written again; 19 (free-mask read clock) shows only when the macro's read
-  register starts at other than all ones, which the bench cannot set; 90
-  (`pe_enable` reload) moves the new enable mask about two core cycles
-  earlier, and the specification gives no latency from a `PE_ENABLE` write
-  to the mask taking effect.
+  register starts at other than all ones, which the bench cannot set.
+  Mutant 90 (`pe_enable` reload) is caught by the `fence` test since the
+  interface gives the latency from a `PE_ENABLE` write to the new mask.
 - Every other open item is a row of `signoff/pending`.
