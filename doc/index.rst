@@ -25,3 +25,5 @@ ASAP7 block at 983.04 MHz.
    * - `Integration notes <integration.rst>`__
      - connections, clocks, PLL supplies, bring-up, duties of the chip, views
        delivered and known limits
+   * - `Release 1.0 <release-1.0.rst>`__
+     - the release database, how it is built, its figures and open items

@@ -199,6 +199,16 @@ what the routed design will show.
      - 0 router markers, 0 DRC, LVS clean
      - 93,353
      - 13,439
+   * - `route-6 <route-6.rst>`_
+     - d96219c, closing run ``base`` (flow of 3d6e966, ECO of e41f1f1 and f6b6f9c), finished without its ECO; release 1.0
+     - detailed route, GDS and sign-off with every group; both ECO detailed routes stalled near 500 markers
+     - -155.1
+     - -93.7
+     - -65.8 (SS), -70.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 93,353
+     - 13,439
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)
