@@ -229,3 +229,7 @@ checked them against it::
   PASS spef_nets: 94215 of 94215 routed signal nets have parasitics
   PASS pin_map: the pin map of doc/integration.rst matches tsu.lef
   42 passed, 0 failed
+
+``make handoff-bad`` then broke every rule of the check once in a copy of
+these views; each was reported (23 FAIL lines, "hand-off checks failed on
+the bad cases as expected").
