@@ -100,10 +100,13 @@ export CTS_CLUSTER_DIAMETER ?= 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30
-# clock gates split into copies of at most this many registers each
-export CLOCK_GATE_FANOUT ?= 24
-# and no wider than this, half perimeter of their box in microns (0: no bound)
-export CLOCK_GATE_SPAN_UM ?= 0
+# Clock gates split into copies of at most this many registers each, and no
+# wider than this half perimeter of their box in microns (0: no bound). With
+# 24 and no bound, copies of 22 registers over 99 um gave 105.9 ps of clock
+# pin slew at TT (route-6); 20 and 35 um read 55.0 ps on a global route of
+# the tree, with no pin over 60 ps (runs/cts-7, variant ctsF).
+export CLOCK_GATE_FANOUT ?= 20
+export CLOCK_GATE_SPAN_UM ?= 35
 export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 # Tree levels that a gate is hung above its leaf. A gate with its group
 # takes about 100 ps at SS and a level 35 to 45 ps, but two levels hung the
@@ -167,11 +170,10 @@ export ECO_ROUNDS ?= 1
 export ECO_HOLD_MAX_PASSES ?= 150
 # hold buffers on scan inputs left by repair, and their delay at FF with a
 # light load. The ECO's detailed route of route-6 stalled near 500 markers
-# with HB4xp67 and with BUFx2 alike.
+# with HB4xp67 and with BUFx2 alike; its likely cause, the kept wires of
+# the nets that repair left alone, is gone (flow/eco.tcl).
 export ECO_SCAN_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 export ECO_SCAN_HOLD_STEP_PS ?= 12
-# detailed routes of an ECO round again after DRT-1231 (flow/eco.tcl)
-export ECO_ROUTE_RETRIES ?= 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 include $(FLOW_DIR)/steps.mk

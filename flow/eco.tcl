@@ -71,39 +71,29 @@ proc legalize_changed {before} {
   }
 }
 
-# The detailed router of an ECO can stop with DRT-1231 on a pin of a net that
-# repair did not touch, whose kept wires leave the pin no access point once
-# its neighbours have moved. That net's wires go too and the router runs
-# again, at most ECO_ROUTE_RETRIES times; any other error stops the stage.
+# Every net is routed again in detail, on the guides that the global route
+# holds for it. On route-6 the stage destroyed only the wires of the nets
+# that repair had changed (32,559) and kept the others' wires without their
+# guides; the router then fell to about 500 markers (M1 and M2 spacing, M2
+# shorts) by its fifth pass and stayed there, at 3 minutes a pass, in both
+# attempts: a net without guides is an obstacle that the router cannot move.
+# With every wire destroyed and every guide kept, the route is as long as the
+# route stage's (52 minutes at 12 threads on route-6), and antennas are
+# repaired as there.
 proc eco_detailed_route {} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
-      return
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  detailed_route {*}$arguments
+  if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set iterations 0
+    while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      detailed_route {*}$arguments
+      incr iterations
     }
-    if {$attempt >= $::env(ECO_ROUTE_RETRIES)} {
-      utl::error FLW 967 "eco: detailed routing failed after $attempt retries: $message"
-    }
-    if {[regexp {No access point for PIN/(\S+)\.} $message -> port]} {
-      set net [[$block findBTerm $port] getNet]
-    } elseif {[regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name term]} {
-      set inst [$block findInst $inst_name]
-      if {$inst == "NULL"} {
-        utl::error FLW 968 "eco: detailed routing stopped on an unknown instance: $message"
-      }
-      set net [[$inst findITerm $term] getNet]
-    } else {
-      utl::error FLW 969 "eco: detailed routing failed: $message"
-    }
-    if {$net == "NULL" || [$net getWire] == "NULL"} {
-      utl::error FLW 970 "eco: detailed routing stopped on a pin whose net has no wires to remove: $message"
-    }
-    utl::warn FLW 971 "eco: [$net getName] rerouted as well ($message)"
-    odb::dbWire_destroy [$net getWire]
-    foreach guide [dict get $::eco_guides [$net getName]] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 967 "eco: nets left unrouted after detailed routing"
   }
 }
 
@@ -169,9 +159,8 @@ legalize_changed $before
 global_route -end_incremental
 set after [placement_snapshot]
 
-# A threshold swap keeps the cell's layout and pins, so its nets keep their
-# wires. On route-6 the repair swapped 1,034 cells, and rerouting their nets
-# took the count to 34,911.
+# A threshold swap keeps the cell's layout and pins, so it is not counted as
+# a change (route-6's repair swapped 1,034 cells).
 proc threshold_swap_only {before after} {
   if {[lrange $before 1 end] != [lrange $after 1 end]} {
     return 0
@@ -181,7 +170,7 @@ proc threshold_swap_only {before after} {
   return [expr {$old_footprint == $new_footprint}]
 }
 
-# wires of every net on a cell that is new, resized, moved or reconnected
+# nets on a cell that is new, resized, moved or reconnected, counted for the log
 set touched [dict create]
 dict for {name state} $after {
   if {[dict exists $before $name] && ([dict get $before $name] == $state ||
@@ -195,27 +184,12 @@ dict for {name state} $after {
     }
   }
 }
-utl::info FLW 960 "eco: [dict size $touched] nets rerouted"
+utl::info FLW 960 "eco: [dict size $touched] nets changed by repair"
 
-# The router takes the guides stored with each net, and global routing
-# stored new ones for every net, so the nets that keep their wires lose them.
-set ::eco_guides [dict create]
 if {[dict size $touched] > 0} {
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[dict exists $touched [$net getName]]} {
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    } elseif {[$net getWire] != "NULL"} {
-      set guides {}
-      foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-      }
-      dict set ::eco_guides [$net getName] $guides
-      $net clearGuides
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   eco_detailed_route
