@@ -103,10 +103,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # Clock gates split into copies of at most this many registers each, and no
 # wider than this half perimeter of their box in microns (0: no bound). With
 # 24 and no bound, copies of 22 registers over 99 um gave 105.9 ps of clock
-# pin slew at TT (route-6); 20 and 35 um read 55.0 ps on a global route of
-# the tree, with no pin over 60 ps (runs/cts-7, variant ctsF).
-export CLOCK_GATE_FANOUT ?= 20
-export CLOCK_GATE_SPAN_UM ?= 35
+# pin slew at TT (route-6). 20 and 35 um read 55.0 ps on a global route of
+# the tree (runs/cts-7, variant ctsF), but a closing run with them read
+# -203.3 ps of setup after the global route's repair, against -134.5 ps
+# without, so the bound stays off.
+export CLOCK_GATE_FANOUT ?= 24
+export CLOCK_GATE_SPAN_UM ?= 0
 export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 # Tree levels that a gate is hung above its leaf. A gate with its group
 # takes about 100 ps at SS and a level 35 to 45 ps, but two levels hung the
