@@ -149,10 +149,63 @@ of one RTL (``runs/placement-5.rst``). The clock gate inputs still see
 slew over 60 ps (685 pins), where the tree builder hangs up to 56 gates on
 one net, but those are not register pins.
 
+The bound in a closing run
+--------------------------
+
+``make signoff NUM_CORES=12`` was started from a clean clone at a99267c,
+which made the bound the default, and stopped after its global route,
+since setup there was far worse than route-6's at the same stage. The two
+global-routed databases (``5_1_grt.odb``) were read again with
+``estimate_parasitics -global_routing``:
+
+.. list-table:: After the global route's repair, SS
+   :header-rows: 1
+
+   * - Figure
+     - route-6
+     - bound (a99267c)
+   * - Setup WNS before the stage's repair (ps)
+     - -203.8
+     - -270.9
+   * - Setup WNS after it (ps)
+     - -134.5
+     - -203.3
+   * - Setup TNS after it (ns)
+     - -117.0
+     - -141.4
+   * - Clock gates
+     - 362
+     - 826
+   * - Most gate clock inputs on one net
+     - 56
+     - 105 (``clknet_0_core_clk_region_1_1``, 82.5 um wide)
+
+The cause is in how the gates go back on the tree. The tree builder takes
+each gate for a register, and the flow then raises each gate one level
+above its leaf. With 826 gates, the builder's tree for the dependency
+matrix's regions is shallow over the gates, so one level up is the
+region's first net: 105 gates on one net in region 1_1 and 93 in region
+1_0. Their clock inputs see slow edges, and on the worst path the gate
+``u_depcheck.g_copy[0].u_copy_gate.u_icg_copy13`` (9 registers within
+10 um of it) took 272.5 ps from CLK to GCLK, launching its registers at
+490 ps against about 350 ps for their neighbours::
+
+  Startpoint: u_depcheck.g_copy[0].out_end_q[6]$_DFF_P_
+  Endpoint: u_depcheck.ready[25]$_SDFF_PP0_
+       1   20.4  160.7 ^ clock_region_1_1/Y (BUFx12f_ASAP7_75t_L)
+       9  272.5  488.8 ^ u_depcheck.g_copy[0].u_copy_gate.u_icg_copy13/GCLK (ICGx4_ASAP7_75t_L)
+               -203.5   slack (VIOLATED)
+
+So the bound trades the register pins' slew for the gates' own input slew,
+which the tree stage's estimate did not show (19.5 ps of setup there,
+68.8 ps on the global route). The bound stays off by default.
+
 What is open
 ------------
 
-The bound has not been through a detailed route, extraction or sign-off.
-It is the first attempt at the clock pin slew, and the next closing run
-should take it (``CLOCK_GATE_FANOUT=20 CLOCK_GATE_SPAN_UM=35``) and judge
-setup at placement and global route.
+The clock pin slew at TT stays open with one attempt. The next attempt
+must bound the gates hung on one net as well as the registers on one gate:
+gates raised onto a net that already holds more than a few of them need a
+buffer level of their own, or stay on their leaf with that leaf's delay
+balanced. Both are changes to ``flow/clock.tcl``, to be judged at the
+global route, where this one failed.
