@@ -457,8 +457,14 @@ foreach entry $::sram_clock_pins {
     [microns [expr {max($best_distance, 0)}]]]
 }
 
-# gated registers back on their gates, and each gate one level above its leaf
+# Gated registers back on their gates, and each gate one level above its
+# leaf, unless CLOCK_GATE_NET_GATES gates were raised onto that net already
+# (0: no limit). With copies bounded to 20 registers and 35 um, the 826
+# gates were raised 105 to one region net, and the worst gate took 272.5 ps
+# from CLK to GCLK on the global route (runs/cts-7).
 set raised 0
+set held 0
+set gates_raised_onto [dict create]
 foreach {inst_name loads} $::gated_registers {
   set gate [$block findInst $inst_name]
   set gated [[$gate findITerm GCLK] getNet]
@@ -477,15 +483,22 @@ foreach {inst_name loads} $::gated_registers {
     if {![is_tree_buffer $driver] || ![string match clkbuf_* [$driver getName]]} {
       break
     }
-    set net [[$driver findITerm A] getNet]
+    set parent [[$driver findITerm A] getNet]
+    if {$::env(CLOCK_GATE_NET_GATES) > 0 && [dict exists $gates_raised_onto [$parent getName]] &&
+        [dict get $gates_raised_onto [$parent getName]] >= $::env(CLOCK_GATE_NET_GATES)} {
+      incr held
+      break
+    }
+    set net $parent
     incr raised
   }
   if {$net != [$clock_pin getNet]} {
     $clock_pin disconnect
     $clock_pin connect $net
+    dict incr gates_raised_onto [$net getName]
   }
 }
-utl::info FLW 957 "[expr {[llength $::gated_registers] / 2}] clock gates back on their registers, raised by $raised tree levels in all"
+utl::info FLW 957 "[expr {[llength $::gated_registers] / 2}] clock gates back on their registers, raised by $raised tree levels in all, $held held below a net with $::env(CLOCK_GATE_NET_GATES) raised gates"
 
 # A raised gate shares its new net with the leaf buffers there, and a BUFx12
 # left with 38 to 69 loads took 77 to 119 ps, which made the gated regions

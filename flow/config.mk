@@ -115,6 +115,8 @@ export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 # gates of the dependency matrix on their region's first buffer, 78 loads
 # at 189 ps of slew, and made that region the latest at 385 ps.
 export CLOCK_GATE_LEVELS ?= 1
+# gates that may be raised onto one net (0: no limit; flow/clock.tcl)
+export CLOCK_GATE_NET_GATES ?= 0
 # core_clk regions and their spines from hubs beside the clock mux (flow/clock.tcl)
 export CLOCK_REGION_UM ?= 42
 export CLOCK_REGION_CELL ?= BUFx12f_ASAP7_75t_L
