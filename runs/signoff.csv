@@ -11,16 +11,16 @@ tsu,bench_wakeup_stale_cycles,10
 tsu,bench_wakeup_starved_five_cycles,10
 tsu,bench_wakeup_two_starved_cycles,10
 tsu,bench_window_entries,32
-tsu,cell_area_um2,13438.8
+tsu,cell_area_um2,14243.7
 tsu,core_area_um2,40052.7
 tsu,die_area_um2,41850.5
 tsu,excepted_endpoints,226
 tsu,exceptions,25
-tsu,hold_slack_ns,-0.070074
+tsu,hold_slack_ns,-0.03952
 tsu,max_delays_ns,12.5
 tsu,period_ns,8.13802
-tsu,power_mw,88.002
-tsu,setup_slack_ns,-0.155093
+tsu,power_mw,88.1552
+tsu,setup_slack_ns,-0.128706
 tsu,synth_cells,84401
 tsu,timed_endpoints,63735
-tsu,wire_length_um,884173
+tsu,wire_length_um,891410
