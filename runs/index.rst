@@ -200,7 +200,7 @@ what the routed design will show.
      - 93,353
      - 13,439
    * - `route-6 <route-6.rst>`_
-     - d96219c, closing run ``base`` (flow of 3d6e966, ECO of e41f1f1 and f6b6f9c), finished without its ECO; release 1.0
+     - d96219c, closing run ``base`` (flow of 3d6e966, ECO of e41f1f1 and f6b6f9c), finished without its ECO; release 1.0 until route-7
      - detailed route, GDS and sign-off with every group; both ECO detailed routes stalled near 500 markers
      - -155.1
      - -93.7
@@ -209,6 +209,16 @@ what the routed design will show.
      - 0 router markers, 0 DRC, LVS clean
      - 93,353
      - 13,439
+   * - `route-7 <route-7.rst>`_
+     - d96219c, closing run ``base``, ``make signoff`` in one go at ee85a6e; release 1.0
+     - detailed route, ECO with the whole block routed again (0 markers), GDS and sign-off with every group
+     - -128.7
+     - -59.1
+     - +2.1 (SS), -39.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 104,343
+     - 14,244
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)
@@ -221,7 +231,7 @@ what the routed design will show.
      - not read
    * - `cts-7 <cts-7.rst>`_
      - d96219c, variants ``ctsA`` to ``ctsF`` on the placement of route-6
-     - tree stage, and a global route of the tree for ``ctsF`` (TT clock pin slew 55.0 ps, insertion 356.5 ps)
+     - tree stage, and a global route of the tree for ``ctsF`` (TT clock pin slew 55.0 ps, insertion 356.5 ps); the bound in a closing run to its global route (-203.3 ps after repair); ``ctsG`` with gates per net bounded
      - -119.9 after the tree's repair (``ctsF``)
      - -89.7
      - -68.4 (``ctsF``)

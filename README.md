@@ -11,23 +11,23 @@ issues a DMA command for every input that must be moved. The block `tsu` is
 one flat ASAP7 level at 983.04 MHz with 15 SRAM macros and the clock PLL as
 a black box whose LEF, Liberty and model are the project's own.
 
-![cells of the final layout by unit, release 1.0 (runs route-5 and route-6, one layout)](runs/route-5.png)
+![cells of the final layout by unit, release 1.0 (run route-7)](runs/route-7.png)
 
 **The design is not signed off.** Release 1.0 (`doc/release-1.0.rst`) is
-the routed layout of run route-6 (`runs/route-6.rst`), judged by
-`signoff` with every group: SIGNOFF OPEN. Function, logic equivalence,
-crossings, placement, routing, DRC, LVS, power, IR drop and constraints
-pass, and the clock insertion to the port registers meets its limit
-(346.7 ps against 350). Setup (-155.1 ps at SS), hold (-70.1 ps at FF),
-data slew, clock pin slew at TT (105.9 ps) and the wake-up goal fail and
-stand in `signoff/pending`. The layout is finished without repair after
-its global route: both attempts at the ECO stage repaired timing on their
-estimate (-110.2 ps setup, scan-input hold padded) but their detailed
-routes stalled near 500 markers and were stopped. The RTL is complete at
-full size and passes its testbench, coverage and mutant checks. The
-hand-off views build from the release database (`make handoff`). The
-picture shows the cells of the release layout by unit; route-5 and route-6
-made the same layout.
+the layout of run route-7 (`runs/route-7.rst`), built by one `make signoff`
+from a clean checkout at ee85a6e, ECO included, and judged by `signoff`
+with every group: SIGNOFF OPEN. Function, logic equivalence, crossings,
+placement, routing, DRC, LVS, power, IR drop and constraints pass, and the
+clock insertion to the port registers meets its limit (346.3 ps against
+350). Setup (-128.7 ps at SS), hold (-39.5 ps at FF, -24.0 ps at TT), data
+slew (9 pins at SS, 324.9 ps), clock pin slew at TT (102.7 ps) and the
+wake-up goal fail and stand in `signoff/pending`. The ECO stage repairs on
+extracted parasitics and routes the whole block again in detail; on
+route-7 it converged to 0 markers and took setup from -155.1 to -128.7 ps
+and hold from -70.1 to -39.5 ps. The RTL is complete at full size and
+passes its testbench, coverage and mutant checks. The hand-off views build
+from the release database (`make handoff`). The picture shows the cells of
+the release layout by unit.
 
 ## RTL freeze
 
@@ -52,21 +52,21 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
 | Wake-up, completion to dispatch | at most 9 cycles | 5 for one task, 9 for five woken at once of any types and for R17; **10** for a sixth woken task and four other listed cases (open) | bench `+test=wakeup`, d96219c, `runs/wakeup-e4.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
-| Setup at SS, 0.63 V, 100 C | no negative slack | **-155.1 ps** at sign-off of route-6, the release run (2,341 endpoints, no repair after global route), +18.2 ps at TT; -110.2 ps on the estimate of its ECO repair, whose detailed route stalled; -80.0 ps placed with ideal clocks (bound -51 ps) | `runs/route-6`, 3d6e966 and f6b6f9c; `runs/route-5`, `runs/synth-timing-1` |
-| Hold at SS and FF | no negative slack | **-65.8 ps** at SS and **-70.1 ps** at FF at sign-off of route-6, in both modes, on scan inputs inside `u_depcheck` where copies of one clock gate are clocked up to 90 ps apart (1,375 endpoints at FF); -47.3 ps on the ECO repair's estimate before its scan-input padding | `runs/route-6`, `runs/cts-7` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps) | `runs/route-7`, ee85a6e; `runs/route-6`, `runs/synth-timing-1` |
+| Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO) | `runs/route-7`, `runs/cts-7` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
-| SLVT share | at most 35% of cells | 8.3% in the final layout | `scripts/check_vt.py`, `runs/route-6` |
-| Insertion, PLL output to port registers | at most 350 ps | 346.7 ps at SS, 229.9 ps at FF on extracted parasitics of route-6, with the trunk, hub and spine nets on M6-M7 | `scripts/check_clock.tcl`, `runs/route-6`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
-| Clock pin slew at TT | at most 60 ps at every register | **105.9 ps**, 744 of 14,941 pins over, on clock-gate copies of up to 22 registers; 55.0 ps and no pin over on a global route of the tree with copies bounded to 20 registers and 35 um (attempt 1, not yet routed) | `signoff` clocks, `runs/route-6`, `runs/cts-7` |
-| Data slew | at most 320 ps | **119 pins over at SS** (389.8 ps), 17 at FF | `signoff` electrical, `runs/route-6` |
-| Power at the bench's workload | reported | 88.0 mW at TT, of which SRAMs and PLL 69.6 mW | `signoff` power, `runs/route-6` |
-| Port registers on one edge | sign-off's band, 50.9 ps | 21.6 ps at SS, 20.2 ps at FF | `signoff` clocks, `runs/route-6` |
+| SLVT share | at most 35% of cells | 8.4% in the final layout | `scripts/check_vt.py`, `runs/route-7` |
+| Insertion, PLL output to port registers | at most 350 ps | 346.3 ps at SS, 228.5 ps at FF on extracted parasitics of route-7, with the trunk, hub and spine nets on M6-M7 | `scripts/check_clock.tcl`, `runs/route-7`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
+| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there) | `signoff` clocks, `runs/route-7`, `runs/cts-7` |
+| Data slew | at most 320 ps | **9 pins over at SS** (324.9 ps), none at FF; 119 and 17 before the ECO | `signoff` electrical, `runs/route-7` |
+| Power at the bench's workload | reported | 88.2 mW at TT, of which SRAMs and PLL 69.6 mW | `signoff` power, `runs/route-7` |
+| Port registers on one edge | sign-off's band, 50.9 ps | 21.9 ps at SS, 18.9 ps at FF | `signoff` clocks, `runs/route-7` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
-| Static IR drop | at most 2% on each supply | 1.17% (8.16 mV) on VDD, the worst supply, at 88.0 mW | `signoff` ir, `runs/route-6` |
-| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/route-6` |
-| Scan | eight chains, full scan | eight chains of 1,864 flops shift with no wrong bit on the final netlist | `scripts/scan_shift.sh`, `runs/route-6` |
-| Routing, DRC, LVS | clean | 0 router violations after six passes (56 min at 12 threads), 0 DRC violations on sign-off's windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-6` |
+| Static IR drop | at most 2% on each supply | 1.15% (8.04 mV) on VSS, the worst supply, at 88.2 mW | `signoff` ir, `runs/route-7` |
+| PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/route-7` |
+| Scan | eight chains, full scan | eight chains of 1,864 flops shift with no wrong bit on the final netlist of route-7, by the script of e9ca57f; the run's own check failed on its eight-buffer tracing bound | `scripts/scan_shift.sh`, `runs/route-7` |
+| Routing, DRC, LVS | clean | 0 router violations in the route stage and again in the ECO's route (56 and 53 min at 12 threads), 0 DRC violations on sign-off's windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-7` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; survivors 7, 19 and 93 have no port effect that a test was found to show | `signoff --only mutants` in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
@@ -101,7 +101,7 @@ mutant runs.
 | `make eco` | repair on extracted parasitics of the routed database, with incremental routing (`flow/eco.tcl`) |
 | `make regrid` | the present power grid rebuilt on a later stage's database (`REGRID_ODB`, `REGRID_SDC`) |
 | `make tree-clock-check` | the clock check on a global route of the tree stage's database (`scripts/tree_grt.tcl`) |
-| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml --record`, the layout checks and the scan shift (1 h 41 min to the routed database at 12 threads on the machine of route-6, of which the detailed route took 56 minutes). On this block its ECO stage does not end in useful time: both attempts of route-6 were stopped after about 1 h 40 min, with their detailed routes stalled near 500 markers. Route-6 was finished without that stage by `make final gds layout-checks scan-shift` and the same `signoff run` |
+| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml --record`, the layout checks and the scan shift: 3 h 38 min at 12 threads for route-7, of which 1 h 36 min to the routed database, 1 h 42 min for the ECO (its detailed route 53 min, 42.9 GB at its peak) and 13 min for the sign-off run |
 | `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF, SDC and the PLL's views as delivered, each checked against the layout (`doc/integration.rst`) |
 | `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
 | `make bench` | the testbench through `signoff` |
@@ -125,26 +125,28 @@ mutant runs.
 
 ## Open items
 
-- Timing: route-6, the release run, misses setup by 155.1 ps at SS (the
-  dependency matrix's wake-up logic, 2,341 endpoints) and hold by 65.8 to
-  70.1 ps on scan inputs inside `u_depcheck` (`runs/route-6.rst`). It was
-  finished without repair after its global route. No synthesis variant
+- Timing: route-7, the release run, misses setup by 128.7 ps at SS (1,643
+  endpoints, in the dependency matrix's wake-up logic and on the east
+  inputs into the dispatcher's link FIFOs, one of them through a hold
+  buffer of the ECO) and hold by 24.0 ps at TT and 39.5 ps at FF on scan
+  inputs inside `u_depcheck` (`runs/route-7.rst`). No synthesis variant
   reaches the placement bound of -51 ps (`runs/synth-timing-1.rst`).
-- ECO: `flow/eco.tcl` repairs on extracted parasitics (-110.2 ps of setup
-  and -47.3 ps of hold on its estimate) and pads the scan inputs that still
-  miss hold, but its incremental detailed route stalled near 500 markers
-  in both attempts on route-6, so no repair after the global route has
-  reached a layout. The likely cause is that the 62,000 untouched nets
-  keep their wires without guides. The hold repair runs about 9,000
-  iterations whatever its pass bound, though it gains nothing after 2,000.
-- Clock: insertion meets its limit (346.7 ps at SS). Clock pin slew at TT
-  reaches 105.9 ps against 60 ps at 744 register clock pins, on clock-gate
+- ECO: `flow/eco.tcl` converges on this block now that it routes every net
+  again on its guides. Its hold repair still runs about 9,000 iterations
+  (10,990 buffers, 6% of cell area), its scan-input padding counts a pin
+  once for each path group that names it (119 pins padded twice), and its
+  estimate reads hold at FF about 20 ps kinder than sign-off does; none of
+  these is changed yet.
+- Clock: insertion meets its limit (346.3 ps at SS). Clock pin slew at TT
+  reaches 102.7 ps against 60 ps at 745 register clock pins, on clock-gate
   copies of up to 22 registers spread over up to 99 um. Bounding the copies
-  to 20 registers and 35 um (`CLOCK_GATE_FANOUT=20 CLOCK_GATE_SPAN_UM=35`)
-  read 55.0 ps on a global route of the tree, with setup 19.5 ps worse
-  after the tree's repair (`runs/cts-7.rst`); it has not been routed, and
-  the flow's defaults remain those of the release run.
-- Data slew: 119 pins over 320 ps at SS and 17 at FF, left to the ECO.
+  to 20 registers and 35 um read 55.0 ps on a global route of the tree, but
+  a closing run with it read 68.8 ps worse setup at its global route, with
+  up to 105 gates raised onto one region net (`runs/cts-7.rst`). Bounding
+  the gates on one net as well (`CLOCK_GATE_NET_GATES`, off by default) is
+  under trial there.
+- Data slew: 9 pins over 320 ps at SS, worst 324.9 ps, after the ECO's
+  design repair.
 - Wake-up: a sixth task woken in one cycle, five woken behind a task at its
   starvation bound, two starved tasks ahead of four woken, an older task
   woken in the next cycle, and a stale completion beside a valid one each
