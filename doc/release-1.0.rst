@@ -1,40 +1,42 @@
 Siltstone-TSU release 1.0
 =========================
 
-Release 1.0 of ``tsu`` is the routed database of run route-6
-(``runs/route-6.rst``): RTL of d96219c, taken to the detailed route by the
-flow of 3d6e966 and finished without its ECO. It is not signed off.
-``signoff run signoff/tsu.toml`` ends in SIGNOFF OPEN, so
-``signoff run --release`` was not run. Each open item stands in
-``signoff/pending`` with its figure and cause.
+Release 1.0 of ``tsu`` is the routed database of run route-7
+(``runs/route-7.rst``): RTL of d96219c, built by one ``make signoff
+NUM_CORES=12`` from a clean checkout at ee85a6e with an empty build folder,
+ECO stage included, in 3 h 38 min. It is not signed off. ``signoff run
+signoff/tsu.toml`` ends in SIGNOFF OPEN, so ``signoff run --release`` was
+not run. Each open item stands in ``signoff/pending`` with its figure and
+cause. An earlier build of this release, route-6, was finished without its
+ECO, whose detailed route stalled; route-7 replaces it.
 
 Building the release
 --------------------
 
-The stages up to the detailed route are the same at every commit from
-3d6e966 to the release commit, because the later flow changes are in the
-ECO or switched off by default, and the flow repeats exactly at a fixed
-thread count (route-5 and route-6 made the same database). From a clean
-checkout of the release commit:
+From a clean checkout of ee85a6e, or of any later commit that changes no
+stage's result (the commits after it change the documents, the run
+records, the scan-shift script's tracing bound and a clock-tree option
+that is off by default):
 
 .. code-block:: sh
 
-   make place NUM_CORES=12
-   make cts grt route NUM_CORES=12
-   make final gds layout-checks scan-shift NUM_CORES=12
-   signoff run signoff/tsu.toml --record --out build/signoff/full
+   make signoff NUM_CORES=12
    make handoff
 
-This is ``make signoff`` without its ECO stage, whose detailed route stalls
-on this block. The release was not rebuilt this way from the release
-commit.
+The flow repeats exactly at a fixed thread count: route-7's stages up to
+the detailed route gave route-6's figures and router markers. The
+``scripts/scan_shift.sh`` of ee85a6e fails this layout (it traced at most
+eight buffers a chain link, and the ECO left nine on three links); the
+script of e9ca57f passes it.
 
 Views
 -----
 
 ``make handoff`` builds the views from the release database into
 ``build/handoff/base/`` and checks each against it (``doc/integration.rst``,
-Hand-off views). None of them is committed.
+Hand-off views). None of them is committed. On the release database,
+``make handoff`` passed 42 checks with none failed, and ``make
+handoff-bad`` was caught on every rule (``runs/route-7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -64,40 +66,43 @@ Figures
 
    * - Figure
      - Limit
-     - Release 1.0
+     - Release 1.0 (route-7)
    * - Setup, SS / TT / FF (ps)
      - 0
-     - **-155.1** / +18.2 / +84.6
+     - **-128.7** / +15.8 / +87.9
    * - Hold, SS / TT / FF (ps)
      - 0
-     - **-65.8** / **-68.3** / **-70.1**
+     - +2.1 / **-24.0** / **-39.5**
    * - Insertion to port registers, SS / FF (ps)
      - 350
-     - 346.7 / 229.9
+     - 346.3 / 228.5
    * - Port skew of ``core_clk``, SS (ps)
      - 50.9
-     - 21.6
+     - 21.9
    * - Clock pin slew, TT (ps)
      - 60
-     - **105.9** (744 pins)
+     - **102.7** (745 pins)
    * - Data slew, SS (ps)
      - 320
-     - **389.8** (119 pins; 17 at FF)
+     - **324.9** (9 pins; none at FF)
    * - Router, DRC, LVS
      - clean
      - 0, 0, clean
    * - Static IR drop, worst supply
      - 2%
-     - 1.17% (VDD)
+     - 1.15% (VSS)
    * - Power at the bench's workload, TT
      - reported
-     - 88.0 mW
+     - 88.2 mW
    * - Cells, cell area
      - about 50,000 planned
-     - 93,353, 13,439 um2
+     - 104,343 placed (84,401 at synthesis), 14,244 um2
    * - SLVT share
      - 35%
-     - 8.3%
+     - 8.4%
+   * - Scan shift, eight chains of 1,864
+     - no wrong bit
+     - 0 wrong (script of e9ca57f)
    * - Wake-up, worst listed case (cycles)
      - 9
      - **10**
@@ -109,21 +114,23 @@ Closed since the first sign-off
 -------------------------------
 
 Against ``runs/signoff-1.rst``: routing went from 7,903 violations to 0,
-DRC and LVS from dirty to clean, static IR drop from 7.88% to 1.17%, and
-insertion from 404.5 to 346.7 ps, inside its limit. The wake-up of five
-tasks and the starvation case R17 came from 10 cycles to 9. The bench
-catches mutant 90 since the interface gives the ``PE_ENABLE`` latency.
+DRC and LVS from dirty to clean, static IR drop from 7.88% to 1.15%, and
+insertion from 404.5 to 346.3 ps, inside its limit. Setup went from -194.1
+to -128.7 ps and hold from -192.3 to -39.5 ps, hold at SS now passing. The
+ECO stage, scripted in ``flow/eco.tcl`` and run by ``make signoff``, now
+converges. The wake-up of five tasks and the starvation case R17 came from
+10 cycles to 9. The bench catches mutant 90 since the interface gives the
+``PE_ENABLE`` latency.
 
 Open
 ----
 
-* Setup (-155.1 ps) and hold (-70.1 ps): the ECO's repair reached
-  -110.2 ps and -47.3 ps on its estimate but was not routed
-  (``runs/route-6.rst``).
-* Clock pin slew at TT (105.9 ps): a bound on the clock-gate copies cleared
-  it on a global route of the tree, not yet on a layout
-  (``runs/cts-7.rst``).
-* Data slew at SS and FF.
+* Setup (-128.7 ps at SS) and hold (-24.0 ps at TT, -39.5 ps at FF on scan
+  inputs inside ``u_depcheck``), ``runs/route-7.rst``.
+* Clock pin slew at TT (102.7 ps): a bound on the clock-gate copies cleared
+  it on a global route of the tree but cost 68.8 ps of setup at a closing
+  run's global route (``runs/cts-7.rst``).
+* Data slew at SS, 9 pins at up to 324.9 ps.
 * Wake-up: five listed cases take 10 cycles (R13, R17, R28 to R30 in
   ``doc/design_review.rst``).
 * Placement setup bound (-51 ps): -80.0 ps.
