@@ -200,10 +200,58 @@ So the bound trades the register pins' slew for the gates' own input slew,
 which the tree stage's estimate did not show (19.5 ps of setup there,
 68.8 ps on the global route). The bound stays off by default.
 
+Gates on one net bounded too (``ctsG``)
+---------------------------------------
+
+``flow/clock.tcl`` now takes ``CLOCK_GATE_NET_GATES``: a gate is not
+raised onto a net that has that many raised gates already, and stays on
+its leaf (0, the default, is no bound). ``ctsG`` is the bound of ``ctsF``
+with 24 gates a net, built on route-6's placement at 3 and 4 threads
+(``make -C $FLOW_HOME ... do-4_1_cts``, then ``make cts-repair`` and
+``make grt`` with ``FLOW_VARIANT=ctsG``). Of its 826 gates, 565 were raised
+and 261 held on their leaves::
+
+  [INFO FLW-0957] 826 clock gates back on their registers, raised by 565 tree levels in all, 261 held below a net with 24 raised gates
+
+On a global route of each tree before any repair (``4_1_cts.odb``, an
+ad-hoc script), the latest gate clock input came from 409.5 ps down to
+325.2 ps and the slowest gate from 84.9 to 60.9 ps CLK to GCLK. Through the
+flow's own stages:
+
+.. list-table:: Setup at SS on the estimate of each stage
+   :header-rows: 1
+
+   * - Stage
+     - route-6 tree
+     - bound (a99267c)
+     - ``ctsG``
+   * - After the tree's repair (ps)
+     - -100.4
+     - not read
+     - -117.8
+   * - Global route, before its repair (ps)
+     - -203.8
+     - -270.9
+     - -228.3
+   * - Global route, after its repair (ps)
+     - -134.5
+     - -203.3
+     - -170.6
+   * - TNS after it (ns)
+     - -117.0
+     - -141.4
+     - -127.6
+
+Bounding the gates on one net wins back about half of what the copies'
+bound cost (32.7 of 68.8 ps), so the crowded nets are one cause and not
+the only one. The held gates stay on their leaves, where their registers
+arrive one gate delay later than their neighbours. The TT clock pin slew
+of ``ctsG`` was not measured, and it was not routed.
+
 What is open
 ------------
 
-The clock pin slew at TT stays open with one attempt. The next attempt
+The clock pin slew at TT stays open after two attempts. The next attempt
 must bound the gates hung on one net as well as the registers on one gate:
 gates raised onto a net that already holds more than a few of them need a
 buffer level of their own, or stay on their leaf with that leaf's delay

@@ -143,8 +143,9 @@ mutant runs.
   to 20 registers and 35 um read 55.0 ps on a global route of the tree, but
   a closing run with it read 68.8 ps worse setup at its global route, with
   up to 105 gates raised onto one region net (`runs/cts-7.rst`). Bounding
-  the gates on one net as well (`CLOCK_GATE_NET_GATES`, off by default) is
-  under trial there.
+  the gates on one net as well (`CLOCK_GATE_NET_GATES=24`, off by default)
+  won back half of that (-170.6 against -134.5 ps after the global route's
+  repair); its TT slew was not measured (attempt 2).
 - Data slew: 9 pins over 320 ps at SS, worst 324.9 ps, after the ECO's
   design repair.
 - Wake-up: a sixth task woken in one cycle, five woken behind a task at its
