@@ -58,7 +58,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 8.4% in the final layout | `scripts/check_vt.py`, `runs/route-7` |
 | Insertion, PLL output to port registers | at most 350 ps | 346.3 ps at SS, 228.5 ps at FF on extracted parasitics of route-7, with the trunk, hub and spine nets on M6-M7 | `scripts/check_clock.tcl`, `runs/route-7`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
-| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there) | `signoff` clocks, `runs/route-7`, `runs/cts-7` |
+| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there); with gates on one net bounded as well, 36.1 ps (attempt 2, TT slew not measured) | `signoff` clocks, `runs/route-7`, `runs/cts-7` |
 | Data slew | at most 320 ps | **9 pins over at SS** (324.9 ps), none at FF; 119 and 17 before the ECO | `signoff` electrical, `runs/route-7` |
 | Power at the bench's workload | reported | 88.2 mW at TT, of which SRAMs and PLL 69.6 mW | `signoff` power, `runs/route-7` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 21.9 ps at SS, 18.9 ps at FF | `signoff` clocks, `runs/route-7` |
