@@ -74,8 +74,8 @@ Its repair did what route-6's did, on the same database:
   counted in the final layout, the ECO added 10,990 buffers (16,371 to
   27,361) and 6% of cell area (13,438.8 to 14,243.7 um2);
 * scan-input padding: 603 ``BUFx2`` on 243 paddings. The path list named
-  some SI pins twice (once a path group), so 119 pins were padded twice
-  and 124 once, up to nine buffers on one chain link. This is a fault of
+  some SI pins twice (once a path group), so of 124 pins, 119 were padded twice
+  and 5 once, up to nine buffers on one chain link. This is a fault of
   the padding step, found after the run and not yet changed; halving it
   blindly would lose hold that sign-off still misses (below).
 
