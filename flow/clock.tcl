@@ -460,8 +460,8 @@ foreach entry $::sram_clock_pins {
 # Gated registers back on their gates, and each gate one level above its
 # leaf, unless CLOCK_GATE_NET_GATES gates were raised onto that net already
 # (0: no limit). With copies bounded to 20 registers and 35 um, the 826
-# gates were raised 105 to one region net, and the worst gate took 272.5 ps
-# from CLK to GCLK on the global route (runs/cts-7).
+# gates were raised 105 to one region net, and the worst gate's output came
+# 272.5 ps after that net's driver on the global route (runs/cts-7).
 set raised 0
 set held 0
 set gates_raised_onto [dict create]

@@ -185,14 +185,20 @@ each gate for a register, and the flow then raises each gate one level
 above its leaf. With 826 gates, the builder's tree for the dependency
 matrix's regions is shallow over the gates, so one level up is the
 region's first net: 105 gates on one net in region 1_1 and 93 in region
-1_0. Their clock inputs see slow edges, and on the worst path the gate
+1_0. Their clock inputs see slow edges. On the worst path, 272.5 ps lie
+between the output of the region's first buffer, a ``BUFx24`` with 113
+loads over 82.5 um, and the output of the gate
 ``u_depcheck.g_copy[0].u_copy_gate.u_icg_copy13`` (9 registers within
-10 um of it) took 272.5 ps from CLK to GCLK, launching its registers at
-490 ps against about 350 ps for their neighbours::
+10 um of it), which launches its registers at 490 ps against about 350 ps
+for their neighbours. The report prints no input pins, so the split
+between the net and the gate is not in it; on the same tree before repair
+no gate took over 85 ps from CLK to GCLK, while the latest gate clock
+input arrived at 409.5 ps (next section), so most of it is the net::
 
   Startpoint: u_depcheck.g_copy[0].out_end_q[6]$_DFF_P_
   Endpoint: u_depcheck.ready[25]$_SDFF_PP0_
        1   20.4  160.7 ^ clock_region_1_1/Y (BUFx12f_ASAP7_75t_L)
+     113   55.7  216.4 ^ clkbuf_0_core_clk_region_1_1/Y (BUFx24_ASAP7_75t_L)
        9  272.5  488.8 ^ u_depcheck.g_copy[0].u_copy_gate.u_icg_copy13/GCLK (ICGx4_ASAP7_75t_L)
                -203.5   slack (VIOLATED)
 
