@@ -179,22 +179,11 @@ export ECO_HOLD_MAX_PASSES ?= 150
 export ECO_SCAN_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 export ECO_SCAN_HOLD_STEP_PS ?= 12
 # clock gates whose registers see more than this slew at the slow corner on
-# the extracted parasitics are split in two by the ECO (about 1.4 times the
-# TT slew on route-7, so 70 ps stands near 50 ps at TT against sign-off's 60)
+# the extracted parasitics are resized to ECO_CLOCK_GATE_CELL by the ECO
+# (about 1.4 times the TT slew on route-7, so 70 ps stands near 50 ps at TT
+# against sign-off's 60)
 export ECO_CLOCK_GATE_SLEW_PS ?= 70
-# percent below the slew and capacitance limits that the ECO's design repair
-# aims at, for the wires that its detailed route moves
-export ECO_SLEW_MARGIN ?= 5
-# useful skew by the ECO (flow/eco.tcl, skew_clock_leaves): delay buffers of
-# CLOCK_DELAY_CELL, each taken as ECO_SKEW_STEP_PS at the slow corner and
-# ECO_SKEW_FAST_RATIO of that at the fast one, at most ECO_SKEW_MAX_PS a
-# leaf (0 turns it off), judged on the paths within ECO_SKEW_WINDOW_PS, and
-# no hold path into a leaf below -ECO_SKEW_HOLD_FLOOR_PS at the fast corner
-export ECO_SKEW_MAX_PS ?= 0
-export ECO_SKEW_STEP_PS ?= 20
-export ECO_SKEW_FAST_RATIO ?= 0.52
-export ECO_SKEW_WINDOW_PS ?= 150
-export ECO_SKEW_HOLD_FLOOR_PS ?= 30
+export ECO_CLOCK_GATE_CELL ?= ICGx8DC_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 include $(FLOW_DIR)/steps.mk

@@ -109,233 +109,37 @@ proc eco_detailed_route {} {
   }
 }
 
-# Clock gates whose registers see slow clock edges are split in two, each
-# half on a copy of the gate at its registers' centre. On route-7, 745
-# register clock pins under 48 gates saw over 60 ps at TT, up to 102.7 ps
-# under a gate of 21 registers spread over 73 um; a stronger gate
-# (ICGx8DC) took that pin only to 83.9 ps, since the wire, not the gate,
-# sets most of it. Gates of about ten registers over half that span read
-# 27 to 39 ps. The limit is read at the slow corner on the extracted
-# parasitics; there the same pins read about 1.4 times their TT slew.
-# Both halves go on new nets, so that the old net's extracted parasitics,
-# which reach the registers moved away, are not read onto either.
-proc split_slow_clock_gates {limit} {
-  set block [ord::get_db_block]
-  set slow {}
+# Clock gates whose registers see slow clock edges get a stronger gate.
+# On route-7, 745 register clock pins under 48 gates saw over 60 ps at TT,
+# up to 102.7 ps under a gate of 21 registers spread over 73 um. The gate is
+# resized in place, as repair resizes cells, so that no net changes its
+# pins. The limit is read at the slow corner on the extracted parasitics,
+# where these pins read about 1.4 times their TT slew. A first attempt
+# split such gates in two on new nets (eco-8); it needed the global route
+# from scratch, whose clock nets then came out up to 2.5 times slower than
+# the route stage's (405 against 158 ps at the gates' clock pins).
+proc upsize_slow_clock_gates {limit cell} {
+  set strong [lindex [get_lib_cells */$cell] 0]
+  set resized 0
+  set ::eco_resized_gates {}
   foreach inst [insts_of_master ICG*] {
-    set sinks {}
+    if {[[$inst getMaster] getName] == $cell} {
+      continue
+    }
     set worst 0
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lappend sinks $iterm
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $limit && [llength $sinks] >= 2} {
-      lappend slow [list $inst $sinks $worst]
-    }
-  }
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macro_boxes [list [expr {[$box xMin] - [dbu 1]}] [expr {[$box yMin] - [dbu 1]}] \
-        [expr {[$box xMax] + [dbu 1]}] [expr {[$box yMax] + [dbu 1]}]]
-    }
-  }
-  set ::eco_split_gates {}
-  foreach entry $slow {
-    lassign $entry inst sinks worst
-    set old [[$inst findITerm GCLK] getNet]
-    set name [$old getName]
-    set groups [cluster_sinks $sinks 2 [expr {([llength $sinks] + 1) / 2}]]
-    set k 0
-    foreach group $groups {
-      lassign [group_centre $group] x y
-      lassign [point_off_macros $x $y 0 [dbu 1] $macro_boxes] x y
-      if {$k == 0} {
-        set gate $inst
-      } else {
-        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_eco$k]
-        foreach pin {CLK ENA SE} {
-          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-      }
-      place_on_site $gate $x $y
-      $gate setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_eco$k]
-      $net setSigType CLOCK
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$gate findITerm GCLK] disconnect
-      [$gate findITerm GCLK] connect $net
-      lappend ::eco_split_gates [$gate getName]
-      incr k
-    }
-    odb::dbNet_destroy $old
-    utl::info FLW 973 "eco: [$inst getName] split, [llength $sinks] registers at up to [format %.1f $worst] ps"
-  }
-  utl::info FLW 974 "eco: [llength $slow] clock gates split, limit $limit ps at the slow corner"
-}
-
-# Useful skew on the extracted parasitics. On route-7 every failing
-# register-to-register setup path at SS had its capture clock earlier than
-# its launch clock, by 43 ps on average (runs/eco-8). Leaf clock nets whose
-# registers capture failing paths get delay buffers ahead of their driver,
-# a step at a time, while the paths that their registers launch keep more
-# room than those that they capture, and while the hold paths into them,
-# at the fast corner, stay above the floor that hold repair is left to
-# mend. Leaves with port registers stay, since their insertion and band
-# are bounded. Paths are the worst few to each endpoint within the window.
-proc dget {values key default} {
-  return [expr {[dict exists $values $key] ? [dict get $values $key] : $default}]
-}
-
-proc skew_clock_leaves {} {
-  set step $::env(ECO_SKEW_STEP_PS)
-  set limit $::env(ECO_SKEW_MAX_PS)
-  set window $::env(ECO_SKEW_WINDOW_PS)
-  set floor $::env(ECO_SKEW_HOLD_FLOOR_PS)
-  set ratio $::env(ECO_SKEW_FAST_RATIO)
-  if {$limit <= 0} {
-    return
-  }
-  # leaf net of each register clocked through a buffer or a clock gate
-  set leaf_of [dict create]
-  set driver_of [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net == "NULL" || [$net getFirstOutput] == "NULL"} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
-      continue
-    }
-    dict set leaf_of [$inst getName] [$net getName]
-    dict set driver_of [$net getName] $driver
-  }
-  # leaves with port registers, found through the netlist from each data
-  # port (the timer's get_fanin crashed in this session)
-  set fixed [dict create]
-  set seen [dict create]
-  set queue {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {clk|rst|^scan|test_mode} [$bterm getName]] || [$bterm getNet] == "NULL"} {
-      continue
-    }
-    lappend queue [list [$bterm getNet] [expr {[$bterm getIoType] == "INPUT" ? "forward" : "backward"}]]
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net direction
-    if {[dict exists $seen $direction,[$net getName]]} {
-      continue
-    }
-    dict set seen $direction,[$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {$direction == "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      if {[dict exists $leaf_of [$inst getName]]} {
-        dict set fixed [dict get $leaf_of [$inst getName]] 1
-        continue
-      }
-      if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set next [$other getNet]
-        if {$next == "NULL" || [$next isSpecial]} {
-          continue
-        }
-        if {$direction == "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend queue [list $next $direction]
-        }
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-  }
-  proc leaf_of_pin {pin leaf_of} {
-    if {$pin == "NULL" || [$pin is_top_level_port]} {
-      return ""
-    }
-    set name [[sta::sta_to_db_inst [$pin instance]] getName]
-    return [expr {[dict exists $leaf_of $name] ? [dict get $leaf_of $name] : ""}]
-  }
-  set setup {}
-  foreach path [find_timing_paths -path_delay max -slack_max $window \
-      -group_path_count 1000000 -endpoint_path_count 3] {
-    if {[get_full_name [get_property $path endpoint_clock]] != "core_clk"} {
-      continue
-    }
-    lappend setup [list [get_property $path slack] \
-      [leaf_of_pin [get_property $path startpoint] $leaf_of] [leaf_of_pin [get_property $path endpoint] $leaf_of]]
-  }
-  set hold_in [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max $window \
-      -group_path_count 1000000 -endpoint_path_count 1] {
-    set leaf [leaf_of_pin [get_property $path endpoint] $leaf_of]
-    set slack [get_property $path slack]
-    if {$leaf != "" && (![dict exists $hold_in $leaf] || $slack < [dict get $hold_in $leaf])} {
-      dict set hold_in $leaf $slack
+    if {$worst > $limit} {
+      replace_cell [sta::find_instance [$inst getName]] $strong
+      lappend ::eco_resized_gates [$inst getName]
+      incr resized
     }
   }
-  set shift [dict create]
-  for {set pass 0} {$pass < 100} {incr pass} {
-    set in [dict create]
-    set out [dict create]
-    foreach entry $setup {
-      lassign $entry slack launch capture
-      set now [expr {$slack + ($capture == "" ? 0 : [dget $shift $capture 0]) - \
-        ($launch == "" ? 0 : [dget $shift $launch 0])}]
-      if {$capture != "" && $now < [dget $in $capture 1e9]} {
-        dict set in $capture $now
-      }
-      if {$launch != "" && $now < [dget $out $launch 1e9]} {
-        dict set out $launch $now
-      }
-    }
-    set moved 0
-    dict for {leaf worst} $in {
-      set now [dget $shift $leaf 0]
-      if {$worst >= 0 || [dict exists $fixed $leaf] || $now + $step > $limit ||
-          [dget $out $leaf 1e9] <= $worst + 2 * $step ||
-          [dget $hold_in $leaf 1e9] - ($now + $step) * $ratio < -$floor} {
-        continue
-      }
-      dict set shift $leaf [expr {$now + $step}]
-      incr moved
-    }
-    if {!$moved} {
-      break
-    }
-  }
-  set cell [lindex [get_lib_cells */$::env(CLOCK_DELAY_CELL)] 0]
-  set added 0
-  set leaves 0
-  dict for {leaf amount} $shift {
-    set driver [dict get $driver_of $leaf]
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set pin [sta::find_pin "[$driver getName]/$input"]
-    lassign [$driver getLocation] x y
-    set count [expr {int(round($amount / $step))}]
-    for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [microns $x] [microns $y]] \
-        -buffer_name eco_skew_${leaves}_$k -net_name eco_skew_${leaves}_$k
-      incr added
-    }
-    incr leaves
-  }
-  utl::info FLW 975 "eco: $added clock delay buffers ahead of $leaves leaf clock nets, [llength $setup] setup paths within $window ps, [dict size $fixed] leaves with port registers held"
+  utl::info FLW 974 "eco: $resized clock gates resized to $cell, limit $limit ps at the slow corner"
 }
 
 # Repair on the extracted parasitics, with the nets that it changes
@@ -345,33 +149,21 @@ proc skew_clock_leaves {} {
 # some of their pins (RSZ-0074).
 read_eco_parasitics
 report_eco before
-split_slow_clock_gates $::env(ECO_CLOCK_GATE_SLEW_PS)
-# Every signal wire goes before the global route, which routes only nets
-# without wires: built on the detailed route's wires, design repair stopped
-# on a net routed to one of its pins (RSZ-0074), and the split gates' input
-# nets, which gained a pin, kept their old routes. The detailed route below
-# routes every net again in any case.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Resized ahead of the estimate: resized after it, design repair stopped
+# with an inconsistent parasitics state (EST-0104).
+upsize_slow_clock_gates $::env(ECO_CLOCK_GATE_SLEW_PS) $::env(ECO_CLOCK_GATE_CELL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 read_eco_parasitics
 
 set before [placement_snapshot]
-# the split gates are legalized as new cells
-foreach name $::eco_split_gates {
+# the resized gates are legalized as new cells
+foreach name $::eco_resized_gates {
   dict unset before $name
 }
 remove_fillers
-skew_clock_leaves
-# Design repair aims below the limits by a margin, since the detailed route
-# after it moves wires: route-7's ECO left 9 pins up to 324.9 ps against
-# 320 ps of slew at SS after it had repaired them all on its estimate.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_design -verbose
 # Setup first, bounded in iterations; hold after it, bounded in passes, since
 # -max_iterations bounds setup repair alone: on route-4 hold repair gained
 # nothing after about 3,400 passes and went on adding cells for 4,300 more.
