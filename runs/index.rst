@@ -219,6 +219,16 @@ what the routed design will show.
      - 0 router markers, 0 DRC, LVS clean
      - 104,343
      - 14,244
+   * - `eco-8 <eco-8.rst>`_
+     - d96219c, variant ``eco8``: route-7's routed database with the ECO of ca7a5fc (parasitics for every corner, padding first, 107 clock gates split, global route from scratch)
+     - ECO (0 markers), GDS; sign-off groups slack, clocks and electrical only
+     - -188.8
+     - -71.5
+     - -71.8 (SS), -112.5 (FF)
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - 103,751 (layout check)
+     - not read
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)

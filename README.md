@@ -130,13 +130,23 @@ mutant runs.
   inputs into the dispatcher's link FIFOs, one of them through a hold
   buffer of the ECO) and hold by 24.0 ps at TT and 39.5 ps at FF on scan
   inputs inside `u_depcheck` (`runs/route-7.rst`). No synthesis variant
-  reaches the placement bound of -51 ps (`runs/synth-timing-1.rst`).
+  reaches the placement bound of -51 ps (`runs/synth-timing-1.rst`). On
+  route-7 every failing register-to-register path captures earlier than it
+  launches, by 43 ps on average, across 18 to 28 cells; useful skew in the
+  ECO gained 12 ps of the worst slack on an estimate and was not run
+  through a layout (`runs/eco-8.rst`). The rest needs fewer logic levels
+  between the completion and the ready bits.
 - ECO: `flow/eco.tcl` converges on this block now that it routes every net
-  again on its guides. Its hold repair still runs about 9,000 iterations
-  (10,990 buffers, 6% of cell area), its scan-input padding counts a pin
-  once for each path group that names it (119 pins padded twice), and its
-  estimate reads hold at FF about 20 ps kinder than sign-off does; none of
-  these is changed yet.
+  again on its guides. It read its extracted parasitics into the slow
+  corner alone, so its hold repair at FF worked on the global route's
+  estimate (route-7's worst scan link read -3.0 ps there against -39.5 ps
+  at sign-off); it now reads them for every corner, and pads each scan
+  input once, at its worst slack, ahead of hold repair (`runs/eco-8.rst`).
+  Splitting the slow clock gates in the ECO (run eco-8) cut the TT clock
+  pin slew to 41 pins but needed a global route from scratch, whose clock
+  nets came out slower, and eco-8's timing was worse than route-7's; the
+  ECO resizes those gates in place instead (run eco-9). None of this has
+  been through a closing run.
 - Clock: insertion meets its limit (346.3 ps at SS). Clock pin slew at TT
   reaches 102.7 ps against 60 ps at 745 register clock pins, on clock-gate
   copies of up to 22 registers spread over up to 99 um. Bounding the copies
