@@ -229,6 +229,16 @@ what the routed design will show.
      - 0 router markers; DRC and LVS not run
      - 103,751 (layout check)
      - not read
+   * - `eco-9 <eco-9.rst>`_
+     - d96219c, variant ``eco9``: route-7's routed database with the ECO of b006017 (parasitics for every corner, padding first, 110 clock gates resized to ICGx8DC)
+     - ECO (0 markers), GDS; sign-off groups slack, clocks and electrical only (TT clock pin slew 87.6 ps at 51 pins)
+     - -136.8
+     - -87.2
+     - -7.6 (SS), -33.8 (FF)
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - 107,173 (layout check)
+     - not read
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)
