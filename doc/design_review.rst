@@ -238,8 +238,10 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - medium
      - Slot runs are placed from the mask row read in E3, which keeps the
        macro. The mask still never holds a used slot when it is read, so a
-       fault in its write data cannot be seen at the ports (mutant survivors
-       6 and 19 of the mutant check).
+       fault in its write data cannot be seen at the ports (mutant survivor
+       7 of the mutant check). A read that never takes place (mutant 19, the
+       read clock tied off) is caught since the macro model's read register
+       powers up undefined.
      - ``+test=workload`` and every run with slot checks
    * - R23
      - The directory is nearly redundant. A hit is accepted only if the PE's

@@ -14,6 +14,17 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [0:63];
 
+  // the read register powers up undefined like the macro's output. A
+  // two-state simulator gets a random word here instead of its own fill,
+  // because a fill of all ones equals a free-mask row with every slot free
+  // and so hides a read that never takes place.
+  initial begin
+    rdata_out = 'x;
+    if (!$isunknown(rdata_out)) begin
+      rdata_out = {$urandom, $urandom};
+    end
+  end
+
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

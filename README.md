@@ -67,7 +67,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | PLL keep-out, ref_clk within 20 um | halo 6 um, no M1 to M7 wires | no cell or foreign wire in the keep-out, ref_clk 11.3 um from REFCLK in the final layout | `scripts/check_floorplan.py`, `runs/route-7` |
 | Scan | eight chains, full scan | eight chains of 1,864 flops shift with no wrong bit on the final netlist of route-7, by the script of e9ca57f; the run's own check failed on its eight-buffer tracing bound | `scripts/scan_shift.sh`, `runs/route-7` |
 | Routing, DRC, LVS | clean | 0 router violations in the route stage and again in the ECO's route (56 and 53 min at 12 threads), 0 DRC violations on sign-off's windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-7` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; survivors 7, 19 and 93 have no port effect that a test was found to show | `signoff --only mutants` in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 7 and 93 have no port effect (reasons under open items) | `signoff --only mutants` in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
 | Cells | about 50,000 planned | 84,417 at synthesis of d96219c; the window stays at 32 for throughput | `runs/wakeup-e4` |
 
@@ -163,10 +163,29 @@ mutant runs.
   woken in the next cycle, and a stale completion beside a valid one each
   send the last task in cycle 10 (`doc/design_review.rst`, R13 and R28 to
   R30).
-- Mutants: three survivors have no test. 7 (free-mask write data) and 93
-  (intake `stage_load`) change only data that is never read before it is
-  written again; 19 (free-mask read clock) shows only when the macro's read
-  register starts at other than all ones, which the bench cannot set.
-  Mutant 90 (`pe_enable` reload) is caught by the `fence` test since the
-  interface gives the latency from a `PE_ENABLE` write to the new mask.
+- Mutants: two survivors have no test, because neither changes the ports.
+  7 (bit 6 of the free-mask write data stuck at 1) leaves a slot marked
+  free in a row that is read again only after the PE's completion has set
+  its pending-free flag, and that read is replaced by an all-free row by
+  the bypass or preceded by an all-free write (`doc/pipeline.rst`, slot
+  placement). 93 (intake `stage_load` equal to the arrival) loads the
+  staging register also when the arrival drains directly, while the stage
+  stays empty and unread; the two differ only on an overrun of the staging
+  register, which the intake's ready logic rules out and the RTL assertion
+  on overrun checks in every bench run. Neither argument is a proof that
+  the repository runs. Mutant 19 (free-mask read clock tied off) is caught
+  by the `loop` test since the macro model's read register powers up
+  undefined (random in a two-state simulator), as a macro's output does;
+  with the former all-ones start it equalled a free row. Mutant 90
+  (`pe_enable` reload) is caught by the `fence` test since the interface
+  gives the latency from a `PE_ENABLE` write to the new mask.
+- With every flop started at random (Verilator's `+verilator+rand+reset+2`),
+  every bench test stops on the retire assertion "task sent to a PE that
+  is still running one" at the first core edge, where `rst` is still 0
+  because `logic_rst` and `core_run_late` have no reset. The ports are held
+  by `port_rst` and the logic resets at the next edge, so the ports are not
+  affected, but the assertions judge random state on that edge. Sign-off's
+  bench starts from zeros and from all ones only, which does not show it.
+  The mutant runs also start the memories at all ones, equal to a swept
+  free mask, so a fault in the sweep would be hidden there.
 - Every other open item is a row of `signoff/pending`.
