@@ -654,12 +654,16 @@ Requests that meet
    * - Completions on several links in one cycle
      - All are taken. Their order against each other is free.
    * - A stale completion and a valid one in one cycle
-     - The stale one is dropped and counted. Tasks woken in that cycle are
-       selected from the next cycle on, so their wake-up is one cycle longer.
+     - The stale one is dropped and counted. Tasks woken by the valid one
+       are selected as in any other cycle. Only if the oldest of them also
+       waits on the task that the stale tag names is the selection of that
+       cycle lost, and their wake-up is one cycle longer.
    * - Several ready tasks of one type
-     - Tasks woken by a completion go first, oldest first, and then other
-       ready tasks, oldest first. A ready task that has been passed over
-       eight times by woken tasks goes next.
+     - Tasks woken by a completion go first, in the order of the cycles that
+       took their completions, and oldest first within one cycle. Other
+       ready tasks follow, oldest first. A ready task that has been passed
+       over eight times by woken tasks goes ahead of other ready tasks, and
+       after 13 passes ahead of woken tasks too.
    * - Fence and dispatch on one PE
      - A task that has not yet been given a PE is never given a fenced one.
        The credits see a new mask a cycle after the core takes it, so a task
@@ -702,7 +706,8 @@ The wake-up latency is counted at the ports: cycle 0 is the cycle in which
 ``cmpl_valid`` is 1, and the latency is the cycle in which ``disp_valid``
 rises for a task that waited only on that completion, whose type has an idle
 enabled PE and whose link FIFO has room. It is 5 for one task and at most 9
-for up to five tasks woken in one cycle, one of which leaves each cycle. A
-ready task that has been passed over eight times goes ahead of woken tasks and
-delays each of them by one cycle, so four woken tasks then leave within 9.
-A sixth woken task, or a fifth behind such a ready task, leaves in cycle 10.
+for up to five tasks woken in one cycle, one of which leaves each cycle, and
+for every task woken when completions in any ``n`` consecutive cycles wake at
+most ``n + 4``. A sixth task woken in one cycle leaves in cycle 10. A ready
+task that woken tasks have passed over 13 times can delay the rest of a burst
+of woken tasks by one cycle.

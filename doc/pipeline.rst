@@ -73,8 +73,8 @@ registers.
    * - dependency row
      - ``WINDOW_ENTRIES``
      - A1, cleared by column in E1
-   * - woken
-     - 1
+   * - woken, woken last cycle
+     - 1, 1
      - A1 (0), E1
    * - passes by woken tasks
      - 4
@@ -90,7 +90,8 @@ The range registers of an entry share one clock gate, which is enabled only
 at the entry's admission. The age order is a triangular matrix of
 ``WINDOW_ENTRIES`` x (``WINDOW_ENTRIES`` - 1) / 2 flops, in which bit (a, b)
 for a < b is 1 when entry a was admitted before entry b. An admission sets
-its entry younger than every other entry.
+its entry younger than every other entry, and a wake-up sets a woken task
+younger than every task not woken in its cycle (Wake-up).
 
 .. list-table::
    :header-rows: 1
@@ -289,38 +290,61 @@ completions are counted one cycle later into a 16-bit count that saturates at
 
 The check is kept off the selection. The tags of the valid completions are
 decoded as they are into a raw clear, which drives the wake-up and the
-selection, while the checked clear drives every state update (rows, entry
-free, admission, PE tables). The two are equal unless a completion is stale.
-In a cycle with a stale completion the selection is cancelled, and no task
-leaves Waiting in it. A task whose row the checked clear has emptied leaves
-Waiting in the next cycle instead, because its row is then zero, and it
-records the waker PE of that cycle. A stale completion thus costs at most one
-selection cycle, and it does not occur in normal operation.
+selection, while the checked clear drives every other state update (rows,
+entry free, admission, PE tables). The two are equal unless a completion is
+stale. A stale tag names a column that the raw clear removes but the checked
+clear keeps, and a task whose row still holds such a column must not leave
+Waiting. Beside the selection, each row is reduced against the stale columns
+(the raw tags of the stale completions that no valid completion of the cycle
+shares), which gives a stale mark for each entry. A task leaves Waiting when
+its row with the raw clear is zero and its stale mark is clear, which is
+exactly its row with the checked clear. The selection is made with the raw
+rows, and the stale mark cancels it only when it chose a task that the raw
+tags woke through a stale column. A Ready task has a row of zeros, so its
+selection is never cancelled. The stale check thus meets the selection only
+at its last gate, as the cancel of every stale cycle did before, and a stale
+completion costs a selection only when it names an entry in flight on which
+the oldest newly woken task waits.
 
 The selection in E1 uses the rows with that cycle's raw clear applied. A task
 is eligible when it is Ready, or Waiting with its row cleared in this cycle,
-and its type has credit. Eligible tasks fall into three classes, taken in this
-order, each oldest first by the age order:
+and its type has credit. Eligible tasks fall into five classes, taken in this
+order:
 
-1. starved: Ready, not woken, passed over eight times;
-2. woken: Ready and woken, or Waiting and woken in this cycle;
-3. plain: Ready, not woken, passed over fewer than eight times.
+1. urgent: Ready, not woken, passed over 13 times, oldest first;
+2. earlier woken: Ready and woken, in wake order;
+3. newly woken: Waiting and woken in this cycle, oldest first;
+4. starved: Ready, not woken, passed over 8 to 12 times, oldest first;
+5. plain: Ready, not woken, passed over fewer than 8 times, oldest first.
 
-When a woken task is selected, every eligible plain task counts one pass, up
-to eight. The pass is held in a pending bit and added to the count in the
-next cycle, and the classes use the count plus the pending bit, which is the
-same value, so that the selection drives one flop per entry. A ready task passed over eight times therefore takes the next
-selection for which its type has credit. One task is selected a cycle, so
-five tasks woken in one cycle leave in cycles 5 to 9 after the completion at
-the port, and a sixth in cycle 10.
+When the choice is a woken task (class 2 or 3), every eligible starved or
+plain task counts one pass. The pass is counted even when a stale mark
+cancels that choice, which can only bring the bound nearer. The pass is held
+in a pending bit and added to the count in the next cycle, and the classes
+use the count plus the pending bit, which is the same value, so that the
+selection drives one flop per entry. One task is selected a cycle, so five
+tasks woken in one cycle leave in cycles 5 to 9 after the completion at the
+port, and a sixth in cycle 10.
 
-Only the tasks woken in the cycle depend on the completions. The oldest
-starved and plain tasks, and for each entry whether an older woken Ready task
-exists, come from registers. The path that follows the raw clear is the row
-test (the row AND NOT the clear, reduced by NOR), the find-first of the
-newly woken tasks over the age order, and the final choice. E1 registers the
-selection as a one-hot vector, and E2 forms the index and type from it and
-reads the entry with AND-OR trees.
+Wake order is kept in the age order itself. The age order is used only
+within a class, and a task never leaves the woken classes once it is in
+them, so the order between a woken task and one that is not woken is never
+read. One edge after a task is woken, which a flop per entry records
+(woken last cycle), every pair of a task woken last cycle and a task not woken
+last cycle is set so that the task woken last cycle is the younger. In the
+cycle between, the selection reads the same order from the age matrix and
+the woken-last-cycle flags. Tasks woken in one cycle keep their age order
+among themselves. An admission at the same edge wins, since a new entry is
+not woken.
+
+Only the newly woken tasks depend on the completions. The oldest urgent,
+earlier woken, starved and plain tasks come from registers. The path that
+follows the raw clear is the row test (the row AND NOT the clear, reduced by
+NOR), the find-first of the newly woken tasks over the age order, and the
+final choice, which takes the newly woken choice only when no urgent or
+earlier woken task is eligible, the same depth as the woken choice of the
+earlier rule. E1 registers the selection as a one-hot vector, and E2 forms the
+index and type from it and reads the entry with AND-OR trees.
 
 Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
 

@@ -352,57 +352,118 @@ Wake-up
 
 E1 selects for a type only while it has credit, that is an idle enabled PE and
 a place in its link FIFO that no task of that type in E2 to E4 has already
-claimed. Woken tasks go first, oldest first, then other ready tasks, oldest
-first. A ready task passed over eight times by woken tasks goes next. A woken
-task whose ``in0`` equals the completed task's output takes the completing PE
-when that PE is of its type, idle and enabled at E3. Otherwise E3 takes a
-directory hit that passes the freshness check, or else the lowest-numbered
-idle enabled PE with DMA. The chosen PE is marked busy at the E3 edge. If E3
-finds no idle enabled PE of the type, because a fence has removed one since
-E1, it returns the task to the ready tasks and releases its credit. The
-freshness rule, the credit counts and the FIFO depths are in
-``doc/pipeline.rst``.
+claimed. Woken tasks go first, in the order in which they were woken, and
+tasks woken in the same cycle oldest first. Other ready tasks follow, oldest
+first. A ready task that woken tasks keep passing over is taken ahead of them
+after a bounded number of passes (Starvation, below). A woken task whose
+``in0`` equals the completed task's output takes the completing PE when that
+PE is of its type, idle and enabled at E3. Otherwise E3 takes a directory hit
+that passes the freshness check, or else the lowest-numbered idle enabled PE
+with DMA. The chosen PE is marked busy at the E3 edge. If E3 finds no idle
+enabled PE of the type, because a fence has removed one since E1, it returns
+the task to the ready tasks and releases its credit. The freshness rule, the
+credit counts and the FIFO depths are in ``doc/pipeline.rst``.
 
 The wake-up latency is defined at the ports in ``doc/interface.rst``. With
 ``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and ``disp_valid``
 rises in cycle 5. In general the task selected at the E1 edge that ends cycle
 ``k`` leaves in cycle ``k + 4``, when its link FIFO is empty and the PE array
-takes each message in the cycle it is offered. E1 selects one task a cycle,
-so the selections made in cycles 1 to 5 leave in cycles 5 to 9, within the
-specification's 9. Woken tasks take the selections first. Every task woken by
-one completion, or by completions taken in one cycle, therefore leaves within
-9 cycles when they number five or fewer, of any mix of types, as in a
-completion that wakes two DSP tasks and one task of each other type (cycles 5
-to 9). A task holds its link credit for four cycles (E2, E3, E4 and the FIFO
-head), so five tasks of one type in five cycles need a limit of five. A ready
-task at its starvation bound takes one selection ahead of the woken tasks, so
-four woken tasks then leave in cycles 6 to 9.
+takes each message in the cycle it is offered. A task woken by a completion
+in cycle ``c`` is therefore within the specification's 9 if it is selected by
+the end of cycle ``c + 5``. Every task woken in one cycle has the same such
+deadline, and tasks woken later have later deadlines, so wake order is the
+order of the deadlines. With one selection a cycle it meets every deadline
+whenever any order could: all tasks woken by completions in any ``n``
+consecutive cycles leave within 9 when they number at most ``n + 4``, their
+types have credit and no task at its starvation bound is taken among them.
+Five tasks woken by one completion, or by completions taken in one cycle,
+leave in cycles 5 to 9 in any mix of types, as in a completion that wakes
+two DSP tasks and one task of each other type. A task holds its link credit
+for four cycles (E2, E3, E4 and the FIFO head), so five tasks of one type in
+five cycles need a limit of five. A completion that wakes five tasks followed
+by one in the next cycle that wakes a sixth leaves the first five in cycles 5
+to 9 and the sixth 9 cycles after its own completion, even when the sixth is
+older, since age orders only the tasks woken in one cycle.
 
-The limit of 9 is exceeded in the following cases, by one cycle for each
-selection taken ahead of the task (``doc/design_review.rst``, R13, R17 and
-R27 to R29). They are open against the specification.
+Starvation
+~~~~~~~~~~
+
+Woken-first selection alone could starve a ready task. Chains of woken tasks
+of one type can take its PEs cycle after cycle, so that an independent ready
+task of that type is never selected (``doc/design_review.rst``, R16). Each
+ready task that is not woken therefore counts passes. A selection of a woken
+task adds one pass to every other ready task that is not woken, has credit
+and is below 13 passes. Passes are never cleared while the task waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ready task that is not woken, with
+     - Order of selection
+   * - urgent
+     - 13 passes
+     - first, ahead of woken tasks
+   * - starved
+     - 8 to 12 passes
+     - after woken tasks, ahead of plain tasks
+   * - plain
+     - 0 to 7 passes
+     - last
+
+Each class goes oldest first. A starved task yields to woken tasks for at
+most five further selections, which is the number of selections that one
+wake-up can use within 9. A task at its starvation bound of 8 passes thus
+never delays a burst of up to five tasks woken at once, nor do two or more
+such tasks. Five woken tasks behind a starved task leave in cycles 5 to 9, and
+the starved task in cycle 10.
+
+The worst wait of a ready task follows. Woken tasks pass it over at most 13
+times in all. It then takes the next selection for which its type has
+credit, unless an urgent task of the same type that is older takes it. Older
+plain or starved tasks of its class go ahead of it as well, and each of them
+is bounded in the same way, so no ready task waits forever. The price is
+paid only by long runs of woken tasks. An urgent task takes one selection,
+and when that selection falls inside a burst it delays the rest of the burst
+by one cycle. This needs 13 woken selections while the task had credit, with
+no selection free of woken tasks after its eighth pass that it could take.
+
+Limits of the ports and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each type has one dispatch link, which carries one message a cycle. Of ``k``
+tasks of one type woken at once the first leaves no earlier than the base of
+5 and each further task at least a cycle after the one before, so the last
+leaves no earlier than cycle ``k + 4``, whatever the number of selections a
+cycle. The one-port macros set the same bound across types. Every task needs
+a read of both payload files and a read and write-back of the free-mask file,
+and each of them serves one task a cycle, so ``k`` tasks of any types woken at
+once leave no earlier than cycles 5 to ``k + 4``. A wider selection would
+therefore gain nothing in these cases without a second port on these macros.
+
+The limit of 9 is exceeded in the following cases (``doc/design_review.rst``,
+R13, R16, R17 and R28 to R30). The first two stay over 9 on any design with
+these ports, these one-port macros and a base of 5. The others follow from the
+selection rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Last task leaves in cycle
-   * - Six or more tasks woken by one completion, or in one cycle
+   * - Six or more tasks woken by one completion, or in one cycle (six or
+       more of one type on any design with these ports, of any types on any
+       design with these macros)
      - 10 for the sixth, one more for each further task
-   * - Five woken tasks behind a task at its starvation bound
-     - 10
-   * - Two ready tasks at their starvation bound ahead of four woken tasks
-     - 10
-   * - A completion that wakes five tasks, and one in the next cycle that
-       wakes a task older than the fifth (woken tasks go oldest first, not
-       in wake order)
-     - 10
-   * - A stale completion in the cycle of a valid one that wakes five tasks
-       (the selection of that cycle is cancelled)
-     - 10
-
-Two tasks of one type leave on one link, so the second leaves no earlier than
-the cycle after the first.
+   * - More than ``n + 4`` tasks woken by completions in ``n`` consecutive
+       cycles
+     - one more for each task beyond ``n + 4``
+   * - A burst of woken tasks during which a ready task reaches 13 passes
+     - one more for each such task taken inside the burst
+   * - A stale completion in the cycle of a valid one, when the oldest task
+       that the raw tags wake in that cycle waits on the entry that the stale
+       tag names (the selection of that cycle is lost)
+     - one more
 
 Each stage holds at most one task, and each memory port serves at most one
 access a cycle, as follows.
@@ -1003,10 +1064,19 @@ Targets and where they are checked
        limits file
    * - Completion to dispatch in the cases beyond the limit under Wake-up
      - cycle 10, exactly
-     - bench figures ``wakeup_six_woken_cycles``,
-       ``wakeup_starved_five_cycles``, ``wakeup_two_starved_cycles``,
-       ``wakeup_older_woken_cycles`` and ``wakeup_stale_cycles`` of the
-       wake-up run, each checked by the bench
+     - bench figures ``wakeup_six_woken_cycles`` and
+       ``wakeup_urgent_burst_cycles`` of the wake-up run, each checked by
+       the bench
+   * - Completion to dispatch in the cases that the selection rule keeps
+       within the limit (starved tasks, wake order, stale completion)
+     - cycle 9, exactly
+     - bench figures ``wakeup_starved_five_cycles``,
+       ``wakeup_two_starved_cycles``, ``wakeup_older_woken_cycles`` and
+       ``wakeup_stale_cycles`` of the wake-up run, each checked by the bench
+   * - Starvation bound
+     - 13 passes
+     - wake-up run (woken chain against a ready task, bursts back to back
+       against a ready task, selection order over the window)
    * - Dependency row in the admitting cycle
      - 
      - assertion in ``depcheck``, hazard checks of the bench
