@@ -13,6 +13,8 @@ PE_PER_TYPE = 8
 TYPES = 4
 WAKEUP_BASE = 5
 WAKEUP_LIMIT = 9
+STARVED_PASSES = 8
+URGENT_PASSES = 13
 LOOP_OVERHEAD = 7
 ADDRESS_TOP = 1 << 20
 
@@ -144,14 +146,46 @@ def expected_rate(window, length):
     return window / (length + LOOP_OVERHEAD)
 
 
-def wakeup_departures(woken, starved=0):
-    """Cycles in which disp_valid rises for the tasks woken by a completion in cycle 0.
+def selection_departures(woken, ready=(), start=1):
+    """Cycles in which disp_valid rises under the E1 selection rule, one selection a cycle.
 
-    E1 selects one task a cycle from cycle 1, a task at its starvation bound
-    first, and the task selected at the edge that ends cycle k leaves in cycle
-    k + WAKEUP_BASE - 1, given idle PEs and empty link FIFOs.
+    woken holds (completion cycle, age) for tasks that wait only on that
+    completion, ready holds (age, passes) for ready tasks that are not woken
+    and are eligible from the selection of cycle start. A lower age is an
+    older task. Every type is taken to have credit, and the task selected at
+    the edge that ends cycle k leaves in cycle k + WAKEUP_BASE - 1.
     """
-    return [edge + WAKEUP_BASE - 1 for edge in range(1 + starved, 1 + starved + woken)]
+    woken = [list(task) for task in woken]
+    ready = [list(task) for task in ready]
+    woken_out = [None] * len(woken)
+    ready_out = [None] * len(ready)
+    cycle = min([c + 1 for c, _ in woken] + ([start] if ready else []))
+    while None in woken_out or None in ready_out:
+        present = [i for i, (c, _) in enumerate(woken) if woken_out[i] is None and c + 1 <= cycle]
+        waiting = [i for i, _ in enumerate(ready) if ready_out[i] is None and cycle >= start]
+        urgent = [i for i in waiting if ready[i][1] >= URGENT_PASSES]
+        earlier = [i for i in present if woken[i][0] + 1 < cycle]
+        newly = [i for i in present if woken[i][0] + 1 == cycle]
+        starved = [i for i in waiting if STARVED_PASSES <= ready[i][1] < URGENT_PASSES]
+        plain = [i for i in waiting if ready[i][1] < STARVED_PASSES]
+        if urgent:
+            ready_out[min(urgent, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
+        elif earlier or newly:
+            pick = min(earlier, key=lambda i: tuple(woken[i])) if earlier else min(newly, key=lambda i: woken[i][1])
+            woken_out[pick] = cycle + WAKEUP_BASE - 1
+            for i in starved + plain:
+                ready[i][1] += 1
+        elif starved or plain:
+            ready_out[min(starved or plain, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
+        cycle += 1
+    return woken_out, ready_out
+
+
+def wakeup_departures(woken, starved=0):
+    """Departures of woken tasks from one completion in cycle 0, behind ready tasks at their starvation bound."""
+    departures, _ = selection_departures([(0, age) for age in range(starved, starved + woken)],
+                                         [(age, STARVED_PASSES) for age in range(starved)])
+    return departures
 
 
 class Schedule:
@@ -561,8 +595,10 @@ def build_wakeup():
     # entries 9 to 31 either read the DSP task's output (woken by its completion)
     # or depend on nothing (plain). All are ready before an FFT engine frees.
     # Seven woken tasks leave the plain ones below the starvation bound, twelve
-    # take them past it.
-    for group, woken in ((9, {10, 12, 14, 17, 21, 26, 30}), (11, {9, 11, 13, 14, 16, 18, 20, 22, 25, 27, 29, 31})):
+    # take them past it, and sixteen make them urgent after the thirteenth.
+    selection_groups = ((9, {10, 12, 14, 17, 21, 26, 30}), (11, {9, 11, 13, 14, 16, 18, 20, 22, 25, 27, 29, 31}),
+                        (31, {9, 10, 11, 13, 14, 15, 17, 18, 19, 21, 22, 24, 25, 27, 28, 30}))
+    for group, woken in selection_groups:
         producer = case.add(0, 0, duration=HELD, group=group)
         for _ in range(PE_PER_TYPE):
             case.add(0, 1, duration=HELD, group=group)
@@ -613,6 +649,30 @@ def build_wakeup():
     producer = case.add(1, 1, duration=HELD, group=29)
     for index, pe_type in enumerate([0, 0, 1, 2, 3]):
         case.add(index % 4, pe_type, in0=producer.out, duration=16, group=30)
+
+    # bursts of five woken tasks back to back against one ready channel estimator task
+    # Every channel estimator runs a held task until the first completes, so
+    # that the ready task is eligible from the first burst's selections. Three
+    # producers complete five cycles apart and each wake five tasks of the
+    # other types, so woken tasks take every selection until the ready task
+    # reaches 13 passes inside the third burst.
+    for index in range(PE_PER_TYPE):
+        case.add(index % 4, 3, duration=HELD, group=33)
+    producers = [case.add(pe_type, pe_type, duration=HELD, group=33) for pe_type in range(3)]
+    case.add(0, 3, duration=16, group=34)
+    for producer in producers:
+        for index, pe_type in enumerate([0, 1, 2, 0, 1]):
+            case.add((index + 1) % 4, pe_type, in0=producer.out, duration=16, group=34)
+
+    # A stale completion names a running task that the oldest of five woken
+    # tasks also waits on, so the raw tags wake that task and its selection is
+    # lost, and it leaves only after its second producer completes. All are
+    # admitted on one carrier, the task with two producers first.
+    producer = case.add(1, 1, duration=HELD, group=35)
+    other = case.add(2, 2, duration=HELD, group=35)
+    case.add(0, 0, in0=producer.out, in1=other.out, duration=16, group=36)
+    for pe_type in [0, 1, 2, 3]:
+        case.add(0, pe_type, in0=producer.out, duration=16, group=36)
     return case
 
 
@@ -725,6 +785,12 @@ def figures():
           f"{max(wakeup_departures(4, starved=1))} for four behind a starved task")
     print(f"wakeup_six_woken_cycles {max(wakeup_departures(6))}")
     print(f"wakeup_starved_five_cycles {max(wakeup_departures(5, starved=1))}")
+    print(f"wakeup_two_starved_cycles {max(wakeup_departures(4, starved=2))}")
+    woken, _ = selection_departures([(0, age) for age in range(1, 6)] + [(1, 0)])
+    print(f"wakeup_older_woken_cycles {max(woken[:5])} for the first five, {woken[5] - 1} for the older task")
+    woken, ready = selection_departures([(start, start + age) for start in (0, 5, 10) for age in range(1, 6)],
+                                        [(0, 0)])
+    print(f"wakeup_urgent_burst_cycles {max(woken[10:]) - 10}, the ready task in cycle {ready[0]}")
     print("backlog rates 0.5 (one carrier) and 1.0 (two carriers)")
 
 
@@ -826,18 +892,29 @@ def selftest_builtin():
         failures += 1
 
     # wake-up counts within the limit and the first one beyond it
-    for woken, starved, last in [(1, 0, WAKEUP_BASE), (5, 0, WAKEUP_LIMIT), (4, 1, WAKEUP_LIMIT),
-                                 (6, 0, WAKEUP_LIMIT + 1), (5, 1, WAKEUP_LIMIT + 1)]:
+    for woken, starved, last in [(1, 0, WAKEUP_BASE), (5, 0, WAKEUP_LIMIT), (4, 1, WAKEUP_LIMIT - 1),
+                                 (5, 1, WAKEUP_LIMIT), (4, 2, WAKEUP_LIMIT - 1), (6, 0, WAKEUP_LIMIT + 1)]:
         found = max(wakeup_departures(woken, starved))
         if found != last:
             print(f"{woken} woken tasks behind {starved} starved: last leaves in cycle {found}, expected {last}")
             failures += 1
 
+    # wake order, and the starvation bound against bursts back to back
+    woken, _ = selection_departures([(0, age) for age in range(1, 6)] + [(1, 0)])
+    if woken != [5, 6, 7, 8, 9, 10]:
+        print(f"five woken, then an older task: departures {woken}, expected 5 to 10")
+        failures += 1
+    woken, ready = selection_departures([(start, start + age) for start in (0, 5, 10) for age in range(1, 6)],
+                                        [(0, 0)])
+    if ready != [18] or woken[10:] != [15, 16, 17, 19, 20]:
+        print(f"bursts back to back: ready task in cycle {ready}, last burst {woken[10:]}")
+        failures += 1
+
     # wake-up cases of the bench: producers, woken tasks and the starved task
     case = build_wakeup()
     groups = {group: [case.tasks[i] for i in ids] for group, ids in case.groups.items()}
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
-                         (24, 5), (26, 14), (28, 6), (30, 5)):
+                         (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1
