@@ -9,8 +9,10 @@ const
   LINK_DEPTH: 1;
   DMA_DEPTH: 1;
 
-  -- a ready task passed over this often by woken tasks goes next (8 in the design)
+  -- a ready task passed over this often by woken tasks goes ahead of other
+  -- ready tasks (8 in the design), and at URGENT_LIMIT ahead of woken tasks (13)
   PASS_LIMIT: 1;
+  URGENT_LIMIT: 2;
 
   -- cycle in which disp_valid may rise at the latest, counted from cmpl_valid
   WAKEUP_LIMIT: 9;
@@ -55,7 +57,7 @@ type
     depend: array[Entry] of boolean;
     older: array[Entry] of boolean;
     woken: boolean;
-    passed: 0..PASS_LIMIT;
+    passed: 0..URGENT_LIMIT;
     shortcut: Pe;
     pe: Pe;
     in0_dma: boolean;
@@ -148,6 +150,21 @@ end;
 function hazard(n: Task; e: Task): boolean;
 begin
   return n.in0 = e.out | n.out = e.in0 | n.out = e.out;
+end;
+
+-- selection class: urgent, woken earlier, woken now, starved, plain
+function rank(i: Entry; woken_now: boolean): 0..4;
+begin
+  if entry[i].woken then
+    return 1;
+  elsif woken_now then
+    return 2;
+  elsif entry[i].passed = URGENT_LIMIT then
+    return 0;
+  elsif entry[i].passed >= PASS_LIMIT then
+    return 3;
+  end;
+  return 4;
 end;
 
 function live(i: Entry): boolean;
@@ -407,10 +424,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     ptr: Slot;
     fresh: boolean;
     placed: boolean;
-    woken_i: boolean;
-    woken_best: boolean;
-    limit_i: boolean;
-    limit_best: boolean;
+    rank_i: 0..4;
+    rank_best: 0..4;
     done: 0..PE_COUNT;
   begin
     -- wake-up cycle count
@@ -458,7 +473,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       end;
     end;
 
-    -- E1: select one task with credit, passed-over first, then woken, then oldest
+    -- E1: select one task with credit, by class and then by the age order,
+    -- which holds wake order among woken tasks
     for k: Entry do
       blocked[k] := false;
       passed_over[k] := false;
@@ -467,13 +483,9 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
           if isundefined(select) then
             select := k;
           else
-            woken_i := entry[k].woken | woken_now[k];
-            woken_best := entry[select].woken | woken_now[select];
-            limit_i := entry[k].passed = PASS_LIMIT;
-            limit_best := entry[select].passed = PASS_LIMIT;
-            if (limit_i & !limit_best) |
-               (limit_i = limit_best & woken_i & !woken_best) |
-               (limit_i = limit_best & woken_i = woken_best & entry[k].older[select]) then
+            rank_i := rank(k, woken_now[k]);
+            rank_best := rank(select, woken_now[select]);
+            if rank_i < rank_best | (rank_i = rank_best & entry[k].older[select]) then
               select := k;
             end;
           end;
@@ -747,8 +759,20 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       if blocked[k] then
         undefine wake_cycle[k];
       end;
-      if passed_over[k] & entry[k].passed < PASS_LIMIT then
+      if passed_over[k] & entry[k].passed < URGENT_LIMIT then
         entry[k].passed := entry[k].passed + 1;
+      end;
+    end;
+
+    -- E1 edge: a woken task becomes younger than every task not woken with it
+    for k: Entry do
+      if woken_now[k] then
+        for j: Entry do
+          if j != k & entry[j].state = Valid & !woken_now[j] then
+            entry[k].older[j] := false;
+            entry[j].older[k] := true;
+          end;
+        end;
       end;
     end;
     undefine e2;
