@@ -47,6 +47,11 @@ module depcheck #(
 
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
+  // passes by woken tasks at which a ready task goes ahead of other ready
+  // tasks, and ahead of woken tasks
+  localparam logic [3:0] STARVED_PASSES = 4'd8;
+  localparam logic [3:0] URGENT_PASSES = 4'd13;
+
   // the admitted ranges are held once a quarter of the window, each copy
   // behind its own clock gate so that synthesis keeps the copies apart
   localparam int QUARTERS = 4;
@@ -80,6 +85,7 @@ module depcheck #(
   logic [ENTRIES-1:0] issued;
   logic [ENTRIES-1:0] running;
   logic [ENTRIES-1:0] woken;
+  logic [ENTRIES-1:0] woken_last;
   logic [ENTRIES-1:0] overwritten;
   logic [ENTRIES-1:0] dependency [ENTRIES];
   logic [PAIRS-1:0]   age;
@@ -142,20 +148,30 @@ module depcheck #(
   // E1
   logic [ENTRIES-1:0] credit_ok;
   logic [ENTRIES-1:0] older_than [ENTRIES];
+  logic [ENTRIES-1:0] woken_before [ENTRIES];
   logic [ENTRIES-1:0] row_zero;
+  logic [ENTRIES-1:0] stale_column;
+  logic [ENTRIES-1:0] stale_row;
   logic [ENTRIES-1:0] wake_early;
   logic [ENTRIES-1:0] wake;
+  logic [ENTRIES-1:0] urgent_level;
+  logic [ENTRIES-1:0] starved_level;
+  logic [ENTRIES-1:0] eligible_urgent;
+  logic [ENTRIES-1:0] eligible_earlier;
+  logic [ENTRIES-1:0] eligible_new;
   logic [ENTRIES-1:0] eligible_starved;
-  logic [ENTRIES-1:0] eligible_ready_woken;
-  logic [ENTRIES-1:0] eligible_wake;
   logic [ENTRIES-1:0] eligible_plain;
+  logic [ENTRIES-1:0] oldest_urgent;
+  logic [ENTRIES-1:0] oldest_earlier;
+  logic [ENTRIES-1:0] oldest_new;
   logic [ENTRIES-1:0] oldest_starved;
   logic [ENTRIES-1:0] oldest_plain;
-  logic [ENTRIES-1:0] passed_by_ready_woken;
-  logic [ENTRIES-1:0] passed_by_wake;
-  logic [ENTRIES-1:0] oldest_woken;
+  logic               any_urgent;
+  logic               any_earlier;
+  logic               any_new;
   logic               any_starved;
-  logic               any_woken;
+  logic [ENTRIES-1:0] first_choice;
+  logic [ENTRIES-1:0] last_choice;
   logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] selected;
   logic               woken_selected;
@@ -356,8 +372,8 @@ module depcheck #(
   end
 
   // E1 selection
-  // everything but the woken set comes from registers, and the woken set is
-  // taken from the raw completion tags; a stale completion cancels the choice
+  // everything but the newly woken set comes from registers, and the newly
+  // woken set is taken from the raw completion tags
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       credit_ok[i] = credit[task_type[i]];
@@ -368,48 +384,77 @@ module depcheck #(
     end
   end
 
+  // wake order: the age order sets a task woken last cycle younger than the
+  // tasks not woken with it one edge late, so this cycle applies it here
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        woken_before[i][j] = (j != i) && ((woken_last[i] & ~woken_last[j])
+                                          | ((woken_last[i] == woken_last[j]) & older(age, j, i)));
+      end
+    end
+  end
+
+  // columns named only by stale completions, and the rows that hold one
+  always_comb begin
+    stale_column = '0;
+    for (int link = 0; link < 4; link++) begin
+      stale_column = stale_column | (stale_kept[link] ? tag_hits[link*ENTRIES +: ENTRIES] : '0);
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      stale_row[i] = |(dependency[i] & stale_column);
+    end
+  end
+
   assign wake_early = waiting & row_zero;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       passes_now[i] = passes[i] + {3'd0, pass_pending[i]};
-      eligible_starved[i] = ready[i] & ~woken[i] & passes_now[i][3] & credit_ok[i];
-      eligible_ready_woken[i] = ready[i] & woken[i] & credit_ok[i];
-      eligible_wake[i] = wake_early[i] & credit_ok[i];
-      eligible_plain[i] = ready[i] & ~woken[i] & ~passes_now[i][3] & credit_ok[i];
+      urgent_level[i] = passes_now[i] >= URGENT_PASSES;
+      starved_level[i] = passes_now[i] >= STARVED_PASSES;
+      eligible_urgent[i] = ready[i] & ~woken[i] & urgent_level[i] & credit_ok[i];
+      eligible_earlier[i] = ready[i] & woken[i] & credit_ok[i];
+      eligible_new[i] = wake_early[i] & credit_ok[i];
+      eligible_starved[i] = ready[i] & ~woken[i] & starved_level[i] & ~urgent_level[i] & credit_ok[i];
+      eligible_plain[i] = ready[i] & ~woken[i] & ~starved_level[i] & credit_ok[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
+      oldest_urgent[i] = eligible_urgent[i] & ~|(eligible_urgent & older_than[i]);
+      oldest_earlier[i] = eligible_earlier[i] & ~|(eligible_earlier & woken_before[i]);
+      oldest_new[i] = eligible_new[i] & ~|(eligible_new & older_than[i]);
       oldest_starved[i] = eligible_starved[i] & ~|(eligible_starved & older_than[i]);
       oldest_plain[i] = eligible_plain[i] & ~|(eligible_plain & older_than[i]);
-      passed_by_ready_woken[i] = |(eligible_ready_woken & older_than[i]);
-      passed_by_wake[i] = |(eligible_wake & older_than[i]);
-      oldest_woken[i] = (eligible_ready_woken[i] | eligible_wake[i])
-                      & ~passed_by_ready_woken[i] & ~passed_by_wake[i];
     end
   end
 
+  assign any_urgent = |eligible_urgent;
+  assign any_earlier = |eligible_earlier;
+  assign any_new = |eligible_new;
   assign any_starved = |eligible_starved;
-  assign any_woken = |eligible_ready_woken | |eligible_wake;
+  assign first_choice = any_urgent ? oldest_urgent : oldest_earlier;
+  assign last_choice = any_starved ? oldest_starved : oldest_plain;
 
   always_comb begin
-    if (any_starved) begin
-      choice = oldest_starved;
-    end else if (any_woken) begin
-      choice = oldest_woken;
+    if (any_urgent | any_earlier) begin
+      choice = first_choice;
+    end else if (any_new) begin
+      choice = oldest_new;
     end else begin
-      choice = oldest_plain;
+      choice = last_choice;
     end
   end
 
-  assign selected = any_stale ? '0 : choice;
-  assign woken_selected = ~any_stale & ~any_starved & any_woken;
+  // A task woken through a stale column is not woken, and its choice is
+  // dropped. Ready tasks have rows of zeros, so no other choice is touched.
+  assign selected = choice & ~stale_row;
+  assign wake = wake_early & ~stale_row;
 
-  // a wake seen only through a stale tag waits for the next cycle, where the
-  // row is already zero
-  assign wake = any_stale ? '0 : wake_early;
+  // a choice dropped for a stale column still counts as a woken selection
+  assign woken_selected = ~any_urgent & (any_earlier | any_new);
 
   // E2 register and entry read
   always_ff @(posedge clk) begin
@@ -466,8 +511,10 @@ module depcheck #(
       issued <= '0;
       running <= '0;
       woken <= '0;
+      woken_last <= '0;
       overwritten <= '0;
     end else begin
+      woken_last <= wake;
       for (int i = 0; i < ENTRIES; i++) begin
         if (admit_entry[i]) begin
           valid[i] <= 1'b1;
@@ -509,6 +556,10 @@ module depcheck #(
           age[pair_index(a, b)] <= 1'b1;
         end else if (admit_entry[a]) begin
           age[pair_index(a, b)] <= 1'b0;
+        end else if (woken_last[b] & ~woken_last[a]) begin
+          age[pair_index(a, b)] <= 1'b1;
+        end else if (woken_last[a] & ~woken_last[b]) begin
+          age[pair_index(a, b)] <= 1'b0;
         end
       end
     end
@@ -531,7 +582,7 @@ module depcheck #(
     if (rst) begin
       pass_pending <= '0;
     end else begin
-      pass_pending <= ~admit_entry & eligible_plain & (woken_selected ? '1 : '0);
+      pass_pending <= ~admit_entry & (eligible_starved | eligible_plain) & (woken_selected ? '1 : '0);
     end
   end
 
@@ -603,6 +654,11 @@ module depcheck #(
 
   assert property (@(posedge clk) disable iff (rst) entry_free == |(free_after | clear))
     else $error("depcheck: free entry flag differs from the free entries");
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_wake_check
+    assert property (@(posedge clk) disable iff (rst) wake[i] == (waiting[i] & ~|(dependency[i] & ~clear)))
+      else $error("depcheck: entry %0d woken against its row with the checked clear", i);
+  end
 
   assert property (@(posedge clk) disable iff (rst) any_stale | (wake_clear == clear))
     else $error("depcheck: raw and checked clears differ with no stale completion");
