@@ -1069,7 +1069,7 @@ Targets and where they are checked
        the bench
    * - Completion to dispatch in the cases that the selection rule keeps
        within the limit (starved tasks, wake order, stale completion)
-     - cycle 9, exactly
+     - at most 9, in the cycles that the rule gives
      - bench figures ``wakeup_starved_five_cycles``,
        ``wakeup_two_starved_cycles``, ``wakeup_older_woken_cycles`` and
        ``wakeup_stale_cycles`` of the wake-up run, each checked by the bench

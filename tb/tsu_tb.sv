@@ -745,10 +745,16 @@ module tsu_tb
   endtask
 
   // Wake-up cases, each timed from the cycle of the completion that wakes its
-  // tasks. Other tasks (tasks at their starvation bound, or an older task woken
-  // a cycle later) may take selections after the first ahead_at woken tasks,
-  // and lost selections (cancelled by a stale completion) come before them all.
-  localparam int WAKE_CASES = 40;
+  // tasks. Other tasks (ready tasks that woken tasks pass over, or an older
+  // task woken a cycle later) may take selections after the first ahead_at
+  // woken tasks, and lost selections (cancelled by a stale completion, or
+  // held by tasks woken earlier) come before them all.
+  localparam int WAKE_CASES = 60;
+
+  // passes by woken tasks at which a ready task goes ahead of other ready
+  // tasks, and ahead of woken tasks
+  localparam int STARVED_PASSES = 8;
+  localparam int URGENT_PASSES = 13;
   string wake_name [WAKE_CASES];
   int wake_first [WAKE_CASES];
   int wake_count [WAKE_CASES];
@@ -857,6 +863,7 @@ module tsu_tb
     int plain;
     int blocker_cycle;
     int spacing;
+    int woken;
     freer = group_first[blockers];
     first_producer = freer + plain_count;
     last = first_producer + producer_count;
@@ -896,8 +903,9 @@ module tsu_tb
       add_wake_case($sformatf("%s, passes %0d to %0d", name, spacing * step + 1, spacing * step + spacing),
                     plain + plain_count + spacing * step, spacing, u_sb.done_cycle[first_producer + step], 0, 0, 0, 0,
                     0);
-    add_wake_case(name, plain + plain_count + 8, group_size[blockers + 1] - plain_count - 8, u_sb.done_cycle[last],
-                  plain, plain_count, 8 - passes, 0, excess);
+    woken = group_size[blockers + 1] - plain_count - 8;
+    add_wake_case(name, plain + plain_count + 8, woken, u_sb.done_cycle[last], plain, plain_count,
+                  URGENT_PASSES - passes < woken ? URGENT_PASSES - passes : woken, 0, excess);
     release_held(blockers);
     wait_group_done(blockers);
   endtask
@@ -922,8 +930,10 @@ module tsu_tb
     if (u_sb.done_cycle[first + 1] != u_sb.done_cycle[first] + 1)
       fail($sformatf("%s: the second producer completed %0d cycles after the first, not 1", name,
                      u_sb.done_cycle[first + 1] - u_sb.done_cycle[first]));
-    add_wake_case($sformatf("%s, the older task", name), older, 1, u_sb.done_cycle[first + 1], 0, 0, 0, 0, 0);
-    add_wake_case(name, older + 1, group_size[producers + 1] - 1, u_sb.done_cycle[first], older, 1, 1, 0, 1);
+    add_wake_case($sformatf("%s, the older task", name), older, 1, u_sb.done_cycle[first + 1], 0, 0, 0,
+                  group_size[producers + 1] - 2, 0);
+    add_wake_case(name, older + 1, group_size[producers + 1] - 1, u_sb.done_cycle[first], older, 1,
+                  group_size[producers + 1] - 1, 0, 0);
   endtask
 
   // a stale completion on the channel estimator link meets the producer's completion
@@ -943,7 +953,86 @@ module tsu_tb
       fail($sformatf("%s: the stale completion came in cycle %0d, not with the producer's", name,
                      u_sb.last_stale_cycle - u_sb.done_cycle[producer]));
     add_wake_case(name, group_first[producers + 1], group_size[producers + 1], u_sb.done_cycle[producer], 0, 0, 0,
-                  1, 1);
+                  0, 0);
+  endtask
+
+  // A stale completion names a running task that the oldest woken task also
+  // waits on. The raw tags wake that task, so the selection of the cycle is
+  // lost and the other four leave a cycle later. The task leaves only after
+  // its second producer has completed.
+  task automatic stale_in_flight(input int producers, input string name);
+    int producer;
+    int other;
+    int both;
+    producer = group_first[producers];
+    other = producer + 1;
+    both = group_first[producers + 1];
+    send_group(producers);
+    wait_group_seen(producers);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    for (int id = both + 1; id < both + group_size[producers + 1]; id++)
+      if (u_sb.accepted_cycle[id] <= u_sb.accepted_cycle[both])
+        fail($sformatf("%s: task %0d was taken before task %0d", name, id, both));
+    u_pe.inject(type_of(other), u_sb.task_tag[other], (u_sb.task_pe[other] + 1) % 8);
+    released[producer] = 1;
+    wait_done(producer);
+    wait_cycles(30);
+    if (u_sb.last_stale_cycle != u_sb.done_cycle[producer])
+      fail($sformatf("%s: the stale completion came in cycle %0d, not with the producer's", name,
+                     u_sb.last_stale_cycle - u_sb.done_cycle[producer]));
+    if (u_sb.seen_cycle[both] >= 0)
+      fail($sformatf("%s: task %0d dispatched before its second producer completed", name, both));
+    released[other] = 1;
+    wait_group_done(producers + 1);
+    add_wake_case(name, both + 1, group_size[producers + 1] - 1, u_sb.done_cycle[producer], 0, 0, 0, 1, 0);
+    add_wake_case($sformatf("%s, the task of both", name), both, 1, u_sb.done_cycle[other], 0, 0, 0, 0, 0);
+  endtask
+
+  // Three producers complete five cycles apart and each wake five tasks, so
+  // woken tasks take every selection from cycle 1 to cycle 15. A ready task,
+  // eligible from the selection of cycle 1, is passed over thirteen times and
+  // then takes the fourth selection of the third burst.
+  task automatic urgent_bursts(input int blockers, input int lead, input string name);
+    int freer;
+    int first_producer;
+    int ready_task;
+    int burst;
+    freer = group_first[blockers];
+    first_producer = freer + 8;
+    ready_task = group_first[blockers + 1];
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    for (int id = ready_task; id < ready_task + group_size[blockers + 1]; id++)
+      if (u_sb.seen_cycle[id] >= 0)
+        fail($sformatf("%s: task %0d dispatched with no idle PE of its type or before its producer completed", name, id));
+
+    for (int at = -lead; at <= 10; at++) begin
+      if (at == -lead)
+        released[freer] = 1;
+      if (at >= 0 && at % 5 == 0)
+        released[first_producer + at / 5] = 1;
+      if (at < 10)
+        wait_cycles(1);
+    end
+    wait_group_done(blockers + 1);
+    for (burst = 0; burst < 3; burst++)
+      if (u_sb.done_cycle[first_producer + burst] != u_sb.done_cycle[first_producer] + 5 * burst)
+        fail($sformatf("%s: producer %0d completed in cycle %0d, not in cycle %0d", name, first_producer + burst,
+                       u_sb.done_cycle[first_producer + burst] - u_sb.done_cycle[first_producer], 5 * burst));
+    if (u_sb.done_cycle[freer] != u_sb.done_cycle[first_producer] - lead)
+      fail($sformatf("%s: the first blocker completed in cycle %0d, not in cycle %0d", name,
+                     u_sb.done_cycle[freer] - u_sb.done_cycle[first_producer], -lead));
+
+    for (burst = 0; burst < 2; burst++)
+      add_wake_case($sformatf("%s, burst %0d", name, burst + 1), ready_task + 1 + 5 * burst, 5,
+                    u_sb.done_cycle[first_producer + burst], 0, 0, 0, 0, 0);
+    add_wake_case(name, ready_task + 11, 5, u_sb.done_cycle[first_producer + 2], ready_task, 1,
+                  URGENT_PASSES - 10, 0, 1);
+    release_held(blockers);
+    wait_group_done(blockers);
   endtask
 
   // departure cycles of tasks first .. first + count - 1 after a completion,
@@ -1003,8 +1092,10 @@ module tsu_tb
     int first;
     int chain_before;
     int independent;
-    int excess_case [5];
-    string excess_figure [5];
+    int excess_case [2];
+    string excess_figure [2];
+    int within_case [4];
+    string within_figure [4];
 
     wake_cases = 0;
     wake_by_one(0, "one completion, four types", 0);
@@ -1035,22 +1126,28 @@ module tsu_tb
     starved_wakeup(15, 1, 8, lead, 8, "starved task, four woken", 0);
     starved_wakeup(21, 1, 8, lead, 7, "task passed over seven times, four woken", 0);
 
+    // starved tasks yield to woken tasks, wake order, stale completions
+    starved_wakeup(17, 1, 8, lead, 8, "starved task, five woken", 0);
+    within_case[0] = wake_cases - 1;
+    within_figure[0] = "wakeup_starved_five_cycles";
+    starved_wakeup(25, 2, 2, lead, 8, "two starved tasks, four woken", 0);
+    within_case[1] = wake_cases - 1;
+    within_figure[1] = "wakeup_two_starved_cycles";
+    older_woken(27, "five woken, then an older task");
+    within_case[2] = wake_cases - 1;
+    within_figure[2] = "wakeup_older_woken_cycles";
+    stale_wakeup(29, "five woken with a stale completion");
+    within_case[3] = wake_cases - 1;
+    within_figure[3] = "wakeup_stale_cycles";
+    stale_in_flight(35, "four woken with a stale completion of a task in flight");
+
     // beyond the limit, one cycle for each selection taken ahead of the task
     wake_by_one(13, "one completion, six woken", 1);
     excess_case[0] = wake_cases - 1;
     excess_figure[0] = "wakeup_six_woken_cycles";
-    starved_wakeup(17, 1, 8, lead, 8, "starved task, five woken", 1);
+    urgent_bursts(33, lead, "bursts of five woken back to back against a ready task");
     excess_case[1] = wake_cases - 1;
-    excess_figure[1] = "wakeup_starved_five_cycles";
-    starved_wakeup(25, 2, 2, lead, 8, "two starved tasks, four woken", 1);
-    excess_case[2] = wake_cases - 1;
-    excess_figure[2] = "wakeup_two_starved_cycles";
-    older_woken(27, "five woken, then an older task");
-    excess_case[3] = wake_cases - 1;
-    excess_figure[3] = "wakeup_older_woken_cycles";
-    stale_wakeup(29, "five woken with a stale completion");
-    excess_case[4] = wake_cases - 1;
-    excess_figure[4] = "wakeup_stale_cycles";
+    excess_figure[1] = "wakeup_urgent_burst_cycles";
 
     // the worst over every case, those beyond the limit included, and the scoreboard's samples
     worst = u_sb.worst_wakeup;
@@ -1058,10 +1155,12 @@ module tsu_tb
       if (last_departure(index) > worst)
         worst = last_departure(index);
     $display("FIGURE wakeup_cycles %0d", worst);
-    for (int index = 0; index < 5; index++)
+    for (int index = 0; index < 2; index++)
       $display("FIGURE %s %0d", excess_figure[index], last_departure(excess_case[index]));
+    for (int index = 0; index < 4; index++)
+      $display("FIGURE %s %0d", within_figure[index], last_departure(within_case[index]));
     check_wakeups();
-    for (int index = 0; index < 5; index++)
+    for (int index = 0; index < 2; index++)
       if (last_departure(excess_case[index]) != int'(case_info[5]) + 1)
         fail($sformatf("%s: the last woken task leaves in cycle %0d, the specification gives %0d",
                        wake_name[excess_case[index]], last_departure(excess_case[index]), int'(case_info[5]) + 1));
@@ -1079,7 +1178,7 @@ module tsu_tb
       if (u_sb.seen_cycle[id] > u_sb.accepted_cycle[independent] + 12 && u_sb.seen_cycle[id] < u_sb.seen_cycle[independent])
         chain_before++;
     $display("woken chain tasks dispatched ahead of the independent task: %0d", chain_before);
-    if (chain_before > 9)
+    if (chain_before > URGENT_PASSES + 1)
       fail($sformatf("an independent ready task was passed over by %0d woken tasks", chain_before));
     wait_group_done(7);
     release_held(6);
@@ -1089,6 +1188,7 @@ module tsu_tb
     // exact selection order over the whole window
     check_selection(9);
     check_selection(11);
+    check_selection(31);
   endtask
 
   // a task of the selection cases is woken when it waits on the held DSP task
@@ -1103,9 +1203,10 @@ module tsu_tb
   // Group blockers holds a DSP task and every FFT engine. Group blockers + 1 is
   // admitted behind them on one carrier, so its age order is its task order.
   // Once the DSP task completes, every task of the group is ready, and the FFT
-  // link must then carry them in the order of the selection rule: starved plain
-  // tasks, woken tasks and plain tasks, each oldest first, with one pass for
-  // every plain task at each woken selection.
+  // link must then carry them in the order of the selection rule: urgent,
+  // woken, starved and plain tasks, each oldest first, with one pass for every
+  // starved or plain task at each woken selection. All woken tasks are woken
+  // in one cycle, so their wake order is their age order.
   task automatic check_selection(input int blockers);
     int first;
     int count;
@@ -1154,7 +1255,7 @@ module tsu_tb
     for (int step = 0; step < count; step++) begin
       choice = -1;
       for (int index = 0; index < count && choice < 0; index++)
-        if (!taken[index] && !woken_task(first + index) && passes[index] >= 8)
+        if (!taken[index] && !woken_task(first + index) && passes[index] >= URGENT_PASSES)
           choice = index;
       if (choice < 0) begin
         for (int index = 0; index < count && choice < 0; index++)
@@ -1162,9 +1263,12 @@ module tsu_tb
             choice = index;
         if (choice >= 0)
           for (int index = 0; index < count; index++)
-            if (!taken[index] && !woken_task(first + index) && passes[index] < 8)
+            if (!taken[index] && !woken_task(first + index) && passes[index] < URGENT_PASSES)
               passes[index]++;
       end
+      for (int index = 0; index < count && choice < 0; index++)
+        if (!taken[index] && passes[index] >= STARVED_PASSES)
+          choice = index;
       for (int index = 0; index < count && choice < 0; index++)
         if (!taken[index])
           choice = index;
