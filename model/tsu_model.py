@@ -673,6 +673,17 @@ def build_wakeup():
     case.add(0, 0, in0=producer.out, in1=other.out, duration=16, group=36)
     for pe_type in [0, 1, 2, 3]:
         case.add(0, pe_type, in0=producer.out, duration=16, group=36)
+
+    # as groups 27 and 28, with the older task in a higher entry than the five
+    # Five short tasks hold the low entries while the older task is admitted,
+    # and complete before the five are admitted into those entries.
+    first = case.add(1, 1, duration=HELD, group=37)
+    second = case.add(2, 2, duration=HELD, group=37)
+    for index in range(5):
+        case.add(0, index % 4, duration=4, group=38)
+    case.add(0, 2, in0=second.out, duration=16, group=38)
+    for pe_type in [0, 0, 1, 2, 3]:
+        case.add(0, pe_type, in0=first.out, duration=16, group=39)
     return case
 
 
@@ -914,7 +925,8 @@ def selftest_builtin():
     case = build_wakeup()
     groups = {group: [case.tasks[i] for i in ids] for group, ids in case.groups.items()}
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
-                         (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5)):
+                         (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5), (37, 2), (38, 6),
+                         (39, 5)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1

@@ -936,6 +936,42 @@ module tsu_tb
                   group_size[producers + 1] - 1, 0, 0);
   endtask
 
+  // As older_woken, with the older task in a higher entry than the five, so
+  // that the age order must be turned for a pair whose higher entry was woken
+  // later. Short tasks hold the low entries while the older task is admitted.
+  task automatic older_woken_above(input int producers, input string name);
+    int first;
+    int older;
+    int five;
+    first = group_first[producers];
+    older = group_first[producers + 1] + group_size[producers + 1] - 1;
+    five = group_first[producers + 2];
+    send_group(producers);
+    wait_group_seen(producers);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    for (int id = group_first[producers + 1]; id < older; id++)
+      wait_done(id);
+    send_group(producers + 2);
+    wait_taken(producers + 2);
+    released[first] = 1;
+    wait_cycles(1);
+    released[first + 1] = 1;
+    wait_group_done(producers + 2);
+    wait_done(older);
+    if (u_sb.done_cycle[first + 1] != u_sb.done_cycle[first] + 1)
+      fail($sformatf("%s: the second producer completed %0d cycles after the first, not 1", name,
+                     u_sb.done_cycle[first + 1] - u_sb.done_cycle[first]));
+    for (int id = five; id < five + group_size[producers + 2]; id++)
+      if (u_sb.task_tag[id] >= u_sb.task_tag[older] || u_sb.accepted_cycle[id] <= u_sb.accepted_cycle[older])
+        fail($sformatf("%s: task %0d in entry %0d is not younger than task %0d in entry %0d", name, id,
+                       u_sb.task_tag[id], older, u_sb.task_tag[older]));
+    add_wake_case($sformatf("%s, the older task", name), older, 1, u_sb.done_cycle[first + 1], 0, 0, 0,
+                  group_size[producers + 2] - 1, 0);
+    add_wake_case(name, five, group_size[producers + 2], u_sb.done_cycle[first], older, 1,
+                  group_size[producers + 2], 0, 0);
+  endtask
+
   // a stale completion on the channel estimator link meets the producer's completion
   task automatic stale_wakeup(input int producers, input string name);
     int producer;
@@ -1140,6 +1176,7 @@ module tsu_tb
     within_case[3] = wake_cases - 1;
     within_figure[3] = "wakeup_stale_cycles";
     stale_in_flight(35, "four woken with a stale completion of a task in flight");
+    older_woken_above(37, "five woken, then an older task in a higher entry");
 
     // beyond the limit, one cycle for each selection taken ahead of the task
     wake_by_one(13, "one completion, six woken", 1);
