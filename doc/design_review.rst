@@ -6,9 +6,10 @@ working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case are listed. R1 to R10 are the findings of that
 review, R11 to R16 come from a second reading of the plan against the
 requirements, R17 to R20 were found while the specification was derived, R21 to R26
-while the design was built and checked, and R27 to R35 in a reading of the
+while the design was built and checked, R27 to R35 in a reading of the
 four-stage wake-up pipeline (E0 to E4) against the requirements and the
-specification alone, by working cases cycle by cycle.
+specification alone, by working cases cycle by cycle, and R36 to R38 from
+the selection rule that answered R28 to R30.
 A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
 
 .. list-table::
@@ -150,8 +151,11 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        message into the output FIFO, so the pipeline is E0 to E4, one task
        leaves in cycle 5 and five woken tasks in cycles 5 to 9. A sixth task
        woken in the same cycle leaves in cycle 10, one more cycle for each
-       further task; that part stays open, since one selection a cycle and
-       one-port macros serve one task a cycle.
+       further task. That part stays open on any design with these ports and
+       macros. One link a type carries one message a cycle, and the payload
+       and free-mask files serve one task a cycle, so of ``k`` tasks woken at
+       once the last leaves no earlier than cycle ``k + 4`` whatever the
+       selection width (the specification, Limits of the ports and macros).
      - ``+test=wakeup``
    * - R14
      - A fenced PE could still receive work. A message for PE 9 waited in the
@@ -177,8 +181,11 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        woken DSP tasks took the DSP PEs cycle after cycle, and an independent
        ready DSP task was never selected.
      - medium
-     - A ready task passed over eight times by woken tasks goes next.
-     - ``+test=wakeup`` (its last case)
+     - A ready task passed over eight times by woken tasks goes ahead of
+       other ready tasks, and after 13 passes ahead of woken tasks too, so
+       woken tasks pass a ready task over at most 13 times.
+     - ``+test=wakeup`` (woken chain against a ready task, 13 ahead of it;
+       bursts back to back; sixteen woken tasks over the window)
    * - R17
      - The starvation bound can push a four-task wake-up past 9. Eight
        completions in cycles -8 to -1 each wake one task, and each selection
@@ -186,10 +193,12 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        tasks of four types. R takes the selection at the end of cycle 1, and
        the woken tasks leave in cycles 7, 8, 9 and 10.
      - medium
-     - Fixed by the shorter pipeline of R13: R goes in cycle 1 and the four
-       woken tasks leave in cycles 6 to 9. Five woken tasks behind R leave
-       the fifth in cycle 10, which is open with R13.
-     - ``+test=wakeup`` with this case added
+     - Fixed. The shorter pipeline of R13 took four woken tasks to cycles 6
+       to 9. A starved task now yields to woken tasks until its thirteenth
+       pass, so R goes after them, four woken tasks leave in cycles 5 to 8
+       and five in cycles 5 to 9.
+     - ``+test=wakeup`` (four and five woken behind R, and R passed seven
+       times)
    * - R18
      - A fully fenced type fills the window. With ``PE_ENABLE`` =
        0xFFFF_FF00, carrier 0 sends 32 DSP tasks and carrier 1 FFT tasks. The
@@ -302,24 +311,34 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        them, which takes the selection of cycle 2, so the fifth of the first
        group leaves in cycle 10.
      - medium
-     - Open. Wake order needs a second order among the woken tasks in E1,
-       the block's most critical stage (R25).
+     - Fixed. Woken tasks go in wake order. Tasks woken in an earlier cycle
+       go before those woken in this cycle, chosen from registers. One edge
+       after a wake-up the age order sets the woken tasks younger than every
+       task not woken with them, so no second order is kept and the
+       find-first of the newly woken tasks is no longer than before. The
+       five leave in cycles 5 to 9 and the older task 9 cycles after its own
+       completion.
      - ``+test=wakeup`` (two completions)
    * - R29
      - Two ready tasks at their starvation bound take two selections ahead
        of four woken tasks, and the fourth leaves in cycle 10.
      - medium
-     - Open. The bound is kept, because it is what keeps a ready task from
-       waiting forever behind woken tasks.
+     - Fixed with R17. Both starved tasks yield to the woken tasks and
+       leave in cycles 9 and 10, the woken tasks in cycles 5 to 8.
      - ``+test=wakeup`` (two starved tasks)
    * - R30
      - A stale completion in the cycle of a valid one cancels that cycle's
        selection, so five tasks woken by the valid one leave the fifth in
        cycle 10.
      - low
-     - Open. A stale completion does not occur in normal operation. The
-       specification lists the case.
-     - ``+test=wakeup`` (stale and valid completion)
+     - Fixed. Beside the find-first each row is reduced against the columns
+       that only stale tags name. A task leaves Waiting only when that
+       reduction is clear, which equals its row with the checked clear, and
+       the choice is dropped only when it is such a task. The check meets
+       the selection at its last gate, as the cancel did. The five leave in
+       cycles 5 to 9.
+     - ``+test=wakeup`` (stale and valid completion), RTL assertion (wake-up
+       against the checked row)
    * - R31
      - The DMA credit gates every selection, so with ``dma_ready`` held low
        and the DMA FIFO full a woken task that needs no transfer also waits.
@@ -358,6 +377,43 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        running bit a cycle later. A repeat that arrives after that cannot be
        told from the new task's completion; the interface states the window.
      - ``+test=core_reset`` (stale completion), RTL assertion (running PE sent again)
+
+   * - R36
+     - The new starvation bound still costs a burst a cycle. Three
+       completions five cycles apart each wake five tasks, and a ready task
+       is eligible from cycle 1. Woken tasks take every selection, the ready
+       task reaches 13 passes in the third burst and takes its fourth
+       selection, and the burst's fifth task leaves in cycle 10.
+     - low
+     - None. When woken tasks fill every selection, any bound on the wait of
+       a ready task must take a selection from one of them. The
+       specification lists the case.
+     - ``+test=wakeup`` (bursts back to back)
+   * - R37
+     - A stale completion can still cost a selection. Its tag names a
+       running task T, and beside it a valid completion wakes five tasks, of
+       which the oldest also waits on T. The raw tags wake that task, the
+       find-first chooses it, and the choice is dropped, so the other four
+       leave in cycles 6 to 9.
+     - low
+     - Kept. Removing the stale columns before the find-first would put the
+       completion check on the selection path (R25). The dropped choice
+       still counts as a woken selection for the passes. The task itself
+       leaves only after T completes.
+     - ``+test=wakeup`` (stale completion of a task in flight)
+   * - R38
+     - The selection rules of R16 and R28 to R30 cost timing. They add
+       2,764 cells at synthesis, almost all in ``depcheck``. Placed with
+       ideal clocks beside the earlier RTL at the same settings, setup
+       reads -131.6 ps against -80.0 ps and -91.5 ns against -43.8 ns of
+       total, with paths of unchanged logic as much slower as the selection.
+     - high
+     - Open. The selection path is no deeper, and the stale check stays
+       96 ps ahead of it. The loss follows the added area, within the spread
+       of one placement. A form with one find-first for the urgent and
+       starved classes saves about a quarter of the logic and was not
+       placed.
+     - ``runs/wakeup-2.rst``
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

@@ -146,8 +146,8 @@ out:
   cycle after it starts);
 * the liveness property, whose check took more than five minutes at this
   size;
-* link and DMA FIFOs deeper than one, and a passed-over limit above 1 (the
-  design uses 8).
+* link and DMA FIFOs deeper than one, and pass bounds above 1 for a starved
+  task and 2 for an urgent one (the design uses 8 and 13).
 
 The DMA transfer is delivered at the DMA handshake in both models. Idle PEs
 are rotated to ring position 0 as in ``messages.m``.
@@ -195,6 +195,10 @@ models keep it too.
 leave at 5 to 9. If a task that has been passed over eight times is taken
 between them, the last woken task leaves at 10. This follows from the
 plan and the interface and is outside the size that ``pipeline.m`` explores.
+The specification now lets a starved task yield to woken tasks for five
+more selections before it goes first, and keeps woken tasks in wake order.
+``pipeline.m`` selects by the same five classes, with the bounds cut to 1
+and 2, and keeps wake order in its age order as the design does.
 
 Decisions for the specification
 -------------------------------
@@ -224,9 +228,9 @@ The models had to settle the following points, which the specification and
    type holds its tasks in the window, and once they fill it admission stops
    for every type.
 #. The wake-up bound of 9 cycles holds for up to five tasks woken in one
-   cycle, and for four when a passed-over task is taken between them. Either
-   the bound is stated with that condition, or a passed-over task is taken
-   only in a cycle with no woken task.
+   cycle, and for four when a passed-over task is taken between them. The
+   specification takes a passed-over task between woken tasks only after 13
+   passes, five more than the starvation bound of 8.
 
 Directed tests
 --------------
@@ -293,10 +297,9 @@ and every case runs after the bring-up sequence.
    * - Passed-over task among woken tasks
      - One ready task is passed over by woken tasks seven times. Then one
        completion wakes four tasks of four types.
-     - The first woken task leaves in cycle 5, the passed-over task in
-       cycle 6 and the other woken tasks in cycles 7, 8 and 9. After eight
-       passes the passed-over task leaves first, in cycle 5, and the woken
-       tasks in cycles 6 to 9.
+     - The woken tasks leave in cycles 5 to 8 and the passed-over task in
+       cycle 9. After eight passes the same holds, since a starved task
+       yields to woken tasks until its thirteenth pass.
 
 Negative cases
 --------------

@@ -418,15 +418,16 @@ never delays a burst of up to five tasks woken at once, nor do two or more
 such tasks. Five woken tasks behind a starved task leave in cycles 5 to 9, and
 the starved task in cycle 10.
 
-The worst wait of a ready task follows. Woken tasks pass it over at most 13
-times in all. It then takes the next selection for which its type has
-credit, unless an urgent task of the same type that is older takes it. Older
-plain or starved tasks of its class go ahead of it as well, and each of them
-is bounded in the same way, so no ready task waits forever. The price is
-paid only by long runs of woken tasks. An urgent task takes one selection,
-and when that selection falls inside a burst it delays the rest of the burst
-by one cycle. This needs 13 woken selections while the task had credit, with
-no selection free of woken tasks after its eighth pass that it could take.
+The worst wait of a ready task follows from the classes. Woken tasks pass it
+over at most 13 times. It is then urgent and takes the next selection for
+which its type has credit, after any older urgent task of its type. Before
+that, tasks of a higher class and older tasks of its own class can go ahead
+of it, each held to the same bound, so woken tasks alone can never hold a
+ready task back for more than 13 of their selections. The price is
+paid by long runs of woken tasks. An urgent task takes its selection wherever
+it falls, and inside a burst it delays the rest of the burst by one cycle.
+That needs 13 woken selections at which the task had credit, without a
+selection free of woken tasks in which it was the oldest starved task.
 
 Limits of the ports and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

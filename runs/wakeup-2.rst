@@ -1,0 +1,252 @@
+Wake-up selection rules, attempt 2, judged at placement
+=======================================================
+
+After the four-stage pipeline of ``runs/wakeup-e4.rst`` the bench measured
+10 cycles in five wake-up cases: six tasks woken at once (R13), five woken
+behind a task at its starvation bound (R17), two starved tasks ahead of four
+woken (R29), a completion that wakes five followed by one that wakes an older
+task (R28), and a stale completion beside a valid one (R30). This attempt
+changes only the selection rules in E1 (``rtl/depcheck.sv``). The macros, the
+ports and the pipeline stages are as before.
+
+Change
+------
+
+Woken tasks go in wake order. Tasks woken in an earlier cycle go before the
+tasks woken in this cycle, and their choice comes from registers. Wake order
+is kept in the age order itself: one edge after a wake-up, every pair of a
+task woken in that cycle and a task not woken with it is turned so that the
+woken task is the younger. The order between a woken task and one that is
+not woken is never read, because the age order is used only within a class
+and a task stays woken until its entry is freed. In the cycle between, a flag
+per entry (woken last cycle) corrects the order read from the matrix. The
+find-first of the newly woken tasks reads the age order as before and sits
+behind the same choice mux, so the path from the completion tags is no
+deeper in logic.
+
+A ready task at its starvation bound of 8 passes now yields to woken tasks
+for five further selections, the most that one wake-up can use within 9. At
+13 passes it is urgent and goes ahead of woken tasks. The classes are urgent,
+woken earlier, woken now, starved and plain. Woken tasks pass a ready task
+over at most 13 times (8 before), and a burst of up to five woken tasks is
+never delayed by a task that is at its bound when the burst starts.
+
+A stale completion no longer cancels every selection of its cycle. Beside the
+find-first, each row is reduced against the columns that only stale tags
+name. A task leaves Waiting only when that reduction is clear, which is its
+row with the checked clear (an RTL assertion compares the two), and the
+choice is dropped only when it is such a task. The check meets the
+selection at its last gate, as the cancel did. A stale tag that names an
+entry on which the oldest newly woken task waits still costs that selection
+(R37).
+
+The specification now derives the bound that the ports and macros set. One
+link a type carries one message a cycle, and the payload and free-mask files
+serve one task a cycle, so of ``k`` tasks woken at once the last leaves no
+earlier than cycle ``k + 4``, whatever the selection width. Six or more tasks
+woken at once therefore stay over 9 on any design with these ports, these
+macros and a base of 5. So does any run of more than ``n + 4`` tasks woken by
+completions in ``n`` consecutive cycles, and, by the new rule, a burst during
+which a ready task reaches 13 passes (R36).
+
+Function
+--------
+
+``signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 3``::
+
+  PASS  design       14 of 14 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: bench_tasks_per_cycle=0.451 bench_window_entries=32 bench_loop_cycles=71
+    bench_wakeup_six_woken_cycles=10 bench_wakeup_urgent_burst_cycles=10
+    bench_wakeup_starved_five_cycles=9 bench_wakeup_two_starved_cycles=8
+    bench_wakeup_older_woken_cycles=9 bench_wakeup_stale_cycles=9
+
+The first mutant run of the new RTL left survivor 27, which never turned the
+age pair of a task woken later in a higher entry (``depcheck.sv``, the pair
+update from the woken-last flags). In the case of R28 the older task had the
+lower entry. A case with the older task in a higher entry than the five
+(groups 37 to 39) was added and kills it. Survivors 7, 19 and 93 are the
+three known ones. The reference model's self-test passes, both Murphi
+models pass (``pipeline.m`` with the new classes at bounds 1 and 2 explored
+871,256 states in 64 s) and all ten planted faults fail as expected.
+
+Cases
+-----
+
+Last woken task of each case, in cycles from its completion (bench
+``+test=wakeup``). Before is the RTL of 1f7a989 run with this bench's cases;
+the cases added here did not exist in the bench of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - One completion, four types
+     - 8
+     - 8
+   * - Five woken, two DSP and one of each other type
+     - 9
+     - 9
+   * - Five DSP tasks woken at once (R27)
+     - 9
+     - 9
+   * - Starved task, then four woken (R17)
+     - 9 (starved task 5)
+     - 8 (starved task 9)
+   * - Task passed over seven times, then four woken
+     - 9 (that task 6)
+     - 8 (that task 9)
+   * - Starved task, then five woken
+     - 10 (starved task 5)
+     - 9 (starved task 10)
+   * - Two starved tasks, then four woken (R29)
+     - 10 (starved tasks 5, 6)
+     - 8 (starved tasks 9, 10)
+   * - Five woken, then an older task woken a cycle later (R28)
+     - 10 (older task 5 from its own completion)
+     - 9 (older task 9)
+   * - As R28, the older task in a higher entry (new)
+     - 10 (older task 5)
+     - 9 (older task 9)
+   * - Stale and valid completion, five woken (R30)
+     - 10
+     - 9
+   * - Stale completion of a task in flight, four woken (new, R37)
+     - 9
+     - 9 (the selection of cycle 1 is lost in both)
+   * - Six woken at once (R13)
+     - 10
+     - 10
+   * - Three bursts of five, five cycles apart, against a ready task (new, R36)
+     - 10 in the third burst, 13 in the second (ready task at 8 passes)
+     - 10 in the third burst, 9 in the first two (ready task at 13 passes)
+   * - Woken chain ahead of an independent ready task (R16)
+     - 8 chain tasks ahead
+     - 13 chain tasks ahead
+   * - Loop, 64-cycle tasks
+     - 71
+     - 71
+
+``bench_max_wakeup_cycles`` stays at 10, from the six woken tasks and the
+bursts back to back, both beyond any selection rule with these ports and
+macros. The selection order over the whole window is checked against the
+rule for seven, twelve and sixteen woken tasks. With sixteen the plain tasks
+become urgent after the thirteenth woken selection and leave ahead of the
+last three woken tasks.
+
+Placement
+---------
+
+Both netlists were synthesized by the committed flow (register names kept)
+and placed with ideal clocks at the same settings (``make place
+NUM_CORES=4``). ``base0`` is the RTL of 1f7a989, ``w2`` this change. Slack
+is at the slow corner with placement parasitics (``flow/report_place.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Cells (synthesis / placed)
+     - Utilization
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS, FF (ps)
+     - Routing demand
+   * - ``base0``
+     - 84,417 / 87,805
+     - 53.3%
+     - -80.0
+     - -43.8
+     - -15.5
+     - 28.1%
+   * - ``w2``
+     - 87,181 / 92,762
+     - 54.8%
+     - -131.6
+     - -91.5
+     - -17.2
+     - 31.2%
+
+``base0`` repeats the -80.0 ps of the closing run's placement. Worst paths::
+
+  base0
+   -80.0  22  u_depcheck.e2_entry[2]$_SDFF_PP0_/QN -> u_dispatcher.e3_match[28]$_DFF_P_/D
+   -76.1  21  u_retire.completion_tag[1][0]$_DFF_P_/QN -> u_intake.g_carrier[3].place_first$_SDFFE_PP0P_/D
+   -70.1  23  u_depcheck.g_copy[1].out_start_q[14]$_DFF_P_/QN -> u_depcheck.waiting[28]$_SDFF_PP0_/D
+  w2
+  -131.6  23  u_depcheck.e2_entry[17]$_SDFF_PP0_/QN -> u_dispatcher.e3_match[26]$_DFF_P_/D
+  -129.6  22  u_depcheck.g_copy[3].out_start_q[19]$_DFF_P_/QN -> u_depcheck.waiting[3]$_SDFF_PP0_/D
+  -128.9  22  u_retire.completion_tag[0][1]$_DFF_P_/QN -> u_depcheck.e2_entry[19]$_SDFF_PP0_/D
+  -118.1  10  disp_ready[1] -> u_dispatcher.credit_other_q[1]$_SDFF_PP0_/D
+
+Worst slack by endpoint family, among the 3,000 worst endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - ``base0`` (ps)
+     - ``w2`` (ps)
+   * - ``u_dispatcher.e3_match`` (E2 compare, logic unchanged)
+     - -80.0
+     - -131.6
+   * - ``u_depcheck.waiting``
+     - -70.1
+     - -129.6
+   * - ``u_depcheck.e2_entry`` (selection)
+     - -64.3
+     - -128.9
+   * - ``u_depcheck.ready``
+     - -63.5
+     - -123.8
+   * - ``u_depcheck.pass_pending``
+     - -60.8
+     - -117.5
+   * - ``u_dispatcher.credit_other_q``
+     - -46.7
+     - -118.1
+   * - ``u_dispatcher.g_link[*].u_fifo.out_data`` (logic unchanged)
+     - -64.1
+     - -109.9
+   * - ``u_depcheck.dependency``
+     - -55.8
+     - -99.3
+   * - ``u_depcheck.woken_last`` (new)
+     -
+     - -75.1
+
+The stale check into the selection, from the PE task registers of
+``retire``, went from +138.6 to -32.6 ps. It now runs through the row
+reduction, but it stays 96 ps ahead of the worst selection path, so it does
+not set the selection. On the worst selection path the tag decode ends at
+382 ps in ``w2`` and 388 ps in ``base0``, and 16 and 17 cells follow it.
+The path is no deeper, but it is 71 ps slower.
+
+Every family lost 40 to 70 ps, including those whose logic did not change
+(the E2 compare in the dispatcher, the link FIFO data, the admission
+ranges). That points to the size of the change more than to its depth. The
+new selection adds 2,764 cells at synthesis and 4,957 after placement,
+almost all of them unnamed logic in ``depcheck``: the pair update of the age
+order, the corrected wake order, the row reduction for stale columns and a
+fifth find-first for the urgent class. Utilization rose from 53.3% to 54.8%
+in the same core, and the routing estimate from 28.1% to 31.2%. One
+placement of a netlist varies by 40 to 100 ps on a path family
+(``runs/synth-timing-1.rst``), so the two figures do not separate area from
+placement spread. On this evidence the change costs about 50 ps of worst
+slack at placement against a bound of -51 ps that neither variant meets, and
+it doubles the total negative slack.
+
+Not checked
+-----------
+
+Timing after the clock tree and routing, gate-level simulation, ``rtl`` and
+``equiv`` on the new netlist, and a second placement of either netlist to
+measure the spread. A leaner form of the rule, with the urgent and starved
+classes sharing one find-first (about a quarter of the added logic in a
+generic synthesis of ``depcheck``), passed ``+test=wakeup`` but was not
+placed. The integration notes, the release notes and the README still
+describe the selection of release 1.0.
