@@ -684,6 +684,24 @@ def build_wakeup():
     case.add(0, 2, in0=second.out, duration=16, group=38)
     for pe_type in [0, 0, 1, 2, 3]:
         case.add(0, pe_type, in0=first.out, duration=16, group=39)
+
+    # wake order over the whole window, with the tasks woken later older and in higher entries
+    # Two held DSP tasks and eight held FFT tasks take entries 0 to 9. Tasks
+    # of other types that run 96 cycles hold entries 10 to 20 while eleven FFT tasks that
+    # read the second DSP task's output take entries 21 to 31. Those tasks
+    # complete, and eleven FFT tasks that read the first DSP task's output
+    # take entries 10 to 20. The first DSP task completes a cycle before the
+    # second, so the younger tasks in the lower entries go first.
+    first = case.add(0, 0, duration=HELD, group=40)
+    second = case.add(0, 0, duration=HELD, group=40)
+    for _ in range(PE_PER_TYPE):
+        case.add(0, 1, duration=HELD, group=40)
+    for index in range(11):
+        case.add(0, (0, 2, 3)[index % 3], duration=96, group=41)
+    for index in range(11):
+        case.add(0, 1, in0=second.out, duration=8, group=41)
+    for index in range(11):
+        case.add(0, 1, in0=first.out, duration=8, group=42)
     return case
 
 
@@ -926,7 +944,7 @@ def selftest_builtin():
     groups = {group: [case.tasks[i] for i in ids] for group, ids in case.groups.items()}
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
                          (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5), (37, 2), (38, 6),
-                         (39, 5)):
+                         (39, 5), (40, 10), (41, 22), (42, 11)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1

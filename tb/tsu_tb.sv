@@ -1226,6 +1226,99 @@ module tsu_tb
     check_selection(9);
     check_selection(11);
     check_selection(31);
+    check_wake_order(40, 11);
+  endtask
+
+  // Group blockers holds two DSP tasks and every FFT engine. In group
+  // blockers + 1 long tasks hold the entries below those of the FFT tasks
+  // that wait on the second DSP task, and group blockers + 2, which waits on
+  // the first, is admitted into them once they are done. The first DSP task
+  // completes a cycle before the second, and only then are the FFT engines
+  // freed, so the FFT link must carry group blockers + 2 and then the waiting
+  // tasks of group blockers + 1, each oldest first, although the latter are
+  // older and in higher entries.
+  task automatic check_wake_order(input int blockers, input int short_count);
+    int first;
+    int late;
+    int late_count;
+    int early;
+    int early_count;
+    int choice;
+    int expected [32];
+    int actual [32];
+    int ids [32];
+    bit taken [32];
+    bit differs;
+    string expected_text;
+    string actual_text;
+
+    wait_drained();
+    wait_cycles(10);
+    first = group_first[blockers];
+    late = group_first[blockers + 1] + short_count;
+    late_count = group_size[blockers + 1] - short_count;
+    early = group_first[blockers + 2];
+    early_count = group_size[blockers + 2];
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    for (int id = group_first[blockers + 1]; id < late; id++)
+      wait_done(id);
+    send_group(blockers + 2);
+    wait_taken(blockers + 2);
+    released[first] = 1;
+    wait_cycles(1);
+    released[first + 1] = 1;
+    wait_done(first + 1);
+    if (u_sb.done_cycle[first + 1] != u_sb.done_cycle[first] + 1)
+      fail($sformatf("wake order: the second DSP task completed %0d cycles after the first, not 1",
+                     u_sb.done_cycle[first + 1] - u_sb.done_cycle[first]));
+    wait_cycles(20);
+    for (int id = late; id < late + late_count; id++)
+      if (u_sb.seen_cycle[id] >= 0)
+        fail($sformatf("wake order: task %0d dispatched while every FFT engine runs a held task", id));
+    release_group(blockers);
+    wait_group_done(blockers + 2);
+    wait_group_done(blockers + 1);
+    wait_group_done(blockers);
+
+    for (int index = 0; index < early_count; index++)
+      for (int other = 0; other < late_count; other++)
+        if (u_sb.task_tag[early + index] >= u_sb.task_tag[late + other] ||
+            u_sb.accepted_cycle[early + index] <= u_sb.accepted_cycle[late + other])
+          fail($sformatf("wake order: task %0d in entry %0d is not younger and lower than task %0d in entry %0d",
+                         early + index, u_sb.task_tag[early + index], late + other, u_sb.task_tag[late + other]));
+
+    for (int index = 0; index < early_count; index++) begin
+      expected[index] = early + index;
+      ids[index] = early + index;
+    end
+    for (int index = 0; index < late_count; index++) begin
+      expected[early_count + index] = late + index;
+      ids[early_count + index] = late + index;
+    end
+    for (int index = 0; index < early_count + late_count; index++)
+      taken[index] = 0;
+    for (int step = 0; step < early_count + late_count; step++) begin
+      choice = -1;
+      for (int index = 0; index < early_count + late_count; index++)
+        if (!taken[index] && (choice < 0 || u_sb.seen_cycle[ids[index]] < u_sb.seen_cycle[ids[choice]]))
+          choice = index;
+      taken[choice] = 1;
+      actual[step] = ids[choice];
+    end
+    differs = 0;
+    expected_text = "";
+    actual_text = "";
+    for (int step = 0; step < early_count + late_count; step++) begin
+      differs |= expected[step] != actual[step];
+      expected_text = {expected_text, $sformatf(" %0d", expected[step])};
+      actual_text = {actual_text, $sformatf(" %0d", actual[step])};
+    end
+    $display("wake order over the window:%s", actual_text);
+    if (differs)
+      fail($sformatf("wake order: tasks left in the order%s, the selection rule gives%s", actual_text, expected_text));
   endtask
 
   // a task of the selection cases is woken when it waits on the held DSP task
