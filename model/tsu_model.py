@@ -169,7 +169,7 @@ def selection_departures(woken, ready=(), start=1):
         starved = [i for i in waiting if STARVED_PASSES <= ready[i][1] < URGENT_PASSES]
         plain = [i for i in waiting if ready[i][1] < STARVED_PASSES]
         if urgent:
-            ready_out[min(urgent, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
+            ready_out[min(urgent + starved, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
         elif earlier or newly:
             pick = min(earlier, key=lambda i: tuple(woken[i])) if earlier else min(newly, key=lambda i: woken[i][1])
             woken_out[pick] = cycle + WAKEUP_BASE - 1

@@ -152,17 +152,16 @@ begin
   return n.in0 = e.out | n.out = e.in0 | n.out = e.out;
 end;
 
--- selection class: urgent, woken earlier, woken now, starved, plain
-function rank(i: Entry; woken_now: boolean): 0..4;
+-- selection class: at the starvation bound while any task is urgent, woken
+-- earlier, woken now, at the starvation bound, plain
+function rank(i: Entry; woken_now: boolean; urgent: boolean): 0..4;
 begin
   if entry[i].woken then
     return 1;
   elsif woken_now then
     return 2;
-  elsif entry[i].passed = URGENT_LIMIT then
-    return 0;
   elsif entry[i].passed >= PASS_LIMIT then
-    return 3;
+    return urgent ? 0 : 3;
   end;
   return 4;
 end;
@@ -426,6 +425,7 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     placed: boolean;
     rank_i: 0..4;
     rank_best: 0..4;
+    urgent: boolean;
     done: 0..PE_COUNT;
   begin
     -- wake-up cycle count
@@ -475,6 +475,10 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
 
     -- E1: select one task with credit, by class and then by the age order,
     -- which holds wake order among woken tasks
+    urgent := exists k: Entry do
+                ready_now(k, cleared) & credit(entry[k].task.pe_type) & !entry[k].woken & !woken_now[k] &
+                entry[k].passed = URGENT_LIMIT
+              end;
     for k: Entry do
       blocked[k] := false;
       passed_over[k] := false;
@@ -483,8 +487,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
           if isundefined(select) then
             select := k;
           else
-            rank_i := rank(k, woken_now[k]);
-            rank_best := rank(select, woken_now[select]);
+            rank_i := rank(k, woken_now[k], urgent);
+            rank_best := rank(select, woken_now[select], urgent);
             if rank_i < rank_best | (rank_i = rank_best & entry[k].older[select]) then
               select := k;
             end;

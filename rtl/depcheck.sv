@@ -156,20 +156,19 @@ module depcheck #(
   logic [ENTRIES-1:0] wake;
   logic [ENTRIES-1:0] urgent_level;
   logic [ENTRIES-1:0] starved_level;
-  logic [ENTRIES-1:0] eligible_urgent;
+  logic [ENTRIES-1:0] eligible_bound;
   logic [ENTRIES-1:0] eligible_earlier;
   logic [ENTRIES-1:0] eligible_new;
   logic [ENTRIES-1:0] eligible_starved;
   logic [ENTRIES-1:0] eligible_plain;
-  logic [ENTRIES-1:0] oldest_urgent;
+  logic [ENTRIES-1:0] oldest_bound;
   logic [ENTRIES-1:0] oldest_earlier;
   logic [ENTRIES-1:0] oldest_new;
-  logic [ENTRIES-1:0] oldest_starved;
   logic [ENTRIES-1:0] oldest_plain;
   logic               any_urgent;
   logic               any_earlier;
   logic               any_new;
-  logic               any_starved;
+  logic               any_bound;
   logic [ENTRIES-1:0] first_choice;
   logic [ENTRIES-1:0] last_choice;
   logic [ENTRIES-1:0] choice;
@@ -413,30 +412,31 @@ module depcheck #(
       passes_now[i] = passes[i] + {3'd0, pass_pending[i]};
       urgent_level[i] = passes_now[i] >= URGENT_PASSES;
       starved_level[i] = passes_now[i] >= STARVED_PASSES;
-      eligible_urgent[i] = ready[i] & ~woken[i] & urgent_level[i] & credit_ok[i];
+      eligible_bound[i] = ready[i] & ~woken[i] & starved_level[i] & credit_ok[i];
       eligible_earlier[i] = ready[i] & woken[i] & credit_ok[i];
       eligible_new[i] = wake_early[i] & credit_ok[i];
-      eligible_starved[i] = ready[i] & ~woken[i] & starved_level[i] & ~urgent_level[i] & credit_ok[i];
+      eligible_starved[i] = eligible_bound[i] & ~urgent_level[i];
       eligible_plain[i] = ready[i] & ~woken[i] & ~starved_level[i] & credit_ok[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      oldest_urgent[i] = eligible_urgent[i] & ~|(eligible_urgent & older_than[i]);
+      oldest_bound[i] = eligible_bound[i] & ~|(eligible_bound & older_than[i]);
       oldest_earlier[i] = eligible_earlier[i] & ~|(eligible_earlier & woken_before[i]);
       oldest_new[i] = eligible_new[i] & ~|(eligible_new & older_than[i]);
-      oldest_starved[i] = eligible_starved[i] & ~|(eligible_starved & older_than[i]);
       oldest_plain[i] = eligible_plain[i] & ~|(eligible_plain & older_than[i]);
     end
   end
 
-  assign any_urgent = |eligible_urgent;
+  assign any_urgent = |(eligible_bound & urgent_level);
   assign any_earlier = |eligible_earlier;
   assign any_new = |eligible_new;
-  assign any_starved = |eligible_starved;
-  assign first_choice = any_urgent ? oldest_urgent : oldest_earlier;
-  assign last_choice = any_starved ? oldest_starved : oldest_plain;
+  // once any task is urgent, the oldest task at its starvation bound goes,
+  // so that urgent and starved tasks share one find-first
+  assign any_bound = |eligible_bound;
+  assign first_choice = any_urgent ? oldest_bound : oldest_earlier;
+  assign last_choice = any_bound ? oldest_bound : oldest_plain;
 
   always_comb begin
     if (any_urgent | any_earlier) begin

@@ -1333,9 +1333,10 @@ module tsu_tb
   // Group blockers holds a DSP task and every FFT engine. Group blockers + 1 is
   // admitted behind them on one carrier, so its age order is its task order.
   // Once the DSP task completes, every task of the group is ready, and the FFT
-  // link must then carry them in the order of the selection rule: urgent,
-  // woken, starved and plain tasks, each oldest first, with one pass for every
-  // starved or plain task at each woken selection. All woken tasks are woken
+  // link must then carry them in the order of the selection rule: while any
+  // task is urgent the oldest starved or urgent task, then woken, starved and
+  // plain tasks, each oldest first, with one pass for every starved or plain
+  // task at each woken selection. All woken tasks are woken
   // in one cycle, so their wake order is their age order.
   task automatic check_selection(input int blockers);
     int first;
@@ -1387,6 +1388,12 @@ module tsu_tb
       for (int index = 0; index < count && choice < 0; index++)
         if (!taken[index] && !woken_task(first + index) && passes[index] >= URGENT_PASSES)
           choice = index;
+      if (choice >= 0)
+        for (int index = 0; index < count; index++)
+          if (!taken[index] && !woken_task(first + index) && passes[index] >= STARVED_PASSES) begin
+            choice = index;
+            break;
+          end
       if (choice < 0) begin
         for (int index = 0; index < count && choice < 0; index++)
           if (!taken[index] && woken_task(first + index))
