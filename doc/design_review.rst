@@ -182,8 +182,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        ready DSP task was never selected.
      - medium
      - A ready task passed over eight times by woken tasks goes ahead of
-       other ready tasks, and after 13 passes ahead of woken tasks too, so
-       woken tasks pass a ready task over at most 13 times.
+       other ready tasks. Once one has 13 passes, those tasks go ahead of
+       woken tasks, oldest first, so woken tasks pass a ready task over at
+       most 13 times.
      - ``+test=wakeup`` (woken chain against a ready task, 13 ahead of it;
        bursts back to back; sixteen woken tasks over the window)
    * - R17
@@ -402,17 +403,17 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        leaves only after T completes.
      - ``+test=wakeup`` (stale completion of a task in flight)
    * - R38
-     - The selection rules of R16 and R28 to R30 cost timing. They add
-       2,764 cells at synthesis, almost all in ``depcheck``. Placed with
-       ideal clocks beside the earlier RTL at the same settings, setup
-       reads -131.6 ps against -80.0 ps and -91.5 ns against -43.8 ns of
-       total, with paths of unchanged logic as much slower as the selection.
-     - high
-     - Open. The selection path is no deeper, and the stale check stays
-       96 ps ahead of it. The loss follows the added area, within the spread
-       of one placement. A form with one find-first for the urgent and
-       starved classes saves about a quarter of the logic and was not
-       placed.
+     - The selection rules of R16 and R28 to R30 could cost timing in the
+       block's most critical stage. The first form added 2,764 cells at
+       synthesis, and placed with ideal clocks beside the earlier RTL at the
+       same settings it read -131.6 ps against -80.0 ps, with paths of
+       unchanged logic as much slower as the selection.
+     - medium
+     - No fault shown. Urgent and starved tasks share one find-first, which
+       leaves 809 added cells, and that netlist places at -35.5 ps. The
+       selection path is no deeper in logic and the stale check stays ahead
+       of it. The spread between the placements is that of one placement,
+       not of the rule.
      - ``runs/wakeup-2.rst``
 
 The review also named points that it suspected but could not show. Each is

@@ -662,8 +662,9 @@ Requests that meet
      - Tasks woken by a completion go first, in the order of the cycles that
        took their completions, and oldest first within one cycle. Other
        ready tasks follow, oldest first. A ready task that has been passed
-       over eight times by woken tasks goes ahead of other ready tasks, and
-       after 13 passes ahead of woken tasks too.
+       over eight times by woken tasks goes ahead of other ready tasks. Once
+       any such task has been passed over 13 times, they go ahead of woken
+       tasks too, oldest first.
    * - Fence and dispatch on one PE
      - A task that has not yet been given a PE is never given a fenced one.
        The credits see a new mask a cycle after the core takes it, so a task

@@ -311,14 +311,18 @@ is eligible when it is Ready, or Waiting with its row cleared in this cycle,
 and its type has credit. Eligible tasks fall into five classes, taken in this
 order:
 
-1. urgent: Ready, not woken, passed over 13 times, oldest first;
+1. urgent: while any starved task is eligible with 13 passes, every starved
+   task, oldest first;
 2. earlier woken: Ready and woken, in wake order;
 3. newly woken: Waiting and woken in this cycle, oldest first;
-4. starved: Ready, not woken, passed over 8 to 12 times, oldest first;
+4. starved: Ready, not woken, passed over 8 to 13 times, oldest first;
 5. plain: Ready, not woken, passed over fewer than 8 times, oldest first.
 
-When the choice is a woken task (class 2 or 3), every eligible starved or
-plain task counts one pass. The pass is counted even when a stale mark
+Classes 1 and 4 are the same tasks in the same order, so one find-first
+serves both, and only the flag that some eligible task has 13 passes moves
+them ahead of the woken tasks. When the choice is a woken task (class 2 or
+3), every eligible starved task below 13 passes and every eligible plain
+task counts one pass. The pass is counted even when a stale mark
 cancels that choice, which can only bring the bound nearer. The pass is held
 in a pending bit and added to the count in the next cycle, and the classes
 use the count plus the pending bit, which is the same value, so that the

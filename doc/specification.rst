@@ -401,17 +401,18 @@ and is below 13 passes. Passes are never cleared while the task waits.
    * - Class
      - Ready task that is not woken, with
      - Order of selection
-   * - urgent
-     - 13 passes
-     - first, ahead of woken tasks
    * - starved
-     - 8 to 12 passes
-     - after woken tasks, ahead of plain tasks
+     - 8 to 13 passes
+     - after woken tasks, ahead of plain tasks, and ahead of woken tasks
+       while any starved task with credit has 13 passes (is urgent)
    * - plain
      - 0 to 7 passes
      - last
 
-Each class goes oldest first. A starved task yields to woken tasks for at
+Each class goes oldest first. While a task is urgent, the oldest starved
+task with credit goes first, which may be an older starved task that is not
+yet urgent. Urgent and starved tasks thus share one find-first. A starved
+task yields to woken tasks for at
 most five further selections, which is the number of selections that one
 wake-up can use within 9. A task at its starvation bound of 8 passes thus
 never delays a burst of up to five tasks woken at once, nor do two or more
@@ -420,7 +421,7 @@ the starved task in cycle 10.
 
 The worst wait of a ready task follows from the classes. Woken tasks pass it
 over at most 13 times. It is then urgent and takes the next selection for
-which its type has credit, after any older urgent task of its type. Before
+which its type has credit, after any older starved task of its type. Before
 that, tasks of a higher class and older tasks of its own class can go ahead
 of it, each held to the same bound, so woken tasks alone can never hold a
 ready task back for more than 13 of their selections. The price is

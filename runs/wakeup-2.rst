@@ -26,10 +26,12 @@ deeper in logic.
 
 A ready task at its starvation bound of 8 passes now yields to woken tasks
 for five further selections, the most that one wake-up can use within 9. At
-13 passes it is urgent and goes ahead of woken tasks. The classes are urgent,
-woken earlier, woken now, starved and plain. Woken tasks pass a ready task
-over at most 13 times (8 before), and a burst of up to five woken tasks is
-never delayed by a task that is at its bound when the burst starts.
+13 passes it is urgent, and while a task is urgent the starved tasks go ahead
+of woken tasks, oldest first. The classes are urgent, woken earlier, woken
+now, starved and plain, and the urgent and starved classes share one
+find-first. Woken tasks pass a ready task over at most 13 times (8 before),
+and a burst of up to five woken tasks is never delayed by a task that is at
+its bound when the burst starts.
 
 A stale completion no longer cancels every selection of its cycle. Beside the
 find-first, each row is reduced against the columns that only stale tags
@@ -52,25 +54,31 @@ which a ready task reaches 13 passes (R36).
 Function
 --------
 
-``signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 3``::
+``signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 3``
+on the committed RTL::
 
   PASS  design       14 of 14 items passed
   PASS  bench        15 of 15 items passed
   PASS  coverage     3 of 3 items passed
-  PASS  mutants      2 of 2 items passed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  mutants      2 of 2 items passed (28 of 30 over all modules, 19 of 20 in control)
   figures: bench_tasks_per_cycle=0.451 bench_window_entries=32 bench_loop_cycles=71
     bench_wakeup_six_woken_cycles=10 bench_wakeup_urgent_burst_cycles=10
     bench_wakeup_starved_five_cycles=9 bench_wakeup_two_starved_cycles=8
     bench_wakeup_older_woken_cycles=9 bench_wakeup_stale_cycles=9
 
-The first mutant run of the new RTL left survivor 27, which never turned the
-age pair of a task woken later in a higher entry (``depcheck.sv``, the pair
-update from the woken-last flags). In the case of R28 the older task had the
-lower entry. A case with the older task in a higher entry than the five
-(groups 37 to 39) was added and kills it. Survivors 7, 19 and 93 are the
-three known ones. The reference model's self-test passes, both Murphi
-models pass (``pipeline.m`` with the new classes at bounds 1 and 2 explored
-871,256 states in 64 s) and all ten planted faults fail as expected.
+The first mutant run of the new RTL left survivor 27, one pair of the age
+order (entries 17 and 24) that was never turned for a task woken later in the
+higher entry (``depcheck.sv``, the pair update from the woken-last flags). In
+the case of R28 the older task has the lower entry. A case with the older
+task in a higher entry (groups 37 to 39) catches the same fault made on every
+pair at once, but not the drawn one. A check of the selection order over the whole window
+(groups 40 to 42), in which eleven tasks woken a cycle later are older and
+sit in entries 21 to 31 above eleven tasks woken first, turns every pair
+across the two halves and kills it. Survivors 7, 19 and 93 are the three
+known ones. The reference model's self-test passes, both Murphi models pass
+(``pipeline.m`` with the new classes at bounds 1 and 2 explores 871,256
+states in about a minute) and all ten planted faults fail as expected.
 
 Cases
 -----
@@ -124,6 +132,10 @@ the cases added here did not exist in the bench of that commit.
    * - Three bursts of five, five cycles apart, against a ready task (new, R36)
      - 10 in the third burst, 13 in the second (ready task at 8 passes)
      - 10 in the third burst, 9 in the first two (ready task at 13 passes)
+   * - Wake order over the window, eleven woken a cycle after eleven others
+       and older, in higher entries (new)
+     - not run
+     - the first eleven leave first, oldest first, then the other eleven
    * - Woken chain ahead of an independent ready task (R16)
      - 8 chain tasks ahead
      - 13 chain tasks ahead
@@ -141,10 +153,13 @@ last three woken tasks.
 Placement
 ---------
 
-Both netlists were synthesized by the committed flow (register names kept)
+The netlists were synthesized by the committed flow (register names kept)
 and placed with ideal clocks at the same settings (``make place
-NUM_CORES=4``). ``base0`` is the RTL of 1f7a989, ``w2`` this change. Slack
-is at the slow corner with placement parasitics (``flow/report_place.tcl``).
+NUM_CORES=4``). ``base0`` is the RTL of 1f7a989. ``w2`` is the first form of
+the rule, with its own find-first for urgent tasks (e13a977). ``w2b`` shares
+one find-first between urgent and starved tasks, and is the RTL committed
+(42aa813). Slack is at the slow corner with placement parasitics
+(``flow/report_place.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +185,13 @@ is at the slow corner with placement parasitics (``flow/report_place.tcl``).
      - -91.5
      - -17.2
      - 31.2%
+   * - ``w2b``
+     - 85,226 / 91,328
+     - 54.4%
+     - -35.5
+     - -7.0
+     - -13.0
+     - 30.0%
 
 ``base0`` repeats the -80.0 ps of the closing run's placement. Worst paths::
 
@@ -181,7 +203,11 @@ is at the slow corner with placement parasitics (``flow/report_place.tcl``).
   -131.6  23  u_depcheck.e2_entry[17]$_SDFF_PP0_/QN -> u_dispatcher.e3_match[26]$_DFF_P_/D
   -129.6  22  u_depcheck.g_copy[3].out_start_q[19]$_DFF_P_/QN -> u_depcheck.waiting[3]$_SDFF_PP0_/D
   -128.9  22  u_retire.completion_tag[0][1]$_DFF_P_/QN -> u_depcheck.e2_entry[19]$_SDFF_PP0_/D
-  -118.1  10  disp_ready[1] -> u_dispatcher.credit_other_q[1]$_SDFF_PP0_/D
+  w2b
+   -35.5  24  u_depcheck.e2_entry[5]$_SDFF_PP0_/QN -> u_dispatcher.e3_match[16]$_DFF_P_/D
+   -34.1  25  u_depcheck.e2_entry[28]$_SDFF_PP0_/QN -> u_depcheck.ready[17]$_SDFF_PP0_/D
+   -33.5  18  u_directory.g_way[0].u_way.u_ram/rd_out[13] -> u_dispatcher.place_in0_first[1]$_DFF_P_/D
+   -33.4  26  u_retire.completion_tag[0][3]$_DFF_P_/QN -> u_depcheck.e2_entry[17]$_SDFF_PP0_/D
 
 Worst slack by endpoint family, among the 3,000 worst endpoints:
 
@@ -191,62 +217,68 @@ Worst slack by endpoint family, among the 3,000 worst endpoints:
    * - Endpoints
      - ``base0`` (ps)
      - ``w2`` (ps)
+     - ``w2b`` (ps)
    * - ``u_dispatcher.e3_match`` (E2 compare, logic unchanged)
      - -80.0
      - -131.6
+     - -35.5
    * - ``u_depcheck.waiting``
      - -70.1
      - -129.6
+     - -29.1
    * - ``u_depcheck.e2_entry`` (selection)
      - -64.3
      - -128.9
+     - -33.4
    * - ``u_depcheck.ready``
      - -63.5
      - -123.8
+     - -34.1
    * - ``u_depcheck.pass_pending``
      - -60.8
      - -117.5
-   * - ``u_dispatcher.credit_other_q``
-     - -46.7
-     - -118.1
+     - -9.9
    * - ``u_dispatcher.g_link[*].u_fifo.out_data`` (logic unchanged)
      - -64.1
      - -109.9
+     - -28.2
    * - ``u_depcheck.dependency``
      - -55.8
      - -99.3
+     - better than -9.9
    * - ``u_depcheck.woken_last`` (new)
      -
      - -75.1
+     - -7.2
 
 The stale check into the selection, from the PE task registers of
-``retire``, went from +138.6 to -32.6 ps. It now runs through the row
-reduction, but it stays 96 ps ahead of the worst selection path, so it does
-not set the selection. On the worst selection path the tag decode ends at
-382 ps in ``w2`` and 388 ps in ``base0``, and 16 and 17 cells follow it.
-The path is no deeper, but it is 71 ps slower.
+``retire``, reads +138.6 ps in ``base0``, -32.6 ps in ``w2`` and +27.6 ps in
+``w2b``. It now runs through the row reduction, and it stays 96 and 61 ps
+ahead of the worst selection path, so it does not set the selection. On the
+worst selection path of ``w2`` the tag decode ends at 382 ps against 388 ps
+in ``base0``, and 16 and 17 cells follow it.
 
-Every family lost 40 to 70 ps, including those whose logic did not change
-(the E2 compare in the dispatcher, the link FIFO data, the admission
-ranges). That points to the size of the change more than to its depth. The
-new selection adds 2,764 cells at synthesis and 4,957 after placement,
-almost all of them unnamed logic in ``depcheck``: the pair update of the age
-order, the corrected wake order, the row reduction for stale columns and a
-fifth find-first for the urgent class. Utilization rose from 53.3% to 54.8%
-in the same core, and the routing estimate from 28.1% to 31.2%. One
-placement of a netlist varies by 40 to 100 ps on a path family
-(``runs/synth-timing-1.rst``), so the two figures do not separate area from
-placement spread. On this evidence the change costs about 50 ps of worst
-slack at placement against a bound of -51 ps that neither variant meets, and
-it doubles the total negative slack.
+The three placements do not order as their logic does. ``w2b`` differs from
+``w2`` by one find-first in ``depcheck`` and 1,955 cells, yet every family,
+including those whose logic is the same in all three (the E2 compare in the
+dispatcher, the link FIFO data), moved by 50 to 100 ps between them, and
+``w2b`` places 44.5 ps better than the RTL without the new rules. This is
+the spread of one placement of a netlist that ``runs/synth-timing-1.rst``
+reported (40 to 100 ps on a path family), and it is larger than any effect
+of the change. What the runs do show is that the new selection does not
+lengthen the selection path in logic, that the stale check stays off it,
+and that a placement of the committed RTL meets the bound of -51 ps, which
+``base0`` misses. The change costs 809 cells at synthesis (1.0%) and 3,523
+after placement.
 
 Not checked
 -----------
 
 Timing after the clock tree and routing, gate-level simulation, ``rtl`` and
-``equiv`` on the new netlist, and a second placement of either netlist to
-measure the spread. A leaner form of the rule, with the urgent and starved
-classes sharing one find-first (about a quarter of the added logic in a
-generic synthesis of ``depcheck``), passed ``+test=wakeup`` but was not
-placed. The integration notes, the release notes and the README still
-describe the selection of release 1.0.
+``equiv`` on the new netlist, and a second placement of any of the three
+netlists (for example at another density) to measure the spread, which the
+comparison above rests on. ``w2b`` was placed from a copy of the RTL that
+equals the committed ``rtl/depcheck.sv`` but for one comment. The
+integration notes, the release notes and the README still describe the
+selection of release 1.0, and ``signoff/pending`` still carries the wake-up
+row of attempt 1.
