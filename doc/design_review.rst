@@ -8,8 +8,10 @@ review, R11 to R16 come from a second reading of the plan against the
 requirements, R17 to R20 were found while the specification was derived, R21 to R26
 while the design was built and checked, R27 to R35 in a reading of the
 four-stage wake-up pipeline (E0 to E4) against the requirements and the
-specification alone, by working cases cycle by cycle, and R36 to R38 from
-the selection rule that answered R28 to R30.
+specification alone, by working cases cycle by cycle, R36 to R38 from
+the selection rule that answered R28 to R30, and R39 to R45 in a reading of
+that rule against the requirements and the specification alone, by working
+cases cycle by cycle.
 A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
 
 .. list-table::
@@ -417,6 +419,104 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        of it. The spread between the placements is that of one placement,
        not of the rule.
      - ``runs/wakeup-2.rst``
+   * - R39
+     - A task woken long ago keeps its place in wake order while it waits
+       for a PE, so it goes ahead of a burst woken later. DSP PEs 0 to 7 are
+       busy and X, a DSP task woken in cycle -20, waits in the woken class.
+       In cycle 0 PE 0 completes task A, which wakes five CE tasks W1 to W5
+       with idle CE PEs. W1 is selected in cycle 1, X in cycle 2 (PE 0 is
+       idle by then), W2 to W5 in cycles 3 to 6, and W5 leaves in cycle 10.
+       With three completions that each free the only PE for such a task,
+       three woken tasks suffice, and with four over four cycles W5 leaves
+       in cycle 13. The same holds for a woken task that waited for link
+       room or was cancelled in E3 by a fence.
+     - high
+     - Open. Wake order should rank only tasks woken within the last five
+       cycles ahead of the tasks woken now, for example with a small age
+       count per entry, and older woken tasks behind them. The rule of
+       attempt 1 (woken first, oldest first) gives the same result.
+     - review case, to be added to ``+test=wakeup``
+   * - R40
+     - An urgent task brings every older starved task ahead of woken tasks,
+       not only itself. S, an older FFT task at 8 passes, and U, a younger
+       DSP task at 12, wait while an LDPC completion in cycle 0 wakes five
+       LDPC tasks. W1 goes in cycle 1, S in cycle 2 (U is urgent and the
+       urgent and starved tasks share one find-first), U in cycle 3 and W2
+       to W5 in cycles 4 to 7, so W5 leaves in cycle 11, where the
+       specification and the interface give one cycle of delay. Four older
+       starved tasks of a type with credit take W5 to cycle 14.
+     - medium
+     - Open. Either the class that goes ahead of woken tasks holds only the
+       tasks at 13 passes (its mask comes from registers), which costs the
+       find-first that R38 saved, or the specification states the delay as
+       one cycle for each older starved task with credit.
+     - review case, to be added to ``+test=wakeup``
+   * - R41
+     - The interface and the pipeline give different rules for a stale
+       completion beside a valid one. T, the oldest task, waits only on
+       entry 7, and W1 to W5 wait only on entry 9. In cycle 0 a valid
+       completion of entry 9 arrives with a stale one naming entry 7. T is
+       the oldest task that the raw tags wake, so the pipeline drops the
+       selection of cycle 1 and W5 leaves in cycle 10, where the interface
+       loses the selection only if the oldest task woken by the valid
+       completion waits on the stale entry (cycle 9). With an earlier-woken
+       task ahead, nothing is lost by the pipeline but the interface says a
+       selection is lost. A stale completion alone also drops a plain
+       task's selection and counts a pass for every eligible task, so a PE
+       that repeats one every cycle makes every ready task urgent within 13
+       cycles.
+     - medium
+     - Open. The interface is to be brought to the pipeline's rule.
+     - review case, to be added to ``+test=wakeup``
+   * - R42
+     - A task admitted in the E1 cycle of its producer's completion is
+       written Ready but not woken. Descriptor N, whose ``in0`` is the output
+       of running task E, is taken two cycles before E's completion reaches
+       the port, so that its admission (A1) meets E's completion in E1. The
+       clear of that cycle masks N's bit for E, N becomes a plain task, and
+       if E also wakes five tasks N is selected in cycle 6 and leaves in
+       cycle 10, or after 13 passes against a stream of woken tasks. At the
+       ports N waits only on E's completion.
+     - medium
+     - Open. An entry whose hazard row is non-zero only in columns cleared in
+       its admitting cycle should be written woken, with the waker PE. The
+       rule was the same before attempt 2.
+     - review case, to be added to ``+test=wakeup``
+   * - R43
+     - The interface's wake-up latency conditions are incomplete. A task
+       whose only idle PE of its type is the completing PE gets credit in
+       cycle 2 and leaves in cycle 6, where the interface gives 5 for one
+       task. With two commands in the DMA FIFO and ``dma_ready`` low through
+       cycle 5, five woken tasks that all miss the directory fill the DMA
+       credit and W5 leaves in cycle 10 or later. The idle-PE condition is
+       not tied to a cycle, so a plain task selected in cycle 0 can take the
+       last idle PE.
+     - low
+     - Open. The conditions are to name the DMA credit and the cycle at
+       which a PE must be idle.
+     - none
+   * - R44
+     - The list of cases over 9 in the specification claims too much. A
+       stale completion or an urgent task adds one cycle, which exceeds 9
+       only when the burst already uses its allowance of ``n + 4`` tasks in
+       ``n`` cycles; a stale completion beside a valid one that wakes one
+       task gives cycle 6.
+     - low
+     - Open. The list is to give the condition, not the case alone.
+     - none
+   * - R45
+     - The documents disagree in four places: residency inserts (a
+       four-place queue in the specification, one place per link in the
+       pipeline and the interface), a payload read of the row written at
+       the same edge (a bypass in the specification, never met and asserted
+       in the pipeline), the waker PE (the pipeline also requires its record
+       to be fresh), and whether an E3 cancel clears the pending free of the
+       row it read, which for an idle fenced PE would leave its slots
+       allocated once it is enabled again.
+     - low
+     - Open. The specification is to follow the pipeline, which the RTL
+       implements; the E3 cancel is to be checked against the RTL.
+     - none
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

@@ -60,7 +60,7 @@ on the committed RTL::
   PASS  design       14 of 14 items passed
   PASS  bench        15 of 15 items passed
   PASS  coverage     3 of 3 items passed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (run in a clone outside the workspace; the locked limits were not compared)
   PASS  mutants      2 of 2 items passed (28 of 30 over all modules, 19 of 20 in control)
   figures: bench_tasks_per_cycle=0.451 bench_window_entries=32 bench_loop_cycles=71
     bench_wakeup_six_woken_cycles=10 bench_wakeup_urgent_burst_cycles=10
