@@ -146,22 +146,29 @@ def expected_rate(window, length):
     return window / (length + LOOP_OVERHEAD)
 
 
-def selection_departures(woken, ready=(), start=1):
+def selection_departures(woken, ready=(), start=1, lost=()):
     """Cycles in which disp_valid rises under the E1 selection rule, one selection a cycle.
 
     woken holds (completion cycle, age) for tasks that wait only on that
-    completion, ready holds (age, passes) for ready tasks that are not woken
-    and are eligible from the selection of cycle start. A lower age is an
-    older task. Every type is taken to have credit, and the task selected at
-    the edge that ends cycle k leaves in cycle k + WAKEUP_BASE - 1.
+    completion, with an optional third field, the first cycle in which the
+    task's type has credit. ready holds (age, passes) for ready tasks that are
+    not woken and are eligible from the selection of cycle start. A lower age
+    is an older task. Other types are taken to have credit, the selections of
+    the cycles in lost are cancelled, and the task selected at the edge that
+    ends cycle k leaves in cycle k + WAKEUP_BASE - 1.
     """
-    woken = [list(task) for task in woken]
+    credit = [task[2] if len(task) > 2 else task[0] + 1 for task in woken]
+    woken = [list(task[:2]) for task in woken]
     ready = [list(task) for task in ready]
     woken_out = [None] * len(woken)
     ready_out = [None] * len(ready)
     cycle = min([c + 1 for c, _ in woken] + ([start] if ready else []))
     while None in woken_out or None in ready_out:
-        present = [i for i, (c, _) in enumerate(woken) if woken_out[i] is None and c + 1 <= cycle]
+        if cycle in lost:
+            cycle += 1
+            continue
+        present = [i for i, (c, _) in enumerate(woken)
+                   if woken_out[i] is None and c + 1 <= cycle and credit[i] <= cycle]
         waiting = [i for i, _ in enumerate(ready) if ready_out[i] is None and cycle >= start]
         urgent = [i for i in waiting if ready[i][1] >= URGENT_PASSES]
         earlier = [i for i in present if woken[i][0] + 1 < cycle]
@@ -702,7 +709,71 @@ def build_wakeup():
         case.add(0, 1, in0=second.out, duration=8, group=41)
     for index in range(11):
         case.add(0, 1, in0=first.out, duration=8, group=42)
+
+    # a DSP task woken 20 cycles before waits for a PE when a completion on DSP PE 0 wakes five channel estimator tasks
+    # The DSP task has credit only from the cycle after the completion's E1,
+    # and then goes ahead of four of the five as the task woken earlier.
+    first_dsp = case.add(0, 0, duration=HELD, group=43)
+    for _ in range(PE_PER_TYPE - 1):
+        case.add(0, 0, duration=HELD, group=43)
+    early = case.add(0, 1, duration=HELD, group=43)
+    case.add(0, 0, in0=early.out, duration=16, group=44)
+    for index in range(5):
+        case.add(index % 4, 3, in0=first_dsp.out, duration=16, group=44)
+
+    # an urgent DSP task pulls an older starved FFT task ahead of five woken LDPC tasks
+    # Only DSP PE 0 and FFT PE 8 are enabled, and they run the first two
+    # producers, so the FFT task and the younger DSP task wait for credit.
+    # Woken channel estimator and LDPC tasks take every selection from the
+    # DSP producer's completion on, so the DSP task counts 12 passes and the
+    # FFT task, whose PE frees four cycles later, 8, when the LDPC producer
+    # completes and wakes the five.
+    producers = [case.add(pe_type, pe_type, duration=HELD, group=45) for pe_type in (0, 1, 3, 2)]
+    case.add(0, 1, duration=16, group=46)
+    case.add(0, 0, duration=16, group=46)
+    for producer, count in zip(producers[:3], (4, 4, 5)):
+        for index in range(count):
+            case.add(index % 4, (3, 2)[index % 2], in0=producer.out, duration=4, group=46)
+    for index in range(5):
+        case.add(index % 4, 2, in0=producers[3].out, duration=16, group=46)
+
+    # a stale completion names the entry on which the oldest raw-woken task waits, beside a valid one that wakes five
+    # Ten held tasks take entries 0 to 9 on one carrier: the task in entry 7
+    # runs on DSP PE 2 and the one in entry 9 on FFT PE 9. The oldest task
+    # waits on entry 7 only, the five younger ones on entry 9 only.
+    holders = [case.add(0, pe_type, duration=HELD, group=47) for pe_type in (0, 0, 2, 2, 3, 3, 3, 0, 1, 1)]
+    case.add(0, 2, in0=holders[7].out, duration=16, group=48)
+    for pe_type in [0, 0, 1, 2, 3]:
+        case.add(0, pe_type, in0=holders[9].out, duration=16, group=48)
+
+    # a task that reads a running FFT task's output is admitted at the edge that takes that task's completion
+    # The FFT task also wakes five tasks of other types. The late task is of
+    # the producer's type, so that only as a woken task would it take the
+    # producer's PE.
+    producer = case.add(0, 1, duration=HELD, group=49)
+    for index, pe_type in enumerate([0, 0, 2, 3, 3]):
+        case.add(index % 4, pe_type, in0=producer.out, duration=16, group=50)
+    case.add(0, 1, in0=producer.out, duration=16, group=51)
     return case
+
+
+def review_departures():
+    """Departures of the wake-up cases 43 to 51 under the selection rule, from the completion in cycle 0.
+
+    Each entry gives the woken tasks and the other tasks of the case, in the
+    order of their ids in the case.
+    """
+    late_woken, _ = selection_departures([(-20, 0, 2)] + [(0, age) for age in range(1, 6)])
+    urgent_woken, urgent_ready = selection_departures([(0, age) for age in range(2, 7)],
+                                                      [(0, STARVED_PASSES), (1, URGENT_PASSES - 1)])
+    stale_woken, _ = selection_departures([(0, age) for age in range(1, 6)], lost=(1,))
+    admitted_woken, admitted_plain = selection_departures([(0, age) for age in range(5)], [(5, 0)], start=2)
+    return {
+        "wakeup_late_woken_cycles": (late_woken[1:], late_woken[:1]),
+        "wakeup_urgent_older_cycles": (urgent_woken, urgent_ready),
+        "wakeup_stale_oldest_cycles": (stale_woken, []),
+        "wakeup_admitted_plain_cycles": (admitted_woken, admitted_plain),
+    }
 
 
 def starved_wakeup_groups(case, group, woken_types, plain_types=(3,), producer_count=8):
@@ -820,6 +891,8 @@ def figures():
     woken, ready = selection_departures([(start, start + age) for start in (0, 5, 10) for age in range(1, 6)],
                                         [(0, 0)])
     print(f"wakeup_urgent_burst_cycles {max(woken[10:]) - 10}, the ready task in cycle {ready[0]}")
+    for name, (woken, others) in review_departures().items():
+        print(f"{name} {max(woken + others)}, woken tasks {woken}, others {others}")
     print("backlog rates 0.5 (one carrier) and 1.0 (two carriers)")
 
 
@@ -939,12 +1012,25 @@ def selftest_builtin():
         print(f"bursts back to back: ready task in cycle {ready}, last burst {woken[10:]}")
         failures += 1
 
+    # cases in which a task woken earlier, urgent tasks, a stale tag or a late admission go ahead of woken tasks
+    expected = {
+        "wakeup_late_woken_cycles": ([5, 7, 8, 9, 10], [6]),
+        "wakeup_urgent_older_cycles": ([5, 8, 9, 10, 11], [6, 7]),
+        "wakeup_stale_oldest_cycles": ([6, 7, 8, 9, 10], []),
+        "wakeup_admitted_plain_cycles": ([5, 6, 7, 8, 9], [10]),
+    }
+    for name, departures in review_departures().items():
+        if departures != expected[name]:
+            print(f"{name}: departures {departures}, expected {expected[name]}")
+            failures += 1
+
     # wake-up cases of the bench: producers, woken tasks and the starved task
     case = build_wakeup()
     groups = {group: [case.tasks[i] for i in ids] for group, ids in case.groups.items()}
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
                          (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5), (37, 2), (38, 6),
-                         (39, 5), (40, 10), (41, 22), (42, 11)):
+                         (39, 5), (40, 10), (41, 22), (42, 11), (43, 9), (44, 6), (45, 4), (46, 20),
+                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1

@@ -282,3 +282,69 @@ equals the committed ``rtl/depcheck.sv`` but for one comment. The
 integration notes, the release notes and the README still describe the
 selection of release 1.0, and ``signoff/pending`` still carries the wake-up
 row of attempt 1.
+
+Cases from the review of the new rules
+--------------------------------------
+
+Four cases were added to the wake-up run (groups 43 to 51 of
+``tests/cases/wakeup``). The reference model gives each schedule from the
+selection rule (``review_departures`` in ``model/tsu_model.py``), and the
+bench checks the RTL against that schedule selection by selection. The RTL
+follows the model in all four. Every figure is the cycle, counted from the
+completion, in which the last task of the case leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Cycles measured
+   * - Every DSP PE busy, a DSP task woken 20 cycles earlier waits for a PE;
+       a completion on DSP PE 0 wakes five channel estimator tasks
+     - ``bench_wakeup_late_woken_cycles``
+     - 10 (DSP task 6, the five 5, 7, 8, 9, 10)
+   * - Older FFT task at 8 passes, younger DSP task at 12, five woken LDPC
+       tasks
+     - ``bench_wakeup_urgent_older_cycles``
+     - 11 (FFT task 6, DSP task 7, the five 5, 8, 9, 10, 11)
+   * - Valid completion of entry 9 (FFT PE 9) beside a stale tag 7 from PE 5;
+       the oldest waiting task waits on entry 7 (DSP PE 2) only
+     - ``bench_wakeup_stale_oldest_cycles``
+     - 10 (the five 6 to 10)
+   * - Task reading the output of the completing task, admitted at its E1
+       edge, beside five woken tasks
+     - ``bench_wakeup_admitted_plain_cycles``
+     - 10 (the five 5 to 9, the late task 10)
+
+In the first case the completion's E1 frees DSP PE 0, and the credit that
+follows from it is seen one cycle later, so the first woken channel
+estimator task goes in cycle 1 and the DSP task, woken earlier, in cycle 2
+ahead of the other four. The last leaves in cycle 10.
+
+In the second case only DSP PE 0 and FFT PE 8 are enabled, and both run
+producers. The DSP producer completes in cycle -13 and the FFT producer in
+cycle -9. Their woken tasks and those of a channel estimator producer
+(cycle -5) take every selection up to cycle 0, so the DSP task has 12 passes
+and the FFT task 8 when the LDPC producer completes. The first woken LDPC task
+takes the DSP task to 13 passes, and the urgent class then takes the older
+FFT task in cycle 2 and the DSP task in cycle 3. The DMA delay is set to one
+cycle in this case so that the short woken tasks free their PEs in time.
+
+In the third case the raw tags wake the oldest task through the stale
+column, its selection in cycle 1 is cancelled, and the five leave in cycles 6
+to 10. This is what the selection rules of ``doc/specification.rst`` (the
+oldest task that the raw tags wake) and ``doc/pipeline.rst`` give. The
+outcome table of ``doc/interface.rst`` loses the selection only if the
+oldest of the tasks woken by the valid completion waits on the stale entry,
+which predicts 9 here. The interface text is the one that differs from the
+RTL and the specification.
+
+In the fourth case the late task's descriptor is at the port two cycles
+before the completion, so A1 writes it at the E1 edge that takes the
+completion. Its row leaves the completing task out, so it is written Ready
+and not woken, and is selected in cycle 6 after the five woken tasks.
+
+The worst wake-up of the run, ``wakeup_cycles`` in the wake-up run, goes from
+10 to 11. The first and fourth cases are not among the cases over 9 that the
+specification lists, and in the second an older starved task is taken with
+the urgent task, so the burst is two cycles longer and not one.

@@ -1071,6 +1071,165 @@ module tsu_tb
     wait_group_done(blockers);
   endtask
 
+  // Every DSP PE runs a held task, the first on PE 0. A DSP task is woken 20
+  // cycles before that one completes and wakes five channel estimator tasks.
+  // The DSP task has credit from the cycle after the completion's E1, and
+  // then goes ahead of the four woken tasks left as the task woken earlier.
+  task automatic late_woken(input int blockers, input string name);
+    int first;
+    int early;
+    int late;
+    first = group_first[blockers];
+    early = first + 8;
+    late = group_first[blockers + 1];
+    send_group(blockers);
+    wait_group_seen(blockers);
+    if (u_sb.task_pe[first] != 0)
+      fail($sformatf("%s: the first DSP task runs on PE %0d, not on PE 0", name, u_sb.task_pe[first]));
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    released[early] = 1;
+    wait_cycles(20);
+    released[first] = 1;
+    wait_group_done(blockers + 1);
+    if (u_sb.done_cycle[first] - u_sb.done_cycle[early] != 20)
+      fail($sformatf("%s: the DSP task was woken %0d cycles before the completion on PE 0, not 20", name,
+                     u_sb.done_cycle[first] - u_sb.done_cycle[early]));
+    add_wake_case(name, late + 1, group_size[blockers + 1] - 1, u_sb.done_cycle[first], late, 1, 1, 0, 1);
+    release_held(blockers);
+    wait_group_done(blockers);
+  endtask
+
+  // Only DSP PE 0 and FFT PE 8 are enabled, and the first two producers run
+  // on them, so a ready FFT task and a younger ready DSP task have no credit.
+  // The DSP producer completes in cycle -(lead + 12) and the FFT producer in
+  // cycle -(lead + 8), and woken channel estimator and LDPC tasks take every
+  // selection up to cycle 0, so that the DSP task has 12 passes and the FFT
+  // task 8 when the LDPC producer completes in cycle 0 and wakes five. The
+  // first of the five takes the DSP task to 13 passes, so both go next,
+  // oldest first, and then the other four.
+  task automatic urgent_older(input int blockers, input int lead, input string name);
+    int producer [4];
+    int at_cycle [4];
+    int older;
+    int woken;
+    int batch;
+    older = group_first[blockers + 1];
+    for (int index = 0; index < 4; index++)
+      producer[index] = group_first[blockers] + index;
+    at_cycle[0] = -(lead + URGENT_PASSES - 1);
+    at_cycle[1] = -(lead + STARVED_PASSES);
+    at_cycle[2] = -(lead + STARVED_PASSES) + 4;
+    at_cycle[3] = 0;
+    if (at_cycle[1] - at_cycle[0] != 4 || -at_cycle[2] != 5)
+      fail($sformatf("%s: the case wakes 4, 4 and 5 tasks ahead of cycle 0, which a lead of %0d does not fit",
+                     name, lead));
+    u_reg.write(REG_PE_ENABLE, ~32'h0000_fefe);
+    wait_cycles(40);
+    dma_delay = 1;
+    send_group(blockers);
+    wait_group_seen(blockers);
+    if (u_sb.task_pe[producer[0]] != 0 || u_sb.task_pe[producer[1]] != 8)
+      fail($sformatf("%s: the DSP and FFT producers run on PEs %0d and %0d, not 0 and 8", name,
+                     u_sb.task_pe[producer[0]], u_sb.task_pe[producer[1]]));
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    for (int id = older; id < older + group_size[blockers + 1]; id++)
+      if (u_sb.seen_cycle[id] >= 0)
+        fail($sformatf("%s: task %0d dispatched with no enabled idle PE or before its producer completed", name, id));
+    if (u_sb.accepted_cycle[older + 1] <= u_sb.accepted_cycle[older])
+      fail($sformatf("%s: the DSP task %0d was taken before the FFT task %0d", name, older + 1, older));
+
+    for (int at = at_cycle[0]; at <= 0; at++) begin
+      for (int index = 0; index < 4; index++)
+        if (at == at_cycle[index])
+          released[producer[index]] = 1;
+      if (at < 0)
+        wait_cycles(1);
+    end
+    wait_group_done(blockers + 1);
+    for (int index = 0; index < 4; index++)
+      if (u_sb.done_cycle[producer[index]] - u_sb.done_cycle[producer[3]] != at_cycle[index])
+        fail($sformatf("%s: producer %0d completed in cycle %0d, not in cycle %0d", name, producer[index],
+                       u_sb.done_cycle[producer[index]] - u_sb.done_cycle[producer[3]], at_cycle[index]));
+
+    woken = older + 2;
+    for (int index = 0; index < 3; index++) begin
+      batch = (index < 2 ? at_cycle[index + 1] : 0) - at_cycle[index];
+      add_wake_case($sformatf("%s, woken by producer %0d", name, producer[index]), woken, batch,
+                    u_sb.done_cycle[producer[index]], 0, 0, 0, 0, 0);
+      woken += batch;
+    end
+    add_wake_case(name, woken, group_size[blockers + 1] - (woken - older), u_sb.done_cycle[producer[3]], older, 2, 1,
+                  0, 1);
+    dma_delay = 8;
+    u_reg.write(REG_PE_ENABLE, '1);
+    wait_cycles(40);
+  endtask
+
+  // Ten held tasks take entries 0 to 9, the one in entry 7 on DSP PE 2 and
+  // the one in entry 9 on FFT PE 9. The oldest waiting task waits on entry 7
+  // only, five younger ones on entry 9 only. Entry 9 completes beside a stale
+  // completion of tag 7 from PE 5, whose raw column wakes the oldest task, so
+  // the selection of cycle 1 is lost and the five leave from cycle 6.
+  task automatic stale_oldest(input int blockers, input string name);
+    int stale;
+    int valid;
+    int oldest;
+    stale = group_first[blockers] + 7;
+    valid = group_first[blockers] + 9;
+    oldest = group_first[blockers + 1];
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    if (u_sb.task_tag[stale] != 7 || u_sb.task_pe[stale] != 2 || u_sb.task_tag[valid] != 9 || u_sb.task_pe[valid] != 9)
+      fail($sformatf("%s: the held tasks have tags %0d and %0d on PEs %0d and %0d, not 7 on PE 2 and 9 on PE 9",
+                     name, u_sb.task_tag[stale], u_sb.task_tag[valid], u_sb.task_pe[stale], u_sb.task_pe[valid]));
+    for (int id = oldest + 1; id < oldest + group_size[blockers + 1]; id++)
+      if (u_sb.accepted_cycle[id] <= u_sb.accepted_cycle[oldest])
+        fail($sformatf("%s: task %0d was taken before task %0d", name, id, oldest));
+    u_pe.inject(0, 7, 5);
+    released[valid] = 1;
+    wait_done(valid);
+    wait_cycles(30);
+    if (u_sb.last_stale_cycle != u_sb.done_cycle[valid])
+      fail($sformatf("%s: the stale completion came in cycle %0d, not with the valid one", name,
+                     u_sb.last_stale_cycle - u_sb.done_cycle[valid]));
+    if (u_sb.seen_cycle[oldest] >= 0)
+      fail($sformatf("%s: task %0d dispatched before entry 7 completed", name, oldest));
+    add_wake_case(name, oldest + 1, group_size[blockers + 1] - 1, u_sb.done_cycle[valid], 0, 0, 0, 1, 1);
+    release_held(blockers);
+    wait_group_done(blockers + 1);
+    wait_group_done(blockers);
+  endtask
+
+  // A held FFT task wakes five tasks of other types. A descriptor that reads
+  // its output reaches the port two cycles ahead of its completion, so the
+  // task is admitted at the E1 edge that takes the completion. Its row leaves
+  // out the completing task, so it is written Ready and not woken, and is
+  // selected after the five.
+  task automatic admitted_plain(input int producers, input string name);
+    int producer;
+    int late;
+    producer = group_first[producers];
+    late = group_first[producers + 2];
+    send_group(producers);
+    wait_seen(producer);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    send_group(producers + 2);
+    wait_cycles(2);
+    released[producer] = 1;
+    wait_group_done(producers + 1);
+    wait_done(late);
+    if (u_sb.accepted_cycle[late] - u_sb.done_cycle[producer] != -2)
+      fail($sformatf("%s: the descriptor of task %0d was taken in cycle %0d of the completion, not in cycle -2", name,
+                     late, u_sb.accepted_cycle[late] - u_sb.done_cycle[producer]));
+    add_wake_case(name, group_first[producers + 1], group_size[producers + 1], u_sb.done_cycle[producer], late, 1,
+                  group_size[producers + 1], 0, 0);
+  endtask
+
   // departure cycles of tasks first .. first + count - 1 after a completion,
   // in order, as text
   function automatic string departure_text(int first, int count, int start);
@@ -1128,8 +1287,9 @@ module tsu_tb
     int first;
     int chain_before;
     int independent;
-    int excess_case [2];
-    string excess_figure [2];
+    int excess_case [6];
+    string excess_figure [6];
+    int excess_last [6];
     int within_case [4];
     string within_figure [4];
 
@@ -1185,15 +1345,35 @@ module tsu_tb
     urgent_bursts(33, lead, "bursts of five woken back to back against a ready task");
     excess_case[1] = wake_cases - 1;
     excess_figure[1] = "wakeup_urgent_burst_cycles";
+    late_woken(43, "five woken, a task woken earlier waits for a PE");
+    excess_case[2] = wake_cases - 1;
+    excess_figure[2] = "wakeup_late_woken_cycles";
+    urgent_older(45, lead, "five woken, an urgent task and an older starved task");
+    excess_case[3] = wake_cases - 1;
+    excess_figure[3] = "wakeup_urgent_older_cycles";
+    stale_oldest(47, "five woken with a stale completion of the oldest task's producer");
+    excess_case[4] = wake_cases - 1;
+    excess_figure[4] = "wakeup_stale_oldest_cycles";
+    admitted_plain(49, "five woken, a task admitted at the completion's E1");
+    excess_case[5] = wake_cases - 1;
+    excess_figure[5] = "wakeup_admitted_plain_cycles";
+    for (int index = 0; index < 6; index++)
+      excess_last[index] = last_departure(excess_case[index]);
+
+    // the task admitted at E1 leaves after the five woken tasks
+    if (u_sb.seen_cycle[wake_other[excess_case[5]]] - wake_cycle[excess_case[5]] > excess_last[5])
+      excess_last[5] = u_sb.seen_cycle[wake_other[excess_case[5]]] - wake_cycle[excess_case[5]];
 
     // the worst over every case, those beyond the limit included, and the scoreboard's samples
     worst = u_sb.worst_wakeup;
     for (int index = 0; index < wake_cases; index++)
       if (last_departure(index) > worst)
         worst = last_departure(index);
+    if (excess_last[5] > worst)
+      worst = excess_last[5];
     $display("FIGURE wakeup_cycles %0d", worst);
-    for (int index = 0; index < 2; index++)
-      $display("FIGURE %s %0d", excess_figure[index], last_departure(excess_case[index]));
+    for (int index = 0; index < 6; index++)
+      $display("FIGURE %s %0d", excess_figure[index], excess_last[index]);
     for (int index = 0; index < 4; index++)
       $display("FIGURE %s %0d", within_figure[index], last_departure(within_case[index]));
     check_wakeups();
