@@ -348,3 +348,19 @@ The worst wake-up of the run, ``wakeup_cycles`` in the wake-up run, goes from
 10 to 11. The first and fourth cases are not among the cases over 9 that the
 specification lists, and in the second an older starved task is taken with
 the urgent task, so the burst is two cycles longer and not one.
+
+``signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 3``
+with the four cases::
+
+  PASS  design       14 of 14 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  mutants      2 of 2 items passed (29 of 30 over all modules, 19 of 20 in control)
+  figures: bench_max_wakeup_cycles=11 bench_wakeup_late_woken_cycles=10
+    bench_wakeup_urgent_older_cycles=11 bench_wakeup_stale_oldest_cycles=10
+    bench_wakeup_admitted_plain_cycles=10 bench_wakeup_six_woken_cycles=10
+    bench_wakeup_urgent_burst_cycles=10
+
+The survivors are 7 and 93. The goal ``bench_max_wakeup_cycles`` (at most 9)
+was not judged, since the goals group was not run.
