@@ -435,7 +435,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycles ahead of the tasks woken now, for example with a small age
        count per entry, and older woken tasks behind them. The rule of
        attempt 1 (woken first, oldest first) gives the same result.
-     - review case, to be added to ``+test=wakeup``
+     - ``+test=wakeup``, figure ``wakeup_late_woken_cycles`` (10, listed miss)
    * - R40
      - An urgent task brings every older starved task ahead of woken tasks,
        not only itself. S, an older FFT task at 8 passes, and U, a younger
@@ -450,7 +450,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        tasks at 13 passes (its mask comes from registers), which costs the
        find-first that R38 saved, or the specification states the delay as
        one cycle for each older starved task with credit.
-     - review case, to be added to ``+test=wakeup``
+     - ``+test=wakeup``, figure ``wakeup_urgent_older_cycles`` (11, listed miss)
    * - R41
      - The interface and the pipeline give different rules for a stale
        completion beside a valid one. T, the oldest task, waits only on
@@ -467,7 +467,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycles.
      - medium
      - Open. The interface is to be brought to the pipeline's rule.
-     - review case, to be added to ``+test=wakeup``
+     - ``+test=wakeup``, figure ``wakeup_stale_oldest_cycles`` (10, listed miss)
    * - R42
      - A task admitted in the E1 cycle of its producer's completion is
        written Ready but not woken. Descriptor N, whose ``in0`` is the output
@@ -481,7 +481,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
      - Open. An entry whose hazard row is non-zero only in columns cleared in
        its admitting cycle should be written woken, with the waker PE. The
        rule was the same before attempt 2.
-     - review case, to be added to ``+test=wakeup``
+     - ``+test=wakeup``, figure ``wakeup_admitted_plain_cycles`` (10, listed miss)
    * - R43
      - The interface's wake-up latency conditions are incomplete. A task
        whose only idle PE of its type is the completing PE gets credit in

@@ -236,8 +236,18 @@ what the routed design will show.
      - -87.2
      - -7.6 (SS), -33.8 (FF)
      - 0
-     - 0 router markers; DRC and LVS not run
+     - 0 router markers; DRC 1 marker (V1.S.2) on sign-off's windows, LVS clean, in a later run with every group
      - 107,173 (layout check)
+     - not read
+   * - `wakeup-2 <wakeup-2.rst>`_
+     - 42aa813 (``w2b``), e13a977 (``w2``) and 1f7a989 (``base0``), selection rules of wake-up attempt 2
+     - placement
+     - -35.5 (``w2b``), -131.6 (``w2``), -80.0 (``base0``)
+     - -7.0, -91.5, -43.8
+     - -13.0, -17.2, -15.5 (FF)
+     - not run
+     - not run
+     - 85,226, 87,181, 84,417 at synthesis
      - not read
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3

@@ -355,7 +355,7 @@ with the four cases::
   PASS  design       14 of 14 items passed
   PASS  bench        15 of 15 items passed
   PASS  coverage     3 of 3 items passed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (run in a clone outside the workspace; the locked limits were not compared)
   PASS  mutants      2 of 2 items passed (29 of 30 over all modules, 19 of 20 in control)
   figures: bench_max_wakeup_cycles=11 bench_wakeup_late_woken_cycles=10
     bench_wakeup_urgent_older_cycles=11 bench_wakeup_stale_oldest_cycles=10
