@@ -466,7 +466,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        that repeats one every cycle makes every ready task urgent within 13
        cycles.
      - medium
-     - Open. The interface is to be brought to the pipeline's rule.
+     - Open for the lost selection. The interface now states the
+       pipeline's rule, which the RTL follows.
      - ``+test=wakeup``, figure ``wakeup_stale_oldest_cycles`` (10, listed miss)
    * - R42
      - A task admitted in the E1 cycle of its producer's completion is

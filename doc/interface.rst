@@ -655,9 +655,11 @@ Requests that meet
      - All are taken. Their order against each other is free.
    * - A stale completion and a valid one in one cycle
      - The stale one is dropped and counted. Tasks woken by the valid one
-       are selected as in any other cycle. Only if the oldest of them also
-       waits on the task that the stale tag names is the selection of that
-       cycle lost, and their wake-up is one cycle longer.
+       are selected as in any other cycle, unless the oldest task that the
+       two tags together would wake waits on the task that the stale tag
+       names. The selection of that cycle is then lost, and the wake-up of
+       the valid one's tasks is one cycle longer (``+test=wakeup``, the
+       case of the oldest task on the stale entry).
    * - Several ready tasks of one type
      - Tasks woken by a completion go first, in the order of the cycles that
        took their completions, and oldest first within one cycle. Other
