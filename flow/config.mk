@@ -168,6 +168,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repair rounds on the routed database (flow/eco.tcl). One round: on route-4
 # the first round's repair alone took 80 minutes before its detailed route.
 export ECO_ROUNDS ?= 1
+# rounds that route every net again; a later round routes only the nets
+# that it changed, in at most ECO_CHANGED_ROUTE_PASSES passes (flow/eco.tcl).
+# A second round has not yet run to its end on this block (runs/eco-10), so
+# ECO_ROUNDS stays 1.
+export ECO_FULL_REROUTE_ROUNDS ?= 1
+export ECO_CHANGED_ROUTE_PASSES ?= 20
+# routes of the changed nets tried again after a pin without access point
+export ECO_ROUTE_RETRIES ?= 3
 # hold repair passes in an ECO round. Neither 3,000 (route-5) nor 700
 # (route-6) ended the repair: both ran about 8,800 iterations, and the hold
 # total settled within the first 2,000.

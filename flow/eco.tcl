@@ -57,14 +57,24 @@ proc placement_snapshot {} {
 
 # Cells that repair left alone are locked while the new and resized ones are
 # legalized, so that only those move, and get their status back after.
-proc legalize_changed {before} {
+# With keep_swapped, a cell that repair only gave another threshold voltage
+# is held too: its layout and pins are the same. In a later round, where
+# such cells moved, their nets were routed again, clock nets among them,
+# and a region net then reached a clock gate 208 ps late (eco-10).
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+  return $footprint
+}
+
+proc legalize_changed {before {keep_swapped 0}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set status [$inst getPlacementStatus]
     if {$status == "PLACED" && [dict exists $before $name]} {
       set master [[$inst getMaster] getName]
-      if {[lindex [dict get $before $name] 0] == $master} {
+      set old [lindex [dict get $before $name] 0]
+      if {$old == $master || ($keep_swapped && [footprint $old] == [footprint $master])} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -92,8 +102,8 @@ proc legalize_changed {before} {
 # With every wire destroyed and every guide kept, the route is as long as the
 # route stage's (52 minutes at 12 threads on route-6), and antennas are
 # repaired as there.
-proc eco_detailed_route {} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+proc eco_detailed_route {args} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$args]
   detailed_route {*}$arguments
   if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set iterations 0
@@ -147,14 +157,30 @@ proc upsize_slow_clock_gates {limit cell} {
 # every net first: without one, repair crashed in its pin swaps, and
 # started incremental around the repair, it stopped on nets routed to only
 # some of their pins (RSZ-0074).
+#
+# A round after the first works on the last round's route, where the global
+# router took the wires of some nets as routes that miss pins: the enable
+# pins of the gates resized in the first round (EST-0026 on 135 nets) and
+# net18108, after which design repair stopped with RSZ-0074.
+# Such a round estimates the nets that it changes from their placement and
+# routes only those nets, globally and in detail, after repair.
+set later_round [expr {$::env(ECO_ROUND) > $::env(ECO_FULL_REROUTE_ROUNDS)}]
 read_eco_parasitics
 report_eco before
-# Resized ahead of the estimate: resized after it, design repair stopped
-# with an inconsistent parasitics state (EST-0104).
-upsize_slow_clock_gates $::env(ECO_CLOCK_GATE_SLEW_PS) $::env(ECO_CLOCK_GATE_CELL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+set ::eco_resized_gates {}
+if {$later_round} {
+  # fillers removed after the estimate stopped design repair with EST-0104
+  # on eco-9's database
+  remove_fillers
+  estimate_parasitics -placement
+} else {
+  # resized ahead of the estimate: resized after it, design repair stopped
+  # with an inconsistent parasitics state (EST-0104)
+  upsize_slow_clock_gates $::env(ECO_CLOCK_GATE_SLEW_PS) $::env(ECO_CLOCK_GATE_CELL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
 read_eco_parasitics
 
 set before [placement_snapshot]
@@ -162,7 +188,9 @@ set before [placement_snapshot]
 foreach name $::eco_resized_gates {
   dict unset before $name
 }
-remove_fillers
+if {!$later_round} {
+  remove_fillers
+}
 repair_design -verbose
 # Setup first, bounded in iterations; hold after it, bounded in passes, since
 # -max_iterations bounds setup repair alone: on route-4 hold repair gained
@@ -219,9 +247,13 @@ if {[catch {repair_timing -hold -max_passes $::env(ECO_HOLD_MAX_PASSES) \
   utl::warn FLW 963 "hold repair stopped: $message"
 }
 
-global_route -start_incremental
-legalize_changed $before
-global_route -end_incremental
+if {$later_round} {
+  legalize_changed $before 1
+} else {
+  global_route -start_incremental
+  legalize_changed $before
+  global_route -end_incremental
+}
 set after [placement_snapshot]
 
 # A threshold swap keeps the cell's layout and pins, so it is not counted as
@@ -230,34 +262,139 @@ proc threshold_swap_only {before after} {
   if {[lrange $before 1 end] != [lrange $after 1 end]} {
     return 0
   }
-  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $before 0] {} old_footprint
-  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $after 0] {} new_footprint
-  return [expr {$old_footprint == $new_footprint}]
+  return [expr {[footprint [lindex $before 0]] == [footprint [lindex $after 0]]}]
 }
 
-# nets on a cell that is new, resized, moved or reconnected, counted for the log
+# Nets to route again: every net of a cell that is new, resized or moved,
+# and of a cell that was only reconnected, the nets of the pins that changed,
+# old and new. Counting every net of a reconnected register took in its clock
+# net whenever a hold buffer went on its data pin (441 clock nets on eco-10).
+proc add_net {touched_name net_name} {
+  upvar $touched_name touched
+  if {$net_name == "-"} {
+    return
+  }
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net != "NULL" && ![$net isSpecial]} {
+    dict set touched $net_name $net
+  }
+}
 set touched [dict create]
 dict for {name state} $after {
-  if {[dict exists $before $name] && ([dict get $before $name] == $state ||
-      [threshold_swap_only [dict get $before $name] $state])} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {$old == $state || [threshold_swap_only $old $state]} {
+      continue
+    }
+    if {[lrange $old 1 3] == [lrange $state 1 3] && [footprint [lindex $old 0]] == [footprint [lindex $state 0]]} {
+      foreach old_net [lindex $old 4] new_net [lindex $state 4] {
+        if {$old_net != $new_net} {
+          add_net touched $old_net
+          add_net touched $new_net
+        }
+      }
+      continue
     }
   }
+  foreach net_name [lindex $state 4] {
+    add_net touched $net_name
+  }
 }
-utl::info FLW 960 "eco: [dict size $touched] nets changed by repair"
+set clock_nets 0
+foreach net [dict values $touched] {
+  if {[$net getSigType] == "CLOCK"} {
+    incr clock_nets
+  }
+}
+utl::info FLW 960 "eco: [dict size $touched] nets changed by repair, $clock_nets of them clock nets"
 
-if {[dict size $touched] > 0} {
-  foreach net [$block getNets] {
+proc destroy_wires {nets} {
+  foreach net $nets {
     if {![$net isSpecial] && [$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  eco_detailed_route
+}
+
+# markers in the detailed router's report, which holds one 'violation type'
+# line for each
+proc route_markers {} {
+  set file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  if {![file exists $file]} {
+    return -1
+  }
+  set channel [open $file]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# A later round changes a few hundred nets on a block whose other wires
+# came from the last round's route and are read from its extraction. Those
+# wires stay, and only the changed nets are routed again, globally (the
+# global router routes only nets without wires) and in detail, so that the
+# repair's gain on the extracted parasitics is not spent on a new route of
+# every net: eco-9 read setup -106.3 ps after repair and -136.8 ps after
+# its route of the whole block. The router's passes are bounded, and a
+# marker left ends the round with an error.
+#
+# The router can stop with a pin that has no access point (DRT-1231) on a
+# cell that repair did not touch, hemmed in by the kept wires of its own
+# nets; on eco-10 it was the SE pin of a register. The signal nets of that
+# cell lose their wires too, and the route is tried again.
+proc blocked_pins {} {
+  set pins {}
+  set channel [open $::env(ECO_LOG)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+if {[dict size $touched] > 0} {
+  if {$later_round} {
+    destroy_wires [dict values $touched]
+    set tries 0
+    set freed {}
+    while {1} {
+      grt_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+      set failed [catch {eco_detailed_route -droute_end_iter $::env(ECO_CHANGED_ROUTE_PASSES)} message]
+      set markers [route_markers]
+      if {!$failed && $markers == 0} {
+        break
+      }
+      set blocked {}
+      if {$failed && $message == "DRT-1231"} {
+        foreach pin [blocked_pins] {
+          if {[lsearch -exact $freed $pin] < 0} {
+            lappend blocked $pin
+          }
+        }
+      }
+      if {[llength $blocked] == 0 || [incr tries] > $::env(ECO_ROUTE_RETRIES)} {
+        utl::error FLW 976 "eco: the route of the changed nets left $markers markers ([expr {$failed ? $message : {no error}}])"
+      }
+      foreach pin $blocked {
+        lappend freed $pin
+        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK"} {
+            destroy_wires [list $net]
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+      utl::warn FLW 978 "eco: no access point at [join $blocked {, }]; the signal nets of those cells are routed again"
+    }
+    utl::info FLW 975 "eco: [dict size $touched] changed nets routed again, every other wire kept"
+  } else {
+    destroy_wires [$block getNets]
+    eco_detailed_route
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

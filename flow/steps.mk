@@ -85,7 +85,7 @@ do-eco-stage:
 	  spef=$(RESULTS_DIR)/5_4_eco_$$round.spef; \
 	  ECO_STEP=extract ECO_INPUT=$$input ECO_SPEF=$$spef ECO_LABEL="before round $$round" \
 	    $(ECO_RUN) $(LOG_DIR)/5_4_eco_$${round}_extract.log; \
-	  ECO_STEP=repair ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco_$$round.odb \
+	  ECO_STEP=repair ECO_ROUND=$$round ECO_LOG=$(LOG_DIR)/5_4_eco_$$round.log ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco_$$round.odb \
 	    $(ECO_RUN) $(LOG_DIR)/5_4_eco_$$round.log; \
 	  input=5_4_eco_$$round.odb; \
 	done; \

@@ -115,3 +115,29 @@ its next closing run will show it from a placement of its own.
 .. image:: eco-9.png
 
 Cells of eco-9's final database by unit, coloured as in route-7.
+
+Every sign-off group, later
+---------------------------
+
+The same database was later judged with every group and the project's scan
+shift, from the checkout of 1f7a989::
+
+    signoff run signoff/tsu.toml -D variant=eco9 -j 4 --out build/signoff/eco9-full
+    make scan-shift FLOW_VARIANT=eco9
+
+Sign-off read SIGNOFF FAIL, 24 groups passed, open slack, clocks, electrical
+and goals with eco-9's figures above, and failed drc on one marker::
+
+    FAIL  drc          3 of 4 items passed, 1584 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1
+            instances—both with a 5 nm M2 end-cap : 23nm' at (62.70, 67.67) in tsu
+            note: the deck ran on 89 of the die's 442 windows; --seed draws others
+
+The two vias are a V1 of the clock net ``clknet_0_core_clk_region_1_1`` at
+(62.685, 67.689) and one of ``net31556`` at (62.613, 67.815), read from
+the final DEF. The detailed router reported no violation there: its rules
+do not hold this corner-to-corner spacing. route-7 passed in the same 89
+windows. A second draw of windows (``--only drc --seed 2``) passed, so the
+marker count over the whole die is not known. LVS, routing, IR (VDD, VSS,
+VDDA, VSSA), power, gate simulation and equivalence passed. The scan shift
+passed on all eight chains (1,864 flops each, no wrong or unknown bit).
