@@ -79,14 +79,18 @@ do-regrid:
 # repairs in the next.
 .PHONY: do-eco-stage
 ECO_RUN = $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee
+# A failed step stops the stage: eco-10's second start went on to extract
+# and copy the round's database left by the first start.
 do-eco-stage:
-	set -o pipefail; input=5_3_fillcell.odb; \
+	set -eo pipefail; input=5_3_fillcell.odb; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  spef=$(RESULTS_DIR)/5_4_eco_$$round.spef; \
+	  rm -f $(RESULTS_DIR)/5_4_eco_$$round.odb; \
 	  ECO_STEP=extract ECO_INPUT=$$input ECO_SPEF=$$spef ECO_LABEL="before round $$round" \
 	    $(ECO_RUN) $(LOG_DIR)/5_4_eco_$${round}_extract.log; \
 	  ECO_STEP=repair ECO_ROUND=$$round ECO_LOG=$(LOG_DIR)/5_4_eco_$$round.log ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco_$$round.odb \
 	    $(ECO_RUN) $(LOG_DIR)/5_4_eco_$$round.log; \
+	  test -f $(RESULTS_DIR)/5_4_eco_$$round.odb; \
 	  input=5_4_eco_$$round.odb; \
 	done; \
 	ECO_STEP=extract ECO_INPUT=$$input ECO_SPEF=$(RESULTS_DIR)/5_4_eco.spef ECO_LABEL=after \

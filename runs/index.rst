@@ -239,6 +239,16 @@ what the routed design will show.
      - 0 router markers; DRC 1 marker (V1.S.2) on sign-off's windows, LVS clean, in a later run with every group
      - 107,173 (layout check)
      - not read
+   * - `eco-10 <eco-10.rst>`_
+     - d96219c, variant ``eco10``: eco-9's ECO database, a second round that keeps every wire and routes only changed nets (flow of 100d5cd and after)
+     - ECO repair; start a routed (0 markers), b stopped (DRT-1231), a2 and c stopped by hand; no final stage, no sign-off
+     - -202.9 (start a, ECO's extraction)
+     - -36.6
+     - -63.2 (start a)
+     - 0
+     - not run
+     - not read
+     - not read
    * - `wakeup-2 <wakeup-2.rst>`_
      - 42aa813 (``w2b``), e13a977 (``w2``) and 1f7a989 (``base0``), selection rules of wake-up attempt 2
      - placement

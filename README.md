@@ -106,7 +106,7 @@ mutant runs.
 | `make synth`, `make floorplan`, `make place` | flow stages, databases under `build/flow/results/asap7/tsu/base` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | stages after placement, each from the database before it |
 | `make cts-repair` | timing repair against the built tree alone, on the tree stage's database |
-| `make eco` | repair on extracted parasitics of the routed database, with incremental routing (`flow/eco.tcl`) |
+| `make eco` | repair on extracted parasitics of the routed database, then a detailed route of every net (`flow/eco.tcl`); `ECO_ROUNDS=2` adds a round that routes only the nets it changes, which has not yet run to its end (`runs/eco-10.rst`) |
 | `make regrid` | the present power grid rebuilt on a later stage's database (`REGRID_ODB`, `REGRID_SDC`) |
 | `make tree-clock-check` | the clock check on a global route of the tree stage's database (`scripts/tree_grt.tcl`) |
 | `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml --record`, the layout checks and the scan shift: 3 h 38 min at 12 threads for route-7, of which 1 h 36 min to the routed database, 1 h 42 min for the ECO (its detailed route 53 min, 42.9 GB at its peak) and 13 min for the sign-off run |
@@ -200,4 +200,8 @@ mutant runs.
   bench starts from zeros and from all ones only, which does not show it.
   The mutant runs also start the memories at all ones, equal to a swept
   free mask, so a fault in the sweep would be hidden there.
+- eco-9's layout, judged later with every group, has one DRC marker
+  (V1.S.2, corner spacing of two V1 vias with M2 end-caps) in sign-off's
+  89 windows, which the detailed router does not check; route-7, the
+  release, passed the same windows (`runs/eco-9.rst`).
 - Every other open item is a row of `signoff/pending`.
