@@ -279,9 +279,8 @@ Timing after the clock tree and routing, gate-level simulation, ``rtl`` and
 netlists (for example at another density) to measure the spread, which the
 comparison above rests on. ``w2b`` was placed from a copy of the RTL that
 equals the committed ``rtl/depcheck.sv`` but for one comment. The
-integration notes, the release notes and the README still describe the
-selection of release 1.0, and ``signoff/pending`` still carries the wake-up
-row of attempt 1.
+integration notes and the release notes describe the selection of release
+1.0, whose layout they document.
 
 Cases from the review of the new rules
 --------------------------------------
