@@ -647,26 +647,34 @@ Requests that meet
      - An entry freed by a completion at an edge can be chosen for a new task
        at that edge and written at the next. A task admitted in the cycle in
        which a completion clears a column does not depend on the completing
-       task.
+       task. If it depended only on tasks whose completions are taken in
+       that cycle, it is woken by them, and is selected as a task woken in
+       that cycle, after the others that they wake.
    * - Completion and dispatch on one PE
      - A PE becomes idle at the edge that takes its completion. A task may be
        chosen for it from the next cycle.
    * - Completions on several links in one cycle
      - All are taken. Their order against each other is free.
-   * - A stale completion and a valid one in one cycle
-     - The stale one is dropped and counted. Tasks woken by the valid one
-       are selected as in any other cycle, unless the oldest task that the
-       two tags together would wake waits on the task that the stale tag
-       names. The selection of that cycle is then lost, and the wake-up of
-       the valid one's tasks is one cycle longer (``+test=wakeup``, the
-       case of the oldest task on the stale entry).
+   * - A stale completion, alone or beside a valid one
+     - The stale one is dropped and counted. If its tag names a task that
+       is running on another PE, and no task at 13 passes and no task woken
+       in the four cycles before has credit, and the oldest task that the
+       tags of the cycle would wake waits on the named task, the selection
+       of that cycle is lost, and the wake-up of the tasks that a valid
+       completion of the cycle wakes is one cycle longer
+       (``+test=wakeup``, the case of the oldest task on the stale entry).
+       Otherwise the selections are those of a cycle without the stale
+       completion. A lost selection counts as a selection of a woken task
+       for the passes of the other tasks.
    * - Several ready tasks of one type
      - Tasks woken by a completion go first, in the order of the cycles that
-       took their completions, and oldest first within one cycle. Other
-       ready tasks follow, oldest first. A ready task that has been passed
-       over eight times by woken tasks goes ahead of other ready tasks. Once
-       any such task has been passed over 13 times, they go ahead of woken
-       tasks too, oldest first.
+       took their completions, and oldest first within one cycle, for four
+       cycles after their wake-up. A woken task not selected by then goes
+       after the tasks woken later and ahead of the other ready tasks, which
+       follow, oldest first. A ready task that has been passed over eight
+       times by woken tasks goes ahead of other ready tasks that are not
+       woken. A task that has been passed over 13 times goes ahead of every
+       other task, and such tasks go oldest first.
    * - Fence and dispatch on one PE
      - A task that has not yet been given a PE is never given a fenced one.
        The credits see a new mask a cycle after the core takes it, so a task
@@ -707,10 +715,16 @@ is busy for about ``L + 6`` cycles a task.
 
 The wake-up latency is counted at the ports: cycle 0 is the cycle in which
 ``cmpl_valid`` is 1, and the latency is the cycle in which ``disp_valid``
-rises for a task that waited only on that completion, whose type has an idle
-enabled PE and whose link FIFO has room. It is 5 for one task and at most 9
+rises for a task that waited only on that completion. It is given for a task
+whose type has, from cycle 1 on, an idle enabled PE other than the
+completing one that no other task is given, room in its link FIFO, and a
+DMA FIFO that can take a command for every task in flight (DMA credit). A
+task that must wait for the completing PE gets credit in cycle 2 and leaves
+one cycle later, and ``dma_ready`` held low can stop every selection once
+six commands wait. It is 5 for one task and at most 9
 for up to five tasks woken in one cycle, one of which leaves each cycle, and
 for every task woken when completions in any ``n`` consecutive cycles wake at
 most ``n + 4``. A sixth task woken in one cycle leaves in cycle 10. A ready
-task that woken tasks have passed over 13 times can delay the rest of a burst
-of woken tasks by one cycle.
+task that woken tasks have passed over 13 times, and a stale completion as
+above, can delay the rest of a burst of woken tasks by one cycle, which
+exceeds 9 only when the burst needs every selection up to its deadline.

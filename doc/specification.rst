@@ -279,8 +279,9 @@ Each macro serves a fixed set of accesses a cycle.
        every two cycles.
    * - Payload files
      - a write at admission (A1), a read for the selected task (E2)
-     - Separate ports, at most one of each a cycle. A read of the row written
-       at the same edge is served by a bypass.
+     - Separate ports, at most one of each a cycle. They never meet on one
+       row, because a task is read no earlier than three edges after the edge
+       that writes it (an RTL assertion checks it).
    * - Free-mask file
      - a read for the chosen PE (E3), a write-back of the placed runs (E4), slot
        frees of up to four completions a cycle
@@ -291,13 +292,14 @@ Each macro serves a fixed set of accesses a cycle.
    * - Residency ways
      - a lookup of all four ways (E2), inserts of up to four completed outputs
        a cycle
-     - Inserts wait in a four-place queue and are written in cycles with no
-       lookup. An insert that finds the queue full is dropped, and a lookup of
-       a set with an insert still waiting is a miss.
+     - Each link has one place for a waiting insert, and inserts are written
+       in cycles with no lookup. An insert that finds its link's place taken
+       is dropped, and a lookup of a set with an insert still waiting is a
+       miss.
 
 At the sustained rate of 0.451 tasks a cycle, lookups take 45% of the cycles
-and inserts arrive at the same average rate, so the insert queue drains in the
-other 55% and overflows only in bursts. A dropped insert costs a DMA transfer,
+and inserts arrive at the same average rate, so the insert places drain in
+the other 55% and are full only in bursts. A dropped insert costs a DMA transfer,
 not correctness, because the directory is a hint.
 
 Admission
@@ -353,11 +355,19 @@ Wake-up
 E1 selects for a type only while it has credit, that is an idle enabled PE and
 a place in its link FIFO that no task of that type in E2 to E4 has already
 claimed. Woken tasks go first, in the order in which they were woken, and
-tasks woken in the same cycle oldest first. Other ready tasks follow, oldest
+tasks woken in the same cycle oldest first. This order holds for four cycles
+after a task's wake-up, which is as long as it can still leave within the
+limit. A woken task that has not been selected by then goes behind the tasks
+woken later, and ahead of other ready tasks. Other ready tasks follow, oldest
 first. A ready task that woken tasks keep passing over is taken ahead of them
-after a bounded number of passes (Starvation, below). A woken task whose
+after a bounded number of passes (Starvation, below). A task whose row at
+admission holds only entries whose completions are taken at the admitting
+edge is written woken, as if the row had been written a cycle earlier and
+cleared at that edge. A woken task whose
 ``in0`` equals the completed task's output takes the completing PE when that
-PE is of its type, idle and enabled at E3. Otherwise E3 takes a directory hit
+PE is of its type, idle and enabled at E3, and still holds that output where
+the task's runs will not overwrite it (fresh, as ``doc/pipeline.rst`` defines
+under PE choice). Otherwise E3 takes a directory hit
 that passes the freshness check, or else the lowest-numbered idle enabled PE
 with DMA. The chosen PE is marked busy at the E3 edge. If E3 finds no idle
 enabled PE of the type, because a fence has removed one since E1, it returns
@@ -385,50 +395,71 @@ by one in the next cycle that wakes a sixth leaves the first five in cycles 5
 to 9 and the sixth 9 cycles after its own completion, even when the sixth is
 older, since age orders only the tasks woken in one cycle.
 
+Wake order counts only while it can still serve a deadline. A task woken at
+the E1 edge that ends cycle ``k`` is newly woken in the selection of that
+edge and woken earlier in the selections of cycles ``k + 1`` to ``k + 4``,
+the last in which it leaves within 9. From cycle ``k + 5`` it is late and
+goes behind the tasks woken since. A task woken long before, for example
+one that waited for a PE of its type, therefore never delays a later burst.
+It counts passes like a ready task that is not woken (Starvation, below), so
+a stream of later bursts cannot hold it back for more than 13 selections.
+
 Starvation
 ~~~~~~~~~~
 
 Woken-first selection alone could starve a ready task. Chains of woken tasks
 of one type can take its PEs cycle after cycle, so that an independent ready
 task of that type is never selected (``doc/design_review.rst``, R16). Each
-ready task that is not woken therefore counts passes. A selection of a woken
-task adds one pass to every other ready task that is not woken, has credit
-and is below 13 passes. Passes are never cleared while the task waits.
+ready task therefore counts passes, except a task in the four cycles after
+its wake-up. A selection of a woken task adds one pass to every ready task
+below 13 passes that has credit and stands in a later class than the task
+selected. Passes are never cleared while the task waits.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Ready task that is not woken, with
+     - Eligible task with credit
      - Order of selection
+   * - urgent
+     - 13 passes
+     - first
+   * - woken earlier
+     - woken in one of the last four cycles
+     - in wake order
+   * - woken now
+     - woken by this cycle's completions
+     - oldest first
+   * - late
+     - woken five or more cycles ago, fewer than 13 passes
+     - oldest first
    * - starved
-     - 8 to 13 passes
-     - after woken tasks, ahead of plain tasks, and ahead of woken tasks
-       while any starved task with credit has 13 passes (is urgent)
+     - not woken, 8 to 12 passes
+     - oldest first
    * - plain
-     - 0 to 7 passes
-     - last
+     - not woken, 0 to 7 passes
+     - oldest first
 
-Each class goes oldest first. While a task is urgent, the oldest starved
-task with credit goes first, which may be an older starved task that is not
-yet urgent. Urgent and starved tasks thus share one find-first. A starved
-task yields to woken tasks for at
-most five further selections, which is the number of selections that one
-wake-up can use within 9. A task at its starvation bound of 8 passes thus
-never delays a burst of up to five tasks woken at once, nor do two or more
-such tasks. Five woken tasks behind a starved task leave in cycles 5 to 9, and
-the starved task in cycle 10.
+A late task takes its passes from tasks woken earlier and woken now, and a
+starved or plain task from every woken task. A starved task yields to woken
+tasks for at most five further selections, which is the number of
+selections that one wake-up can use within 9. A task at its starvation bound
+of 8 passes thus never delays a burst of up to five tasks woken at once, nor
+do two or more such tasks. Five woken tasks behind a starved task leave in
+cycles 5 to 9, and the starved task in cycle 10. Only a task at 13 passes
+goes ahead of woken tasks, so an urgent task never brings an older starved
+task with it.
 
 The worst wait of a ready task follows from the classes. Woken tasks pass it
 over at most 13 times. It is then urgent and takes the next selection for
-which its type has credit, after any older starved task of its type. Before
+which its type has credit, after any older urgent task of its type. Before
 that, tasks of a higher class and older tasks of its own class can go ahead
 of it, each held to the same bound, so woken tasks alone can never hold a
 ready task back for more than 13 of their selections. The price is
 paid by long runs of woken tasks. An urgent task takes its selection wherever
 it falls, and inside a burst it delays the rest of the burst by one cycle.
 That needs 13 woken selections at which the task had credit, without a
-selection free of woken tasks in which it was the oldest starved task.
+selection free of woken tasks in which it was the oldest task of its class.
 
 Limits of the ports and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,9 +475,13 @@ once leave no earlier than cycles 5 to ``k + 4``. A wider selection would
 therefore gain nothing in these cases without a second port on these macros.
 
 The limit of 9 is exceeded in the following cases (``doc/design_review.rst``,
-R13, R16, R17 and R28 to R30). The first two stay over 9 on any design with
-these ports, these one-port macros and a base of 5. The others follow from the
-selection rule.
+R13, R16, R17, R28 to R30, R36, R40 and R41). The first two stay over 9 on
+any design with these ports, these one-port macros and a base of 5. The
+other two take one selection from the woken tasks, so they delay the last
+woken task by one cycle. That exceeds 9 only when the woken tasks already
+need every selection up to their deadline, as five tasks woken at once do.
+A stale completion beside a valid one that wakes a single task, for example,
+gives cycle 6.
 
 .. list-table::
    :header-rows: 1
@@ -460,12 +495,31 @@ selection rule.
    * - More than ``n + 4`` tasks woken by completions in ``n`` consecutive
        cycles
      - one more for each task beyond ``n + 4``
-   * - A burst of woken tasks during which a ready task reaches 13 passes
-     - one more for each such task taken inside the burst
-   * - A stale completion in the cycle of a valid one, when the oldest task
-       that the raw tags wake in that cycle waits on the entry that the stale
-       tag names (the selection of that cycle is lost)
+   * - A ready task that reaches 13 passes while woken tasks still need
+       every selection
+     - one more for each such task taken among them
+   * - A stale completion that costs a selection (Stale completions, below)
+       while woken tasks still need every selection
      - one more
+
+Stale completions
+~~~~~~~~~~~~~~~~~
+
+The selection reads the completion tags before E1 has checked them against
+the task that each PE runs, because that check would lengthen the path from
+the completion to the selection. A tag that names an entry which is not
+Running never wakes a task, since the Running flags are registers. A tag
+that names a Running entry, sent on another link or with another PE number
+than the one running it, is stale, and it still takes part in the
+selection. If the task selected waits on such an entry, it stays Waiting and
+the selection of that cycle is lost. That can only happen when no urgent
+task and no task woken earlier has credit and the oldest task woken now
+waits on the entry. The lost selection counts passes as a selection of a
+woken task, so a PE that repeats such a completion in every cycle makes
+every ready task urgent within 13 cycles, and urgent tasks are then
+selected from registers. It never holds a ready task back for longer. A
+repeated completion names an entry that is no longer Running, or one that
+runs a new task, so it costs nothing until the entry's next task runs.
 
 Each stage holds at most one task, and each memory port serves at most one
 access a cycle, as follows.
@@ -1066,14 +1120,19 @@ Targets and where they are checked
        limits file
    * - Completion to dispatch in the cases beyond the limit under Wake-up
      - cycle 10, exactly
-     - bench figures ``wakeup_six_woken_cycles`` and
-       ``wakeup_urgent_burst_cycles`` of the wake-up run, each checked by
-       the bench
+     - bench figures ``wakeup_six_woken_cycles``,
+       ``wakeup_admitted_plain_cycles`` (five woken and a task admitted at
+       the completion's E1), ``wakeup_urgent_burst_cycles``,
+       ``wakeup_urgent_older_cycles`` (urgent task beside an older starved
+       task) and ``wakeup_stale_oldest_cycles`` of the wake-up run, each
+       checked by the bench
    * - Completion to dispatch in the cases that the selection rule keeps
-       within the limit (starved tasks, wake order, stale completion)
+       within the limit (starved tasks, wake order, late woken task, task
+       admitted at its producer's E1, stale completion)
      - at most 9, in the cycles that the rule gives
      - bench figures ``wakeup_starved_five_cycles``,
-       ``wakeup_two_starved_cycles``, ``wakeup_older_woken_cycles`` and
+       ``wakeup_two_starved_cycles``, ``wakeup_older_woken_cycles``,
+       ``wakeup_late_woken_cycles``, ``wakeup_admitted_woken_cycles`` and
        ``wakeup_stale_cycles`` of the wake-up run, each checked by the bench
    * - Starvation bound
      - 13 passes
