@@ -15,6 +15,7 @@ WAKEUP_BASE = 5
 WAKEUP_LIMIT = 9
 STARVED_PASSES = 8
 URGENT_PASSES = 13
+RECENT_CYCLES = 4
 LOOP_OVERHEAD = 7
 ADDRESS_TOP = 1 << 20
 
@@ -153,37 +154,50 @@ def selection_departures(woken, ready=(), start=1, lost=()):
     completion, with an optional third field, the first cycle in which the
     task's type has credit. ready holds (age, passes) for ready tasks that are
     not woken and are eligible from the selection of cycle start. A lower age
-    is an older task. Other types are taken to have credit, the selections of
-    the cycles in lost are cancelled, and the task selected at the edge that
-    ends cycle k leaves in cycle k + WAKEUP_BASE - 1.
+    is an older task, and the ready tasks are taken to be ready before any
+    task is woken. Other types are taken to have credit, the selections of the
+    cycles in lost are cancelled, and the task selected at the edge that ends
+    cycle k leaves in cycle k + WAKEUP_BASE - 1.
     """
     credit = [task[2] if len(task) > 2 else task[0] + 1 for task in woken]
-    woken = [list(task[:2]) for task in woken]
+    woken = [list(task[:2]) + [0] for task in woken]
     ready = [list(task) for task in ready]
     woken_out = [None] * len(woken)
     ready_out = [None] * len(ready)
-    cycle = min([c + 1 for c, _ in woken] + ([start] if ready else []))
+    cycle = min([c + 1 for c, _, _ in woken] + ([start] if ready else []))
     while None in woken_out or None in ready_out:
-        if cycle in lost:
-            cycle += 1
-            continue
-        present = [i for i, (c, _) in enumerate(woken)
+        present = [i for i, (c, _, _) in enumerate(woken)
                    if woken_out[i] is None and c + 1 <= cycle and credit[i] <= cycle]
         waiting = [i for i, _ in enumerate(ready) if ready_out[i] is None and cycle >= start]
-        urgent = [i for i in waiting if ready[i][1] >= URGENT_PASSES]
-        earlier = [i for i in present if woken[i][0] + 1 < cycle]
         newly = [i for i in present if woken[i][0] + 1 == cycle]
+        earlier = [i for i in present if cycle - RECENT_CYCLES <= woken[i][0] + 1 < cycle]
+        late = [i for i in present if woken[i][0] + 1 < cycle - RECENT_CYCLES]
+        urgent = [("ready", i) for i in waiting if ready[i][1] >= URGENT_PASSES] + \
+                 [("woken", i) for i in late if woken[i][2] >= URGENT_PASSES]
+        late = [i for i in late if woken[i][2] < URGENT_PASSES]
         starved = [i for i in waiting if STARVED_PASSES <= ready[i][1] < URGENT_PASSES]
         plain = [i for i in waiting if ready[i][1] < STARVED_PASSES]
+        passed_late = passed_ready = False
         if urgent:
-            ready_out[min(urgent + starved, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
-        elif earlier or newly:
-            pick = min(earlier, key=lambda i: tuple(woken[i])) if earlier else min(newly, key=lambda i: woken[i][1])
-            woken_out[pick] = cycle + WAKEUP_BASE - 1
-            for i in starved + plain:
-                ready[i][1] += 1
+            kind, pick = min(urgent, key=lambda u: (0, ready[u[1]][0]) if u[0] == "ready" else (1, *woken[u[1]][:2]))
+            outcome = ready_out if kind == "ready" else woken_out
+        elif earlier or newly or late:
+            pick = min(earlier or newly or late, key=lambda i: tuple(woken[i][:2]))
+            outcome = woken_out
+            passed_late = not not (earlier or newly)
+            passed_ready = True
         elif starved or plain:
-            ready_out[min(starved or plain, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
+            pick = min(starved or plain, key=lambda i: ready[i][0])
+            outcome = ready_out
+        else:
+            cycle += 1
+            continue
+        if cycle not in lost:
+            outcome[pick] = cycle + WAKEUP_BASE - 1
+        for i in late if passed_late else []:
+            woken[i][2] += 1
+        for i in starved + plain if passed_ready else []:
+            ready[i][1] += 1
         cycle += 1
     return woken_out, ready_out
 
@@ -754,11 +768,21 @@ def build_wakeup():
     for index, pe_type in enumerate([0, 0, 2, 3, 3]):
         case.add(index % 4, pe_type, in0=producer.out, duration=16, group=50)
     case.add(0, 1, in0=producer.out, duration=16, group=51)
+
+    # as groups 49 to 51, with three woken tasks and a second producer that completes a cycle later and wakes two
+    # The late task, written woken, goes in wake order ahead of the two.
+    producer = case.add(0, 1, duration=HELD, group=52)
+    second = case.add(1, 2, duration=HELD, group=52)
+    for index, pe_type in enumerate([0, 2, 3]):
+        case.add(index % 4, pe_type, in0=producer.out, duration=16, group=53)
+    case.add(0, 1, in0=producer.out, duration=16, group=54)
+    for index, pe_type in enumerate([0, 3]):
+        case.add(index % 4, pe_type, in0=second.out, duration=16, group=55)
     return case
 
 
 def review_departures():
-    """Departures of the wake-up cases 43 to 51 under the selection rule, from the completion in cycle 0.
+    """Departures of the wake-up cases 43 to 55 under the selection rule, from the completion in cycle 0.
 
     Each entry gives the woken tasks and the other tasks of the case, in the
     order of their ids in the case.
@@ -767,12 +791,14 @@ def review_departures():
     urgent_woken, urgent_ready = selection_departures([(0, age) for age in range(2, 7)],
                                                       [(0, STARVED_PASSES), (1, URGENT_PASSES - 1)])
     stale_woken, _ = selection_departures([(0, age) for age in range(1, 6)], lost=(1,))
-    admitted_woken, admitted_plain = selection_departures([(0, age) for age in range(5)], [(5, 0)], start=2)
+    admitted, _ = selection_departures([(0, age) for age in range(6)])
+    admitted_later, _ = selection_departures([(0, age) for age in range(4)] + [(1, age) for age in range(4, 6)])
     return {
         "wakeup_late_woken_cycles": (late_woken[1:], late_woken[:1]),
         "wakeup_urgent_older_cycles": (urgent_woken, urgent_ready),
         "wakeup_stale_oldest_cycles": (stale_woken, []),
-        "wakeup_admitted_plain_cycles": (admitted_woken, admitted_plain),
+        "wakeup_admitted_plain_cycles": (admitted[:5], admitted[5:]),
+        "wakeup_admitted_woken_cycles": (admitted_later[:4], [cycle - 1 for cycle in admitted_later[4:]]),
     }
 
 
@@ -1012,12 +1038,13 @@ def selftest_builtin():
         print(f"bursts back to back: ready task in cycle {ready}, last burst {woken[10:]}")
         failures += 1
 
-    # cases in which a task woken earlier, urgent tasks, a stale tag or a late admission go ahead of woken tasks
+    # a task woken long before, an urgent task, a stale tag and tasks admitted at their producer's E1
     expected = {
-        "wakeup_late_woken_cycles": ([5, 7, 8, 9, 10], [6]),
-        "wakeup_urgent_older_cycles": ([5, 8, 9, 10, 11], [6, 7]),
+        "wakeup_late_woken_cycles": ([5, 6, 7, 8, 9], [10]),
+        "wakeup_urgent_older_cycles": ([5, 7, 8, 9, 10], [11, 6]),
         "wakeup_stale_oldest_cycles": ([6, 7, 8, 9, 10], []),
         "wakeup_admitted_plain_cycles": ([5, 6, 7, 8, 9], [10]),
+        "wakeup_admitted_woken_cycles": ([5, 6, 7, 8], [8, 9]),
     }
     for name, departures in review_departures().items():
         if departures != expected[name]:
@@ -1030,7 +1057,7 @@ def selftest_builtin():
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
                          (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5), (37, 2), (38, 6),
                          (39, 5), (40, 10), (41, 22), (42, 11), (43, 9), (44, 6), (45, 4), (46, 20),
-                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1)):
+                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1), (52, 2), (53, 3), (54, 1), (55, 2)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1
