@@ -32,6 +32,7 @@ ENABLE_STEPS = 10
 SWEEP_BURST = 6
 QUIET_GROUPS = range(8, 12)
 QUIET_GROUPS_END = 12
+LOW_ENTRIES = WINDOW_ENTRIES - 1 - PE_PER_TYPE
 
 
 def range_end(start, length):
@@ -778,7 +779,26 @@ def build_wakeup():
     case.add(0, 1, in0=producer.out, duration=16, group=54)
     for index, pe_type in enumerate([0, 3]):
         case.add(index % 4, pe_type, in0=second.out, duration=16, group=55)
+
+    # selection order in the low entries, as groups 9 to 12
+    # Held LDPC and channel estimator tasks fill entries 0 to 22 while the DSP
+    # task and the FFT tasks take entries 23 to 31. Once the fillers are done,
+    # the tasks under test take entries 0 to 22, woken in even entries in the
+    # first group and in odd entries in the second, so that every low entry
+    # holds a late woken task once and a plain task once.
+    for group, parity in ((56, 0), (59, 1)):
+        for index in range(LOW_ENTRIES):
+            case.add(0, (2, 3)[index % 2], duration=HELD, group=group)
+        producer = case.add(0, 0, duration=HELD, group=group + 1)
+        for _ in range(PE_PER_TYPE):
+            case.add(0, 1, duration=HELD, group=group + 1)
+        for entry in range(LOW_ENTRIES):
+            case.add(0, 1, in0=producer.out if entry % 2 == parity else None, duration=8, group=group + 2)
     return case
+
+
+# three tasks woken and one admitted at the E1 of a completion in cycle 0, two woken by one in cycle 1
+ADMITTED_WOKEN = [(0, age) for age in range(4)] + [(1, age) for age in range(4, 6)]
 
 
 def review_departures():
@@ -792,13 +812,13 @@ def review_departures():
                                                       [(0, STARVED_PASSES), (1, URGENT_PASSES - 1)])
     stale_woken, _ = selection_departures([(0, age) for age in range(1, 6)], lost=(1,))
     admitted, _ = selection_departures([(0, age) for age in range(6)])
-    admitted_later, _ = selection_departures([(0, age) for age in range(4)] + [(1, age) for age in range(4, 6)])
+    admitted_later, _ = selection_departures(ADMITTED_WOKEN)
     return {
         "wakeup_late_woken_cycles": (late_woken[1:], late_woken[:1]),
         "wakeup_urgent_older_cycles": (urgent_woken, urgent_ready),
         "wakeup_stale_oldest_cycles": (stale_woken, []),
         "wakeup_admitted_plain_cycles": (admitted[:5], admitted[5:]),
-        "wakeup_admitted_woken_cycles": (admitted_later[:4], [cycle - 1 for cycle in admitted_later[4:]]),
+        "wakeup_admitted_woken_cycles": (admitted_later[:4], []),
     }
 
 
@@ -1044,12 +1064,17 @@ def selftest_builtin():
         "wakeup_urgent_older_cycles": ([5, 7, 8, 9, 10], [11, 6]),
         "wakeup_stale_oldest_cycles": ([6, 7, 8, 9, 10], []),
         "wakeup_admitted_plain_cycles": ([5, 6, 7, 8, 9], [10]),
-        "wakeup_admitted_woken_cycles": ([5, 6, 7, 8], [8, 9]),
+        "wakeup_admitted_woken_cycles": ([5, 6, 7, 8], []),
     }
     for name, departures in review_departures().items():
         if departures != expected[name]:
             print(f"{name}: departures {departures}, expected {expected[name]}")
             failures += 1
+    woken, _ = selection_departures(ADMITTED_WOKEN)
+    if woken[4:] != [9, 10]:
+        print(f"two tasks woken a cycle after a task admitted at its producer's E1: departures {woken[4:]}, "
+              f"expected 9 and 10 (8 and 9 from their own completion)")
+        failures += 1
 
     # wake-up cases of the bench: producers, woken tasks and the starved task
     case = build_wakeup()
@@ -1057,7 +1082,8 @@ def selftest_builtin():
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
                          (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5), (37, 2), (38, 6),
                          (39, 5), (40, 10), (41, 22), (42, 11), (43, 9), (44, 6), (45, 4), (46, 20),
-                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1), (52, 2), (53, 3), (54, 1), (55, 2)):
+                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1), (52, 2), (53, 3), (54, 1), (55, 2),
+                         (56, 23), (57, 9), (58, 23), (59, 23), (60, 9), (61, 23)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1

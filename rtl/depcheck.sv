@@ -86,6 +86,8 @@ module depcheck #(
   logic [ENTRIES-1:0] running;
   logic [ENTRIES-1:0] woken;
   logic [ENTRIES-1:0] woken_last;
+  logic [2:0]         woken_earlier [ENTRIES];
+  logic [ENTRIES-1:0] recent;
   logic [ENTRIES-1:0] overwritten;
   logic [ENTRIES-1:0] dependency [ENTRIES];
   logic [PAIRS-1:0]   age;
@@ -143,6 +145,7 @@ module depcheck #(
   logic [ENTRIES-1:0] hazard_early;
   logic [ENTRIES-1:0] hazard;
   logic               hazard_any;
+  logic               admit_woken;
   logic [ENTRIES-1:0] waw_now;
 
   // E1
@@ -150,30 +153,38 @@ module depcheck #(
   logic [ENTRIES-1:0] older_than [ENTRIES];
   logic [ENTRIES-1:0] woken_before [ENTRIES];
   logic [ENTRIES-1:0] row_zero;
+  logic [ENTRIES-1:0] waits_on_running;
   logic [ENTRIES-1:0] stale_column;
   logic [ENTRIES-1:0] stale_row;
   logic [ENTRIES-1:0] wake_early;
   logic [ENTRIES-1:0] wake;
   logic [ENTRIES-1:0] urgent_level;
   logic [ENTRIES-1:0] starved_level;
+  logic [ENTRIES-1:0] eligible_urgent;
   logic [ENTRIES-1:0] eligible_bound;
   logic [ENTRIES-1:0] eligible_earlier;
   logic [ENTRIES-1:0] eligible_new;
+  logic [ENTRIES-1:0] eligible_late;
   logic [ENTRIES-1:0] eligible_starved;
   logic [ENTRIES-1:0] eligible_plain;
+  logic [ENTRIES-1:0] oldest_urgent;
   logic [ENTRIES-1:0] oldest_bound;
   logic [ENTRIES-1:0] oldest_earlier;
   logic [ENTRIES-1:0] oldest_new;
+  logic [ENTRIES-1:0] oldest_late;
   logic [ENTRIES-1:0] oldest_plain;
   logic               any_urgent;
   logic               any_earlier;
   logic               any_new;
+  logic               any_late;
   logic               any_bound;
   logic [ENTRIES-1:0] first_choice;
   logic [ENTRIES-1:0] last_choice;
   logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] selected;
   logic               woken_selected;
+  logic               late_passed;
+  logic [ENTRIES-1:0] wake_now;
 
   logic [ENTRIES-1:0] e2_entry;
 
@@ -306,6 +317,9 @@ module depcheck #(
     end
   end
 
+  // a row that only this cycle's completions clear is written woken
+  assign admit_woken = ~hazard_any & |(hazard_early & wake_clear);
+
   assign admit_entry = a1_valid ? a1_target : '0;
 
   assign payload_write = a1_valid;
@@ -380,6 +394,7 @@ module depcheck #(
         older_than[i][j] = (j != i) && older(age, j, i);
       end
       row_zero[i] = ~|(dependency[i] & ~wake_clear);
+      waits_on_running[i] = ~|(dependency[i] & ~running);
     end
   end
 
@@ -405,16 +420,21 @@ module depcheck #(
     end
   end
 
-  assign wake_early = waiting & row_zero;
+  // A completion that names an entry not running is stale. Such columns
+  // are kept from registers, beside the raw row test.
+  assign wake_early = waiting & waits_on_running & row_zero;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       passes_now[i] = passes[i] + {3'd0, pass_pending[i]};
       urgent_level[i] = passes_now[i] >= URGENT_PASSES;
       starved_level[i] = passes_now[i] >= STARVED_PASSES;
+      recent[i] = woken_last[i] | |woken_earlier[i];
+      eligible_urgent[i] = ready[i] & ~recent[i] & urgent_level[i] & credit_ok[i];
       eligible_bound[i] = ready[i] & ~woken[i] & starved_level[i] & credit_ok[i];
-      eligible_earlier[i] = ready[i] & woken[i] & credit_ok[i];
+      eligible_earlier[i] = ready[i] & recent[i] & credit_ok[i];
       eligible_new[i] = wake_early[i] & credit_ok[i];
+      eligible_late[i] = ready[i] & woken[i] & ~recent[i] & ~urgent_level[i] & credit_ok[i];
       eligible_starved[i] = eligible_bound[i] & ~urgent_level[i];
       eligible_plain[i] = ready[i] & ~woken[i] & ~starved_level[i] & credit_ok[i];
     end
@@ -422,21 +442,31 @@ module depcheck #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
+      oldest_urgent[i] = eligible_urgent[i] & ~|(eligible_urgent & older_than[i]);
       oldest_bound[i] = eligible_bound[i] & ~|(eligible_bound & older_than[i]);
       oldest_earlier[i] = eligible_earlier[i] & ~|(eligible_earlier & woken_before[i]);
       oldest_new[i] = eligible_new[i] & ~|(eligible_new & older_than[i]);
+      oldest_late[i] = eligible_late[i] & ~|(eligible_late & older_than[i]);
       oldest_plain[i] = eligible_plain[i] & ~|(eligible_plain & older_than[i]);
     end
   end
 
-  assign any_urgent = |(eligible_bound & urgent_level);
+  assign any_urgent = |eligible_urgent;
   assign any_earlier = |eligible_earlier;
   assign any_new = |eligible_new;
-  // once any task is urgent, the oldest task at its starvation bound goes,
-  // so that urgent and starved tasks share one find-first
+  assign any_late = |eligible_late;
   assign any_bound = |eligible_bound;
-  assign first_choice = any_urgent ? oldest_bound : oldest_earlier;
-  assign last_choice = any_bound ? oldest_bound : oldest_plain;
+  assign first_choice = any_urgent ? oldest_urgent : oldest_earlier;
+
+  always_comb begin
+    if (any_late) begin
+      last_choice = oldest_late;
+    end else if (any_bound) begin
+      last_choice = oldest_bound;
+    end else begin
+      last_choice = oldest_plain;
+    end
+  end
 
   always_comb begin
     if (any_urgent | any_earlier) begin
@@ -453,8 +483,12 @@ module depcheck #(
   assign selected = choice & ~stale_row;
   assign wake = wake_early & ~stale_row;
 
-  // a choice dropped for a stale column still counts as a woken selection
-  assign woken_selected = ~any_urgent & (any_earlier | any_new);
+  // A choice dropped for a stale column still counts as a woken selection,
+  // so that a PE repeating such a completion cannot hold ready tasks back.
+  assign woken_selected = ~any_urgent & (any_earlier | any_new | any_late);
+  assign late_passed = ~any_urgent & (any_earlier | any_new);
+
+  assign wake_now = wake | (admit_woken ? admit_entry : '0);
 
   // E2 register and entry read
   always_ff @(posedge clk) begin
@@ -514,7 +548,7 @@ module depcheck #(
       woken_last <= '0;
       overwritten <= '0;
     end else begin
-      woken_last <= wake;
+      woken_last <= wake_now;
       for (int i = 0; i < ENTRIES; i++) begin
         if (admit_entry[i]) begin
           valid[i] <= 1'b1;
@@ -522,7 +556,7 @@ module depcheck #(
           ready[i] <= ~hazard_any;
           issued[i] <= 1'b0;
           running[i] <= 1'b0;
-          woken[i] <= 1'b0;
+          woken[i] <= admit_woken;
           overwritten[i] <= 1'b0;
         end else begin
           valid[i] <= valid[i] & ~clear[i];
@@ -565,6 +599,17 @@ module depcheck #(
     end
   end
 
+  // the three edges after woken_last, so that wake order lasts four cycles
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst | admit_entry[i]) begin
+        woken_earlier[i] <= '0;
+      end else begin
+        woken_earlier[i] <= {woken_earlier[i][1:0], woken_last[i]};
+      end
+    end
+  end
+
   // passes by woken tasks
   // a pass is recorded as pending and added in the next cycle, so that the
   // selection only drives one flop per entry
@@ -582,7 +627,8 @@ module depcheck #(
     if (rst) begin
       pass_pending <= '0;
     end else begin
-      pass_pending <= ~admit_entry & (eligible_starved | eligible_plain) & (woken_selected ? '1 : '0);
+      pass_pending <= ~admit_entry & (((eligible_starved | eligible_plain) & (woken_selected ? '1 : '0))
+                                      | (eligible_late & (late_passed ? '1 : '0)));
     end
   end
 
@@ -590,7 +636,8 @@ module depcheck #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (admit_entry[i]) begin
-        waker_valid[i] <= 1'b0;
+        waker_valid[i] <= admit_woken & done_valid[a1_desc[83:82]];
+        waker_pe[i] <= done_pe[a1_desc[83:82]*3 +: 3];
       end else if (wake[i]) begin
         waker_valid[i] <= done_valid[task_type[i]];
         waker_pe[i] <= done_pe[task_type[i]*3 +: 3];
@@ -658,6 +705,13 @@ module depcheck #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_wake_check
     assert property (@(posedge clk) disable iff (rst) wake[i] == (waiting[i] & ~|(dependency[i] & ~clear)))
       else $error("depcheck: entry %0d woken against its row with the checked clear", i);
+  end
+
+  // written woken exactly when the row before the clear held a column and the clear took all of them
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_admit_woken_check
+    assert property (@(posedge clk) disable iff (rst)
+        admit_entry[i] |=> woken[i] == ($past(|(expected_row | hazard_early)) & ~|$past(expected_row)))
+      else $error("depcheck: entry %0d admitted with a woken flag that differs from its row", i);
   end
 
   assert property (@(posedge clk) disable iff (rst) any_stale | (wake_clear == clear))
