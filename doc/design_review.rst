@@ -417,7 +417,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        leaves 809 added cells, and that netlist places at -35.5 ps. The
        selection path is no deeper in logic and the stale check stays ahead
        of it. The spread between the placements is that of one placement,
-       not of the rule.
+       not of the rule. R39 and R40 since add two find-firsts from
+       registers, which have not been placed yet.
      - ``runs/wakeup-2.rst``
    * - R39
      - A task woken long ago keeps its place in wake order while it waits
@@ -431,11 +432,14 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        in cycle 13. The same holds for a woken task that waited for link
        room or was cancelled in E3 by a fence.
      - high
-     - Open. Wake order should rank only tasks woken within the last five
-       cycles ahead of the tasks woken now, for example with a small age
-       count per entry, and older woken tasks behind them. The rule of
-       attempt 1 (woken first, oldest first) gives the same result.
-     - ``+test=wakeup``, figure ``wakeup_late_woken_cycles`` (10, listed miss)
+     - Fixed. A woken task goes ahead of the tasks woken now only in the four
+       cycles after its wake-up, which four flags per entry record. After
+       that it is late and goes behind the tasks woken since, ahead of
+       starved and plain tasks, and counts passes, so later bursts hold it
+       back for at most 13 selections. W1 to W5 leave in cycles 5 to 9 and
+       X in cycle 10.
+     - ``+test=wakeup``, figure ``wakeup_late_woken_cycles`` (9), and the
+       selection order of late and plain tasks in every entry
    * - R40
      - An urgent task brings every older starved task ahead of woken tasks,
        not only itself. S, an older FFT task at 8 passes, and U, a younger
@@ -446,11 +450,13 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        specification and the interface give one cycle of delay. Four older
        starved tasks of a type with credit take W5 to cycle 14.
      - medium
-     - Open. Either the class that goes ahead of woken tasks holds only the
-       tasks at 13 passes (its mask comes from registers), which costs the
-       find-first that R38 saved, or the specification states the delay as
-       one cycle for each older starved task with credit.
-     - ``+test=wakeup``, figure ``wakeup_urgent_older_cycles`` (11, listed miss)
+     - Fixed. Only tasks at 13 passes go ahead of woken tasks, with a
+       find-first of their own from registers. U goes in cycle 2, W2 to W5
+       in cycles 3 to 6 and S after them, so W5 leaves in cycle 10, the one
+       cycle that the specification gives for an urgent task inside a
+       burst. Four older starved tasks no longer add to it.
+     - ``+test=wakeup``, figure ``wakeup_urgent_older_cycles`` (10, listed
+       miss as R36)
    * - R41
      - The interface and the pipeline give different rules for a stale
        completion beside a valid one. T, the oldest task, waits only on
@@ -466,9 +472,17 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        that repeats one every cycle makes every ready task urgent within 13
        cycles.
      - medium
-     - Open for the lost selection. The interface now states the
-       pipeline's rule, which the RTL follows.
-     - ``+test=wakeup``, figure ``wakeup_stale_oldest_cycles`` (10, listed miss)
+     - Settled as one rule in the specification (Stale completions), the
+       pipeline, the interface and the RTL. The selection reads the raw
+       tags, since the check would lengthen the worst path (R25). A tag of
+       an entry that is not Running no longer wakes any task, from
+       registers, so a repeated completion costs nothing. A tag of a Running
+       entry from another PE still costs the selection when the oldest task
+       woken now waits on it and no urgent or earlier woken task has
+       credit. The lost selection still counts passes, so a PE repeating
+       such a completion makes ready tasks urgent and cannot stop them.
+     - ``+test=wakeup``, figure ``wakeup_stale_oldest_cycles`` (10, listed
+       miss)
    * - R42
      - A task admitted in the E1 cycle of its producer's completion is
        written Ready but not woken. Descriptor N, whose ``in0`` is the output
@@ -479,10 +493,14 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycle 10, or after 13 passes against a stream of woken tasks. At the
        ports N waits only on E's completion.
      - medium
-     - Open. An entry whose hazard row is non-zero only in columns cleared in
-       its admitting cycle should be written woken, with the waker PE. The
-       rule was the same before attempt 2.
-     - ``+test=wakeup``, figure ``wakeup_admitted_plain_cycles`` (10, listed miss)
+     - Fixed. Such an entry is written woken with the waker PE and joins the
+       tasks woken at that edge as the youngest. With five others woken N is
+       the sixth (cycle 10, listed as six woken at once). With three woken
+       and two more woken a cycle later, N leaves in cycle 8 and all six
+       within 9, where a plain N left in cycle 10.
+     - ``+test=wakeup``, figures ``wakeup_admitted_plain_cycles`` (10) and
+       ``wakeup_admitted_woken_cycles`` (8, 10 before), RTL assertion (woken
+       flag at admission)
    * - R43
      - The interface's wake-up latency conditions are incomplete. A task
        whose only idle PE of its type is the completing PE gets credit in
@@ -493,9 +511,11 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        not tied to a cycle, so a plain task selected in cycle 0 can take the
        last idle PE.
      - low
-     - Open. The conditions are to name the DMA credit and the cycle at
-       which a PE must be idle.
-     - none
+     - Fixed in the interface. The latency is given for a task whose type
+       has, from cycle 1, an idle enabled PE other than the completing one
+       that no other task is given, and DMA credit. The interface also
+       gives the cycle of a task that must wait for the completing PE.
+     - none (documents)
    * - R44
      - The list of cases over 9 in the specification claims too much. A
        stale completion or an urgent task adds one cycle, which exceeds 9
@@ -503,8 +523,11 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        ``n`` cycles; a stale completion beside a valid one that wakes one
        task gives cycle 6.
      - low
-     - Open. The list is to give the condition, not the case alone.
-     - none
+     - Fixed. The specification lists an urgent task and a stale completion
+       under the condition that the woken tasks still need every selection,
+       with a stale completion beside one woken task (cycle 6) as the
+       example.
+     - none (documents)
    * - R45
      - The documents disagree in four places: residency inserts (a
        four-place queue in the specification, one place per link in the
@@ -515,9 +538,12 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        row it read, which for an idle fenced PE would leave its slots
        allocated once it is enabled again.
      - low
-     - Open. The specification is to follow the pipeline, which the RTL
-       implements; the E3 cancel is to be checked against the RTL.
-     - none
+     - Fixed in the specification, which now follows the pipeline and the
+       RTL on all three. The E3 cancel is no fault. The free-mask read is
+       enabled only when E3 finds a PE, so a cancelled task reads no row and
+       every pending free stays.
+     - RTL assertion (payload row written and read at one edge), none for
+       the rest (documents)
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

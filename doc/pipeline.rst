@@ -359,12 +359,12 @@ class reads between a late task and a task that was never woken.
 
 Only the newly woken tasks depend on the completions. The oldest urgent,
 earlier woken, late, starved and plain tasks come from registers, each from
-its own find-first, and the late, starved and plain choices are merged
-before the last mux. The path that follows the raw clear is the row test
-(the row AND NOT the clear, reduced by NOR), the find-first of the newly
-woken tasks over the age order, and the final choice, which takes the newly
-woken choice only when no urgent or earlier woken task is eligible, the same
-depth as in the rule before. E1 registers the selection as a one-hot vector, and E2 forms the
+its own find-first, and the late, starved and plain choices are merged before
+the last mux. The path that follows the raw clear is the row test (the row AND
+NOT the clear, reduced by NOR), the find-first of the newly woken tasks over
+the age order, and the final choice, which takes the newly woken choice only
+when no urgent or earlier woken task is eligible, the same depth as in the
+rule before. E1 registers the selection as a one-hot vector, and E2 forms the
 index and type from it and reads the entry with AND-OR trees.
 
 Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.

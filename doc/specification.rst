@@ -361,18 +361,18 @@ limit. A woken task that has not been selected by then goes behind the tasks
 woken later, and ahead of other ready tasks. Other ready tasks follow, oldest
 first. A ready task that woken tasks keep passing over is taken ahead of them
 after a bounded number of passes (Starvation, below). A task whose row at
-admission holds only entries whose completions are taken at the admitting
-edge is written woken, as if the row had been written a cycle earlier and
-cleared at that edge. A woken task whose
-``in0`` equals the completed task's output takes the completing PE when that
-PE is of its type, idle and enabled at E3, and still holds that output where
-the task's runs will not overwrite it (fresh, as ``doc/pipeline.rst`` defines
-under PE choice). Otherwise E3 takes a directory hit
-that passes the freshness check, or else the lowest-numbered idle enabled PE
-with DMA. The chosen PE is marked busy at the E3 edge. If E3 finds no idle
-enabled PE of the type, because a fence has removed one since E1, it returns
-the task to the ready tasks and releases its credit. The freshness rule, the
-credit counts and the FIFO depths are in ``doc/pipeline.rst``.
+admission holds only entries whose completions are taken at the admitting edge
+is written woken, as if the row had been written a cycle earlier and cleared
+at that edge. A woken task whose ``in0`` equals the completed task's output
+takes the completing PE when that PE is of its type, idle and enabled at E3,
+and still holds that output where the task's runs will not overwrite it
+(fresh, as ``doc/pipeline.rst`` defines under PE choice). Otherwise E3 takes a
+directory hit that passes the freshness check, or else the lowest-numbered
+idle enabled PE with DMA. The chosen PE is marked busy at the E3 edge. If E3
+finds no idle enabled PE of the type, because a fence has removed one since
+E1, it returns the task to the ready tasks and releases its credit. The
+freshness rule, the credit counts and the FIFO depths are in
+``doc/pipeline.rst``.
 
 The wake-up latency is defined at the ports in ``doc/interface.rst``. With
 ``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and ``disp_valid``

@@ -259,6 +259,16 @@ what the routed design will show.
      - not run
      - 85,226, 87,181, 84,417 at synthesis
      - not read
+   * - `wakeup-3 <wakeup-3.rst>`_
+     - 9444ab1, selection rules of wake-up attempt 3
+     - function only (bench, coverage, mutants); not synthesized or placed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)

@@ -1,0 +1,213 @@
+Wake-up selection rules, attempt 3
+==================================
+
+The review of attempt 2 (``runs/wakeup-2.rst``) found four faults in its
+selection rules, each with a bench case over 9 cycles. A task woken long
+before that waited for a PE kept its place in wake order and went ahead of a
+new burst (R39, 10). An urgent task brought every older starved task ahead
+of the woken tasks with it (R40, 11). The documents gave two rules for a
+stale completion beside a valid one, and a stale completion alone could
+still take a plain task's selection (R41, 10). A task admitted at the E1 edge
+of its producer's completion was written plain and not woken (R42, 10). This
+attempt changes the selection in E1 and the admission write in A1
+(``rtl/depcheck.sv``, 9444ab1). The ports, the macros and the pipeline stages are as
+before.
+
+Change
+------
+
+Wake order now lasts four cycles. Three flags per entry shift the
+woken-last-cycle flag on, and a task is recent while any of the four is set,
+which covers the selections of cycles ``k + 1`` to ``k + 4`` after a wake-up
+at the edge of cycle ``k``, the last in which it can leave within 9. After
+that the task is late. Late tasks go behind the tasks woken now and ahead of
+starved and plain tasks, oldest first, and they count passes when a recent
+or newly woken task is chosen, so a stream of later bursts holds them back
+for at most 13 selections. The classes are urgent, woken earlier, woken now,
+late, starved and plain.
+
+Only tasks at 13 passes go ahead of woken tasks. The urgent class has its own
+find-first again, over Ready tasks that are not recent and have 13 passes,
+so the oldest starved task no longer comes with it. Both new find-firsts (urgent
+and late) read registers only. The path from the completion tags is still
+the row test, the find-first of the newly woken tasks and the final mux.
+
+A completion that names an entry which is not Running is always stale, and
+the Running flags are registers. The row test now also requires that every
+column left in the row is Running, a reduction of registers that joins the
+raw test at its last AND, so such a tag never wakes a task in the selection.
+A repeated completion therefore costs nothing. A tag of a Running entry sent
+from another link or PE still takes part in the selection, since checking it
+there would lengthen the worst path (R25), and costs the selection when the
+oldest task woken now waits on it and no urgent or earlier woken task has
+credit. That choice still counts passes, so a PE repeating such a completion
+makes every ready task urgent within 13 cycles and cannot hold it back
+longer. The specification (Stale completions), the pipeline and the interface
+now give this one rule.
+
+A task whose row at admission holds only columns cleared at that edge is
+written woken, with the waker PE, and its first wake flag is set, so it joins
+the tasks woken at that edge as the youngest. The test is the OR of the row
+before the clear against the raw clear, beside the admission's zero test,
+and feeds only the woken flags and the waker PE. An RTL assertion compares
+the flag with the row.
+
+The specification, the pipeline, the interface, the reference model and
+``murphi/pipeline.m`` were brought to these rules first (cfe5cfb, 0d091d8).
+The documents also now give the DMA credit and the idle-PE cycle in the
+latency conditions (R43), list the cases over 9 by their condition (R44),
+and follow the pipeline on residency inserts, the payload read and the
+waker PE (R45). An E3 cancel reads no free-mask row, so it leaves every
+pending free in place (R45).
+
+Function
+--------
+
+``signoff run signoff/tsu.toml --only design,bench,coverage,mutants -j 3``
+on the first form of the bench::
+
+  PASS  design       14 of 14 items passed, 5 s
+  PASS  bench        15 of 15 items passed, 146 s
+  PASS  coverage     3 of 3 items passed, 156 s
+  PASS  mutants      2 of 2 items passed, 496 s
+        note: survivor 0 (all): rtl/depcheck.sv:437: '~recent[i]' inverted in 'ready[i] & woken[i] & ~recent[i]', in the logic of u_depcheck.eligible_late
+        note: survivor 7 (all): rtl/allocator.sv:225: bit 6 of '~placed' stuck at 1, in the logic of u_allocator.u_freemask.wdata (Yosys's $not, pin Y, bit 6 of 64)
+        note: survivor 28 (all): rtl/depcheck.sv:435: u_depcheck.recent[3] stuck at 1 in 'ready[i] & recent[i]', in the logic of u_depcheck.eligible_earlier
+        note: survivor 93 (control): rtl/intake.sv:123: 'stage_valid ? drain : ~drain' stuck at 1, in the logic of u_intake.g_carrier[2].stage_load
+
+Survivors 0 and 28 are new and both act on entry 3 alone. Mutant 0 leaves a
+late task in entry 3 in no class, and mutant 28 puts a plain task in entry 3
+in the earlier woken class. No case held a late or plain task in the entries
+below 9 while the selection order was checked, since the blockers of those
+checks take entries 0 to 8. Two selection-order checks were added (groups 56
+to 61 of ``tests/cases/wakeup``), in which held fillers keep entries 0 to 22
+while the DSP producer and the FFT engines' tasks take entries 23 to 31. The
+tasks under test then take entries 0 to 22, woken in the even entries in one
+check and in the odd ones in the other, so every low entry holds a late task
+once and a plain task once. The run on the committed bench::
+
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  bench        15 of 15 items passed, 125 s
+  PASS  coverage     3 of 3 items passed, 137 s
+  PASS  mutants      2 of 2 items passed, 469 s
+        note: survivor 7 (all): rtl/allocator.sv:225: bit 6 of '~placed' stuck at 1, in the logic of u_allocator.u_freemask.wdata (Yosys's $not, pin Y, bit 6 of 64)
+        note: survivor 93 (control): rtl/intake.sv:123: 'stage_valid ? drain : ~drain' stuck at 1, in the logic of u_intake.g_carrier[2].stage_load
+  figures: bench_max_wakeup_cycles=10 bench_wakeup_six_woken_cycles=10
+    bench_wakeup_urgent_burst_cycles=10 bench_wakeup_urgent_older_cycles=10
+    bench_wakeup_stale_oldest_cycles=10 bench_wakeup_admitted_plain_cycles=10
+    bench_wakeup_late_woken_cycles=9 bench_wakeup_admitted_woken_cycles=8
+
+Mutants 0 and 28 are now caught by the wake-up run, which leaves 29 of 30
+over all modules and 19 of 20 in control, with the known survivors 7 and 93.
+
+The reference model's self-test passes. ``make -C murphi model`` passes
+(``pipeline.m`` 893,368 states in 120 s at two threads, ``messages.m``
+621,787 states in 62 s at one), and all ten planted faults of ``make -C
+murphi negative`` fail as expected.
+
+Cases
+-----
+
+Last woken task of each case, in cycles from its completion (bench
+``+test=wakeup``). Before is the RTL of 46e2368 (attempt 2) with the bench
+of that commit, and for the new case with this bench, its stop on a failed
+check turned off in a copy outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Before
+     - After
+   * - Every DSP PE busy, a DSP task woken 20 cycles earlier waits for a PE,
+       a completion on DSP PE 0 wakes five channel estimator tasks (R39)
+     - ``wakeup_late_woken_cycles``
+     - 10 (DSP task 6)
+     - 9 (the five 5 to 9, the DSP task 10)
+   * - Older FFT task at 8 passes, younger DSP task at 12, five woken LDPC
+       tasks (R40)
+     - ``wakeup_urgent_older_cycles``
+     - 11 (FFT task 6, DSP task 7)
+     - 10 (DSP task 6, FFT task 11)
+   * - Stale tag 7 from PE 5 beside the valid completion of entry 9, the
+       oldest waiting task on entry 7 only (R41)
+     - ``wakeup_stale_oldest_cycles``
+     - 10
+     - 10
+   * - Five woken, a task reading the producer's output admitted at its E1
+       edge (R42)
+     - ``wakeup_admitted_plain_cycles``
+     - 10 (the late task plain, 10)
+     - 10 (the late task woken, the sixth, 10)
+   * - Three woken and a task admitted at the producer's E1 edge, two more
+       woken by a completion a cycle later (new, R42)
+     - ``wakeup_admitted_woken_cycles``
+     - 10 (the late task plain, 10)
+     - 8 (the late task 8, the two 8 and 9 from their own completion)
+   * - Six woken at once (R13)
+     - ``wakeup_six_woken_cycles``
+     - 10
+     - 10
+   * - Three bursts of five, five cycles apart, against a ready task (R36)
+     - ``wakeup_urgent_burst_cycles``
+     - 10
+     - 10
+   * - Starved task, then five woken
+     - ``wakeup_starved_five_cycles``
+     - 9
+     - 9
+   * - Two starved tasks, then four woken (R29)
+     - ``wakeup_two_starved_cycles``
+     - 8
+     - 8
+   * - Five woken, then an older task woken a cycle later (R28)
+     - ``wakeup_older_woken_cycles``
+     - 9
+     - 9
+   * - Stale and valid completion, five woken (R30)
+     - ``wakeup_stale_cycles``
+     - 9
+     - 9
+   * - Worst of the run
+     - ``wakeup_cycles``
+     - 11
+     - 10
+
+Five cases stay at 10 and are listed misses, each with the cause that the
+specification gives. Six tasks woken by one completion, the admitted task of
+R42 being the sixth in its case, need six selections and the links and
+one-port macros serve one a cycle. An urgent task inside a full burst (R36,
+R40) takes one of its selections, as any bound on a ready task's wait must.
+The stale completion of R41 names a Running entry from another PE, which the
+selection cannot tell from a valid one without the completion check on its
+path. The bench checks every case selection by selection against the
+schedule that the rule gives, and the five at exactly 10.
+
+Timing and size
+---------------
+
+The new RTL has not been synthesized or placed. The path from the
+completion tags to the selection is the same in logic: the row test gained
+one input from registers at its last AND, and the final mux reads the same
+three choices. The registered choices gained one level of mux (late, starved
+or plain) ahead of that final mux, and the late and urgent find-firsts, each
+about the size of the one that R38 saved (1,955 cells between ``w2`` and
+``w2b``), with 96 flops for the wake flags. The woken flag written at
+admission is one gate beside the admission's hazard flag, which ends the
+A1 path, the block's hardest, on flops of its own. The selection is the
+worst setup path of the block and a placement of attempt 2 spread by 40 to
+100 ps on one path family, so only a synthesis and placement of this RTL
+can show its cost.
+
+Not checked
+-----------
+
+Synthesis, placement and any timing of this RTL, gate-level simulation,
+``rtl`` and ``equiv``. ``pipeline.m`` keeps a task woken earlier for one
+selection (four in the design) and wakes tasks with the checked clear only,
+so the stale rule rests on the RTL assertion that compares woken tasks with
+the checked rows and on the bench. The goals group was not run, so
+``bench_max_wakeup_cycles`` (10 against 9) was not judged by ``signoff``.
+The integration notes and the release notes still describe the selection of
+release 1.0, whose layout they document.
