@@ -36,7 +36,8 @@ A completion that names an entry which is not Running is always stale, and
 the Running flags are registers. The row test now also requires that every
 column left in the row is Running, a reduction of registers that joins the
 raw test at its last AND, so such a tag never wakes a task in the selection.
-A repeated completion therefore costs nothing. A tag of a Running entry sent
+A repeated completion therefore costs nothing while its entry is free or
+holds a task that is not yet running. A tag of a Running entry sent
 from another link or PE still takes part in the selection, since checking it
 there would lengthen the worst path (R25), and costs the selection when the
 oldest task woken now waits on it and no urgent or earlier woken task has
@@ -100,7 +101,9 @@ once and a plain task once. The run on the committed bench::
 Mutants 0 and 28 are now caught by the wake-up run, which leaves 29 of 30
 over all modules and 19 of 20 in control, with the known survivors 7 and 93.
 
-The reference model's self-test passes. ``make -C murphi model`` passes
+The reference model's self-test passes, and so does the four-state reset
+check (``make xcheck``: ``XCHECK PASS: 2840 core and 386 register samples,
+128 descriptors, 88 dispatches, 73 completions, 89 dma commands``). ``make -C murphi model`` passes
 (``pipeline.m`` 893,368 states in 120 s at two threads, ``messages.m``
 621,787 states in 62 s at one), and all ten planted faults of ``make -C
 murphi negative`` fail as expected.
