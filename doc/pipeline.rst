@@ -73,8 +73,8 @@ registers.
    * - dependency row
      - ``WINDOW_ENTRIES``
      - A1, cleared by column in E1
-   * - woken, woken at each of the last four edges
-     - 1, 4
+   * - woken, woken at each of the last five edges
+     - 1, 5
      - A1, E1
    * - passes by woken tasks
      - 4
@@ -317,33 +317,39 @@ also requires that every column left in the row is Running, a reduction of
 registers that joins the raw test at its last gate. Such a tag never wakes a
 task in the selection. A stale completion costs a selection only when it
 names a Running entry from another link or PE, and the task chosen, the
-oldest newly woken task with no urgent or earlier woken task eligible, waits
-on that entry. The specification states the rule under Stale completions.
+oldest newly woken task with no urgent, overdue or earlier woken task
+eligible, waits on that entry. The specification states the rule under Stale completions.
 
 The selection in E1 uses the rows with that cycle's raw clear applied. A task
 is eligible when it is Ready, or Waiting with its row cleared in this cycle,
-and its type has credit. A task is recent while one of its four wake flags is
-set, that is in the four cycles after the edge that woke it. Eligible tasks
-fall into six classes, taken in this order:
+and its type has credit. A task is recent while one of its first four wake
+flags is set, that is in the four cycles after the edge that woke it, and
+overdue while its fifth flag is set, in the cycle after those. Eligible tasks
+fall into seven classes, taken in this order:
 
-1. urgent: Ready, not recent, passed over 13 times, oldest first;
-2. earlier woken: Ready and recent, in wake order;
-3. newly woken: Waiting and woken in this cycle, oldest first;
-4. late: Ready, woken and not recent, passed over fewer than 13 times,
+1. urgent: Ready, not recent, passed over 13 times, oldest first over all
+   types;
+2. overdue: Ready, fifth wake flag set, passed over fewer than 13 times,
    oldest first;
-5. starved: Ready, not woken, passed over 8 to 12 times, oldest first;
-6. plain: Ready, not woken, passed over fewer than 8 times, oldest first.
+3. earlier woken: Ready and recent, in wake order;
+4. newly woken: Waiting and woken in this cycle, oldest first;
+5. late: Ready, woken, neither recent nor overdue, passed over fewer than 13
+   times, oldest first;
+6. starved: Ready, not woken, passed over 8 to 12 times, oldest first;
+7. plain: Ready, not woken, passed over fewer than 8 times, oldest first.
 
-Each class has its own find-first. When the choice is a woken task (class 2,
-3 or 4), every eligible starved and plain task below 13 passes counts one
-pass, and when it is in class 2 or 3, so does every eligible late task below
-13 passes. The pass is counted even when a stale mark cancels that choice,
+Each class has its own find-first. When the choice is a woken task (class 2
+to 5), every eligible starved and plain task below 13 passes counts one
+pass. When it is in class 2, 3 or 4, so does every eligible late task and
+every eligible overdue task other than the one chosen, so that an overdue
+task that misses its cycle enters the late class with the pass of that
+cycle. The pass is counted even when a stale mark cancels that choice,
 which keeps ready tasks moving while a PE repeats a stale completion. The
 pass is held in a pending bit and added to the count in the next cycle, and
 the classes use the count plus the pending bit, which is the same value, so
 that the selection drives one flop per entry. One task is selected a cycle,
 so five tasks woken in one cycle leave in cycles 5 to 9 after the completion
-at the port, and a sixth in cycle 10.
+at the port, and a sixth, overdue, in cycle 10.
 
 Wake order is kept in the age order itself. One edge after a task is woken,
 which the first wake flag records (woken last cycle), every pair of a task
@@ -358,16 +364,20 @@ Ready, by admission or by wake-up, which is also the order that the urgent
 class reads between a late task and a task that was never woken.
 
 Only the newly woken tasks depend on the completions. The oldest urgent,
-earlier woken, late, starved and plain tasks come from registers, each from
-its own find-first, and the late, starved and plain choices are merged before
-the last mux. The path that follows the raw clear is the row test (the row AND
+overdue, earlier woken, late, starved and plain tasks come from registers,
+each from its own find-first. The urgent, overdue and earlier woken choices
+are merged before the last mux, and so are the late, starved and plain
+choices. The path that follows the raw clear is the row test (the row AND
 NOT the clear, reduced by NOR), the find-first of the newly woken tasks over
 the age order, and the final choice, which takes the newly woken choice only
-when no urgent or earlier woken task is eligible, the same depth as in the
-rule before. E1 registers the selection as a one-hot vector, and E2 forms the
-index and type from it and reads the entry with AND-OR trees.
+when no urgent, overdue or earlier woken task is eligible, the same depth as
+in the rule before. E1 registers the selection as a one-hot vector, and E2
+forms the index and type from it and reads the entry with AND-OR trees.
 
 Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
+They are the credits of ``doc/interface.rst`` (Handshakes) in stage terms,
+since a selected task whose message is not yet in its link FIFO is a task in
+E2 to E4.
 
 .. list-table::
    :header-rows: 1

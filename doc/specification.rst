@@ -352,13 +352,16 @@ Wake-up
      - runs placed from the PE's ring pointer, masked write-back, dispatch
        message and DMA command written into the output FIFOs
 
-E1 selects for a type only while it has credit, that is an idle enabled PE and
-a place in its link FIFO that no task of that type in E2 to E4 has already
-claimed. Woken tasks go first, in the order in which they were woken, and
-tasks woken in the same cycle oldest first. This order holds for four cycles
-after a task's wake-up, which is as long as it can still leave within the
-limit. A woken task that has not been selected by then goes behind the tasks
-woken later, and ahead of other ready tasks. Other ready tasks follow, oldest
+E1 selects for a type only while the type has its three credits: an idle
+enabled PE, a place in its link FIFO and a place in the DMA FIFO, each counted
+against the tasks already selected, as ``doc/interface.rst`` states them
+under Handshakes. Woken tasks go first, in the order in which they were
+woken, and tasks woken in the same cycle oldest first. This order holds for
+four cycles after a task's wake-up, which is as long as it can still leave
+within the limit. A woken task that has not been selected by then is taken in
+the fifth cycle ahead of every other woken task, so that it leaves one cycle
+over the limit. If it misses that cycle too, it goes behind the tasks woken
+later, and ahead of other ready tasks. Other ready tasks follow, oldest
 first. A ready task that woken tasks keep passing over is taken ahead of them
 after a bounded number of passes (Starvation, below). A task whose row at
 admission holds only entries whose completions are taken at the admitting edge
@@ -374,18 +377,29 @@ E1, it returns the task to the ready tasks and releases its credit. The
 freshness rule, the credit counts and the FIFO depths are in
 ``doc/pipeline.rst``.
 
-The wake-up latency is defined at the ports in ``doc/interface.rst``. With
-``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and ``disp_valid``
-rises in cycle 5. In general the task selected at the E1 edge that ends cycle
-``k`` leaves in cycle ``k + 4``, when its link FIFO is empty and the PE array
-takes each message in the cycle it is offered. A task woken by a completion
-in cycle ``c`` is therefore within the specification's 9 if it is selected by
-the end of cycle ``c + 5``. Every task woken in one cycle has the same such
-deadline, and tasks woken later have later deadlines, so wake order is the
-order of the deadlines. With one selection a cycle it meets every deadline
-whenever any order could: all tasks woken by completions in any ``n``
-consecutive cycles leave within 9 when they number at most ``n + 4``, their
-types have credit and no task at its starvation bound is taken among them.
+The wake-up latency is defined at the ports in ``doc/interface.rst`` (Throughput
+and latency), as the first cycle in which the task's tag is on its link with
+``disp_valid`` set. With ``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4
+and the message is first offered in cycle 5. In general the task selected at
+the E1 edge that ends cycle ``k`` is offered in cycle ``k + 4``, when its link
+FIFO is empty and the PE array takes each message in the cycle it is offered.
+A task woken by a completion in cycle ``c`` is therefore within the
+specification's 9 if it is selected by the end of cycle ``c + 5``. Every task
+woken in one cycle has the same such deadline, and tasks woken later have
+later deadlines, so wake order is the order of the deadlines. With one
+selection a cycle it meets every deadline whenever any order could: all tasks
+woken by completions in any ``n`` consecutive cycles leave within 9 when they
+number at most ``n + 4``, their types have credit and no urgent task is taken
+among them.
+
+A task admitted woken at the E1 edge of its producer's completion in cycle
+``c`` can be selected only from cycle ``c + 2``, one cycle after the tasks
+woken with it, so it has four selections where they have five. In the
+``n + 4`` rule it counts as woken by a completion in cycle ``c + 1``, and its
+latency is counted from that cycle. It therefore leaves within 10 cycles of its
+producer's completion whenever the rule holds, and in cycle ``c + 10`` only
+when the tasks counted with it need every selection up to their deadlines.
+
 Five tasks woken by one completion, or by completions taken in one cycle,
 leave in cycles 5 to 9 in any mix of types, as in a completion that wakes
 two DSP tasks and one task of each other type. A task holds its link credit
@@ -398,11 +412,25 @@ older, since age orders only the tasks woken in one cycle.
 Wake order counts only while it can still serve a deadline. A task woken at
 the E1 edge that ends cycle ``k`` is newly woken in the selection of that
 edge and woken earlier in the selections of cycles ``k + 1`` to ``k + 4``,
-the last in which it leaves within 9. From cycle ``k + 5`` it is late and
-goes behind the tasks woken since. A task woken long before, for example
-one that waited for a PE of its type, therefore never delays a later burst.
-It counts passes like a ready task that is not woken (Starvation, below), so
-a stream of later bursts cannot hold it back for more than 13 selections.
+the last in which it leaves within 9. In cycle ``k + 5`` it is overdue, and
+only urgent tasks and older overdue tasks go ahead of it. From cycle
+``k + 6`` it is late and goes behind the tasks woken since. A task woken long
+before, for example one that waited for a PE of its type through its fifth
+cycle, is late and therefore never delays a later burst. A late task counts
+passes like a ready task that is not woken (Starvation, below).
+
+The overdue selection hands a delay on one cycle at a time. If it takes a
+selection from a later burst that needs every selection up to its deadline,
+the last task of that burst is itself overdue five cycles after its wake-up
+and leaves 10 cycles after its completion. A task is late only when it is
+displaced by two or more selections: two overdue tasks in one cycle, or an
+overdue task that an urgent task or a lost selection (Stale completions,
+below) keeps from its fifth cycle. Its wait is then bounded as for any ready
+task. It counts one pass at every selection of a woken task from its fifth
+cycle on, is urgent after 13 passes, and then waits only for older urgent
+tasks whose types have credit. Woken by a completion in cycle ``c``, it
+therefore leaves no later than cycle ``c + 23``, plus one cycle for each
+urgent task selected from cycle ``c + 6`` on.
 
 Starvation
 ~~~~~~~~~~
@@ -413,7 +441,8 @@ task of that type is never selected (``doc/design_review.rst``, R16). Each
 ready task therefore counts passes, except a task in the four cycles after
 its wake-up. A selection of a woken task adds one pass to every ready task
 below 13 passes that has credit and stands in a later class than the task
-selected. Passes are never cleared while the task waits.
+selected, and to every overdue task with credit that is not selected. Passes
+are never cleared while the task waits.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +452,10 @@ selected. Passes are never cleared while the task waits.
      - Order of selection
    * - urgent
      - 13 passes
-     - first
+     - oldest first, over all types
+   * - overdue
+     - woken five cycles ago, fewer than 13 passes
+     - oldest first
    * - woken earlier
      - woken in one of the last four cycles
      - in wake order
@@ -431,7 +463,7 @@ selected. Passes are never cleared while the task waits.
      - woken by this cycle's completions
      - oldest first
    * - late
-     - woken five or more cycles ago, fewer than 13 passes
+     - woken six or more cycles ago, fewer than 13 passes
      - oldest first
    * - starved
      - not woken, 8 to 12 passes
@@ -440,26 +472,29 @@ selected. Passes are never cleared while the task waits.
      - not woken, 0 to 7 passes
      - oldest first
 
-A late task takes its passes from tasks woken earlier and woken now, and a
-starved or plain task from every woken task. A starved task yields to woken
-tasks for at most five further selections, which is the number of
-selections that one wake-up can use within 9. A task at its starvation bound
-of 8 passes thus never delays a burst of up to five tasks woken at once, nor
-do two or more such tasks. Five woken tasks behind a starved task leave in
-cycles 5 to 9, and the starved task in cycle 10. Only a task at 13 passes
-goes ahead of woken tasks, so an urgent task never brings an older starved
-task with it.
+A late task takes its passes from overdue tasks, tasks woken earlier and
+tasks woken now, and a starved or plain task from every woken task. A
+starved task yields to woken tasks for at most five further selections,
+which is the number of selections that one wake-up can use within 9. A task
+at its starvation bound of 8 passes thus never delays a burst of up to five
+tasks woken at once, nor do two or more such tasks. Five woken tasks behind
+a starved task leave in cycles 5 to 9, and the starved task in cycle 10. Only
+a task at 13 passes goes ahead of woken tasks, so an urgent task never brings
+an older starved task with it.
 
 The worst wait of a ready task follows from the classes. Woken tasks pass it
 over at most 13 times. It is then urgent and takes the next selection for
-which its type has credit, after any older urgent task of its type. Before
-that, tasks of a higher class and older tasks of its own class can go ahead
-of it, each held to the same bound, so woken tasks alone can never hold a
-ready task back for more than 13 of their selections. The price is
-paid by long runs of woken tasks. An urgent task takes its selection wherever
-it falls, and inside a burst it delays the rest of the burst by one cycle.
-That needs 13 woken selections at which the task had credit, without a
-selection free of woken tasks in which it was the oldest task of its class.
+which its type has credit, after every older urgent task whose type has
+credit. Before that, tasks of a higher class and older tasks of its own class
+can go ahead of it, each held to the same bound, so woken tasks alone can
+never hold a ready task back for more than 13 of their selections. Its worst
+wait is therefore 13 selections of woken tasks at which it had credit, plus
+one selection for each older urgent task with credit, at most one less than
+the number of window entries. The price is paid by long runs of woken tasks.
+An urgent task takes its selection wherever it falls, and inside a burst it
+delays the rest of the burst by one cycle. That needs 13 woken selections at
+which the task had credit, without a selection free of woken tasks in which
+it was the oldest task of its class.
 
 Limits of the ports and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,32 +503,45 @@ Each type has one dispatch link, which carries one message a cycle. Of ``k``
 tasks of one type woken at once the first leaves no earlier than the base of
 5 and each further task at least a cycle after the one before, so the last
 leaves no earlier than cycle ``k + 4``, whatever the number of selections a
-cycle. The one-port macros set the same bound across types. Every task needs
-a read of both payload files and a read and write-back of the free-mask file,
-and each of them serves one task a cycle, so ``k`` tasks of any types woken at
-once leave no earlier than cycles 5 to ``k + 4``. A wider selection would
-therefore gain nothing in these cases without a second port on these macros.
+cycle. This bound holds on any design with these ports and a base of 5.
+
+Across types the bound is set by the selection, one task a cycle in E1, and
+not by the macros. The selection is the block's worst setup path, and a
+second find-first over the tasks of the other types would lengthen it. The
+one-port macros would allow a second task of another type in the same cycle.
+Its message needs only ``kernel`` and ``params`` from the payload, and the
+other fields are held in the entry flops, so both payload files could hold
+those bits and serve two reads. The free-mask row of every PE that E3 can
+choose is all ones, so a second task needs no row. The residency ways allow one
+lookup a cycle, and a second task without one would lose only locality. With
+two pushes an edge into the DMA FIFO, two DSP, two FFT, one LDPC and one
+channel estimator task woken at once could then leave in cycles 5 to 7. With one
+selection a cycle, ``k`` tasks of any types woken at once leave in cycles 5
+to ``k + 4``.
 
 The limit of 9 is exceeded in the following cases (``doc/design_review.rst``,
-R13, R16, R17, R28 to R30, R36, R40 and R41). The first two stay over 9 on
-any design with these ports, these one-port macros and a base of 5. The
-other two take one selection from the woken tasks, so they delay the last
-woken task by one cycle. That exceeds 9 only when the woken tasks already
-need every selection up to their deadline, as five tasks woken at once do.
-A stale completion beside a valid one that wakes a single task, for example,
-gives cycle 6.
+R13, R16, R17, R28 to R30, R36, R40, R41, R46 and R47). Six tasks of one type
+woken at once stay over 9 on any design with these ports and a base of 5.
+Every other case takes one or more selections from woken tasks that already
+need every selection up to their deadline, as five tasks woken at once do. A
+stale completion beside a valid one that wakes a single task, for example,
+gives cycle 6. A woken task displaced by one selection is overdue and leaves
+in cycle 10. Displaced by two or more, it is late and leaves by cycle 23 as
+stated above, so the cycles in the table hold only while no later wake-up
+takes the selections.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Last task leaves in cycle
-   * - Six or more tasks woken by one completion, or in one cycle (six or
-       more of one type on any design with these ports, of any types on any
-       design with these macros)
+   * - Six or more tasks woken by one completion, or in one cycle (of one
+       type on any design with these ports, of mixed types with one
+       selection a cycle)
      - 10 for the sixth, one more for each further task
    * - More than ``n + 4`` tasks woken by completions in ``n`` consecutive
-       cycles
+       cycles, a task admitted woken counted one cycle after its producer's
+       completion
      - one more for each task beyond ``n + 4``
    * - A ready task that reaches 13 passes while woken tasks still need
        every selection
@@ -501,6 +549,10 @@ gives cycle 6.
    * - A stale completion that costs a selection (Stale completions, below)
        while woken tasks still need every selection
      - one more
+   * - A task admitted woken at its producer's E1 edge, counted one cycle
+       after that completion while the tasks counted with it need every
+       selection
+     - 10, from its producer's completion
 
 Stale completions
 ~~~~~~~~~~~~~~~~~
@@ -513,8 +565,8 @@ that names a Running entry, sent on another link or with another PE number
 than the one running it, is stale, and it still takes part in the
 selection. If the task selected waits on such an entry, it stays Waiting and
 the selection of that cycle is lost. That can only happen when no urgent
-task and no task woken earlier has credit and the oldest task woken now
-waits on the entry. The lost selection counts passes as a selection of a
+task, no overdue task and no task woken earlier has credit and the oldest
+task woken now waits on the entry. The lost selection counts passes as a selection of a
 woken task, so a PE that repeats such a completion in every cycle makes
 every ready task urgent within 13 cycles, and urgent tasks are then
 selected from registers. It never holds a ready task back for longer. A
@@ -538,11 +590,9 @@ access a cycle, as follows.
    * - Free-mask file (one read and one write port)
      - one read (E3 edge), one write (E4 write-back, else one pending free,
        else the sweep)
-   * - Link credits, type ``t``
-     - link ``t`` FIFO count + tasks of type ``t`` in E2 to E4 < 5, and an
-       idle enabled PE of type ``t`` not taken by a task in E2 or E3
-   * - DMA credits
-     - DMA FIFO count + tasks of any type in E2 to E4 < 6
+   * - Credits of type ``t``
+     - PE, link and DMA credit as ``doc/interface.rst`` states them under
+       Handshakes
    * - Link FIFO ``t`` (five places), DMA FIFO (six places)
      - one push (E4 edge) and one pop (handshake)
 
