@@ -110,7 +110,7 @@ table gives the results of ``make -C murphi model`` on this revision (Rumur
      - 3
      - 1 and 1
      - 893,368
-     - 120 s
+     - 125 s
      - no error
 
 The wake-up latency of ``pipeline.m`` is exactly 5 cycles at its size. The
@@ -203,11 +203,14 @@ between them, the last woken task leaves at 10. This follows from the
 plan and the interface and is outside the size that ``pipeline.m`` explores.
 The specification now lets a starved task yield to woken tasks for five
 more selections before it goes first, and keeps woken tasks in wake order.
-``pipeline.m`` selects by the same six classes as the design (urgent, woken
-earlier, woken now, late, starved, plain), with a task counted as woken
-earlier for one selection after its wake-up (four in the design), and writes
-a task woken at admission when its row holds only columns cleared at that
-edge. Its pass bounds are cut to 1 and 2, and it keeps wake order in its
+``pipeline.m`` selects by the same seven classes as the design (urgent,
+overdue, woken earlier, woken now, late, starved, plain), with a task counted
+as woken earlier for one selection after its wake-up (four in the design) and
+overdue in the next, and writes a task woken at admission when its row holds
+only columns cleared at that edge. At two entries no state holds an
+unselected entry in its overdue selection (an invariant against it held over
+all 893,368 states in a copy of the model), so the class rests on the RTL
+and the reference model. Its pass bounds are cut to 1 and 2, and it keeps wake order in its
 age order as the design does.
 
 Decisions for the specification

@@ -149,7 +149,7 @@ def expected_rate(window, length):
 
 
 def selection_departures(woken, ready=(), start=1, lost=()):
-    """Cycles in which disp_valid rises under the E1 selection rule, one selection a cycle.
+    """First cycles in which each task's message is offered, under the E1 selection rule, one selection a cycle.
 
     woken holds (completion cycle, age) for tasks that wait only on that
     completion, with an optional third field, the first cycle in which the
@@ -172,9 +172,11 @@ def selection_departures(woken, ready=(), start=1, lost=()):
         waiting = [i for i, _ in enumerate(ready) if ready_out[i] is None and cycle >= start]
         newly = [i for i in present if woken[i][0] + 1 == cycle]
         earlier = [i for i in present if cycle - RECENT_CYCLES <= woken[i][0] + 1 < cycle]
-        late = [i for i in present if woken[i][0] + 1 < cycle - RECENT_CYCLES]
+        overdue = [i for i in present if woken[i][0] + 1 == cycle - RECENT_CYCLES - 1]
+        late = [i for i in present if woken[i][0] + 1 < cycle - RECENT_CYCLES - 1]
         urgent = [("ready", i) for i in waiting if ready[i][1] >= URGENT_PASSES] + \
-                 [("woken", i) for i in late if woken[i][2] >= URGENT_PASSES]
+                 [("woken", i) for i in overdue + late if woken[i][2] >= URGENT_PASSES]
+        overdue = [i for i in overdue if woken[i][2] < URGENT_PASSES]
         late = [i for i in late if woken[i][2] < URGENT_PASSES]
         starved = [i for i in waiting if STARVED_PASSES <= ready[i][1] < URGENT_PASSES]
         plain = [i for i in waiting if ready[i][1] < STARVED_PASSES]
@@ -182,10 +184,10 @@ def selection_departures(woken, ready=(), start=1, lost=()):
         if urgent:
             kind, pick = min(urgent, key=lambda u: (0, ready[u[1]][0]) if u[0] == "ready" else (1, *woken[u[1]][:2]))
             outcome = ready_out if kind == "ready" else woken_out
-        elif earlier or newly or late:
-            pick = min(earlier or newly or late, key=lambda i: tuple(woken[i][:2]))
+        elif overdue or earlier or newly or late:
+            pick = min(overdue or earlier or newly or late, key=lambda i: tuple(woken[i][:2]))
             outcome = woken_out
-            passed_late = not not (earlier or newly)
+            passed_late = not not (overdue or earlier or newly)
             passed_ready = True
         elif starved or plain:
             pick = min(starved or plain, key=lambda i: ready[i][0])
@@ -195,8 +197,9 @@ def selection_departures(woken, ready=(), start=1, lost=()):
             continue
         if cycle not in lost:
             outcome[pick] = cycle + WAKEUP_BASE - 1
-        for i in late if passed_late else []:
-            woken[i][2] += 1
+        for i in overdue + late if passed_late else []:
+            if i != pick:
+                woken[i][2] += 1
         for i in starved + plain if passed_ready else []:
             ready[i][1] += 1
         cycle += 1
@@ -800,6 +803,13 @@ def build_wakeup():
 # three tasks woken and one admitted at the E1 of a completion in cycle 0, two woken by one in cycle 1
 ADMITTED_WOKEN = [(0, age) for age in range(4)] + [(1, age) for age in range(4, 6)]
 
+# six woken in cycle 0, then bursts of five, five and three five cycles apart
+OVERDUE_BURSTS = [(start, start * 2 + age) for start, count in ((0, 6), (5, 5), (10, 5), (15, 3))
+                  for age in range(count)]
+
+# a task admitted at the E1 of its producer's completion in cycle 0, five woken by one in cycle 1
+ADMITTED_BESIDE_FIVE = [(0, 0, 2)] + [(1, age) for age in range(1, 6)]
+
 
 def review_departures():
     """Departures of the wake-up cases 43 to 55 under the selection rule, from the completion in cycle 0.
@@ -939,6 +949,14 @@ def figures():
     print(f"wakeup_urgent_burst_cycles {max(woken[10:]) - 10}, the ready task in cycle {ready[0]}")
     for name, (woken, others) in review_departures().items():
         print(f"{name} {max(woken + others)}, woken tasks {woken}, others {others}")
+    woken, _ = selection_departures(OVERDUE_BURSTS)
+    latency = [out - task[0] for out, task in zip(woken, OVERDUE_BURSTS)]
+    print(f"overdue task and three bursts (model only) {max(latency)}, latencies {latency}")
+    woken, _ = selection_departures(OVERDUE_BURSTS + [(0, 6)])
+    print(f"seventh task woken in cycle 0 beside the bursts (model only) {woken[-1]}")
+    woken, _ = selection_departures(ADMITTED_BESIDE_FIVE)
+    print(f"task admitted woken beside five woken a cycle later (model only) {woken[0]} for it, "
+          f"{max(woken[1:]) - 1} for the five from their completion")
     print("backlog rates 0.5 (one carrier) and 1.0 (two carriers)")
 
 
@@ -1074,6 +1092,21 @@ def selftest_builtin():
     if woken[4:] != [9, 10]:
         print(f"two tasks woken a cycle after a task admitted at its producer's E1: departures {woken[4:]}, "
               f"expected 9 and 10 (8 and 9 from their own completion)")
+        failures += 1
+
+    # an overdue task hands one cycle on to each later burst, and a task displaced twice waits for 13 passes
+    woken, _ = selection_departures(OVERDUE_BURSTS)
+    latency = [out - task[0] for out, task in zip(woken, OVERDUE_BURSTS)]
+    if latency != [5, 6, 7, 8, 9, 10] + [6, 7, 8, 9, 10] * 2 + [6, 7, 8]:
+        print(f"overdue task and three bursts: latencies {latency}")
+        failures += 1
+    woken, _ = selection_departures(OVERDUE_BURSTS + [(0, 6)])
+    if woken[-1] != 23:
+        print(f"seventh task woken in cycle 0 beside the bursts leaves in cycle {woken[-1]}, expected 23")
+        failures += 1
+    woken, _ = selection_departures(ADMITTED_BESIDE_FIVE)
+    if woken != [6, 7, 8, 9, 10, 11]:
+        print(f"task admitted woken beside five woken a cycle later: departures {woken}, expected 6 to 11")
         failures += 1
 
     # wake-up cases of the bench: producers, woken tasks and the starved task

@@ -15,7 +15,7 @@ const
   URGENT_LIMIT: 2;
 
   -- selections after its wake-up in which a woken task goes ahead of the
-  -- tasks woken later (4 in the design)
+  -- tasks woken later (4 in the design), followed by one overdue selection
   RECENT_CYCLES: 1;
 
   -- cycle in which disp_valid may rise at the latest, counted from cmpl_valid
@@ -61,7 +61,8 @@ type
     depend: array[Entry] of boolean;
     older: array[Entry] of boolean;
     woken: boolean;
-    recent: 0..RECENT_CYCLES;
+    -- above 1 while woken earlier, 1 in the overdue selection
+    recent: 0..RECENT_CYCLES + 1;
     passed: 0..URGENT_LIMIT;
     shortcut: Pe;
     pe: Pe;
@@ -157,21 +158,23 @@ begin
   return n.in0 = e.out | n.out = e.in0 | n.out = e.out;
 end;
 
--- selection class: urgent, woken earlier, woken now, late, starved, plain
-function rank(i: Entry; woken_now: boolean): 0..5;
+-- selection class: urgent, overdue, woken earlier, woken now, late, starved, plain
+function rank(i: Entry; woken_now: boolean): 0..6;
 begin
   if woken_now then
+    return 3;
+  elsif entry[i].woken & entry[i].recent > 1 then
     return 2;
-  elsif entry[i].woken & entry[i].recent > 0 then
-    return 1;
   elsif entry[i].passed = URGENT_LIMIT then
     return 0;
+  elsif entry[i].woken & entry[i].recent = 1 then
+    return 1;
   elsif entry[i].woken then
-    return 3;
-  elsif entry[i].passed >= PASS_LIMIT then
     return 4;
+  elsif entry[i].passed >= PASS_LIMIT then
+    return 5;
   end;
-  return 5;
+  return 6;
 end;
 
 function live(i: Entry): boolean;
@@ -431,8 +434,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     ptr: Slot;
     fresh: boolean;
     placed: boolean;
-    rank_i: 0..5;
-    rank_best: 0..5;
+    rank_i: 0..6;
+    rank_best: 0..6;
     row_cleared: array[Entry] of boolean;
     admit_woken: boolean;
     admit_shortcut: Pe;
@@ -504,14 +507,15 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
         end;
       end;
     end;
-    -- a woken selection passes the late, starved and plain tasks behind it
+    -- a woken selection passes the late, starved and plain tasks behind it,
+    -- and an overdue selection also the other overdue tasks
     if !isundefined(select) then
       rank_best := rank(select, woken_now[select]);
-      if rank_best >= 1 & rank_best <= 3 then
+      if rank_best >= 1 & rank_best <= 4 then
         for k: Entry do
           if k != select & ready_now(k, cleared) & !blocked[k] then
             rank_i := rank(k, woken_now[k]);
-            if rank_i > rank_best & rank_i >= 3 then
+            if (rank_i > rank_best & rank_i >= 4) | (rank_i = 1 & rank_best = 1) then
               passed_over[k] := true;
             end;
           end;
@@ -782,7 +786,7 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       end;
       if woken_now[k] then
         entry[k].woken := true;
-        entry[k].recent := RECENT_CYCLES;
+        entry[k].recent := RECENT_CYCLES + 1;
         wake_cycle[k] := 1;
         if !isundefined(shortcut_now[k]) then
           entry[k].shortcut := shortcut_now[k];
@@ -841,7 +845,7 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       entry[i].passed := 0;
       if admit_woken then
         entry[i].woken := true;
-        entry[i].recent := RECENT_CYCLES;
+        entry[i].recent := RECENT_CYCLES + 1;
         wake_cycle[i] := 1;
         if !isundefined(admit_shortcut) then
           entry[i].shortcut := admit_shortcut;
