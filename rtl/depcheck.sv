@@ -86,8 +86,9 @@ module depcheck #(
   logic [ENTRIES-1:0] running;
   logic [ENTRIES-1:0] woken;
   logic [ENTRIES-1:0] woken_last;
-  logic [2:0]         woken_earlier [ENTRIES];
+  logic [3:0]         woken_earlier [ENTRIES];
   logic [ENTRIES-1:0] recent;
+  logic [ENTRIES-1:0] overdue;
   logic [ENTRIES-1:0] overwritten;
   logic [ENTRIES-1:0] dependency [ENTRIES];
   logic [PAIRS-1:0]   age;
@@ -161,6 +162,7 @@ module depcheck #(
   logic [ENTRIES-1:0] urgent_level;
   logic [ENTRIES-1:0] starved_level;
   logic [ENTRIES-1:0] eligible_urgent;
+  logic [ENTRIES-1:0] eligible_overdue;
   logic [ENTRIES-1:0] eligible_bound;
   logic [ENTRIES-1:0] eligible_earlier;
   logic [ENTRIES-1:0] eligible_new;
@@ -168,12 +170,14 @@ module depcheck #(
   logic [ENTRIES-1:0] eligible_starved;
   logic [ENTRIES-1:0] eligible_plain;
   logic [ENTRIES-1:0] oldest_urgent;
+  logic [ENTRIES-1:0] oldest_overdue;
   logic [ENTRIES-1:0] oldest_bound;
   logic [ENTRIES-1:0] oldest_earlier;
   logic [ENTRIES-1:0] oldest_new;
   logic [ENTRIES-1:0] oldest_late;
   logic [ENTRIES-1:0] oldest_plain;
   logic               any_urgent;
+  logic               any_overdue;
   logic               any_earlier;
   logic               any_new;
   logic               any_late;
@@ -429,8 +433,10 @@ module depcheck #(
       passes_now[i] = passes[i] + {3'd0, pass_pending[i]};
       urgent_level[i] = passes_now[i] >= URGENT_PASSES;
       starved_level[i] = passes_now[i] >= STARVED_PASSES;
-      recent[i] = woken_last[i] | |woken_earlier[i];
+      recent[i] = woken_last[i] | |woken_earlier[i][2:0];
+      overdue[i] = woken_earlier[i][3];
       eligible_urgent[i] = ready[i] & ~recent[i] & urgent_level[i] & credit_ok[i];
+      eligible_overdue[i] = ready[i] & overdue[i] & credit_ok[i];
       eligible_bound[i] = ready[i] & ~woken[i] & starved_level[i] & credit_ok[i];
       eligible_earlier[i] = ready[i] & recent[i] & credit_ok[i];
       eligible_new[i] = wake_early[i] & credit_ok[i];
@@ -443,6 +449,7 @@ module depcheck #(
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       oldest_urgent[i] = eligible_urgent[i] & ~|(eligible_urgent & older_than[i]);
+      oldest_overdue[i] = eligible_overdue[i] & ~|(eligible_overdue & older_than[i]);
       oldest_bound[i] = eligible_bound[i] & ~|(eligible_bound & older_than[i]);
       oldest_earlier[i] = eligible_earlier[i] & ~|(eligible_earlier & woken_before[i]);
       oldest_new[i] = eligible_new[i] & ~|(eligible_new & older_than[i]);
@@ -452,11 +459,24 @@ module depcheck #(
   end
 
   assign any_urgent = |eligible_urgent;
+  assign any_overdue = |eligible_overdue;
   assign any_earlier = |eligible_earlier;
   assign any_new = |eligible_new;
   assign any_late = |eligible_late;
   assign any_bound = |eligible_bound;
-  assign first_choice = any_urgent ? oldest_urgent : oldest_earlier;
+
+  // An overdue task is also eligible as late. The late choice is read only
+  // when no overdue task is eligible, and the chosen overdue task takes no
+  // late pass.
+  always_comb begin
+    if (any_urgent) begin
+      first_choice = oldest_urgent;
+    end else if (any_overdue) begin
+      first_choice = oldest_overdue;
+    end else begin
+      first_choice = oldest_earlier;
+    end
+  end
 
   always_comb begin
     if (any_late) begin
@@ -469,7 +489,7 @@ module depcheck #(
   end
 
   always_comb begin
-    if (any_urgent | any_earlier) begin
+    if (any_urgent | any_overdue | any_earlier) begin
       choice = first_choice;
     end else if (any_new) begin
       choice = oldest_new;
@@ -486,7 +506,7 @@ module depcheck #(
   // A choice dropped for a stale column still counts as a woken selection,
   // so that a PE repeating such a completion cannot hold ready tasks back.
   assign woken_selected = ~any_urgent & (any_earlier | any_new | any_late);
-  assign late_passed = ~any_urgent & (any_earlier | any_new);
+  assign late_passed = ~any_urgent & (any_overdue | any_earlier | any_new);
 
   assign wake_now = wake | (admit_woken ? admit_entry : '0);
 
@@ -599,13 +619,14 @@ module depcheck #(
     end
   end
 
-  // the three edges after woken_last, so that wake order lasts four cycles
+  // the four edges after woken_last: wake order for four cycles, then the
+  // overdue cycle
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst | admit_entry[i]) begin
         woken_earlier[i] <= '0;
       end else begin
-        woken_earlier[i] <= {woken_earlier[i][1:0], woken_last[i]};
+        woken_earlier[i] <= {woken_earlier[i][2:0], woken_last[i]};
       end
     end
   end
@@ -628,7 +649,7 @@ module depcheck #(
       pass_pending <= '0;
     end else begin
       pass_pending <= ~admit_entry & (((eligible_starved | eligible_plain) & (woken_selected ? '1 : '0))
-                                      | (eligible_late & (late_passed ? '1 : '0)));
+                                      | (eligible_late & ~oldest_overdue & (late_passed ? '1 : '0)));
     end
   end
 

@@ -825,6 +825,17 @@ module tsu_tb
     wait_group_done(producers + 1);
     add_wake_case(name, group_first[producers + 1], group_size[producers + 1], u_sb.done_cycle[producer], 0, 0, 0,
                   0, excess);
+    check_age_order(group_first[producers + 1], group_size[producers + 1], name);
+  endtask
+
+  // tasks woken by one completion leave oldest first; their descriptors are
+  // taken on idle queues, so the order they were taken is their age order
+  task automatic check_age_order(input int first, input int count, input string name);
+    for (int id = first; id < first + count; id++)
+      for (int other = first; other < first + count; other++)
+        if (u_sb.accepted_cycle[other] < u_sb.accepted_cycle[id] && u_sb.seen_cycle[other] >= u_sb.seen_cycle[id])
+          fail($sformatf("%s: task %0d in entry %0d leaves in cycle %0d, not after the older task %0d in entry %0d",
+                         name, id, u_sb.task_tag[id], u_sb.seen_cycle[id], other, u_sb.task_tag[other]));
   endtask
 
   // A plain channel estimator task waits while every channel estimator runs a
