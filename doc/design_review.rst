@@ -9,9 +9,10 @@ requirements, R17 to R20 were found while the specification was derived, R21 to 
 while the design was built and checked, R27 to R35 in a reading of the
 four-stage wake-up pipeline (E0 to E4) against the requirements and the
 specification alone, by working cases cycle by cycle, R36 to R38 from
-the selection rule that answered R28 to R30, and R39 to R45 in a reading of
+the selection rule that answered R28 to R30, R39 to R45 in a reading of
 that rule against the requirements and the specification alone, by working
-cases cycle by cycle.
+cases cycle by cycle, and R46 to R51 in a reading of attempt 3 against the
+requirements and the specification alone.
 A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
 
 .. list-table::
@@ -544,6 +545,95 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        every pending free stays.
      - RTL assertion (payload row written and read at one edge), none for
        the rest (documents)
+   * - R46
+     - A woken task that misses its last recent cycle falls into the late
+       class, behind every task woken after it, and waits for 13 passes. One
+       completion in cycle 0 wakes six DSP tasks W1 to W6, and completions in
+       cycles 5, 10 and 15 wake five, five and three tasks of other types,
+       each with an idle PE. W1 to W5 go in cycles 1 to 5, the bursts take
+       cycles 6 to 18, and W6, urgent in cycle 19, leaves in cycle 23. The
+       specification and the interface gave 10 for the sixth task.
+     - high
+     - Fixed. A fifth wake flag makes a task overdue in the fifth cycle after
+       its wake-up, a class after urgent and ahead of the other woken tasks,
+       oldest first, read from registers. W6 goes in cycle 6 and leaves in
+       10, and the last task of the first two bursts each leaves 10 cycles
+       after its completion. A task displaced by two or more selections is
+       still late, and the specification bounds it at cycle 23 plus one for
+       each urgent selection from its sixth cycle on.
+     - reference model self-test (the case above, and a seventh task in
+       cycle 0 at 23); no bench case for it in this branch
+   * - R47
+     - A task admitted woken at the E1 edge of its producer's completion can
+       be selected only from the next cycle, so it has four selections
+       before its deadline, not five. Task N waits on A, whose completion in
+       cycle 0 meets N's admission, and a completion of B in cycle 1 wakes
+       W1 to W5. N goes in cycle 2, W1 to W4 in cycles 3 to 6 and W5 in
+       cycle 7, 10 cycles after B. The ``n + 4`` rule counted six tasks in
+       two cycles and claimed 9.
+     - medium
+     - Fixed in the documents. No order recovers the selection, and taking N
+       in cycle 1 would put the A1 comparators in front of E1. In the
+       ``n + 4`` rule and at the ports such a task counts as woken one cycle
+       after its producer's completion, so the case is six woken in one
+       cycle, and the list of cases over 9 names it (10 from its producer's
+       completion).
+     - reference model self-test (the case above); no bench case for it in
+       this branch
+   * - R48
+     - The DMA credit was stated three ways: the DMA FIFO count plus tasks in
+       E2 to E4 (pipeline and specification), commands waiting plus tasks
+       between selection and dispatch (interface), and not at all in the
+       specification's wake-up text. With link 1 stalled behind three FFT
+       messages whose commands were taken, five woken DSP tasks leave in
+       cycles 5 to 9 by the pipeline and W4 and W5 in 10 and 11 by the
+       interface.
+     - medium
+     - Fixed. The interface states the PE, link and DMA credits once, under
+       Handshakes, in port terms: commands held for the DMA port plus the
+       selected tasks whose message is not yet in its link FIFO fewer than
+       six. The specification and the pipeline refer to it, and the pipeline
+       gives the same counts in stage terms. The RTL was already so.
+     - none (documents; the RTL already counted so)
+   * - R49
+     - The specification held six tasks of any types woken at once over 9 on
+       any design with these macros. The entry flops hold every field of the
+       message and the DMA command but ``kernel`` and ``params``, which both
+       payload files could hold. The free-mask row of a PE that E3 can
+       choose is all ones, and a second task could go without a lookup. Two
+       selections a cycle of different types would leave two DSP, two FFT,
+       one LDPC and one channel estimator task in cycles 5 to 7.
+     - medium
+     - Corrected in the specification. The cross-type bound is set by one
+       selection a cycle in E1, kept because the selection is the block's
+       worst setup path, and by one link a type for six tasks of one type.
+       The macros do not set it. The waiver for mixed types rests on E1
+       timing.
+     - none (documents)
+   * - R50
+     - The latency was measured at the cycle in which ``disp_valid`` rises,
+       which a second message on a link that stays valid never has, and its
+       conditions left out the earlier messages on the link. A DSP task
+       written behind a message that waits for ``disp_ready`` until cycle 10
+       was first offered in cycle 11 where the interface gave 5.
+     - low
+     - Fixed in the interface. The latency is the first cycle in which
+       ``disp_data`` carries the task's tag with ``disp_valid`` at 1, for a
+       link that takes every message in the cycle it is offered from cycle
+       0 on.
+     - none (documents; the bench already measures the first offer of each
+       tag)
+   * - R51
+     - The specification took an urgent task after older urgent tasks of its
+       own type only, while the pipeline, the interface and the RTL take
+       urgent tasks oldest first over all types. An urgent channel estimator
+       task beside an older urgent DSP task leaves in ``t + 5``, not
+       ``t + 4``, and the stated worst wait left out the older urgent tasks.
+     - low
+     - Fixed in the specification: after every older urgent task whose type
+       has credit, and the worst wait is 13 woken selections plus one for
+       each such task, at most one less than the window entries.
+     - none (documents)
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

@@ -214,3 +214,179 @@ the checked rows and on the bench. The goals group was not run, so
 ``bench_max_wakeup_cycles`` (10 against 9) was not judged by ``signoff``.
 The integration notes and the release notes still describe the selection of
 release 1.0, whose layout they document.
+
+Second step: overdue tasks and the documents (R46 to R51)
+---------------------------------------------------------
+
+A later reading of attempt 3 against the requirements and the specification
+alone found six faults (``doc/design_review.rst``, R46 to R51). The one of
+weight was R46. A woken task that missed its last recent cycle went into the
+late class, behind every later burst, and waited for 13 passes. Six DSP tasks
+woken in cycle 0, followed by bursts of five, five and three in cycles 5, 10
+and 15, left the sixth in cycle 23 where the documents gave 10. The other
+five were faults of the documents. A task admitted woken has one selection
+fewer than the tasks woken with it (R47). The DMA credit was stated three
+ways (R48). The cross-type bound was put on the macros, which do not set it
+(R49). The latency had no cycle for a message behind another (R50). The
+order among urgent tasks differed between documents (R51).
+
+The specification, the pipeline and the interface were settled first
+(e46eb4d). A task in the fifth cycle after its wake-up is now overdue, a
+class of its own after urgent tasks and ahead of the other woken tasks,
+oldest first. It leaves one cycle over the limit, and when it takes a
+selection from a later full burst, the last task of that burst is overdue in
+turn and also leaves at 10. A task displaced by two or more selections is
+still late, and the specification bounds it at 23 cycles plus one for each
+urgent selection from its sixth cycle on. A task admitted woken counts, in
+the ``n + 4`` rule and at the ports, as woken one cycle after its producer's
+completion. The interface states the PE, link and DMA credits once, under
+Handshakes, in port terms. The cross-type bound is put on one selection a
+cycle in E1, kept for timing, and on one link a type. The latency is the
+first cycle in which the task's tag is offered with ``disp_valid``, on a link
+that takes every message when offered. Urgent tasks go oldest first over all
+types, and the worst wait adds one selection per older urgent task.
+
+The reference model and ``murphi/pipeline.m`` follow (94bec6f). In the RTL
+(``rtl/depcheck.sv``) the wake flags shift one edge further, and the fifth
+flag feeds an overdue find-first over the age order. It is merged with the
+urgent and earlier woken choices ahead of the final mux, whose select gains
+one OR input from registers. The path from the completion tags is still the
+row test, the find-first of the newly woken tasks and the final mux. An
+overdue task stays eligible as late, since the late choice is read only when
+no overdue task is eligible, and the overdue task chosen takes no late pass.
+The RTL has not been synthesized or placed. It adds 32 flops and one
+find-first of about the size of the urgent one.
+
+Function
+~~~~~~~~
+
+``signoff run signoff/tsu.toml --only design,bench,coverage,mutants -j 3
+--out build/signoff/fn4``::
+
+  PASS  design       14 of 14 items passed, 5 s
+  PASS  bench        15 of 15 items passed, 130 s
+  PASS  coverage     3 of 3 items passed, 140 s
+  PASS  mutants      2 of 2 items passed, 568 s
+        note: survivor 7 (all): rtl/allocator.sv:225: bit 6 of '~placed' stuck at 1, in the logic of u_allocator.u_freemask.wdata (Yosys's $not, pin Y, bit 6 of 64)
+        note: survivor 93 (control): rtl/intake.sv:123: 'stage_valid ? drain : ~drain' stuck at 1, in the logic of u_intake.g_carrier[2].stage_load
+        note: survivor 104 (control): rtl/depcheck.sv:629: 'woken_earlier[i] <= {woken_earlier[i][2:0], woken_last[i]}' inverted, in the logic of u_depcheck.woken_earlier
+
+Survivor 104 is new. It holds the wake flags of entry 3 except at its
+admission, so a task in entry 3 is recent for one cycle only and then late.
+In the burst cases that task was the third or fourth of its burst, and the
+burst left in a new order but in the same set of cycles, which is all that
+the wake-up check compared. The bench now also checks that tasks woken by
+one completion leave oldest first, taking the order in which their
+descriptors were taken on idle queues as their age. A build of the mutated
+netlist with that bench fails the mutant in its first case::
+
+  BENCH FAIL one completion, four types: task 1 in entry 4 leaves in cycle 1002, not after the older task 4 in entry 3
+
+The run on the committed RTL and bench (b6b821a), ``--out
+build/signoff/fn5``::
+
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  bench        15 of 15 items passed, 133 s
+  PASS  coverage     3 of 3 items passed, 147 s
+  PASS  mutants      2 of 2 items passed, 462 s
+        note: survivor 7 (all): rtl/allocator.sv:225: bit 6 of '~placed' stuck at 1, in the logic of u_allocator.u_freemask.wdata (Yosys's $not, pin Y, bit 6 of 64)
+        note: survivor 93 (control): rtl/intake.sv:123: 'stage_valid ? drain : ~drain' stuck at 1, in the logic of u_intake.g_carrier[2].stage_load
+  figures: bench_tasks_per_cycle=0.451 bench_window_entries=32 bench_wakeup_cycles=5 bench_loop_cycles=71 ...
+    bench_wakeup_six_woken_cycles=10 bench_wakeup_urgent_burst_cycles=10 bench_wakeup_urgent_older_cycles=10
+    bench_wakeup_stale_oldest_cycles=10 bench_wakeup_admitted_plain_cycles=10 bench_wakeup_starved_five_cycles=9
+    bench_wakeup_two_starved_cycles=8 bench_wakeup_older_woken_cycles=9 bench_wakeup_stale_cycles=9
+    bench_wakeup_late_woken_cycles=9 bench_wakeup_admitted_woken_cycles=8
+
+``report.json`` gives ``bench_max_wakeup_cycles`` 10, as before (the
+workload run's ``bench_wakeup_cycles`` is 5). Mutants stand at 29 of 30 over all modules and 19 of 20 in control, with
+the known survivors 7 and 93. No existing case reaches the overdue class with
+a competitor, so every figure of the wake-up run is as before and no
+expected schedule was changed. The reference model's self-test passes with
+the two new model cases. ``pipeline.m`` passes with 893,368 states in 125 s
+at two threads, the same count as before, because at two entries no
+unselected task reaches its overdue selection (an invariant that says so
+held over every state in a copy of the model). All ten planted faults of
+``make -C murphi negative`` still fail as expected (``10 passed, 0 failed``),
+and the four-state reset check passes on the new RTL (``XCHECK PASS: 2840
+core and 386 register samples, 128 descriptors, 88 dispatches, 73
+completions, 89 dma commands``). ``make cases`` writes the same
+``tests/cases`` files as before.
+
+Cases
+~~~~~
+
+Last task of each case in cycles from its completion. Before is 3ada449 and
+after is b6b821a. The first two rows come from the reference model only,
+since the bench cases for R46 and R47 are written separately from the
+specification commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Before
+     - After
+   * - Six DSP tasks woken in cycle 0, then bursts of five, five and three
+       in cycles 5, 10 and 15 (R46)
+     - model
+     - 23 (the sixth)
+     - 10 (the sixth, and the last of the first two bursts)
+   * - As above with a seventh task woken in cycle 0 (R46)
+     - model
+     - 24 (the seventh, the sixth 23)
+     - 23 (the seventh, the sixth 10)
+   * - A task admitted at its producer's E1 edge beside five woken a cycle
+       later (R47)
+     - model
+     - 10 (W5, from its completion)
+     - 10, now listed
+   * - Six woken at once
+     - ``wakeup_six_woken_cycles``
+     - 10
+     - 10
+   * - Five woken and a task admitted at their completion's E1
+     - ``wakeup_admitted_plain_cycles``
+     - 10
+     - 10
+   * - Bursts of five back to back against a ready task
+     - ``wakeup_urgent_burst_cycles``
+     - 10
+     - 10
+   * - Urgent task beside an older starved task
+     - ``wakeup_urgent_older_cycles``
+     - 10
+     - 10
+   * - Stale completion of the oldest task's producer
+     - ``wakeup_stale_oldest_cycles``
+     - 10
+     - 10
+   * - Task woken long before waits for a PE
+     - ``wakeup_late_woken_cycles``
+     - 9
+     - 9
+   * - Starved task, five woken; two starved, four woken
+     - ``wakeup_starved_five_cycles``, ``wakeup_two_starved_cycles``
+     - 9, 8
+     - 9, 8
+   * - Older task woken a cycle later; stale completion beside five woken
+     - ``wakeup_older_woken_cycles``, ``wakeup_stale_cycles``
+     - 9, 9
+     - 9, 9
+   * - Three woken and a task admitted at E1, two more a cycle later
+     - ``wakeup_admitted_woken_cycles``
+     - 8
+     - 8
+
+Open
+~~~~
+
+The RTL has not been synthesized or placed, so the cost of the overdue
+find-first and the wider select of the first choice on the selection, the
+block's worst setup path, is not known. The bench has no case in which an
+overdue task meets a competitor, so the class rests on the reference model
+until the review cases for R46 and R47 are merged. A task displaced by two or
+more selections still waits for up to 23 cycles. R47 to R51 changed only the
+documents, since the RTL already behaved as they now state. ``bench_max_wakeup_cycles``
+stays at 10 against 9 in ``signoff/pending``, and the goals group was not
+run.

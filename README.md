@@ -46,7 +46,10 @@ beside a valid one (R30) leave within 9 cycles. The third attempt
 still serve a deadline, lets only tasks at 13 passes go ahead of woken
 tasks, keeps stale tags of entries that are not running out of the
 selection, and writes a task admitted in its producer's completion cycle
-woken (R39 to R42). Every layout in `runs/`, release 1.0 included, is of
+woken (R39 to R42). Its second step (`runs/wakeup-3.rst`) takes a woken
+task in its fifth cycle ahead of the other woken tasks, so that a task
+pushed past its deadline by later bursts leaves at 10 and not after 13
+passes (R46), and settles the documents on R47 to R51. Every layout in `runs/`, release 1.0 included, is of
 the RTL of d96219c. The RTL of 42aa813 has been synthesized and placed
 (`runs/wakeup-2.rst`) but not laid out, and the RTL of attempt 3 has been
 neither synthesized nor placed, so `make signoff` at this commit builds a
@@ -64,7 +67,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 |---|---|---|---|
 | Throughput, 64-cycle tasks | at least 0.43 tasks a cycle | 0.451 | bench `+test=workload`, d96219c |
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
-| Wake-up, completion to dispatch | at most 9 cycles | 5 for one task; 9 for five woken at once of any types, R17, five woken behind a starved task, R28, R30, a task woken long before beside a new burst (R39) and a task admitted in its producer's completion cycle beside a later burst (R42); **10** in five listed cases: six woken at once (R13, and five woken with a task admitted in that cycle), bursts back to back against a ready task (R36), an urgent task inside a burst (R40) and a stale completion of a running task from another PE (R41) | bench `+test=wakeup`, 9444ab1, `runs/wakeup-3.rst`; attempt 2 gave 11, `runs/wakeup-2.rst` |
+| Wake-up, completion to dispatch | at most 9 cycles | 5 for one task; 9 for five woken at once of any types, R17, five woken behind a starved task, R28, R30, a task woken long before beside a new burst (R39) and a task admitted in its producer's completion cycle beside a later burst (R42); **10** in five listed cases: six woken at once (R13, and five woken with a task admitted in that cycle), bursts back to back against a ready task (R36), an urgent task inside a burst (R40) and a stale completion of a running task from another PE (R41); a woken task displaced by one selection behind later bursts 10 in the reference model (23 before, R46), by two or more at most 23 plus one per urgent selection | bench `+test=wakeup`, `runs/wakeup-3.rst` (second step); attempt 2 gave 11, `runs/wakeup-2.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
 | Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps) | `runs/route-7`, ee85a6e; `runs/route-6`, `runs/synth-timing-1` |
 | Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO); -7.6, -14.6 and -33.8 ps at SS, TT and FF in the ECO run eco-9 on route-7's database, whose parasitics reach every corner | `runs/route-7`, `runs/cts-7` |
@@ -172,17 +175,21 @@ mutant runs.
   repair); its TT slew was not measured (attempt 2).
 - Data slew: 9 pins over 320 ps at SS, worst 324.9 ps, after the ECO's
   design repair.
-- Wake-up (attempt 3 of 3, `runs/wakeup-3.rst`): the worst case is 10
-  cycles, in five listed cases. Six tasks woken at once need six
-  selections, which the links and one-port macros serve one a cycle; a
+- Wake-up (attempt 3 of 3, `runs/wakeup-3.rst`): the worst case in the
+  bench is 10 cycles, in five listed cases. Six tasks woken at once need
+  six selections. E1 makes one a cycle, kept so for its timing, and six of
+  one type also share one link (R49). A
   task admitted in its producer's completion cycle beside five woken tasks
   is such a sixth. An urgent task inside a full burst (R36, R40) takes one
   of its selections, as any bound on a ready task's wait must. A stale
   completion that names a running task from another PE still costs the
   selection when the oldest task woken now waits on it (R41), because the
   completion check is kept off the selection path. The RTL of attempt 3 has
-  not been synthesized or placed; it adds two find-firsts from registers
-  and 96 flops to `depcheck`.
+  not been synthesized or placed; it adds three find-firsts from
+  registers and 128 flops to `depcheck`. A woken task pushed past its
+  deadline is overdue in its fifth cycle and leaves at 10, and one pushed
+  by two or more selections is late and leaves by cycle 23 plus one per
+  urgent selection (R46); no bench case covers either yet.
 - Mutants: two survivors have no test, because neither changes the ports.
   7 (bit 6 of the free-mask write data stuck at 1) leaves a slot marked
   free in a row that is read again only after the PE's completion has set
