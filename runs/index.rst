@@ -260,7 +260,7 @@ what the routed design will show.
      - 85,226, 87,181, 84,417 at synthesis
      - not read
    * - `wakeup-3 <wakeup-3.rst>`_
-     - 9444ab1, selection rules of wake-up attempt 3
+     - 9444ab1 and b6b821a, selection rules of wake-up attempt 3 and its overdue class
      - function only (bench, coverage, mutants); not synthesized or placed
      - not run
      - not run
