@@ -586,6 +586,10 @@ def build_locality():
     return case
 
 
+# tasks of the bursts that follow the DSP tasks, FFT, LDPC and channel estimator
+DISPLACED_BURSTS = (5, 5, 3)
+
+
 def build_wakeup():
     case = Case("wakeup", 5)
 
@@ -794,6 +798,27 @@ def build_wakeup():
             case.add(0, 1, duration=HELD, group=group + 1)
         for entry in range(LOW_ENTRIES):
             case.add(0, 1, in0=producer.out if entry % 2 == parity else None, duration=8, group=group + 2)
+
+    # six DSP tasks woken at once, then bursts of five FFT, five LDPC and three channel estimator tasks
+    # One producer of each type, completed five cycles apart. The sixth DSP
+    # task takes the first selection of the FFT burst as an overdue task, and
+    # each burst hands one selection on to the next. In the second case a
+    # seventh DSP task misses its fifth cycle too and waits until it is urgent.
+    # The woken tasks share one carrier, so that their age is their order here.
+    for group, dsp_count in ((62, 6), (64, 7)):
+        producers = [case.add(pe_type, pe_type, duration=HELD, group=group) for pe_type in range(TYPES)]
+        for producer, count in zip(producers, (dsp_count,) + DISPLACED_BURSTS):
+            for _ in range(count):
+                case.add(0, producer.pe_type, in0=producer.out, duration=16, group=group + 1)
+
+    # a task admitted at its producer's E1 edge and five tasks woken by a completion one cycle later
+    # The admitted task counts as woken with the five and goes first, so the
+    # fifth of them is overdue.
+    first = case.add(0, 1, duration=HELD, group=66)
+    second = case.add(1, 2, duration=HELD, group=66)
+    for pe_type in [0, 2, 3, 0, 2]:
+        case.add(0, pe_type, in0=second.out, duration=16, group=67)
+    case.add(0, 1, in0=first.out, duration=16, group=68)
     return case
 
 
@@ -1108,6 +1133,35 @@ def selftest_builtin():
                                                        for t in dependants[plain + 8:]):
             print(f"group {group}: the last producer is not a channel estimator that wakes the last tasks")
             failures += 1
+
+    # displaced bursts: each woken task reads its own type's producer and waits on nothing else
+    for group, dsp_count in ((62, 6), (64, 7)):
+        producers = groups[group]
+        counts = (dsp_count,) + DISPLACED_BURSTS
+        woken = iter(groups[group + 1])
+        if [t.pe_type for t in producers] != list(range(TYPES)) or len(groups[group + 1]) != sum(counts):
+            print(f"group {group} does not hold one producer of each type for {sum(counts)} woken tasks")
+            failures += 1
+            continue
+        for producer, count in zip(producers, counts):
+            for task in [next(woken) for _ in range(count)]:
+                waits = [t.ident for t in case.tasks if t.ident < task.ident and hazards(task, t)]
+                if task.pe_type != producer.pe_type or task.carrier != 0 or waits != [producer.ident]:
+                    print(f"group {group + 1}: task {task.ident} does not wait on producer {producer.ident} "
+                          f"alone, on carrier 0")
+                    failures += 1
+
+    # a task admitted at its producer's E1 edge and five woken by a second producer
+    first, second = groups[66]
+    for task in groups[67] + groups[68]:
+        producer = first if task.group == 68 else second
+        waits = [t.ident for t in case.tasks if t.ident < task.ident and hazards(task, t)]
+        if waits != [producer.ident]:
+            print(f"group {task.group}: task {task.ident} waits on {waits}, not on producer {producer.ident} alone")
+            failures += 1
+    if len(groups[67]) != 5 or [t.pe_type for t in groups[68]] != [first.pe_type]:
+        print("groups 67 and 68 do not hold five woken tasks and one task of the first producer's type")
+        failures += 1
     return failures
 
 
