@@ -749,7 +749,7 @@ module tsu_tb
   // task woken a cycle later) may take selections after the first ahead_at
   // woken tasks, and lost selections (cancelled by a stale completion, or
   // held by tasks woken earlier) come before them all.
-  localparam int WAKE_CASES = 60;
+  localparam int WAKE_CASES = 72;
 
   // passes by woken tasks at which a ready task goes ahead of other ready
   // tasks, and ahead of woken tasks
@@ -1224,6 +1224,24 @@ module tsu_tb
                      late, u_sb.accepted_cycle[late] - u_sb.done_cycle[producer]));
   endtask
 
+  // The admitted group reaches A1 at the E1 edge of the first producer's
+  // completion, and the second producer completes a cycle later.
+  task automatic admit_before_second(input int producers, input int admitted, input int woken_later,
+                                     input string name);
+    int first;
+    int second;
+    first = group_first[producers];
+    second = first + 1;
+    send_at_completion(admitted, first);
+    wait_cycles(1);
+    released[second] = 1;
+    wait_group_done(woken_later);
+    check_admitted_at_completion(group_first[admitted], first, name);
+    if (u_sb.done_cycle[second] != u_sb.done_cycle[first] + 1)
+      fail($sformatf("%s: the second producer completed %0d cycles after the first, not 1", name,
+                     u_sb.done_cycle[second] - u_sb.done_cycle[first]));
+  endtask
+
   // A held FFT task wakes five tasks of other types. A descriptor that reads
   // its output reaches the port two cycles ahead of its completion, so the
   // task is admitted at the E1 edge that takes the completion. Its row holds
@@ -1258,18 +1276,83 @@ module tsu_tb
     send_group(producers + 3);
     wait_taken(producers + 1);
     wait_taken(producers + 3);
-    send_at_completion(producers + 2, producer);
-    wait_cycles(1);
-    released[second] = 1;
-    wait_group_done(producers + 3);
-    check_admitted_at_completion(group_first[producers + 2], producer, name);
-    if (u_sb.done_cycle[second] != u_sb.done_cycle[producer] + 1)
-      fail($sformatf("%s: the second producer completed %0d cycles after the first, not 1", name,
-                     u_sb.done_cycle[second] - u_sb.done_cycle[producer]));
+    admit_before_second(producers, producers + 2, producers + 3, name);
     add_wake_case($sformatf("%s, woken a cycle later", name), group_first[producers + 3], group_size[producers + 3],
                   u_sb.done_cycle[second], 0, 0, 0, group_size[producers + 1], 0);
     add_wake_case(name, group_first[producers + 1], group_size[producers + 1] + 1, u_sb.done_cycle[producer], 0, 0,
                   0, 0, 0);
+  endtask
+
+  // One held producer of each type, in type order, completes in cycles 0, 5,
+  // 10 and 15. They wake the DSP tasks of group blockers + 1 and then bursts
+  // of five FFT, five LDPC and three channel estimator tasks, all on one
+  // carrier. The sixth DSP task is overdue in cycle 6 and takes the first
+  // selection of the FFT burst, whose fifth task is then overdue in turn, so
+  // each burst after it loses one selection. A seventh DSP task also misses
+  // its fifth cycle, counts a pass at every selection from there, and is
+  // taken when urgent, after five selections and 13 passes.
+  task automatic displaced_bursts(input int blockers, input string name);
+    int producer;
+    int count [4];
+    int first [4];
+    int late;
+    producer = group_first[blockers];
+    count = '{group_size[blockers + 1] - 13, 5, 5, 3};
+    first[0] = group_first[blockers + 1];
+    for (int burst = 1; burst < 4; burst++)
+      first[burst] = first[burst - 1] + count[burst - 1];
+    late = count[0] > 6 ? 1 : 0;
+    send_group(blockers);
+    wait_group_seen(blockers);
+    send_group(blockers + 1);
+    wait_taken(blockers + 1);
+    for (int id = first[0]; id < first[0] + group_size[blockers + 1]; id++)
+      if (u_sb.seen_cycle[id] >= 0)
+        fail($sformatf("%s: task %0d dispatched before its producer completed", name, id));
+
+    for (int burst = 0; burst < 4; burst++) begin
+      released[producer + burst] = 1;
+      if (burst < 3)
+        wait_cycles(5);
+    end
+    wait_group_done(blockers + 1);
+    for (int burst = 1; burst < 4; burst++)
+      if (u_sb.done_cycle[producer + burst] - u_sb.done_cycle[producer] != 5 * burst)
+        fail($sformatf("%s: producer %0d completed in cycle %0d, not in cycle %0d", name, producer + burst,
+                       u_sb.done_cycle[producer + burst] - u_sb.done_cycle[producer], 5 * burst));
+
+    add_wake_case(name, first[0], 6, u_sb.done_cycle[producer], 0, 0, 0, 0, 1);
+    for (int burst = 1; burst < 4; burst++)
+      add_wake_case($sformatf("%s, burst %0d", name, burst), first[burst], count[burst],
+                    u_sb.done_cycle[producer + burst], first[0] + 6, burst == 3 ? late : 0, 2, 1, burst < 3);
+    if (late)
+      add_wake_case($sformatf("%s, the seventh DSP task", name), first[0] + 6, 1, u_sb.done_cycle[producer], 0, 0,
+                    0, 5 + URGENT_PASSES, 1);
+  endtask
+
+  // A held FFT task and a held LDPC task. Five tasks wait on the LDPC task,
+  // and one of the FFT type on the FFT task reaches the port two cycles
+  // before its producer completes, so that A1 writes it woken at that E1
+  // edge. The LDPC task completes a cycle later. The admitted task counts as
+  // woken with the five and goes ahead of them, so the fifth is overdue.
+  task automatic admitted_next(input int producers, input string name);
+    send_group(producers);
+    wait_group_seen(producers);
+    send_group(producers + 1);
+    wait_taken(producers + 1);
+    admit_before_second(producers, producers + 2, producers + 1, name);
+    add_wake_case(name, group_first[producers + 1], group_size[producers + 1],
+                  u_sb.done_cycle[group_first[producers] + 1], group_first[producers + 2], 1, 0, 0, 1);
+  endtask
+
+  // tasks of one case woken in one cycle leave oldest first, and the cases
+  // that use this admit them in the order of their ids
+  task automatic check_oldest_first(input int index);
+    for (int id = wake_first[index] + 1; id < wake_first[index] + wake_count[index]; id++)
+      if (u_sb.seen_cycle[id] <= u_sb.seen_cycle[id - 1])
+        fail($sformatf("%s: task %0d leaves in cycle %0d, not after the older task %0d in cycle %0d",
+                       wake_name[index], id, u_sb.seen_cycle[id] - wake_cycle[index], id - 1,
+                       u_sb.seen_cycle[id - 1] - wake_cycle[index]));
   endtask
 
   // departure cycles of tasks first .. first + count - 1 after a completion,
@@ -1334,6 +1417,11 @@ module tsu_tb
     int excess_last [5];
     int within_case [6];
     string within_figure [6];
+    int displaced_first;
+    int displaced_case [4];
+    string displaced_figure [4] = '{"wakeup_displaced_cycles", "wakeup_displaced_burst_cycles",
+                                    "wakeup_displaced_twice_cycles", "wakeup_admitted_next_cycles"};
+    int expected;
 
     wake_cases = 0;
     wake_by_one(0, "one completion, four types", 0);
@@ -1407,6 +1495,16 @@ module tsu_tb
     within_case[5] = wake_cases - 1;
     within_figure[5] = "wakeup_admitted_woken_cycles";
 
+    // an overdue task hands one selection on to each later burst
+    displaced_first = wake_cases;
+    displaced_bursts(62, "six DSP woken, then bursts of five, five and three");
+    displaced_case[0] = displaced_first;
+    displaced_case[1] = displaced_first + 2;
+    displaced_bursts(64, "seven DSP woken, then bursts of five, five and three");
+    displaced_case[2] = wake_cases - 1;
+    admitted_next(66, "a task admitted at its producer's E1 and five woken a cycle later");
+    displaced_case[3] = wake_cases - 1;
+
     // the worst over every case, those beyond the limit included, and the scoreboard's samples
     worst = u_sb.worst_wakeup;
     for (int index = 0; index < wake_cases; index++)
@@ -1417,7 +1515,19 @@ module tsu_tb
       $display("FIGURE %s %0d", excess_figure[index], excess_last[index]);
     for (int index = 0; index < 6; index++)
       $display("FIGURE %s %0d", within_figure[index], last_departure(within_case[index]));
+    for (int index = 0; index < 4; index++)
+      $display("FIGURE %s %0d", displaced_figure[index], last_departure(displaced_case[index]));
     check_wakeups();
+    for (int index = displaced_first; index < wake_cases; index++)
+      check_oldest_first(index);
+
+    // one over the limit for an overdue task, and 13 passes more for a late one
+    for (int index = 0; index < 4; index++) begin
+      expected = int'(case_info[5]) + 1 + (index == 2 ? URGENT_PASSES : 0);
+      if (last_departure(displaced_case[index]) != expected)
+        fail($sformatf("%s: the last woken task leaves in cycle %0d, the specification gives %0d",
+                       wake_name[displaced_case[index]], last_departure(displaced_case[index]), expected));
+    end
     for (int index = 0; index < 5; index++)
       if (last_departure(excess_case[index]) != int'(case_info[5]) + 1)
         fail($sformatf("%s: the last woken task leaves in cycle %0d, the specification gives %0d",
