@@ -819,6 +819,11 @@ def build_wakeup():
     for pe_type in [0, 2, 3, 0, 2]:
         case.add(0, pe_type, in0=second.out, duration=16, group=67)
     case.add(0, 1, in0=first.out, duration=16, group=68)
+
+    # a DSP task woken behind an earlier DSP message that link 0 holds, not ready
+    producer = case.add(0, 1, duration=HELD, group=69)
+    case.add(1, 0, duration=16, group=70)
+    case.add(0, 0, in0=producer.out, duration=16, group=71)
     return case
 
 
@@ -1161,6 +1166,13 @@ def selftest_builtin():
             failures += 1
     if len(groups[67]) != 5 or [t.pe_type for t in groups[68]] != [first.pe_type]:
         print("groups 67 and 68 do not hold five woken tasks and one task of the first producer's type")
+        failures += 1
+
+    # a woken DSP task behind a plain one
+    (producer,), (held,), (woken,) = groups[69], groups[70], groups[71]
+    if held.pe_type != 0 or woken.pe_type != 0 or any(hazards(held, t) for t in case.tasks if t is not held) \
+            or [t.ident for t in case.tasks if t.ident < woken.ident and hazards(woken, t)] != [producer.ident]:
+        print("groups 69 to 71 do not hold a plain DSP task and a DSP task woken by the producer alone")
         failures += 1
     return failures
 

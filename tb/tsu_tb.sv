@@ -1345,6 +1345,41 @@ module tsu_tb
                   u_sb.done_cycle[group_first[producers] + 1], group_first[producers + 2], 1, 0, 0, 1);
   endtask
 
+  // A plain DSP task waits at the head of link 0, held not ready, when an
+  // FFT completion wakes a DSP task. The woken task is written behind it and
+  // is first offered in the cycle after the held message is taken, with
+  // disp_valid[0] set throughout, so its latency counts from that cycle.
+  task automatic behind_held(input int producers, input string name);
+    int producer;
+    int held;
+    int woken;
+    producer = group_first[producers];
+    held = group_first[producers + 1];
+    woken = group_first[producers + 2];
+    send_group(producers);
+    wait_group_seen(producers);
+    link_ready_percent[0] = 0;
+    send_group(producers + 1);
+    wait_seen(held);
+    send_group(producers + 2);
+    wait_taken(producers + 2);
+    released[producer] = 1;
+    wait_done(producer);
+    wait_cycles(9);
+    link_ready_percent[0] = 100;
+    wait_group_done(producers + 2);
+    $display("%s: the held message is taken in cycle %0d and the woken task leaves in cycle %0d", name,
+             u_sb.handshake_cycle[held] - u_sb.done_cycle[producer],
+             u_sb.seen_cycle[woken] - u_sb.done_cycle[producer]);
+    if (u_sb.handshake_cycle[held] - u_sb.done_cycle[producer] < int'(case_info[6]))
+      fail($sformatf("%s: the held message was taken in cycle %0d, before the woken task could be behind it", name,
+                     u_sb.handshake_cycle[held] - u_sb.done_cycle[producer]));
+    if (u_sb.seen_cycle[woken] != u_sb.handshake_cycle[held] + 1)
+      fail($sformatf("%s: the woken task is first offered in cycle %0d, not in the cycle after the held message, %0d",
+                     name, u_sb.seen_cycle[woken] - u_sb.done_cycle[producer],
+                     u_sb.handshake_cycle[held] + 1 - u_sb.done_cycle[producer]));
+  endtask
+
   // tasks of one case woken in one cycle leave oldest first, and the cases
   // that use this admit them in the order of their ids
   task automatic check_oldest_first(input int index);
@@ -1504,6 +1539,9 @@ module tsu_tb
     displaced_case[2] = wake_cases - 1;
     admitted_next(66, "a task admitted at its producer's E1 and five woken a cycle later");
     displaced_case[3] = wake_cases - 1;
+
+    // latency from the first cycle with the tag on the link, where disp_valid does not rise
+    behind_held(69, "a woken DSP task behind a held DSP message");
 
     // the worst over every case, those beyond the limit included, and the scoreboard's samples
     worst = u_sb.worst_wakeup;
