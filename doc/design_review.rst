@@ -418,8 +418,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        leaves 809 added cells, and that netlist places at -35.5 ps. The
        selection path is no deeper in logic and the stale check stays ahead
        of it. The spread between the placements is that of one placement,
-       not of the rule. R39 and R40 since add two find-firsts from
-       registers, which have not been placed yet.
+       not of the rule.
      - ``runs/wakeup-2.rst``
    * - R39
      - A task woken long ago keeps its place in wake order while it waits
@@ -433,14 +432,11 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        in cycle 13. The same holds for a woken task that waited for link
        room or was cancelled in E3 by a fence.
      - high
-     - Fixed. A woken task goes ahead of the tasks woken now only in the four
-       cycles after its wake-up, which four flags per entry record. After
-       that it is late and goes behind the tasks woken since, ahead of
-       starved and plain tasks, and counts passes, so later bursts hold it
-       back for at most 13 selections. W1 to W5 leave in cycles 5 to 9 and
-       X in cycle 10.
-     - ``+test=wakeup``, figure ``wakeup_late_woken_cycles`` (9), and the
-       selection order of late and plain tasks in every entry
+     - Open. Attempt 3 kept wake order for four cycles after a wake-up and ranked older woken tasks behind later bursts (9 cycles); it was not kept, for its placement (``runs/wakeup-3.rst``). Wake order should rank only tasks woken within the last five
+       cycles ahead of the tasks woken now, for example with a small age
+       count per entry, and older woken tasks behind them. The rule of
+       attempt 1 (woken first, oldest first) gives the same result.
+     - ``+test=wakeup``, figure ``wakeup_late_woken_cycles`` (10, listed miss)
    * - R40
      - An urgent task brings every older starved task ahead of woken tasks,
        not only itself. S, an older FFT task at 8 passes, and U, a younger
@@ -451,13 +447,11 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        specification and the interface give one cycle of delay. Four older
        starved tasks of a type with credit take W5 to cycle 14.
      - medium
-     - Fixed. Only tasks at 13 passes go ahead of woken tasks, with a
-       find-first of their own from registers. U goes in cycle 2, W2 to W5
-       in cycles 3 to 6 and S after them, so W5 leaves in cycle 10, the one
-       cycle that the specification gives for an urgent task inside a
-       burst. Four older starved tasks no longer add to it.
-     - ``+test=wakeup``, figure ``wakeup_urgent_older_cycles`` (10, listed
-       miss as R36)
+     - Open. Attempt 3 gave the urgent class its own find-first over tasks at 13 passes (10 cycles); not kept (``runs/wakeup-3.rst``). Either the class that goes ahead of woken tasks holds only the
+       tasks at 13 passes (its mask comes from registers), which costs the
+       find-first that R38 saved, or the specification states the delay as
+       one cycle for each older starved task with credit.
+     - ``+test=wakeup``, figure ``wakeup_urgent_older_cycles`` (11, listed miss)
    * - R41
      - The interface and the pipeline give different rules for a stale
        completion beside a valid one. T, the oldest task, waits only on
@@ -473,17 +467,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        that repeats one every cycle makes every ready task urgent within 13
        cycles.
      - medium
-     - Settled as one rule in the specification (Stale completions), the
-       pipeline, the interface and the RTL. The selection reads the raw
-       tags, since the check would lengthen the worst path (R25). A tag of
-       an entry that is not Running no longer wakes any task, from
-       registers, so a repeated completion costs nothing. A tag of a Running
-       entry from another PE still costs the selection when the oldest task
-       woken now waits on it and no urgent or earlier woken task has
-       credit. The lost selection still counts passes, so a PE repeating
-       such a completion makes ready tasks urgent and cannot stop them.
-     - ``+test=wakeup``, figure ``wakeup_stale_oldest_cycles`` (10, listed
-       miss)
+     - Open for the lost selection. Attempt 3 kept stale tags of entries that are not running out of the selection; not kept (``runs/wakeup-3.rst``). The interface now states the
+       pipeline's rule, which the RTL follows.
+     - ``+test=wakeup``, figure ``wakeup_stale_oldest_cycles`` (10, listed miss)
    * - R42
      - A task admitted in the E1 cycle of its producer's completion is
        written Ready but not woken. Descriptor N, whose ``in0`` is the output
@@ -494,14 +480,10 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycle 10, or after 13 passes against a stream of woken tasks. At the
        ports N waits only on E's completion.
      - medium
-     - Fixed. Such an entry is written woken with the waker PE and joins the
-       tasks woken at that edge as the youngest. With five others woken N is
-       the sixth (cycle 10, listed as six woken at once). With three woken
-       and two more woken a cycle later, N leaves in cycle 8 and all six
-       within 9, where a plain N left in cycle 10.
-     - ``+test=wakeup``, figures ``wakeup_admitted_plain_cycles`` (10) and
-       ``wakeup_admitted_woken_cycles`` (8, 10 before), RTL assertion (woken
-       flag at admission)
+     - Open. Attempt 3 wrote such a task woken (8 cycles in a new case); not kept (``runs/wakeup-3.rst``). An entry whose hazard row is non-zero only in columns cleared in
+       its admitting cycle should be written woken, with the waker PE. The
+       rule was the same before attempt 2.
+     - ``+test=wakeup``, figure ``wakeup_admitted_plain_cycles`` (10, listed miss)
    * - R43
      - The interface's wake-up latency conditions are incomplete. A task
        whose only idle PE of its type is the completing PE gets credit in
@@ -512,11 +494,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        not tied to a cycle, so a plain task selected in cycle 0 can take the
        last idle PE.
      - low
-     - Fixed in the interface. The latency is given for a task whose type
-       has, from cycle 1, an idle enabled PE other than the completing one
-       that no other task is given, and DMA credit. The interface also
-       gives the cycle of a task that must wait for the completing PE.
-     - none (documents)
+     - Open. Attempt 3 stated the conditions in its documents; not kept with it. The conditions are to name the DMA credit and the cycle at
+       which a PE must be idle.
+     - none
    * - R44
      - The list of cases over 9 in the specification claims too much. A
        stale completion or an urgent task adds one cycle, which exceeds 9
@@ -524,11 +504,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        ``n`` cycles; a stale completion beside a valid one that wakes one
        task gives cycle 6.
      - low
-     - Fixed. The specification lists an urgent task and a stale completion
-       under the condition that the woken tasks still need every selection,
-       with a stale completion beside one woken task (cycle 6) as the
-       example.
-     - none (documents)
+     - Open. Attempt 3 listed the cases by condition; not kept with it. The list is to give the condition, not the case alone.
+     - none
    * - R45
      - The documents disagree in four places: residency inserts (a
        four-place queue in the specification, one place per link in the
@@ -539,12 +516,9 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        row it read, which for an idle fenced PE would leave its slots
        allocated once it is enabled again.
      - low
-     - Fixed in the specification, which now follows the pipeline and the
-       RTL on all three. The E3 cancel is no fault. The free-mask read is
-       enabled only when E3 finds a PE, so a cancelled task reads no row and
-       every pending free stays.
-     - RTL assertion (payload row written and read at one edge), none for
-       the rest (documents)
+     - Open. Attempt 3 settled the documents on the pipeline; not kept with it. The specification is to follow the pipeline, which the RTL
+       implements; the E3 cancel is to be checked against the RTL.
+     - none
    * - R46
      - A woken task that misses its last recent cycle falls into the late
        class, behind every task woken after it, and waits for 13 passes. One
@@ -554,15 +528,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycles 6 to 18, and W6, urgent in cycle 19, leaves in cycle 23. The
        specification and the interface gave 10 for the sixth task.
      - high
-     - Fixed. A fifth wake flag makes a task overdue in the fifth cycle after
-       its wake-up, a class after urgent and ahead of the other woken tasks,
-       oldest first, read from registers. W6 goes in cycle 6 and leaves in
-       10, and the last task of the first two bursts each leaves 10 cycles
-       after its completion. A task displaced by two or more selections is
-       still late, and the specification bounds it at cycle 23 plus one for
-       each urgent selection from its sixth cycle on.
-     - reference model self-test (the case above, and a seventh task in
-       cycle 0 at 23); no bench case for it in this branch
+     - Applies to attempt 3 only, whose late class it concerns. Attempt 3 answered it with an overdue class (the sixth task 10, a task displaced twice 23, bench ``wakeup_displaced_cycles`` and ``wakeup_displaced_twice_cycles`` on adeabbd) and was not kept. Under attempt 2 a displaced task keeps its place in wake order.
+     - bench cases on adeabbd only, not on main
    * - R47
      - A task admitted woken at the E1 edge of its producer's completion can
        be selected only from the next cycle, so it has four selections
@@ -572,14 +539,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycle 7, 10 cycles after B. The ``n + 4`` rule counted six tasks in
        two cycles and claimed 9.
      - medium
-     - Fixed in the documents. No order recovers the selection, and taking N
-       in cycle 1 would put the A1 comparators in front of E1. In the
-       ``n + 4`` rule and at the ports such a task counts as woken one cycle
-       after its producer's completion, so the case is six woken in one
-       cycle, and the list of cases over 9 names it (10 from its producer's
-       completion).
-     - reference model self-test (the case above); no bench case for it in
-       this branch
+     - Applies to attempt 3 only, in which a task can be admitted woken (R42 stays open under attempt 2). Answered in attempt 3's documents, not kept.
+     - bench case ``wakeup_admitted_next_cycles`` on adeabbd only
    * - R48
      - The DMA credit was stated three ways: the DMA FIFO count plus tasks in
        E2 to E4 (pipeline and specification), commands waiting plus tasks
@@ -589,12 +550,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycles 5 to 9 by the pipeline and W4 and W5 in 10 and 11 by the
        interface.
      - medium
-     - Fixed. The interface states the PE, link and DMA credits once, under
-       Handshakes, in port terms: commands held for the DMA port plus the
-       selected tasks whose message is not yet in its link FIFO fewer than
-       six. The specification and the pipeline refer to it, and the pipeline
-       gives the same counts in stage terms. The RTL was already so.
-     - none (documents; the RTL already counted so)
+     - Open. Attempt 3 stated the credits once, under Handshakes; not kept with it. Whether the documents of attempt 2 state them the same three ways was not checked.
+     - none
    * - R49
      - The specification held six tasks of any types woken at once over 9 on
        any design with these macros. The entry flops hold every field of the
@@ -604,12 +561,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        selections a cycle of different types would leave two DSP, two FFT,
        one LDPC and one channel estimator task in cycles 5 to 7.
      - medium
-     - Corrected in the specification. The cross-type bound is set by one
-       selection a cycle in E1, kept because the selection is the block's
-       worst setup path, and by one link a type for six tasks of one type.
-       The macros do not set it. The waiver for mixed types rests on E1
-       timing.
-     - none (documents)
+     - Open. The specification of attempt 2 makes the same claim. Attempt 3 put the cross-type bound on one selection a cycle in E1, kept for timing, and on one link a type; not kept with it.
+     - none
    * - R50
      - The latency was measured at the cycle in which ``disp_valid`` rises,
        which a second message on a link that stays valid never has, and its
@@ -617,12 +570,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        written behind a message that waits for ``disp_ready`` until cycle 10
        was first offered in cycle 11 where the interface gave 5.
      - low
-     - Fixed in the interface. The latency is the first cycle in which
-       ``disp_data`` carries the task's tag with ``disp_valid`` at 1, for a
-       link that takes every message in the cycle it is offered from cycle
-       0 on.
-     - none (documents; the bench already measures the first offer of each
-       tag)
+     - Open. Attempt 3 defined the latency as the first cycle in which the tag is offered with ``disp_valid``, for a link that takes every message when offered; the bench already measures so. Not kept with it.
+     - bench case of a task behind a held message on adeabbd only
    * - R51
      - The specification took an urgent task after older urgent tasks of its
        own type only, while the pipeline, the interface and the RTL take
@@ -630,10 +579,8 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        task beside an older urgent DSP task leaves in ``t + 5``, not
        ``t + 4``, and the stated worst wait left out the older urgent tasks.
      - low
-     - Fixed in the specification: after every older urgent task whose type
-       has credit, and the worst wait is 13 woken selections plus one for
-       each such task, at most one less than the window entries.
-     - none (documents)
+     - Open. Attempt 3 ordered urgent tasks oldest first over all types in every document; under attempt 2 urgent and starved tasks share one find-first, oldest first, and the documents were not checked against this finding.
+     - none
 
 The review also named points that it suspected but could not show. Each is
 handled as follows.

@@ -214,34 +214,10 @@ A descriptor is taken at a rising edge of ``core_clk`` where ``desc_valid``
 is 1 and bit ``desc_carrier`` of ``desc_ready`` is 1. A dispatch message on
 link ``t`` is taken where ``disp_valid[t]`` and ``disp_ready[t]`` are both 1,
 and a DMA command where ``dma_valid`` and ``dma_ready`` are both 1. A valid
-output holds its data until it is taken.
-
-The block selects a task of type ``t`` only while the type holds three
-credits. A selected task is counted from the cycle after its selection until
-its message is written into its link FIFO, which is the edge before the first
-cycle in which the message can be offered on the link, or until a fence
-returns it to the ready tasks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Credit
-     - Condition
-   * - PE
-     - idle enabled PEs of type ``t`` more than the selected tasks of type
-       ``t`` not yet given a PE (a PE is busy from the cycle after it is
-       given a task until the edge that takes that task's completion)
-   * - link
-     - messages held for link ``t`` (five places, the one offered included)
-       plus selected tasks of type ``t`` fewer than five
-   * - DMA
-     - commands held for the DMA port (six places, the one offered included)
-       plus selected tasks of every type fewer than six
-
-Every selected task counts against the DMA credit, because whether it needs
-a transfer is known only after its selection. With ``dma_ready`` held at 0,
-dispatch therefore stops once six commands wait, also for tasks that need no
-transfer. ``desc_ready[c]`` is 1 while queue
+output holds its data until it is taken. The block selects a task only while
+the commands waiting in its six-place DMA FIFO and the tasks between selection
+and dispatch number fewer than six, so with ``dma_ready`` held at 0 dispatch
+stops once six commands wait, also for tasks that need no transfer. ``desc_ready[c]`` is 1 while queue
 ``c`` has room, and does not depend on ``desc_valid`` in the same cycle. It is
 computed from registers a cycle ahead, so it may fall a cycle before the queue
 is full, and a sender must not count on a fixed number of free places.
@@ -671,38 +647,26 @@ Requests that meet
      - An entry freed by a completion at an edge can be chosen for a new task
        at that edge and written at the next. A task admitted in the cycle in
        which a completion clears a column does not depend on the completing
-       task. If it depended only on tasks whose completions are taken in
-       that cycle, it is woken by them, and is selected as a task woken in
-       that cycle, after the others that they wake, from the next cycle on.
-       Its latency is counted as for a task woken by a completion one cycle
-       after its producer's (Throughput and latency).
+       task.
    * - Completion and dispatch on one PE
      - A PE becomes idle at the edge that takes its completion. A task may be
        chosen for it from the next cycle.
    * - Completions on several links in one cycle
      - All are taken. Their order against each other is free.
-   * - A stale completion, alone or beside a valid one
-     - The stale one is dropped and counted. If its tag names a task that
-       is running on another PE, and no task at 13 passes and no task woken
-       in the five cycles before has credit, and the oldest task that the
-       tags of the cycle would wake waits on the named task, the selection
-       of that cycle is lost, and the wake-up of the tasks that a valid
-       completion of the cycle wakes is one cycle longer
-       (``+test=wakeup``, the case of the oldest task on the stale entry).
-       Otherwise the selections are those of a cycle without the stale
-       completion. A lost selection counts as a selection of a woken task
-       for the passes of the other tasks.
+   * - A stale completion and a valid one in one cycle
+     - The stale one is dropped and counted. Tasks woken by the valid one
+       are selected as in any other cycle, unless the oldest task that the
+       two tags together would wake waits on the task that the stale tag
+       names. The selection of that cycle is then lost, and the wake-up of
+       the valid one's tasks is one cycle longer (``+test=wakeup``, the
+       case of the oldest task on the stale entry).
    * - Several ready tasks of one type
      - Tasks woken by a completion go first, in the order of the cycles that
-       took their completions, and oldest first within one cycle, for four
-       cycles after their wake-up. A woken task not selected by then goes
-       ahead of every other woken task in the fifth cycle, oldest first. If
-       it is not selected then either, it goes after the tasks woken later
-       and ahead of the other ready tasks, which follow, oldest first. A
-       ready task that has been passed over eight times by woken tasks goes
-       ahead of other ready tasks that are not woken. A task that has been
-       passed over 13 times goes ahead of every other task, and such tasks
-       go oldest first over all types whose credits allow them.
+       took their completions, and oldest first within one cycle. Other
+       ready tasks follow, oldest first. A ready task that has been passed
+       over eight times by woken tasks goes ahead of other ready tasks. Once
+       any such task has been passed over 13 times, they go ahead of woken
+       tasks too, oldest first.
    * - Fence and dispatch on one PE
      - A task that has not yet been given a PE is never given a fenced one.
        The credits see a new mask a cycle after the core takes it, so a task
@@ -741,21 +705,12 @@ specification's ``WINDOW_ENTRIES / (L + 9)``, and at least 0.43 for 32 entries
 and ``L`` = 64. Above 32 entries the 32 PEs bound the rate instead, since a PE
 is busy for about ``L + 6`` cycles a task.
 
-The wake-up latency is counted at the ports. Cycle 0 is the cycle in which
-``cmpl_valid`` is 1, and the latency of a task that waited only on that
-completion is the first cycle in which ``disp_data`` carries the task's tag
-with ``disp_valid`` at 1. A task admitted at the edge that takes its
-producer's completion (Requests that meet) is counted from cycle 1 instead,
-as if woken by a completion in that cycle. The figures below hold when the
-task's type has its three credits (Handshakes) from cycle 1 on, with a PE
-other than the completing one, and its link takes every message in the cycle
-in which it is offered from cycle 0 on. A task that must wait for the
-completing PE gets its PE credit in cycle 2 and leaves one cycle later, and
-``dma_ready`` held low can stop every selection once six commands wait.
-
-The latency is 5 for one task. It is at most 9 for up to five tasks woken in
-one cycle, one of which leaves each cycle, and for every task woken when
-completions in any ``n`` consecutive cycles wake at most ``n + 4``. The cases
-over 9, among them a sixth task woken in one cycle (10), and the bound of 23
-cycles on a woken task displaced by two or more selections are listed in the
-specification under Limits of the ports and macros.
+The wake-up latency is counted at the ports: cycle 0 is the cycle in which
+``cmpl_valid`` is 1, and the latency is the cycle in which ``disp_valid``
+rises for a task that waited only on that completion, whose type has an idle
+enabled PE and whose link FIFO has room. It is 5 for one task and at most 9
+for up to five tasks woken in one cycle, one of which leaves each cycle, and
+for every task woken when completions in any ``n`` consecutive cycles wake at
+most ``n + 4``. A sixth task woken in one cycle leaves in cycle 10. A ready
+task that woken tasks have passed over 13 times can delay the rest of a burst
+of woken tasks by one cycle.

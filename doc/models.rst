@@ -84,9 +84,8 @@ Size and results
 
 Both models use two PEs of type 0 and one of type 1, two address ranges of
 one slot each, and tasks with one input ``in0`` and one output ``out``. The
-table gives the results of ``make -C murphi model`` on this revision (Rumur
-2025.02.02), with ``THREADS=1`` for ``messages.m`` and ``THREADS=2`` for
-``pipeline.m``.
+table gives the results of the ``make -C murphi model THREADS=3`` run of this
+revision (Rumur 2025.02.02, three threads).
 
 .. list-table::
    :header-rows: 1
@@ -103,14 +102,14 @@ table gives the results of ``make -C murphi model`` on this revision (Rumur
      - 4
      - one message a PE
      - 621,787
-     - 62 s
+     - 46 s
      - no error
    * - ``pipeline.m``
      - 2
      - 3
      - 1 and 1
-     - 893,368
-     - 125 s
+     - 871,256
+     - 119 s
      - no error
 
 The wake-up latency of ``pipeline.m`` is exactly 5 cycles at its size. The
@@ -148,12 +147,7 @@ out:
 * the liveness property, whose check took more than five minutes at this
   size;
 * link and DMA FIFOs deeper than one, and pass bounds above 1 for a starved
-  task and 2 for an urgent one (the design uses 8 and 13);
-* the selection on the raw completion tags. The model wakes tasks with the
-  checked clear only, so a stale completion never costs it a selection, and
-  the rule under Stale completions in ``doc/specification.rst`` rests on the
-  RTL assertion that compares the woken tasks with the checked rows and on
-  the testbench.
+  task and 2 for an urgent one (the design uses 8 and 13).
 
 The DMA transfer is delivered at the DMA handshake in both models. Idle PEs
 are rotated to ring position 0 as in ``messages.m``.
@@ -203,15 +197,8 @@ between them, the last woken task leaves at 10. This follows from the
 plan and the interface and is outside the size that ``pipeline.m`` explores.
 The specification now lets a starved task yield to woken tasks for five
 more selections before it goes first, and keeps woken tasks in wake order.
-``pipeline.m`` selects by the same seven classes as the design (urgent,
-overdue, woken earlier, woken now, late, starved, plain), with a task counted
-as woken earlier for one selection after its wake-up (four in the design) and
-overdue in the next, and writes a task woken at admission when its row holds
-only columns cleared at that edge. At two entries no state holds an
-unselected entry in its overdue selection (an invariant against it held over
-all 893,368 states in a copy of the model), so the class rests on the RTL
-and the reference model. Its pass bounds are cut to 1 and 2, and it keeps wake order in its
-age order as the design does.
+``pipeline.m`` selects by the same five classes, with the bounds cut to 1
+and 2, and keeps wake order in its age order as the design does.
 
 Decisions for the specification
 -------------------------------

@@ -73,15 +73,15 @@ registers.
    * - dependency row
      - ``WINDOW_ENTRIES``
      - A1, cleared by column in E1
-   * - woken, woken at each of the last five edges
-     - 1, 5
-     - A1, E1
+   * - woken, woken last cycle
+     - 1, 1
+     - A1 (0), E1
    * - passes by woken tasks
      - 4
      - A1 (0), E1
    * - waker PE valid, waker PE within the type
      - 1, 3
-     - A1, E1
+     - A1 (0), E1
    * - output overwritten
      - 1
      - A1 (0), A1 of a later task
@@ -118,8 +118,6 @@ younger than every task not woken in its cycle (Wake-up).
 
 A task that leaves Waiting is marked woken and keeps that mark until the entry
 is freed, so a woken task that is cancelled in E3 returns to the woken tasks.
-A task admitted with a row that only the completions taken at the admitting
-edge clear is written Ready and woken at that edge (Admission).
 The dependency row is cleared by column only, so a Ready task always has a
 row of zeros.
 
@@ -230,12 +228,7 @@ times, one copy for each quarter of the window, and each copy has its own
 clock gate, so that synthesis cannot merge the copies and each drives the
 comparators of one quarter. The row, the ranges, the state and both payload files are
 written at the A1 edge. A row of zeros puts the entry in Ready at that edge,
-so E1 can select it in the next cycle. When the row before the column clear
-is not zero, the task waited only on tasks whose completions E1 takes at that
-edge. It is then written woken, with the waker PE as for a task woken at that
-edge, and joins the tasks woken there in wake order as the youngest. Its
-test is the OR of the row before the clear against the raw clear, beside the
-zero test, and it feeds only the entry's woken flags. The payload files (two
+so E1 can select it in the next cycle. The payload files (two
 ``payload_rf``, address = entry index) hold the whole descriptor, bits 63 to
 0 in one file and 127 to 64 in the other. An assertion in ``depcheck`` checks
 that the row written is the hazard result at the admitting edge.
@@ -309,75 +302,55 @@ exactly its row with the checked clear. The selection is made with the raw
 rows, and the stale mark cancels it only when it chose a task that the raw
 tags woke through a stale column. A Ready task has a row of zeros, so its
 selection is never cancelled. The stale check thus meets the selection only
-at its last gate, as the cancel of every stale cycle did before.
-
-A completion whose tag names an entry that is not Running is always stale,
-and the Running flags of ``depcheck`` are registers. The row test therefore
-also requires that every column left in the row is Running, a reduction of
-registers that joins the raw test at its last gate. Such a tag never wakes a
-task in the selection. A stale completion costs a selection only when it
-names a Running entry from another link or PE, and the task chosen, the
-oldest newly woken task with no urgent, overdue or earlier woken task
-eligible, waits on that entry. The specification states the rule under Stale completions.
+at its last gate, as the cancel of every stale cycle did before, and a stale
+completion costs a selection only when it names an entry in flight on which
+the oldest newly woken task waits.
 
 The selection in E1 uses the rows with that cycle's raw clear applied. A task
 is eligible when it is Ready, or Waiting with its row cleared in this cycle,
-and its type has credit. A task is recent while one of its first four wake
-flags is set, that is in the four cycles after the edge that woke it, and
-overdue while its fifth flag is set, in the cycle after those. Eligible tasks
-fall into seven classes, taken in this order:
+and its type has credit. Eligible tasks fall into five classes, taken in this
+order:
 
-1. urgent: Ready, not recent, passed over 13 times, oldest first over all
-   types;
-2. overdue: Ready, fifth wake flag set, passed over fewer than 13 times,
-   oldest first;
-3. earlier woken: Ready and recent, in wake order;
-4. newly woken: Waiting and woken in this cycle, oldest first;
-5. late: Ready, woken, neither recent nor overdue, passed over fewer than 13
-   times, oldest first;
-6. starved: Ready, not woken, passed over 8 to 12 times, oldest first;
-7. plain: Ready, not woken, passed over fewer than 8 times, oldest first.
+1. urgent: while any starved task is eligible with 13 passes, every starved
+   task, oldest first;
+2. earlier woken: Ready and woken, in wake order;
+3. newly woken: Waiting and woken in this cycle, oldest first;
+4. starved: Ready, not woken, passed over 8 to 13 times, oldest first;
+5. plain: Ready, not woken, passed over fewer than 8 times, oldest first.
 
-Each class has its own find-first. When the choice is a woken task (class 2
-to 5), every eligible starved and plain task below 13 passes counts one
-pass. When it is in class 2, 3 or 4, so does every eligible late task and
-every eligible overdue task other than the one chosen, so that an overdue
-task that misses its cycle enters the late class with the pass of that
-cycle. The pass is counted even when a stale mark cancels that choice,
-which keeps ready tasks moving while a PE repeats a stale completion. The
-pass is held in a pending bit and added to the count in the next cycle, and
-the classes use the count plus the pending bit, which is the same value, so
-that the selection drives one flop per entry. One task is selected a cycle,
-so five tasks woken in one cycle leave in cycles 5 to 9 after the completion
-at the port, and a sixth, overdue, in cycle 10.
+Classes 1 and 4 are the same tasks in the same order, so one find-first
+serves both, and only the flag that some eligible task has 13 passes moves
+them ahead of the woken tasks. When the choice is a woken task (class 2 or
+3), every eligible starved task below 13 passes and every eligible plain
+task counts one pass. The pass is counted even when a stale mark
+cancels that choice, which can only bring the bound nearer. The pass is held
+in a pending bit and added to the count in the next cycle, and the classes
+use the count plus the pending bit, which is the same value, so that the
+selection drives one flop per entry. One task is selected a cycle, so five
+tasks woken in one cycle leave in cycles 5 to 9 after the completion at the
+port, and a sixth in cycle 10.
 
-Wake order is kept in the age order itself. One edge after a task is woken,
-which the first wake flag records (woken last cycle), every pair of a task
-woken last cycle and a task not woken last cycle is set so that the task
-woken last cycle is the younger. In the cycle between, the selection reads
-the same order from the age matrix and the woken-last-cycle flags, and only
-the earlier woken class needs it, since no other class holds a task woken
-last cycle. Tasks woken in one cycle keep their age order among themselves.
-An admission at the same edge wins, since it makes the new entry the
-youngest. The age order thus ranks tasks by the edge at which they became
-Ready, by admission or by wake-up, which is also the order that the urgent
-class reads between a late task and a task that was never woken.
+Wake order is kept in the age order itself. The age order is used only
+within a class, and a task never leaves the woken classes once it is in
+them, so the order between a woken task and one that is not woken is never
+read. One edge after a task is woken, which a flop per entry records
+(woken last cycle), every pair of a task woken last cycle and a task not woken
+last cycle is set so that the task woken last cycle is the younger. In the
+cycle between, the selection reads the same order from the age matrix and
+the woken-last-cycle flags. Tasks woken in one cycle keep their age order
+among themselves. An admission at the same edge wins, since a new entry is
+not woken.
 
 Only the newly woken tasks depend on the completions. The oldest urgent,
-overdue, earlier woken, late, starved and plain tasks come from registers,
-each from its own find-first. The urgent, overdue and earlier woken choices
-are merged before the last mux, and so are the late, starved and plain
-choices. The path that follows the raw clear is the row test (the row AND
-NOT the clear, reduced by NOR), the find-first of the newly woken tasks over
-the age order, and the final choice, which takes the newly woken choice only
-when no urgent, overdue or earlier woken task is eligible, the same depth as
-in the rule before. E1 registers the selection as a one-hot vector, and E2
-forms the index and type from it and reads the entry with AND-OR trees.
+earlier woken, starved and plain tasks come from registers. The path that
+follows the raw clear is the row test (the row AND NOT the clear, reduced by
+NOR), the find-first of the newly woken tasks over the age order, and the
+final choice, which takes the newly woken choice only when no urgent or
+earlier woken task is eligible, the same depth as the woken choice of the
+earlier rule. E1 registers the selection as a one-hot vector, and E2 forms the
+index and type from it and reads the entry with AND-OR trees.
 
 Credit for type ``t`` is the AND of ``CORE_READY`` and three conditions.
-They are the credits of ``doc/interface.rst`` (Handshakes) in stage terms,
-since a selected task whose message is not yet in its link FIFO is a task in
-E2 to E4.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +390,7 @@ in this order:
 3. the lowest-numbered idle enabled PE, with ``in0`` by DMA.
 
 The waker PE is the PE of the task's own type whose completion was taken at
-the E1 edge at which the task left Waiting, or at which it was admitted
-woken. It is recorded in the entry at
+the E1 edge at which the task left Waiting. It is recorded in the entry at
 that edge, so it serves also when the task is selected in a later cycle. A
 directory way hits when it is valid, its PE is of the task's type, its tag
 and length equal ``in0`` and no insert to that set was waiting at the lookup.
@@ -557,8 +529,7 @@ the bypass is a row of ones. The bypass bit is registered at the read edge
 from the flag as it was before that edge. A pending free written at that
 edge clears the flag, and the file returns the old row, but E4 still sees a
 row of ones. Assertions check that such a read gives a row of ones in E4 and
-that every placed slot is free in the row. A task that E3 cancels has no PE,
-so E3 reads no row for it and every pending free stays for a later write.
+that every placed slot is free in the row.
 
 Memory accesses per cycle
 -------------------------
@@ -704,9 +675,8 @@ Checks in the RTL
      - Assertion
    * - ``depcheck``
      - the row and state written at admission equal the hazard result at that
-       edge, and the entry is written woken exactly when that row is zero
-       only through the clear; the zero-row flag and the free-entry flag
-       equal their direct forms; admission only when an entry is Free; at most one selection, of
+       edge; the zero-row flag and the free-entry flag equal their direct
+       forms; admission only when an entry is Free; at most one selection, of
        a task that is ready; raw and checked clears equal with no stale
        completion; completion only of a Running entry; dispatch or cancel
        only of an Issued entry

@@ -279,9 +279,8 @@ Each macro serves a fixed set of accesses a cycle.
        every two cycles.
    * - Payload files
      - a write at admission (A1), a read for the selected task (E2)
-     - Separate ports, at most one of each a cycle. They never meet on one
-       row, because a task is read no earlier than three edges after the edge
-       that writes it (an RTL assertion checks it).
+     - Separate ports, at most one of each a cycle. A read of the row written
+       at the same edge is served by a bypass.
    * - Free-mask file
      - a read for the chosen PE (E3), a write-back of the placed runs (E4), slot
        frees of up to four completions a cycle
@@ -292,14 +291,13 @@ Each macro serves a fixed set of accesses a cycle.
    * - Residency ways
      - a lookup of all four ways (E2), inserts of up to four completed outputs
        a cycle
-     - Each link has one place for a waiting insert, and inserts are written
-       in cycles with no lookup. An insert that finds its link's place taken
-       is dropped, and a lookup of a set with an insert still waiting is a
-       miss.
+     - Inserts wait in a four-place queue and are written in cycles with no
+       lookup. An insert that finds the queue full is dropped, and a lookup of
+       a set with an insert still waiting is a miss.
 
 At the sustained rate of 0.451 tasks a cycle, lookups take 45% of the cycles
-and inserts arrive at the same average rate, so the insert places drain in
-the other 55% and are full only in bursts. A dropped insert costs a DMA transfer,
+and inserts arrive at the same average rate, so the insert queue drains in the
+other 55% and overflows only in bursts. A dropped insert costs a DMA transfer,
 not correctness, because the directory is a hint.
 
 Admission
@@ -352,54 +350,32 @@ Wake-up
      - runs placed from the PE's ring pointer, masked write-back, dispatch
        message and DMA command written into the output FIFOs
 
-E1 selects for a type only while the type has its three credits: an idle
-enabled PE, a place in its link FIFO and a place in the DMA FIFO, each counted
-against the tasks already selected, as ``doc/interface.rst`` states them
-under Handshakes. Woken tasks go first, in the order in which they were
-woken, and tasks woken in the same cycle oldest first. This order holds for
-four cycles after a task's wake-up, which is as long as it can still leave
-within the limit. A woken task that has not been selected by then is taken in
-the fifth cycle ahead of every other woken task, so that it leaves one cycle
-over the limit. If it misses that cycle too, it goes behind the tasks woken
-later, and ahead of other ready tasks. Other ready tasks follow, oldest
+E1 selects for a type only while it has credit, that is an idle enabled PE and
+a place in its link FIFO that no task of that type in E2 to E4 has already
+claimed. Woken tasks go first, in the order in which they were woken, and
+tasks woken in the same cycle oldest first. Other ready tasks follow, oldest
 first. A ready task that woken tasks keep passing over is taken ahead of them
-after a bounded number of passes (Starvation, below). A task whose row at
-admission holds only entries whose completions are taken at the admitting edge
-is written woken, as if the row had been written a cycle earlier and cleared
-at that edge. A woken task whose ``in0`` equals the completed task's output
-takes the completing PE when that PE is of its type, idle and enabled at E3,
-and still holds that output where the task's runs will not overwrite it
-(fresh, as ``doc/pipeline.rst`` defines under PE choice). Otherwise E3 takes a
-directory hit that passes the freshness check, or else the lowest-numbered
-idle enabled PE with DMA. The chosen PE is marked busy at the E3 edge. If E3
-finds no idle enabled PE of the type, because a fence has removed one since
-E1, it returns the task to the ready tasks and releases its credit. The
-freshness rule, the credit counts and the FIFO depths are in
-``doc/pipeline.rst``.
+after a bounded number of passes (Starvation, below). A woken task whose
+``in0`` equals the completed task's output takes the completing PE when that
+PE is of its type, idle and enabled at E3. Otherwise E3 takes a directory hit
+that passes the freshness check, or else the lowest-numbered idle enabled PE
+with DMA. The chosen PE is marked busy at the E3 edge. If E3 finds no idle
+enabled PE of the type, because a fence has removed one since E1, it returns
+the task to the ready tasks and releases its credit. The freshness rule, the
+credit counts and the FIFO depths are in ``doc/pipeline.rst``.
 
-The wake-up latency is defined at the ports in ``doc/interface.rst`` (Throughput
-and latency), as the first cycle in which the task's tag is on its link with
-``disp_valid`` set. With ``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4
-and the message is first offered in cycle 5. In general the task selected at
-the E1 edge that ends cycle ``k`` is offered in cycle ``k + 4``, when its link
-FIFO is empty and the PE array takes each message in the cycle it is offered.
-A task woken by a completion in cycle ``c`` is therefore within the
-specification's 9 if it is selected by the end of cycle ``c + 5``. Every task
-woken in one cycle has the same such deadline, and tasks woken later have
-later deadlines, so wake order is the order of the deadlines. With one
-selection a cycle it meets every deadline whenever any order could: all tasks
-woken by completions in any ``n`` consecutive cycles leave within 9 when they
-number at most ``n + 4``, their types have credit and no urgent task is taken
-among them.
-
-A task admitted woken at the E1 edge of its producer's completion in cycle
-``c`` can be selected only from cycle ``c + 2``, one cycle after the tasks
-woken with it, so it has four selections where they have five. In the
-``n + 4`` rule it counts as woken by a completion in cycle ``c + 1``, and its
-latency is counted from that cycle. It therefore leaves within 10 cycles of its
-producer's completion whenever the rule holds, and in cycle ``c + 10`` only
-when the tasks counted with it need every selection up to their deadlines.
-
+The wake-up latency is defined at the ports in ``doc/interface.rst``. With
+``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and ``disp_valid``
+rises in cycle 5. In general the task selected at the E1 edge that ends cycle
+``k`` leaves in cycle ``k + 4``, when its link FIFO is empty and the PE array
+takes each message in the cycle it is offered. A task woken by a completion
+in cycle ``c`` is therefore within the specification's 9 if it is selected by
+the end of cycle ``c + 5``. Every task woken in one cycle has the same such
+deadline, and tasks woken later have later deadlines, so wake order is the
+order of the deadlines. With one selection a cycle it meets every deadline
+whenever any order could: all tasks woken by completions in any ``n``
+consecutive cycles leave within 9 when they number at most ``n + 4``, their
+types have credit and no task at its starvation bound is taken among them.
 Five tasks woken by one completion, or by completions taken in one cycle,
 leave in cycles 5 to 9 in any mix of types, as in a completion that wakes
 two DSP tasks and one task of each other type. A task holds its link credit
@@ -409,92 +385,50 @@ by one in the next cycle that wakes a sixth leaves the first five in cycles 5
 to 9 and the sixth 9 cycles after its own completion, even when the sixth is
 older, since age orders only the tasks woken in one cycle.
 
-Wake order counts only while it can still serve a deadline. A task woken at
-the E1 edge that ends cycle ``k`` is newly woken in the selection of that
-edge and woken earlier in the selections of cycles ``k + 1`` to ``k + 4``,
-the last in which it leaves within 9. In cycle ``k + 5`` it is overdue, and
-only urgent tasks and older overdue tasks go ahead of it. From cycle
-``k + 6`` it is late and goes behind the tasks woken since. A task woken long
-before, for example one that waited for a PE of its type through its fifth
-cycle, is late and therefore never delays a later burst. A late task counts
-passes like a ready task that is not woken (Starvation, below).
-
-The overdue selection hands a delay on one cycle at a time. If it takes a
-selection from a later burst that needs every selection up to its deadline,
-the last task of that burst is itself overdue five cycles after its wake-up
-and leaves 10 cycles after its completion. A task is late only when it is
-displaced by two or more selections: two overdue tasks in one cycle, or an
-overdue task that an urgent task or a lost selection (Stale completions,
-below) keeps from its fifth cycle. Its wait is then bounded as for any ready
-task. It counts one pass at every selection of a woken task from its fifth
-cycle on, is urgent after 13 passes, and then waits only for older urgent
-tasks whose types have credit. Woken by a completion in cycle ``c``, it
-therefore leaves no later than cycle ``c + 23``, plus one cycle for each
-urgent task selected from cycle ``c + 6`` on.
-
 Starvation
 ~~~~~~~~~~
 
 Woken-first selection alone could starve a ready task. Chains of woken tasks
 of one type can take its PEs cycle after cycle, so that an independent ready
 task of that type is never selected (``doc/design_review.rst``, R16). Each
-ready task therefore counts passes, except a task in the four cycles after
-its wake-up. A selection of a woken task adds one pass to every ready task
-below 13 passes that has credit and stands in a later class than the task
-selected, and to every overdue task with credit that is not selected. Passes
-are never cleared while the task waits.
+ready task that is not woken therefore counts passes. A selection of a woken
+task adds one pass to every other ready task that is not woken, has credit
+and is below 13 passes. Passes are never cleared while the task waits.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Eligible task with credit
+     - Ready task that is not woken, with
      - Order of selection
-   * - urgent
-     - 13 passes
-     - oldest first, over all types
-   * - overdue
-     - woken five cycles ago, fewer than 13 passes
-     - oldest first
-   * - woken earlier
-     - woken in one of the last four cycles
-     - in wake order
-   * - woken now
-     - woken by this cycle's completions
-     - oldest first
-   * - late
-     - woken six or more cycles ago, fewer than 13 passes
-     - oldest first
    * - starved
-     - not woken, 8 to 12 passes
-     - oldest first
+     - 8 to 13 passes
+     - after woken tasks, ahead of plain tasks, and ahead of woken tasks
+       while any starved task with credit has 13 passes (is urgent)
    * - plain
-     - not woken, 0 to 7 passes
-     - oldest first
+     - 0 to 7 passes
+     - last
 
-A late task takes its passes from overdue tasks, tasks woken earlier and
-tasks woken now, and a starved or plain task from every woken task. A
-starved task yields to woken tasks for at most five further selections,
-which is the number of selections that one wake-up can use within 9. A task
-at its starvation bound of 8 passes thus never delays a burst of up to five
-tasks woken at once, nor do two or more such tasks. Five woken tasks behind
-a starved task leave in cycles 5 to 9, and the starved task in cycle 10. Only
-a task at 13 passes goes ahead of woken tasks, so an urgent task never brings
-an older starved task with it.
+Each class goes oldest first. While a task is urgent, the oldest starved
+task with credit goes first, which may be an older starved task that is not
+yet urgent. Urgent and starved tasks thus share one find-first. A starved
+task yields to woken tasks for at
+most five further selections, which is the number of selections that one
+wake-up can use within 9. A task at its starvation bound of 8 passes thus
+never delays a burst of up to five tasks woken at once, nor do two or more
+such tasks. Five woken tasks behind a starved task leave in cycles 5 to 9, and
+the starved task in cycle 10.
 
 The worst wait of a ready task follows from the classes. Woken tasks pass it
 over at most 13 times. It is then urgent and takes the next selection for
-which its type has credit, after every older urgent task whose type has
-credit. Before that, tasks of a higher class and older tasks of its own class
-can go ahead of it, each held to the same bound, so woken tasks alone can
-never hold a ready task back for more than 13 of their selections. Its worst
-wait is therefore 13 selections of woken tasks at which it had credit, plus
-one selection for each older urgent task with credit, at most one less than
-the number of window entries. The price is paid by long runs of woken tasks.
-An urgent task takes its selection wherever it falls, and inside a burst it
-delays the rest of the burst by one cycle. That needs 13 woken selections at
-which the task had credit, without a selection free of woken tasks in which
-it was the oldest task of its class.
+which its type has credit, after any older starved task of its type. Before
+that, tasks of a higher class and older tasks of its own class can go ahead
+of it, each held to the same bound, so woken tasks alone can never hold a
+ready task back for more than 13 of their selections. The price is
+paid by long runs of woken tasks. An urgent task takes its selection wherever
+it falls, and inside a burst it delays the rest of the burst by one cycle.
+That needs 13 woken selections at which the task had credit, without a
+selection free of woken tasks in which it was the oldest starved task.
 
 Limits of the ports and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,75 +437,35 @@ Each type has one dispatch link, which carries one message a cycle. Of ``k``
 tasks of one type woken at once the first leaves no earlier than the base of
 5 and each further task at least a cycle after the one before, so the last
 leaves no earlier than cycle ``k + 4``, whatever the number of selections a
-cycle. This bound holds on any design with these ports and a base of 5.
-
-Across types the bound is set by the selection, one task a cycle in E1, and
-not by the macros. The selection is the block's worst setup path, and a
-second find-first over the tasks of the other types would lengthen it. The
-one-port macros would allow a second task of another type in the same cycle.
-Its message needs only ``kernel`` and ``params`` from the payload, and the
-other fields are held in the entry flops, so both payload files could hold
-those bits and serve two reads. The free-mask row of every PE that E3 can
-choose is all ones, so a second task needs no row. The residency ways allow one
-lookup a cycle, and a second task without one would lose only locality. With
-two pushes an edge into the DMA FIFO, two DSP, two FFT, one LDPC and one
-channel estimator task woken at once could then leave in cycles 5 to 7. With one
-selection a cycle, ``k`` tasks of any types woken at once leave in cycles 5
-to ``k + 4``.
+cycle. The one-port macros set the same bound across types. Every task needs
+a read of both payload files and a read and write-back of the free-mask file,
+and each of them serves one task a cycle, so ``k`` tasks of any types woken at
+once leave no earlier than cycles 5 to ``k + 4``. A wider selection would
+therefore gain nothing in these cases without a second port on these macros.
 
 The limit of 9 is exceeded in the following cases (``doc/design_review.rst``,
-R13, R16, R17, R28 to R30, R36, R40, R41, R46 and R47). Six tasks of one type
-woken at once stay over 9 on any design with these ports and a base of 5.
-Every other case takes one or more selections from woken tasks that already
-need every selection up to their deadline, as five tasks woken at once do. A
-stale completion beside a valid one that wakes a single task, for example,
-gives cycle 6. A woken task displaced by one selection is overdue and leaves
-in cycle 10. Displaced by two or more, it is late and leaves by cycle 23 as
-stated above, so the cycles in the table hold only while no later wake-up
-takes the selections.
+R13, R16, R17 and R28 to R30). The first two stay over 9 on any design with
+these ports, these one-port macros and a base of 5. The others follow from the
+selection rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Last task leaves in cycle
-   * - Six or more tasks woken by one completion, or in one cycle (of one
-       type on any design with these ports, of mixed types with one
-       selection a cycle)
+   * - Six or more tasks woken by one completion, or in one cycle (six or
+       more of one type on any design with these ports, of any types on any
+       design with these macros)
      - 10 for the sixth, one more for each further task
    * - More than ``n + 4`` tasks woken by completions in ``n`` consecutive
-       cycles, a task admitted woken counted one cycle after its producer's
-       completion
+       cycles
      - one more for each task beyond ``n + 4``
-   * - A ready task that reaches 13 passes while woken tasks still need
-       every selection
-     - one more for each such task taken among them
-   * - A stale completion that costs a selection (Stale completions, below)
-       while woken tasks still need every selection
+   * - A burst of woken tasks during which a ready task reaches 13 passes
+     - one more for each such task taken inside the burst
+   * - A stale completion in the cycle of a valid one, when the oldest task
+       that the raw tags wake in that cycle waits on the entry that the stale
+       tag names (the selection of that cycle is lost)
      - one more
-   * - A task admitted woken at its producer's E1 edge, counted one cycle
-       after that completion while the tasks counted with it need every
-       selection
-     - 10, from its producer's completion
-
-Stale completions
-~~~~~~~~~~~~~~~~~
-
-The selection reads the completion tags before E1 has checked them against
-the task that each PE runs, because that check would lengthen the path from
-the completion to the selection. A tag that names an entry which is not
-Running never wakes a task, since the Running flags are registers. A tag
-that names a Running entry, sent on another link or with another PE number
-than the one running it, is stale, and it still takes part in the
-selection. If the task selected waits on such an entry, it stays Waiting and
-the selection of that cycle is lost. That can only happen when no urgent
-task, no overdue task and no task woken earlier has credit and the oldest
-task woken now waits on the entry. The lost selection counts passes as a selection of a
-woken task, so a PE that repeats such a completion in every cycle makes
-every ready task urgent within 13 cycles, and urgent tasks are then
-selected from registers. It never holds a ready task back for longer. A
-repeated completion names an entry that is no longer Running, or one that
-runs a new task, so it costs nothing until the entry's next task runs.
 
 Each stage holds at most one task, and each memory port serves at most one
 access a cycle, as follows.
@@ -590,9 +484,11 @@ access a cycle, as follows.
    * - Free-mask file (one read and one write port)
      - one read (E3 edge), one write (E4 write-back, else one pending free,
        else the sweep)
-   * - Credits of type ``t``
-     - PE, link and DMA credit as ``doc/interface.rst`` states them under
-       Handshakes
+   * - Link credits, type ``t``
+     - link ``t`` FIFO count + tasks of type ``t`` in E2 to E4 < 5, and an
+       idle enabled PE of type ``t`` not taken by a task in E2 or E3
+   * - DMA credits
+     - DMA FIFO count + tasks of any type in E2 to E4 < 6
    * - Link FIFO ``t`` (five places), DMA FIFO (six places)
      - one push (E4 edge) and one pop (handshake)
 
@@ -1170,19 +1066,14 @@ Targets and where they are checked
        limits file
    * - Completion to dispatch in the cases beyond the limit under Wake-up
      - cycle 10, exactly
-     - bench figures ``wakeup_six_woken_cycles``,
-       ``wakeup_admitted_plain_cycles`` (five woken and a task admitted at
-       the completion's E1), ``wakeup_urgent_burst_cycles``,
-       ``wakeup_urgent_older_cycles`` (urgent task beside an older starved
-       task) and ``wakeup_stale_oldest_cycles`` of the wake-up run, each
-       checked by the bench
+     - bench figures ``wakeup_six_woken_cycles`` and
+       ``wakeup_urgent_burst_cycles`` of the wake-up run, each checked by
+       the bench
    * - Completion to dispatch in the cases that the selection rule keeps
-       within the limit (starved tasks, wake order, late woken task, task
-       admitted at its producer's E1, stale completion)
+       within the limit (starved tasks, wake order, stale completion)
      - at most 9, in the cycles that the rule gives
      - bench figures ``wakeup_starved_five_cycles``,
-       ``wakeup_two_starved_cycles``, ``wakeup_older_woken_cycles``,
-       ``wakeup_late_woken_cycles``, ``wakeup_admitted_woken_cycles`` and
+       ``wakeup_two_starved_cycles``, ``wakeup_older_woken_cycles`` and
        ``wakeup_stale_cycles`` of the wake-up run, each checked by the bench
    * - Starvation bound
      - 13 passes

@@ -15,7 +15,6 @@ WAKEUP_BASE = 5
 WAKEUP_LIMIT = 9
 STARVED_PASSES = 8
 URGENT_PASSES = 13
-RECENT_CYCLES = 4
 LOOP_OVERHEAD = 7
 ADDRESS_TOP = 1 << 20
 
@@ -32,7 +31,6 @@ ENABLE_STEPS = 10
 SWEEP_BURST = 6
 QUIET_GROUPS = range(8, 12)
 QUIET_GROUPS_END = 12
-LOW_ENTRIES = WINDOW_ENTRIES - 1 - PE_PER_TYPE
 
 
 def range_end(start, length):
@@ -149,59 +147,43 @@ def expected_rate(window, length):
 
 
 def selection_departures(woken, ready=(), start=1, lost=()):
-    """First cycles in which each task's message is offered, under the E1 selection rule, one selection a cycle.
+    """Cycles in which disp_valid rises under the E1 selection rule, one selection a cycle.
 
     woken holds (completion cycle, age) for tasks that wait only on that
     completion, with an optional third field, the first cycle in which the
     task's type has credit. ready holds (age, passes) for ready tasks that are
     not woken and are eligible from the selection of cycle start. A lower age
-    is an older task, and the ready tasks are taken to be ready before any
-    task is woken. Other types are taken to have credit, the selections of the
-    cycles in lost are cancelled, and the task selected at the edge that ends
-    cycle k leaves in cycle k + WAKEUP_BASE - 1.
+    is an older task. Other types are taken to have credit, the selections of
+    the cycles in lost are cancelled, and the task selected at the edge that
+    ends cycle k leaves in cycle k + WAKEUP_BASE - 1.
     """
     credit = [task[2] if len(task) > 2 else task[0] + 1 for task in woken]
-    woken = [list(task[:2]) + [0] for task in woken]
+    woken = [list(task[:2]) for task in woken]
     ready = [list(task) for task in ready]
     woken_out = [None] * len(woken)
     ready_out = [None] * len(ready)
-    cycle = min([c + 1 for c, _, _ in woken] + ([start] if ready else []))
+    cycle = min([c + 1 for c, _ in woken] + ([start] if ready else []))
     while None in woken_out or None in ready_out:
-        present = [i for i, (c, _, _) in enumerate(woken)
-                   if woken_out[i] is None and c + 1 <= cycle and credit[i] <= cycle]
-        waiting = [i for i, _ in enumerate(ready) if ready_out[i] is None and cycle >= start]
-        newly = [i for i in present if woken[i][0] + 1 == cycle]
-        earlier = [i for i in present if cycle - RECENT_CYCLES <= woken[i][0] + 1 < cycle]
-        overdue = [i for i in present if woken[i][0] + 1 == cycle - RECENT_CYCLES - 1]
-        late = [i for i in present if woken[i][0] + 1 < cycle - RECENT_CYCLES - 1]
-        urgent = [("ready", i) for i in waiting if ready[i][1] >= URGENT_PASSES] + \
-                 [("woken", i) for i in overdue + late if woken[i][2] >= URGENT_PASSES]
-        overdue = [i for i in overdue if woken[i][2] < URGENT_PASSES]
-        late = [i for i in late if woken[i][2] < URGENT_PASSES]
-        starved = [i for i in waiting if STARVED_PASSES <= ready[i][1] < URGENT_PASSES]
-        plain = [i for i in waiting if ready[i][1] < STARVED_PASSES]
-        passed_late = passed_ready = False
-        if urgent:
-            kind, pick = min(urgent, key=lambda u: (0, ready[u[1]][0]) if u[0] == "ready" else (1, *woken[u[1]][:2]))
-            outcome = ready_out if kind == "ready" else woken_out
-        elif overdue or earlier or newly or late:
-            pick = min(overdue or earlier or newly or late, key=lambda i: tuple(woken[i][:2]))
-            outcome = woken_out
-            passed_late = not not (overdue or earlier or newly)
-            passed_ready = True
-        elif starved or plain:
-            pick = min(starved or plain, key=lambda i: ready[i][0])
-            outcome = ready_out
-        else:
+        if cycle in lost:
             cycle += 1
             continue
-        if cycle not in lost:
-            outcome[pick] = cycle + WAKEUP_BASE - 1
-        for i in overdue + late if passed_late else []:
-            if i != pick:
-                woken[i][2] += 1
-        for i in starved + plain if passed_ready else []:
-            ready[i][1] += 1
+        present = [i for i, (c, _) in enumerate(woken)
+                   if woken_out[i] is None and c + 1 <= cycle and credit[i] <= cycle]
+        waiting = [i for i, _ in enumerate(ready) if ready_out[i] is None and cycle >= start]
+        urgent = [i for i in waiting if ready[i][1] >= URGENT_PASSES]
+        earlier = [i for i in present if woken[i][0] + 1 < cycle]
+        newly = [i for i in present if woken[i][0] + 1 == cycle]
+        starved = [i for i in waiting if STARVED_PASSES <= ready[i][1] < URGENT_PASSES]
+        plain = [i for i in waiting if ready[i][1] < STARVED_PASSES]
+        if urgent:
+            ready_out[min(urgent + starved, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
+        elif earlier or newly:
+            pick = min(earlier, key=lambda i: tuple(woken[i])) if earlier else min(newly, key=lambda i: woken[i][1])
+            woken_out[pick] = cycle + WAKEUP_BASE - 1
+            for i in starved + plain:
+                ready[i][1] += 1
+        elif starved or plain:
+            ready_out[min(starved or plain, key=lambda i: ready[i][0])] = cycle + WAKEUP_BASE - 1
         cycle += 1
     return woken_out, ready_out
 
@@ -589,10 +571,6 @@ def build_locality():
     return case
 
 
-# tasks of the bursts that follow the DSP tasks, FFT, LDPC and channel estimator
-DISPLACED_BURSTS = (5, 5, 3)
-
-
 def build_wakeup():
     case = Case("wakeup", 5)
 
@@ -776,73 +754,11 @@ def build_wakeup():
     for index, pe_type in enumerate([0, 0, 2, 3, 3]):
         case.add(index % 4, pe_type, in0=producer.out, duration=16, group=50)
     case.add(0, 1, in0=producer.out, duration=16, group=51)
-
-    # as groups 49 to 51, with three woken tasks and a second producer that completes a cycle later and wakes two
-    # The late task, written woken, goes in wake order ahead of the two.
-    producer = case.add(0, 1, duration=HELD, group=52)
-    second = case.add(1, 2, duration=HELD, group=52)
-    for index, pe_type in enumerate([0, 2, 3]):
-        case.add(index % 4, pe_type, in0=producer.out, duration=16, group=53)
-    case.add(0, 1, in0=producer.out, duration=16, group=54)
-    for index, pe_type in enumerate([0, 3]):
-        case.add(index % 4, pe_type, in0=second.out, duration=16, group=55)
-
-    # selection order in the low entries, as groups 9 to 12
-    # Held LDPC and channel estimator tasks fill entries 0 to 22 while the DSP
-    # task and the FFT tasks take entries 23 to 31. Once the fillers are done,
-    # the tasks under test take entries 0 to 22, woken in even entries in the
-    # first group and in odd entries in the second, so that every low entry
-    # holds a late woken task once and a plain task once.
-    for group, parity in ((56, 0), (59, 1)):
-        for index in range(LOW_ENTRIES):
-            case.add(0, (2, 3)[index % 2], duration=HELD, group=group)
-        producer = case.add(0, 0, duration=HELD, group=group + 1)
-        for _ in range(PE_PER_TYPE):
-            case.add(0, 1, duration=HELD, group=group + 1)
-        for entry in range(LOW_ENTRIES):
-            case.add(0, 1, in0=producer.out if entry % 2 == parity else None, duration=8, group=group + 2)
-
-    # six DSP tasks woken at once, then bursts of five FFT, five LDPC and three channel estimator tasks
-    # One producer of each type, completed five cycles apart. The sixth DSP
-    # task takes the first selection of the FFT burst as an overdue task, and
-    # each burst hands one selection on to the next. In the second case a
-    # seventh DSP task misses its fifth cycle too and waits until it is urgent.
-    # The woken tasks share one carrier, so that their age is their order here.
-    for group, dsp_count in ((62, 6), (64, 7)):
-        producers = [case.add(pe_type, pe_type, duration=HELD, group=group) for pe_type in range(TYPES)]
-        for producer, count in zip(producers, (dsp_count,) + DISPLACED_BURSTS):
-            for _ in range(count):
-                case.add(0, producer.pe_type, in0=producer.out, duration=16, group=group + 1)
-
-    # a task admitted at its producer's E1 edge and five tasks woken by a completion one cycle later
-    # The admitted task counts as woken with the five and goes first, so the
-    # fifth of them is overdue.
-    first = case.add(0, 1, duration=HELD, group=66)
-    second = case.add(1, 2, duration=HELD, group=66)
-    for pe_type in [0, 2, 3, 0, 2]:
-        case.add(0, pe_type, in0=second.out, duration=16, group=67)
-    case.add(0, 1, in0=first.out, duration=16, group=68)
-
-    # a DSP task woken behind an earlier DSP message that link 0 holds, not ready
-    producer = case.add(0, 1, duration=HELD, group=69)
-    case.add(1, 0, duration=16, group=70)
-    case.add(0, 0, in0=producer.out, duration=16, group=71)
     return case
 
 
-# three tasks woken and one admitted at the E1 of a completion in cycle 0, two woken by one in cycle 1
-ADMITTED_WOKEN = [(0, age) for age in range(4)] + [(1, age) for age in range(4, 6)]
-
-# six woken in cycle 0, then bursts of five, five and three five cycles apart
-OVERDUE_BURSTS = [(start, start * 2 + age) for start, count in ((0, 6), (5, 5), (10, 5), (15, 3))
-                  for age in range(count)]
-
-# a task admitted at the E1 of its producer's completion in cycle 0, five woken by one in cycle 1
-ADMITTED_BESIDE_FIVE = [(0, 0, 2)] + [(1, age) for age in range(1, 6)]
-
-
 def review_departures():
-    """Departures of the wake-up cases 43 to 55 under the selection rule, from the completion in cycle 0.
+    """Departures of the wake-up cases 43 to 51 under the selection rule, from the completion in cycle 0.
 
     Each entry gives the woken tasks and the other tasks of the case, in the
     order of their ids in the case.
@@ -851,14 +767,12 @@ def review_departures():
     urgent_woken, urgent_ready = selection_departures([(0, age) for age in range(2, 7)],
                                                       [(0, STARVED_PASSES), (1, URGENT_PASSES - 1)])
     stale_woken, _ = selection_departures([(0, age) for age in range(1, 6)], lost=(1,))
-    admitted, _ = selection_departures([(0, age) for age in range(6)])
-    admitted_later, _ = selection_departures(ADMITTED_WOKEN)
+    admitted_woken, admitted_plain = selection_departures([(0, age) for age in range(5)], [(5, 0)], start=2)
     return {
         "wakeup_late_woken_cycles": (late_woken[1:], late_woken[:1]),
         "wakeup_urgent_older_cycles": (urgent_woken, urgent_ready),
         "wakeup_stale_oldest_cycles": (stale_woken, []),
-        "wakeup_admitted_plain_cycles": (admitted[:5], admitted[5:]),
-        "wakeup_admitted_woken_cycles": (admitted_later[:4], []),
+        "wakeup_admitted_plain_cycles": (admitted_woken, admitted_plain),
     }
 
 
@@ -979,14 +893,6 @@ def figures():
     print(f"wakeup_urgent_burst_cycles {max(woken[10:]) - 10}, the ready task in cycle {ready[0]}")
     for name, (woken, others) in review_departures().items():
         print(f"{name} {max(woken + others)}, woken tasks {woken}, others {others}")
-    woken, _ = selection_departures(OVERDUE_BURSTS)
-    latency = [out - task[0] for out, task in zip(woken, OVERDUE_BURSTS)]
-    print(f"overdue task and three bursts (model only) {max(latency)}, latencies {latency}")
-    woken, _ = selection_departures(OVERDUE_BURSTS + [(0, 6)])
-    print(f"seventh task woken in cycle 0 beside the bursts (model only) {woken[-1]}")
-    woken, _ = selection_departures(ADMITTED_BESIDE_FIVE)
-    print(f"task admitted woken beside five woken a cycle later (model only) {woken[0]} for it, "
-          f"{max(woken[1:]) - 1} for the five from their completion")
     print("backlog rates 0.5 (one carrier) and 1.0 (two carriers)")
 
 
@@ -1106,38 +1012,17 @@ def selftest_builtin():
         print(f"bursts back to back: ready task in cycle {ready}, last burst {woken[10:]}")
         failures += 1
 
-    # a task woken long before, an urgent task, a stale tag and tasks admitted at their producer's E1
+    # cases in which a task woken earlier, urgent tasks, a stale tag or a late admission go ahead of woken tasks
     expected = {
-        "wakeup_late_woken_cycles": ([5, 6, 7, 8, 9], [10]),
-        "wakeup_urgent_older_cycles": ([5, 7, 8, 9, 10], [11, 6]),
+        "wakeup_late_woken_cycles": ([5, 7, 8, 9, 10], [6]),
+        "wakeup_urgent_older_cycles": ([5, 8, 9, 10, 11], [6, 7]),
         "wakeup_stale_oldest_cycles": ([6, 7, 8, 9, 10], []),
         "wakeup_admitted_plain_cycles": ([5, 6, 7, 8, 9], [10]),
-        "wakeup_admitted_woken_cycles": ([5, 6, 7, 8], []),
     }
     for name, departures in review_departures().items():
         if departures != expected[name]:
             print(f"{name}: departures {departures}, expected {expected[name]}")
             failures += 1
-    woken, _ = selection_departures(ADMITTED_WOKEN)
-    if woken[4:] != [9, 10]:
-        print(f"two tasks woken a cycle after a task admitted at its producer's E1: departures {woken[4:]}, "
-              f"expected 9 and 10 (8 and 9 from their own completion)")
-        failures += 1
-
-    # an overdue task hands one cycle on to each later burst, and a task displaced twice waits for 13 passes
-    woken, _ = selection_departures(OVERDUE_BURSTS)
-    latency = [out - task[0] for out, task in zip(woken, OVERDUE_BURSTS)]
-    if latency != [5, 6, 7, 8, 9, 10] + [6, 7, 8, 9, 10] * 2 + [6, 7, 8]:
-        print(f"overdue task and three bursts: latencies {latency}")
-        failures += 1
-    woken, _ = selection_departures(OVERDUE_BURSTS + [(0, 6)])
-    if woken[-1] != 23:
-        print(f"seventh task woken in cycle 0 beside the bursts leaves in cycle {woken[-1]}, expected 23")
-        failures += 1
-    woken, _ = selection_departures(ADMITTED_BESIDE_FIVE)
-    if woken != [6, 7, 8, 9, 10, 11]:
-        print(f"task admitted woken beside five woken a cycle later: departures {woken}, expected 6 to 11")
-        failures += 1
 
     # wake-up cases of the bench: producers, woken tasks and the starved task
     case = build_wakeup()
@@ -1145,8 +1030,7 @@ def selftest_builtin():
     for group, count in ((1, 4), (3, 4), (5, 5), (14, 6), (16, 13), (18, 14), (19, 8), (20, 1), (22, 13),
                          (24, 5), (26, 14), (28, 6), (30, 5), (32, 23), (33, 11), (34, 16), (35, 2), (36, 5), (37, 2), (38, 6),
                          (39, 5), (40, 10), (41, 22), (42, 11), (43, 9), (44, 6), (45, 4), (46, 20),
-                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1), (52, 2), (53, 3), (54, 1), (55, 2),
-                         (56, 23), (57, 9), (58, 23), (59, 23), (60, 9), (61, 23)):
+                         (47, 10), (48, 6), (49, 1), (50, 5), (51, 1)):
         if len(groups[group]) != count:
             print(f"wake-up group {group} has {len(groups[group])} tasks, expected {count}")
             failures += 1
@@ -1171,42 +1055,6 @@ def selftest_builtin():
                                                        for t in dependants[plain + 8:]):
             print(f"group {group}: the last producer is not a channel estimator that wakes the last tasks")
             failures += 1
-
-    # displaced bursts: each woken task reads its own type's producer and waits on nothing else
-    for group, dsp_count in ((62, 6), (64, 7)):
-        producers = groups[group]
-        counts = (dsp_count,) + DISPLACED_BURSTS
-        woken = iter(groups[group + 1])
-        if [t.pe_type for t in producers] != list(range(TYPES)) or len(groups[group + 1]) != sum(counts):
-            print(f"group {group} does not hold one producer of each type for {sum(counts)} woken tasks")
-            failures += 1
-            continue
-        for producer, count in zip(producers, counts):
-            for task in [next(woken) for _ in range(count)]:
-                waits = [t.ident for t in case.tasks if t.ident < task.ident and hazards(task, t)]
-                if task.pe_type != producer.pe_type or task.carrier != 0 or waits != [producer.ident]:
-                    print(f"group {group + 1}: task {task.ident} does not wait on producer {producer.ident} "
-                          f"alone, on carrier 0")
-                    failures += 1
-
-    # a task admitted at its producer's E1 edge and five woken by a second producer
-    first, second = groups[66]
-    for task in groups[67] + groups[68]:
-        producer = first if task.group == 68 else second
-        waits = [t.ident for t in case.tasks if t.ident < task.ident and hazards(task, t)]
-        if waits != [producer.ident]:
-            print(f"group {task.group}: task {task.ident} waits on {waits}, not on producer {producer.ident} alone")
-            failures += 1
-    if len(groups[67]) != 5 or [t.pe_type for t in groups[68]] != [first.pe_type]:
-        print("groups 67 and 68 do not hold five woken tasks and one task of the first producer's type")
-        failures += 1
-
-    # a woken DSP task behind a plain one
-    (producer,), (held,), (woken,) = groups[69], groups[70], groups[71]
-    if held.pe_type != 0 or woken.pe_type != 0 or any(hazards(held, t) for t in case.tasks if t is not held) \
-            or [t.ident for t in case.tasks if t.ident < woken.ident and hazards(woken, t)] != [producer.ident]:
-        print("groups 69 to 71 do not hold a plain DSP task and a DSP task woken by the producer alone")
-        failures += 1
     return failures
 
 

@@ -14,10 +14,6 @@ const
   PASS_LIMIT: 1;
   URGENT_LIMIT: 2;
 
-  -- selections after its wake-up in which a woken task goes ahead of the
-  -- tasks woken later (4 in the design), followed by one overdue selection
-  RECENT_CYCLES: 1;
-
   -- cycle in which disp_valid may rise at the latest, counted from cmpl_valid
   WAKEUP_LIMIT: 9;
 
@@ -61,8 +57,6 @@ type
     depend: array[Entry] of boolean;
     older: array[Entry] of boolean;
     woken: boolean;
-    -- above 1 while woken earlier, 1 in the overdue selection
-    recent: 0..RECENT_CYCLES + 1;
     passed: 0..URGENT_LIMIT;
     shortcut: Pe;
     pe: Pe;
@@ -158,23 +152,18 @@ begin
   return n.in0 = e.out | n.out = e.in0 | n.out = e.out;
 end;
 
--- selection class: urgent, overdue, woken earlier, woken now, late, starved, plain
-function rank(i: Entry; woken_now: boolean): 0..6;
+-- selection class: at the starvation bound while any task is urgent, woken
+-- earlier, woken now, at the starvation bound, plain
+function rank(i: Entry; woken_now: boolean; urgent: boolean): 0..4;
 begin
-  if woken_now then
-    return 3;
-  elsif entry[i].woken & entry[i].recent > 1 then
-    return 2;
-  elsif entry[i].passed = URGENT_LIMIT then
-    return 0;
-  elsif entry[i].woken & entry[i].recent = 1 then
+  if entry[i].woken then
     return 1;
-  elsif entry[i].woken then
-    return 4;
+  elsif woken_now then
+    return 2;
   elsif entry[i].passed >= PASS_LIMIT then
-    return 5;
+    return urgent ? 0 : 3;
   end;
-  return 6;
+  return 4;
 end;
 
 function live(i: Entry): boolean;
@@ -434,11 +423,9 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     ptr: Slot;
     fresh: boolean;
     placed: boolean;
-    rank_i: 0..6;
-    rank_best: 0..6;
-    row_cleared: array[Entry] of boolean;
-    admit_woken: boolean;
-    admit_shortcut: Pe;
+    rank_i: 0..4;
+    rank_best: 0..4;
+    urgent: boolean;
     done: 0..PE_COUNT;
   begin
     -- wake-up cycle count
@@ -488,6 +475,10 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
 
     -- E1: select one task with credit, by class and then by the age order,
     -- which holds wake order among woken tasks
+    urgent := exists k: Entry do
+                ready_now(k, cleared) & credit(entry[k].task.pe_type) & !entry[k].woken & !woken_now[k] &
+                entry[k].passed = URGENT_LIMIT
+              end;
     for k: Entry do
       blocked[k] := false;
       passed_over[k] := false;
@@ -496,8 +487,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
           if isundefined(select) then
             select := k;
           else
-            rank_i := rank(k, woken_now[k]);
-            rank_best := rank(select, woken_now[select]);
+            rank_i := rank(k, woken_now[k], urgent);
+            rank_best := rank(select, woken_now[select], urgent);
             if rank_i < rank_best | (rank_i = rank_best & entry[k].older[select]) then
               select := k;
             end;
@@ -507,17 +498,12 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
         end;
       end;
     end;
-    -- a woken selection passes the late, starved and plain tasks behind it,
-    -- and an overdue selection also the other overdue tasks
     if !isundefined(select) then
-      rank_best := rank(select, woken_now[select]);
-      if rank_best >= 1 & rank_best <= 4 then
+      if entry[select].woken | woken_now[select] then
         for k: Entry do
-          if k != select & ready_now(k, cleared) & !blocked[k] then
-            rank_i := rank(k, woken_now[k]);
-            if (rank_i > rank_best & rank_i >= 4) | (rank_i = 1 & rank_best = 1) then
-              passed_over[k] := true;
-            end;
+          if k != select & ready_now(k, cleared) & !blocked[k] &
+             !entry[k].woken & !woken_now[k] then
+            passed_over[k] := true;
           end;
         end;
       end;
@@ -583,21 +569,10 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     if !isundefined(a1.entry) then
       for j: Entry do
         row[j] := false;
-        row_cleared[j] := false;
         row_wait[j] := false;
         if j != a1.entry & live(j) then
           row[j] := conflict(a1.task, entry[j].task) & (!CLEAR_ADMITTED_ROW | !cleared[j]);
-          row_cleared[j] := conflict(a1.task, entry[j].task) & cleared[j];
           row_wait[j] := hazard(a1.task, entry[j].task) & !finished[j];
-        end;
-      end;
-      -- a row that only this edge's completions clear is written woken
-      admit_woken := !exists j: Entry do row[j] end & exists j: Entry do row_cleared[j] end;
-      for l: PeType do
-        if accepted[l] then
-          if row_cleared[e0[l].tag] & a1.task.in0 = entry[e0[l].tag].task.out then
-            admit_shortcut := e0[l].pe;
-          end;
         end;
       end;
     end;
@@ -723,7 +698,6 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     if !isundefined(returned) then
       entry[returned].state := Valid;
       entry[returned].woken := false;
-      entry[returned].recent := 0;
       entry[returned].passed := 0;
       undefine entry[returned].shortcut;
       undefine entry[returned].pe;
@@ -779,14 +753,8 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
 
     -- E1 edge: woken flags and the selected task
     for k: Entry do
-      if !isundefined(entry[k].recent) then
-        if entry[k].recent > 0 then
-          entry[k].recent := entry[k].recent - 1;
-        end;
-      end;
       if woken_now[k] then
         entry[k].woken := true;
-        entry[k].recent := RECENT_CYCLES + 1;
         wake_cycle[k] := 1;
         if !isundefined(shortcut_now[k]) then
           entry[k].shortcut := shortcut_now[k];
@@ -817,7 +785,6 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
     if !isundefined(select) then
       entry[select].state := Selected;
       undefine entry[select].woken;
-      undefine entry[select].recent;
       undefine entry[select].passed;
       for k: Entry do
         entry[select].older[k] := false;
@@ -841,16 +808,7 @@ ruleset shape: 0..SHAPES; done0: 0..2; done1: boolean; ready0: boolean; ready1: 
       end;
       entry[i].state := Valid;
       entry[i].woken := false;
-      entry[i].recent := 0;
       entry[i].passed := 0;
-      if admit_woken then
-        entry[i].woken := true;
-        entry[i].recent := RECENT_CYCLES + 1;
-        wake_cycle[i] := 1;
-        if !isundefined(admit_shortcut) then
-          entry[i].shortcut := admit_shortcut;
-        end;
-      end;
       undefine a1;
     end;
 

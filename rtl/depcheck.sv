@@ -86,9 +86,6 @@ module depcheck #(
   logic [ENTRIES-1:0] running;
   logic [ENTRIES-1:0] woken;
   logic [ENTRIES-1:0] woken_last;
-  logic [3:0]         woken_earlier [ENTRIES];
-  logic [ENTRIES-1:0] recent;
-  logic [ENTRIES-1:0] overdue;
   logic [ENTRIES-1:0] overwritten;
   logic [ENTRIES-1:0] dependency [ENTRIES];
   logic [PAIRS-1:0]   age;
@@ -146,7 +143,6 @@ module depcheck #(
   logic [ENTRIES-1:0] hazard_early;
   logic [ENTRIES-1:0] hazard;
   logic               hazard_any;
-  logic               admit_woken;
   logic [ENTRIES-1:0] waw_now;
 
   // E1
@@ -154,41 +150,30 @@ module depcheck #(
   logic [ENTRIES-1:0] older_than [ENTRIES];
   logic [ENTRIES-1:0] woken_before [ENTRIES];
   logic [ENTRIES-1:0] row_zero;
-  logic [ENTRIES-1:0] waits_on_running;
   logic [ENTRIES-1:0] stale_column;
   logic [ENTRIES-1:0] stale_row;
   logic [ENTRIES-1:0] wake_early;
   logic [ENTRIES-1:0] wake;
   logic [ENTRIES-1:0] urgent_level;
   logic [ENTRIES-1:0] starved_level;
-  logic [ENTRIES-1:0] eligible_urgent;
-  logic [ENTRIES-1:0] eligible_overdue;
   logic [ENTRIES-1:0] eligible_bound;
   logic [ENTRIES-1:0] eligible_earlier;
   logic [ENTRIES-1:0] eligible_new;
-  logic [ENTRIES-1:0] eligible_late;
   logic [ENTRIES-1:0] eligible_starved;
   logic [ENTRIES-1:0] eligible_plain;
-  logic [ENTRIES-1:0] oldest_urgent;
-  logic [ENTRIES-1:0] oldest_overdue;
   logic [ENTRIES-1:0] oldest_bound;
   logic [ENTRIES-1:0] oldest_earlier;
   logic [ENTRIES-1:0] oldest_new;
-  logic [ENTRIES-1:0] oldest_late;
   logic [ENTRIES-1:0] oldest_plain;
   logic               any_urgent;
-  logic               any_overdue;
   logic               any_earlier;
   logic               any_new;
-  logic               any_late;
   logic               any_bound;
   logic [ENTRIES-1:0] first_choice;
   logic [ENTRIES-1:0] last_choice;
   logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] selected;
   logic               woken_selected;
-  logic               late_passed;
-  logic [ENTRIES-1:0] wake_now;
 
   logic [ENTRIES-1:0] e2_entry;
 
@@ -321,9 +306,6 @@ module depcheck #(
     end
   end
 
-  // a row that only this cycle's completions clear is written woken
-  assign admit_woken = ~hazard_any & |(hazard_early & wake_clear);
-
   assign admit_entry = a1_valid ? a1_target : '0;
 
   assign payload_write = a1_valid;
@@ -398,7 +380,6 @@ module depcheck #(
         older_than[i][j] = (j != i) && older(age, j, i);
       end
       row_zero[i] = ~|(dependency[i] & ~wake_clear);
-      waits_on_running[i] = ~|(dependency[i] & ~running);
     end
   end
 
@@ -424,23 +405,16 @@ module depcheck #(
     end
   end
 
-  // A completion that names an entry not running is stale. Such columns
-  // are kept from registers, beside the raw row test.
-  assign wake_early = waiting & waits_on_running & row_zero;
+  assign wake_early = waiting & row_zero;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       passes_now[i] = passes[i] + {3'd0, pass_pending[i]};
       urgent_level[i] = passes_now[i] >= URGENT_PASSES;
       starved_level[i] = passes_now[i] >= STARVED_PASSES;
-      recent[i] = woken_last[i] | |woken_earlier[i][2:0];
-      overdue[i] = woken_earlier[i][3];
-      eligible_urgent[i] = ready[i] & ~recent[i] & urgent_level[i] & credit_ok[i];
-      eligible_overdue[i] = ready[i] & overdue[i] & credit_ok[i];
       eligible_bound[i] = ready[i] & ~woken[i] & starved_level[i] & credit_ok[i];
-      eligible_earlier[i] = ready[i] & recent[i] & credit_ok[i];
+      eligible_earlier[i] = ready[i] & woken[i] & credit_ok[i];
       eligible_new[i] = wake_early[i] & credit_ok[i];
-      eligible_late[i] = ready[i] & woken[i] & ~recent[i] & ~urgent_level[i] & credit_ok[i];
       eligible_starved[i] = eligible_bound[i] & ~urgent_level[i];
       eligible_plain[i] = ready[i] & ~woken[i] & ~starved_level[i] & credit_ok[i];
     end
@@ -448,48 +422,24 @@ module depcheck #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      oldest_urgent[i] = eligible_urgent[i] & ~|(eligible_urgent & older_than[i]);
-      oldest_overdue[i] = eligible_overdue[i] & ~|(eligible_overdue & older_than[i]);
       oldest_bound[i] = eligible_bound[i] & ~|(eligible_bound & older_than[i]);
       oldest_earlier[i] = eligible_earlier[i] & ~|(eligible_earlier & woken_before[i]);
       oldest_new[i] = eligible_new[i] & ~|(eligible_new & older_than[i]);
-      oldest_late[i] = eligible_late[i] & ~|(eligible_late & older_than[i]);
       oldest_plain[i] = eligible_plain[i] & ~|(eligible_plain & older_than[i]);
     end
   end
 
-  assign any_urgent = |eligible_urgent;
-  assign any_overdue = |eligible_overdue;
+  assign any_urgent = |(eligible_bound & urgent_level);
   assign any_earlier = |eligible_earlier;
   assign any_new = |eligible_new;
-  assign any_late = |eligible_late;
+  // once any task is urgent, the oldest task at its starvation bound goes,
+  // so that urgent and starved tasks share one find-first
   assign any_bound = |eligible_bound;
-
-  // An overdue task is also eligible as late. The late choice is read only
-  // when no overdue task is eligible, and the chosen overdue task takes no
-  // late pass.
-  always_comb begin
-    if (any_urgent) begin
-      first_choice = oldest_urgent;
-    end else if (any_overdue) begin
-      first_choice = oldest_overdue;
-    end else begin
-      first_choice = oldest_earlier;
-    end
-  end
+  assign first_choice = any_urgent ? oldest_bound : oldest_earlier;
+  assign last_choice = any_bound ? oldest_bound : oldest_plain;
 
   always_comb begin
-    if (any_late) begin
-      last_choice = oldest_late;
-    end else if (any_bound) begin
-      last_choice = oldest_bound;
-    end else begin
-      last_choice = oldest_plain;
-    end
-  end
-
-  always_comb begin
-    if (any_urgent | any_overdue | any_earlier) begin
+    if (any_urgent | any_earlier) begin
       choice = first_choice;
     end else if (any_new) begin
       choice = oldest_new;
@@ -503,12 +453,8 @@ module depcheck #(
   assign selected = choice & ~stale_row;
   assign wake = wake_early & ~stale_row;
 
-  // A choice dropped for a stale column still counts as a woken selection,
-  // so that a PE repeating such a completion cannot hold ready tasks back.
-  assign woken_selected = ~any_urgent & (any_earlier | any_new | any_late);
-  assign late_passed = ~any_urgent & (any_overdue | any_earlier | any_new);
-
-  assign wake_now = wake | (admit_woken ? admit_entry : '0);
+  // a choice dropped for a stale column still counts as a woken selection
+  assign woken_selected = ~any_urgent & (any_earlier | any_new);
 
   // E2 register and entry read
   always_ff @(posedge clk) begin
@@ -568,7 +514,7 @@ module depcheck #(
       woken_last <= '0;
       overwritten <= '0;
     end else begin
-      woken_last <= wake_now;
+      woken_last <= wake;
       for (int i = 0; i < ENTRIES; i++) begin
         if (admit_entry[i]) begin
           valid[i] <= 1'b1;
@@ -576,7 +522,7 @@ module depcheck #(
           ready[i] <= ~hazard_any;
           issued[i] <= 1'b0;
           running[i] <= 1'b0;
-          woken[i] <= admit_woken;
+          woken[i] <= 1'b0;
           overwritten[i] <= 1'b0;
         end else begin
           valid[i] <= valid[i] & ~clear[i];
@@ -619,18 +565,6 @@ module depcheck #(
     end
   end
 
-  // the four edges after woken_last: wake order for four cycles, then the
-  // overdue cycle
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (rst | admit_entry[i]) begin
-        woken_earlier[i] <= '0;
-      end else begin
-        woken_earlier[i] <= {woken_earlier[i][2:0], woken_last[i]};
-      end
-    end
-  end
-
   // passes by woken tasks
   // a pass is recorded as pending and added in the next cycle, so that the
   // selection only drives one flop per entry
@@ -648,8 +582,7 @@ module depcheck #(
     if (rst) begin
       pass_pending <= '0;
     end else begin
-      pass_pending <= ~admit_entry & (((eligible_starved | eligible_plain) & (woken_selected ? '1 : '0))
-                                      | (eligible_late & ~oldest_overdue & (late_passed ? '1 : '0)));
+      pass_pending <= ~admit_entry & (eligible_starved | eligible_plain) & (woken_selected ? '1 : '0);
     end
   end
 
@@ -657,8 +590,7 @@ module depcheck #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (admit_entry[i]) begin
-        waker_valid[i] <= admit_woken & done_valid[a1_desc[83:82]];
-        waker_pe[i] <= done_pe[a1_desc[83:82]*3 +: 3];
+        waker_valid[i] <= 1'b0;
       end else if (wake[i]) begin
         waker_valid[i] <= done_valid[task_type[i]];
         waker_pe[i] <= done_pe[task_type[i]*3 +: 3];
@@ -726,13 +658,6 @@ module depcheck #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_wake_check
     assert property (@(posedge clk) disable iff (rst) wake[i] == (waiting[i] & ~|(dependency[i] & ~clear)))
       else $error("depcheck: entry %0d woken against its row with the checked clear", i);
-  end
-
-  // written woken exactly when the row before the clear held a column and the clear took all of them
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_admit_woken_check
-    assert property (@(posedge clk) disable iff (rst)
-        admit_entry[i] |=> woken[i] == ($past(|(expected_row | hazard_early)) & ~|$past(expected_row)))
-      else $error("depcheck: entry %0d admitted with a woken flag that differs from its row", i);
   end
 
   assert property (@(posedge clk) disable iff (rst) any_stale | (wake_clear == clear))

@@ -260,15 +260,15 @@ what the routed design will show.
      - 85,226, 87,181, 84,417 at synthesis
      - not read
    * - `wakeup-3 <wakeup-3.rst>`_
-     - 9444ab1 and b6b821a, selection rules of wake-up attempt 3 and its overdue class
-     - function only (bench, coverage, mutants); not synthesized or placed
+     - 9444ab1 to adeabbd, selection rules of wake-up attempt 3 and its overdue class, not kept
+     - function (bench, coverage, mutants); 3ada449 synthesized and placed with ideal clocks
+     - -146.4 at placement
+     - -99.8
+     - -15.7 at FF
      - not run
      - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - 89,882 at synthesis, 99,081 placed
+     - 20,262.7 at synthesis
    * - `cts-6 <cts-6.rst>`_
      - d96219c, variants ``grtx1`` to ``grtx4`` on the tree of route-3
      - global route with the clock's long nets on M6-M7 (insertion 358.0 ps)

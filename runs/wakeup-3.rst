@@ -1,5 +1,5 @@
-Wake-up selection rules, attempt 3
-==================================
+Wake-up selection rules, attempt 3, not kept
+============================================
 
 The review of attempt 2 (``runs/wakeup-2.rst``) found four faults in its
 selection rules, each with a bench case over 9 cycles. A task woken long
@@ -390,3 +390,88 @@ more selections still waits for up to 23 cycles. R47 to R51 changed only the
 documents, since the RTL already behaved as they now state. ``bench_max_wakeup_cycles``
 stays at 10 against 9 in ``signoff/pending``, and the goals group was not
 run.
+
+Review cases and the worst figure
+---------------------------------
+
+The bench cases for R46, R47 and R50 were written from the specification
+commit (e46eb4d) and merged with the RTL of the second step (adeabbd). On
+the RTL of 9444ab1, which has no overdue class, the first of them failed
+as it must::
+
+  woken tasks leave in cycles 5 6 7 8 9 23, ... gives 5 6 7 8 9 10
+
+``signoff run signoff/tsu.toml --only design,bench,coverage,mutants -j 3``
+on adeabbd::
+
+  PASS  design, bench (15 of 15), coverage, mutants (survivors 7 and 93)
+  figures: ... bench_wakeup_displaced_cycles=10 bench_wakeup_displaced_burst_cycles=10
+    bench_wakeup_displaced_twice_cycles=23 bench_wakeup_admitted_next_cycles=10
+
+A task displaced by two selections (seven DSP tasks woken at once, then
+the three bursts) leaves in cycle 23, the specification's bound, so the
+worst wake-up of attempt 3 is 23 cycles. Under attempt 2's rule such a task
+keeps its place in wake order ahead of later bursts, so its figure there
+would be about 11; that case was not run on attempt 2's RTL. A rule that
+makes a woken task late only after a cycle in which it had no credit, and
+keeps a displaced task in wake order, would give the R39 case 9 without
+the overdue class and without the bound of 23. It was not tried.
+
+Placement
+---------
+
+The RTL of 3ada449 (attempt 3 without the overdue class) was synthesized by
+the committed flow and placed with ideal clocks (``make place
+NUM_CORES=4``), as attempt 2 was. Attempt 2's figures are those of the
+closing run route-8, whose placement of the same RTL at 12 threads
+repeated the -35.5 ps of ``runs/wakeup-2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 2 (42aa813)
+     - Attempt 3 (3ada449)
+   * - Cells at synthesis, area
+     - 85,226, 19,773.6 um2
+     - 89,882, 20,262.7 um2
+   * - Cells placed, utilization
+     - 91,328, 54.4%
+     - 99,081, 56.2%
+   * - Setup WNS at SS (bound -51 ps)
+     - -35.5 ps
+     - -146.4 ps
+   * - Setup TNS at SS
+     - -7.0 ns
+     - -99.8 ns
+   * - Hold WNS at FF
+     - -13.0 ps
+     - -15.7 ps
+
+Worst paths of attempt 3::
+
+   -146.4  22  u_depcheck.e2_entry[30]$_SDFF_PP0_/QN -> u_dispatcher.e3_match[17]$_DFF_P_/D
+   -144.0  21  u_intake.g_carrier[0].place_valid[1]$_SDFFE_PP0P_/QN -> u_depcheck.g_copy[3].out_end_q[14]$_DFF_P_/D
+   -143.2  25  u_retire.completion_tag[0][2]$_DFF_P_/QN -> u_depcheck.e2_entry[22]$_SDFF_PP0_/D
+   -141.7  10  disp_ready[0] -> u_depcheck.running[1]$_SDFF_PP0_/D
+   -139.6  26  u_retire.completion_tag[1][1]$_DFF_P_/QN -> u_depcheck.ready[21]$_SDFF_PP0_/D
+
+Families whose logic did not change (the E2 compare in the dispatcher,
+the admission copies) moved as far as the selection, so part of the loss
+is the spread of one placement. The rest is size: 4,656 cells more at
+synthesis (5.5%), 1.8 points of utilization, and the urgent, late and
+overdue find-firsts beside the selection. The placement of b6b821a (with
+the overdue find-first) was started and stopped in detailed placement to
+keep memory for the detailed route of route-8's ECO beside it; it was not
+run again.
+
+Decision
+--------
+
+Attempt 3 misses the placement bound of -51 ps by 95 ps where attempt 2
+meets it, and its worst wake-up case (23, a task displaced twice) is worse
+than attempt 2's 11. The RTL, the specification, the reference model, the
+Murphi models and the bench were returned to attempt 2 (46e2368), which is
+the RTL of route-8. Attempt 3 stays in the history (9444ab1 to adeabbd)
+with this record, and review rows R39 to R51 say what each finding means
+for attempt 2. The wake-up goal has had its three attempts and stays open.

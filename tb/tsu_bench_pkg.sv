@@ -2,7 +2,7 @@ package tsu_bench_pkg;
 
   localparam int MAX_TASKS = 2048;
   localparam int MAX_PAIRS = 4096;
-  localparam int MAX_GROUPS = 72;
+  localparam int MAX_GROUPS = 64;
   localparam int PES = 32;
   localparam int SLOTS = 64;
 

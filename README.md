@@ -31,7 +31,7 @@ the release layout by unit.
 
 ## RTL freeze
 
-RTL freeze was declared at commit b3029c2. Three changes have been made
+RTL freeze was declared at commit b3029c2. Two changes have been made
 since, each with its reason from the review table and failing bench cases.
 The wake-up pipeline lost its fifth stage (E5) and the link FIFOs gained a
 fifth place (d96219c), so that five tasks woken by one completion, and the
@@ -41,19 +41,13 @@ R17 and R27). The selection in E1 then took wake order, an urgent bound of
 cancels a selection only through its own column (42aa813,
 `runs/wakeup-2.rst`), so that five woken tasks behind one or two starved
 tasks, an older task woken a cycle later (R28) and a stale completion
-beside a valid one (R30) leave within 9 cycles. The third attempt
-(9444ab1, `runs/wakeup-3.rst`) keeps wake order for the four cycles in which it can
-still serve a deadline, lets only tasks at 13 passes go ahead of woken
-tasks, keeps stale tags of entries that are not running out of the
-selection, and writes a task admitted in its producer's completion cycle
-woken (R39 to R42). Its second step (`runs/wakeup-3.rst`) takes a woken
-task in its fifth cycle ahead of the other woken tasks, so that a task
-pushed past its deadline by later bursts leaves at 10 and not after 13
-passes (R46), and settles the documents on R47 to R51. Every layout in `runs/`, release 1.0 included, is of
-the RTL of d96219c. The RTL of 42aa813 has been synthesized and placed
-(`runs/wakeup-2.rst`) but not laid out, and the RTL of attempt 3 has been
-neither synthesized nor placed, so `make signoff` at this commit builds a
-layout that no run has judged. A transfer register on the completion path, tried before
+beside a valid one (R30) leave within 9 cycles. A third attempt
+(9444ab1 to adeabbd, `runs/wakeup-3.rst`) answered the review of attempt 2
+(R39 to R42) and of itself (R46 to R51), but placed at -146.4 ps and was
+not kept. Every layout in `runs/`,
+release 1.0 included, is of the RTL of d96219c; the RTL of 42aa813 has
+been synthesized and placed (`runs/wakeup-2.rst`) but not yet laid out, so
+`make signoff` at this commit builds a layout that no run has judged. A transfer register on the completion path, tried before
 the freeze, gained 14 ps at placement but made four woken tasks take 10
 cycles, so it was not kept (`runs/placement-5.rst`). From the freeze on, an
 RTL change needs a reason from a run report, the review table or a failing
@@ -67,7 +61,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 |---|---|---|---|
 | Throughput, 64-cycle tasks | at least 0.43 tasks a cycle | 0.451 | bench `+test=workload`, d96219c |
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
-| Wake-up, completion to dispatch | at most 9 cycles | 5 for one task; 9 for five woken at once of any types, R17, five woken behind a starved task, R28, R30, a task woken long before beside a new burst (R39) and a task admitted in its producer's completion cycle beside a later burst (R42); **10** in five listed cases: six woken at once (R13, and five woken with a task admitted in that cycle), bursts back to back against a ready task (R36), an urgent task inside a burst (R40) and a stale completion of a running task from another PE (R41); a woken task displaced by one selection behind later bursts 10 in the reference model (23 before, R46), by two or more at most 23 plus one per urgent selection | bench `+test=wakeup`, `runs/wakeup-3.rst` (second step); attempt 2 gave 11, `runs/wakeup-2.rst` |
+| Wake-up, completion to dispatch | at most 9 cycles | 5 for one task; 9 for five woken at once of any types, R17, five woken behind a starved task, R28 and R30; **11** for an urgent task with an older starved task ahead of five woken (R40), **10** in five other listed cases (open); attempt 3, not kept, gave 10 in these and 23 for a task displaced twice | bench `+test=wakeup`, 42aa813, `runs/wakeup-2.rst`, `runs/wakeup-3.rst`, `runs/wakeup-e4.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
 | Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps) | `runs/route-7`, ee85a6e; `runs/route-6`, `runs/synth-timing-1` |
 | Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO); -7.6, -14.6 and -33.8 ps at SS, TT and FF in the ECO run eco-9 on route-7's database, whose parasitics reach every corner | `runs/route-7`, `runs/cts-7` |
@@ -86,7 +80,7 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Routing, DRC, LVS | clean | 0 router violations in the route stage and again in the ECO's route (56 and 53 min at 12 threads), 0 DRC violations on sign-off's windows, LVS clean (metal and vias traced, no device deck in the kit) | `signoff`, `runs/route-7` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 7 and 93 have no port effect (reasons under open items) | `signoff --only mutants` in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` in CI |
-| Cells | about 50,000 planned | 85,226 at synthesis of 42aa813 (84,417 for d96219c, the RTL of every layout; the RTL of attempt 3 not synthesized); the window stays at 32 for throughput | `runs/wakeup-2`, `runs/wakeup-e4` |
+| Cells | about 50,000 planned | 85,226 at synthesis of 42aa813 (84,417 for d96219c, the RTL of every layout); the window stays at 32 for throughput | `runs/wakeup-2`, `runs/wakeup-e4` |
 
 ## Using the repository
 
@@ -175,21 +169,21 @@ mutant runs.
   repair); its TT slew was not measured (attempt 2).
 - Data slew: 9 pins over 320 ps at SS, worst 324.9 ps, after the ECO's
   design repair.
-- Wake-up (attempt 3 of 3, `runs/wakeup-3.rst`): the worst case in the
-  bench is 10 cycles, in five listed cases. Six tasks woken at once need
-  six selections. E1 makes one a cycle, kept so for its timing, and six of
-  one type also share one link (R49). A
-  task admitted in its producer's completion cycle beside five woken tasks
-  is such a sixth. An urgent task inside a full burst (R36, R40) takes one
-  of its selections, as any bound on a ready task's wait must. A stale
-  completion that names a running task from another PE still costs the
-  selection when the oldest task woken now waits on it (R41), because the
-  completion check is kept off the selection path. The RTL of attempt 3 has
-  not been synthesized or placed; it adds three find-firsts from
-  registers and 128 flops to `depcheck`. A woken task pushed past its
-  deadline is overdue in its fifth cycle and leaves at 10, and one pushed
-  by two or more selections is late and leaves by cycle 23 plus one per
-  urgent selection (R46); no bench case covers either yet.
+- Wake-up (three attempts made, `runs/wakeup-2.rst`, `runs/wakeup-3.rst`):
+  attempt 3 answered R39 to R42 and the review that followed it, but its
+  RTL placed at -146.4 ps against -35.5 ps for attempt 2 and a task
+  displaced twice behind later bursts left in 23 cycles, so it was not
+  kept. Under attempt 2, the RTL here, an urgent task takes the
+  older starved tasks with it ahead of a burst (11 cycles, R40); a task
+  woken long before that waits for a PE goes ahead of a new burst (R39), a
+  stale completion naming the producer of the oldest task that the raw
+  tags wake costs a selection (R41, where `doc/interface.rst` still gives
+  the other rule), and a task admitted in its producer's completion cycle
+  is not woken (R42), each 10 cycles; six woken at once and bursts back to
+  back against a ready task also take 10. The specification puts the six
+  woken at once on the ports and one-port macros; the review of attempt 3
+  showed that for mixed types only one selection a cycle in E1 sets it
+  (R49), and the specification still states the other reason.
 - Mutants: two survivors have no test, because neither changes the ports.
   7 (bit 6 of the free-mask write data stuck at 1) leaves a slot marked
   free in a row that is read again only after the PE's completion has set
