@@ -259,6 +259,16 @@ what the routed design will show.
      - not run
      - 85,226, 87,181, 84,417 at synthesis
      - not read
+   * - `route-8 <route-8.rst>`_
+     - 42aa813, closing run ``base``, ``make signoff`` in one go at 46e2368, ECO of eco-9
+     - detailed route, ECO with the whole block routed again (0 markers), GDS and sign-off with every group (TT clock pin slew 149.5 ps at 38 pins; insertion 355.7 ps, project check failed)
+     - -188.5
+     - -96.8
+     - -15.0 (SS), -55.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 107,946
+     - 14,751
    * - `wakeup-3 <wakeup-3.rst>`_
      - 9444ab1 to adeabbd, selection rules of wake-up attempt 3 and its overdue class, not kept
      - function (bench, coverage, mutants); 3ada449 synthesized and placed with ideal clocks
