@@ -163,6 +163,13 @@ export SKIP_INCREMENTAL_REPAIR = $(if $(filter setup,$(REPAIR_TIMING)),0,1)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+# The global router assigns layers with their resistance in view. Without it,
+# the nets of route-8's worst paths were routed 1.6 times their half
+# perimeter, up to 2.9 times on two-pin nets, and its global route read
+# -310.5 ps before repair on the tree stage's -70.1 ps; with it the same
+# database read -128.4 ps (runs/grt-9). -critical_nets_percentage 10 left
+# the route unchanged, to the micron, and is not given.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -resistance_aware
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repair rounds on the routed database (flow/eco.tcl). One round: on route-4
