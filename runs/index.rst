@@ -269,6 +269,16 @@ what the routed design will show.
      - 0 router markers, 0 DRC, LVS clean
      - 107,946
      - 14,751
+   * - `grt-9 <grt-9.rst>`_
+     - 42aa813, route-8's tree-stage database, global-route stage alone at 4 threads
+     - global route and its repair; variants g1 (critical nets), g3 (resistance-aware layer assignment, kept), g4 (less capacity held back)
+     - -74.3 (g3; route-8 -204.8)
+     - -34.7 (g3)
+     - not run
+     - 0
+     - not run
+     - as route-8 at the tree stage
+     - as route-8 at the tree stage
    * - `wakeup-3 <wakeup-3.rst>`_
      - 9444ab1 to adeabbd, selection rules of wake-up attempt 3 and its overdue class, not kept
      - function (bench, coverage, mutants); 3ada449 synthesized and placed with ideal clocks
