@@ -561,7 +561,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        selections a cycle of different types would leave two DSP, two FFT,
        one LDPC and one channel estimator task in cycles 5 to 7.
      - medium
-     - Open. The specification of attempt 2 makes the same claim. Attempt 3 put the cross-type bound on one selection a cycle in E1, kept for timing, and on one link a type; not kept with it.
+     - Answered in the specification of attempt 2 (Limits of the ports and macros), as attempt 3 had it: the bound across types is put on one selection a cycle in E1, kept for timing (R25), and the macros are no longer given as its reason. The case of two selections a cycle was not built.
      - none
    * - R50
      - The latency was measured at the cycle in which ``disp_valid`` rises,

@@ -437,16 +437,21 @@ Each type has one dispatch link, which carries one message a cycle. Of ``k``
 tasks of one type woken at once the first leaves no earlier than the base of
 5 and each further task at least a cycle after the one before, so the last
 leaves no earlier than cycle ``k + 4``, whatever the number of selections a
-cycle. The one-port macros set the same bound across types. Every task needs
-a read of both payload files and a read and write-back of the free-mask file,
-and each of them serves one task a cycle, so ``k`` tasks of any types woken at
-once leave no earlier than cycles 5 to ``k + 4``. A wider selection would
-therefore gain nothing in these cases without a second port on these macros.
+cycle. Across types this design sets the same bound with its one selection a
+cycle in E1, which is kept for timing (R25): each selected task then takes
+one payload read of each file and one free-mask read and write-back in the
+cycles after, so ``k`` tasks of any types woken at once leave in cycles 5 to
+``k + 4``. The macros alone do not set that bound (``doc/design_review.rst``,
+R49): the entry flops hold every field of the message and the DMA command
+but ``kernel`` and ``params``, which both payload files could hold, and the
+free-mask row of a PE that E3 can choose is all ones, so a design with two
+selections a cycle of different types could send six tasks of four types in
+cycles 5 to 7 with these macros.
 
 The limit of 9 is exceeded in the following cases (``doc/design_review.rst``,
-R13, R16, R17 and R28 to R30). The first two stay over 9 on any design with
-these ports, these one-port macros and a base of 5. The others follow from the
-selection rule.
+R13, R16, R17 and R28 to R30). The first two stay over 9 for tasks of one
+type on any design with these ports and a base of 5, and for tasks of mixed
+types with one selection a cycle. The others follow from the selection rule.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +459,8 @@ selection rule.
    * - Case
      - Last task leaves in cycle
    * - Six or more tasks woken by one completion, or in one cycle (six or
-       more of one type on any design with these ports, of any types on any
-       design with these macros)
+       more of one type on any design with these ports, of any types with
+       one selection a cycle)
      - 10 for the sixth, one more for each further task
    * - More than ``n + 4`` tasks woken by completions in ``n`` consecutive
        cycles

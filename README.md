@@ -189,10 +189,10 @@ mutant runs.
   tags wake costs a selection (R41, where `doc/interface.rst` still gives
   the other rule), and a task admitted in its producer's completion cycle
   is not woken (R42), each 10 cycles; six woken at once and bursts back to
-  back against a ready task also take 10. The specification puts the six
-  woken at once on the ports and one-port macros; the review of attempt 3
-  showed that for mixed types only one selection a cycle in E1 sets it
-  (R49), and the specification still states the other reason.
+  back against a ready task also take 10. Six of one type woken at once
+  are bound by the one link a type; for mixed types the review of attempt 3
+  showed that one selection a cycle in E1, kept for timing, sets the bound,
+  not the macros (R49), and the specification now says so.
 - Mutants: two survivors have no test, because neither changes the ports.
   7 (bit 6 of the free-mask write data stuck at 1) leaves a slot marked
   free in a row that is read again only after the PE's completion has set
