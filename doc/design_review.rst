@@ -550,7 +550,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        cycles 5 to 9 by the pipeline and W4 and W5 in 10 and 11 by the
        interface.
      - medium
-     - Open. Attempt 3 stated the credits once, under Handshakes; not kept with it. Whether the documents of attempt 2 state them the same three ways was not checked.
+     - Answered for attempt 2. Its documents stated the credit as the review found; the RTL (``rtl/dispatcher.sv``) counts the DMA FIFO, the task in E4 and the tasks in E2 and E3, as the pipeline does. The interface (Handshakes) now names those stages and says that a task waiting in a link FIFO counts only by its command, and the specification's wake-up text names the DMA credit. The review's case (five DSP tasks behind three held FFT messages) is not on the bench.
      - none
    * - R49
      - The specification held six tasks of any types woken at once over 9 on
@@ -570,7 +570,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        written behind a message that waits for ``disp_ready`` until cycle 10
        was first offered in cycle 11 where the interface gave 5.
      - low
-     - Open. Attempt 3 defined the latency as the first cycle in which the tag is offered with ``disp_valid``, for a link that takes every message when offered; the bench already measures so. Not kept with it.
+     - Answered for attempt 2: the interface (Throughput and latency) and the specification now define the latency as the first cycle in which the task's message is offered, on a link that takes every message when offered, as attempt 3 had it; the bench already measures so. The bench case of a task behind a held message is on adeabbd only.
      - bench case of a task behind a held message on adeabbd only
    * - R51
      - The specification took an urgent task after older urgent tasks of its
@@ -579,7 +579,7 @@ A test named ``+test=NAME`` is a run of the testbench ``tsu_tb``.
        task beside an older urgent DSP task leaves in ``t + 5``, not
        ``t + 4``, and the stated worst wait left out the older urgent tasks.
      - low
-     - Open. Attempt 3 ordered urgent tasks oldest first over all types in every document; under attempt 2 urgent and starved tasks share one find-first, oldest first, and the documents were not checked against this finding.
+     - Answered for attempt 2. Its pipeline (classes 1 and 4, one find-first) and its specification's class table take urgent and starved tasks oldest first over all types; the specification's worst-wait text said "of its type" and now says of any type, with one selection for each older starved task. The case of an urgent channel estimator task beside an older urgent DSP task is not on the bench.
      - none
 
 The review also named points that it suspected but could not show. Each is

@@ -215,8 +215,10 @@ is 1 and bit ``desc_carrier`` of ``desc_ready`` is 1. A dispatch message on
 link ``t`` is taken where ``disp_valid[t]`` and ``disp_ready[t]`` are both 1,
 and a DMA command where ``dma_valid`` and ``dma_ready`` are both 1. A valid
 output holds its data until it is taken. The block selects a task only while
-the commands waiting in its six-place DMA FIFO and the tasks between selection
-and dispatch number fewer than six, so with ``dma_ready`` held at 0 dispatch
+the commands waiting in its six-place DMA FIFO and the tasks selected but not
+yet written into the output FIFOs (stages E2 to E4, ``doc/pipeline.rst``)
+number fewer than six; a task whose message waits in a link FIFO counts only
+by its command, if it pushed one. So with ``dma_ready`` held at 0 dispatch
 stops once six commands wait, also for tasks that need no transfer. ``desc_ready[c]`` is 1 while queue
 ``c`` has room, and does not depend on ``desc_valid`` in the same cycle. It is
 computed from registers a cycle ahead, so it may fall a cycle before the queue
@@ -706,9 +708,13 @@ and ``L`` = 64. Above 32 entries the 32 PEs bound the rate instead, since a PE
 is busy for about ``L + 6`` cycles a task.
 
 The wake-up latency is counted at the ports: cycle 0 is the cycle in which
-``cmpl_valid`` is 1, and the latency is the cycle in which ``disp_valid``
-rises for a task that waited only on that completion, whose type has an idle
-enabled PE and whose link FIFO has room. It is 5 for one task and at most 9
+``cmpl_valid`` is 1, and the latency is the first cycle in which the task's
+message is offered on its link (``disp_valid`` 1 with its tag), for a task
+that waited only on that completion, whose type has an idle enabled PE, and
+whose link takes every message in the cycle it is offered (``disp_ready``
+held at 1), so that no earlier message waits ahead of it. On a link that
+stays valid from one message to the next, ``disp_valid`` does not rise for
+the second one, so the latency is not read from a rising edge. It is 5 for one task and at most 9
 for up to five tasks woken in one cycle, one of which leaves each cycle, and
 for every task woken when completions in any ``n`` consecutive cycles wake at
 most ``n + 4``. A sixth task woken in one cycle leaves in cycle 10. A ready

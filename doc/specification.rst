@@ -352,7 +352,8 @@ Wake-up
 
 E1 selects for a type only while it has credit, that is an idle enabled PE and
 a place in its link FIFO that no task of that type in E2 to E4 has already
-claimed. Woken tasks go first, in the order in which they were woken, and
+claimed, and a place in the DMA FIFO that no task of any type in E2 to E4
+has claimed (the DMA credits below). Woken tasks go first, in the order in which they were woken, and
 tasks woken in the same cycle oldest first. Other ready tasks follow, oldest
 first. A ready task that woken tasks keep passing over is taken ahead of them
 after a bounded number of passes (Starvation, below). A woken task whose
@@ -365,8 +366,8 @@ the task to the ready tasks and releases its credit. The freshness rule, the
 credit counts and the FIFO depths are in ``doc/pipeline.rst``.
 
 The wake-up latency is defined at the ports in ``doc/interface.rst``. With
-``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and ``disp_valid``
-rises in cycle 5. In general the task selected at the E1 edge that ends cycle
+``cmpl_valid`` in cycle 0, E0 to E4 end cycles 0 to 4 and the message is
+first offered with ``disp_valid`` in cycle 5. In general the task selected at the E1 edge that ends cycle
 ``k`` leaves in cycle ``k + 4``, when its link FIFO is empty and the PE array
 takes each message in the cycle it is offered. A task woken by a completion
 in cycle ``c`` is therefore within the specification's 9 if it is selected by
@@ -421,7 +422,9 @@ the starved task in cycle 10.
 
 The worst wait of a ready task follows from the classes. Woken tasks pass it
 over at most 13 times. It is then urgent and takes the next selection for
-which its type has credit, after any older starved task of its type. Before
+which its type has credit, after every older starved task of any type that
+has credit then, since urgent and starved tasks share one find-first, oldest
+first over all types; each such older task takes one selection. Before
 that, tasks of a higher class and older tasks of its own class can go ahead
 of it, each held to the same bound, so woken tasks alone can never hold a
 ready task back for more than 13 of their selections. The price is
