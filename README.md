@@ -35,7 +35,11 @@ A second closing run, route-8 (`runs/route-8.rst`), built the RTL of
 electrical and goals. Its resized clock gates took the TT clock pin slew
 from 745 pins over to 38, but setup read -188.5 ps, hold -55.5 ps at FF,
 and insertion 355.7 ps failed the project's check, so route-7 stays the
-release layout. Every figure below that names no run other than route-7
+release layout. Its global route lost 70 ps against route-7's; the data
+wires of the worst paths were routed up to 2.9 times their half perimeter
+through M5 to M7, and the global router now assigns layers with their
+resistance in view, which took route-8's tree-stage database from -204.8
+to -74.3 ps after the global route's repair (`runs/grt-9.rst`). Every figure below that names no run other than route-7
 is route-7's.
 
 ## RTL freeze
