@@ -279,6 +279,16 @@ what the routed design will show.
      - not run
      - as route-8 at the tree stage
      - as route-8 at the tree stage
+   * - `route-9 <route-9.rst>`_
+     - 42aa813, route-8's tree-stage database with grt-9's global route (g3), then make route, eco, final, gds at 6d289e0
+     - detailed route, ECO with the whole block routed again (0 markers), GDS and sign-off with every group (TT clock pin slew 149.8 ps at 26 pins; insertion 360.5 ps, project check failed)
+     - -105.2
+     - -43.2
+     - -1.2 (SS), -35.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 109,695
+     - 14,876
    * - `wakeup-3 <wakeup-3.rst>`_
      - 9444ab1 to adeabbd, selection rules of wake-up attempt 3 and its overdue class, not kept
      - function (bench, coverage, mutants); 3ada449 synthesized and placed with ideal clocks

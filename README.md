@@ -39,7 +39,11 @@ release layout. Its global route lost 70 ps against route-7's; the data
 wires of the worst paths were routed up to 2.9 times their half perimeter
 through M5 to M7, and the global router now assigns layers with their
 resistance in view, which took route-8's tree-stage database from -204.8
-to -74.3 ps after the global route's repair (`runs/grt-9.rst`). Every figure below that names no run other than route-7
+to -74.3 ps after the global route's repair (`runs/grt-9.rst`). Taken on
+from there through detailed route, ECO and sign-off (route-9,
+`runs/route-9.rst`, not a closing run), that database read setup -105.2 ps
+and hold -35.5 ps at FF, the best of any layout, with 26 pins over the data
+slew limit at SS and insertion 360.5 ps, which fails the project's check. Every figure below that names no run other than route-7
 is route-7's.
 
 ## RTL freeze
@@ -76,14 +80,14 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
 | Wake-up, completion to dispatch | at most 9 cycles | 5 for one task; 9 for five woken at once of any types, R17, five woken behind a starved task, R28 and R30; **11** for an urgent task with an older starved task ahead of five woken (R40), **10** in five other listed cases (open); attempt 3, not kept, gave 10 in these and 23 for a task displaced twice | bench `+test=wakeup`, 42aa813, `runs/wakeup-2.rst`, `runs/wakeup-3.rst`, `runs/wakeup-e4.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
-| Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps); route-8 (RTL of 42aa813): -188.5 ps (1,912 endpoints, -96.8 ns), -35.5 ps placed | `runs/route-7`, ee85a6e; `runs/route-8`, 46e2368; `runs/route-6`, `runs/synth-timing-1` |
-| Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO); -7.6, -14.6 and -33.8 ps at SS, TT and FF in the ECO run eco-9 on route-7's database, whose parasitics reach every corner; route-8: -15.0, -31.2 and -55.5 ps | `runs/route-7`, `runs/cts-7`, `runs/route-8` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps); route-8 (RTL of 42aa813): -188.5 ps (1,912 endpoints, -96.8 ns), -35.5 ps placed; route-9 (route-8's tree, resistance-aware global route): **-105.2 ps** (1,427 endpoints, -43.2 ns) | `runs/route-7`, ee85a6e; `runs/route-8`, 46e2368; `runs/route-9`, 6d289e0; `runs/route-6`, `runs/synth-timing-1` |
+| Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO); -7.6, -14.6 and -33.8 ps at SS, TT and FF in the ECO run eco-9 on route-7's database, whose parasitics reach every corner; route-8: -15.0, -31.2 and -55.5 ps; route-9: -1.2, -20.6 and -35.5 ps (284 endpoints at FF, SI pins in `u_depcheck`) | `runs/route-7`, `runs/cts-7`, `runs/route-8`, `runs/route-9` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 8.4% in the final layout | `scripts/check_vt.py`, `runs/route-7` |
-| Insertion, PLL output to port registers | at most 350 ps | 346.3 ps at SS, 228.5 ps at FF on extracted parasitics of route-7, with the trunk, hub and spine nets on M6-M7; **355.7 ps** at SS in route-8 (346.1 ps on the tree stage's estimate) | `scripts/check_clock.tcl`, `runs/route-7`, `runs/route-8`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
-| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there); with gates on one net bounded as well, 36.1 ps (attempt 2, TT slew not measured); in an ECO on route-7's database, split gates 78.3 ps at 41 pins (eco-8, timing worse) and gates resized to ICGx8DC 87.6 ps at 51 pins (eco-9, setup -136.8 ps); in the closing run route-8, **149.5 ps at 38 pins** | `signoff` clocks, `runs/route-7`, `runs/cts-7`, `runs/eco-8`, `runs/eco-9` |
-| Data slew | at most 320 ps | **9 pins over at SS** (324.9 ps), none at FF; 119 and 17 before the ECO; route-8: 17 at SS (329.2 ps), 9 at FF | `signoff` electrical, `runs/route-7` |
+| Insertion, PLL output to port registers | at most 350 ps | 346.3 ps at SS, 228.5 ps at FF on extracted parasitics of route-7, with the trunk, hub and spine nets on M6-M7; **355.7 ps** at SS in route-8 (346.1 ps on the tree stage's estimate), **360.5 ps** in route-9 on the same tree | `scripts/check_clock.tcl`, `runs/route-7`, `runs/route-8`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
+| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there); with gates on one net bounded as well, 36.1 ps (attempt 2, TT slew not measured); in an ECO on route-7's database, split gates 78.3 ps at 41 pins (eco-8, timing worse) and gates resized to ICGx8DC 87.6 ps at 51 pins (eco-9, setup -136.8 ps); in the closing run route-8, **149.5 ps at 38 pins**; route-9 149.8 ps at 26 pins | `signoff` clocks, `runs/route-7`, `runs/cts-7`, `runs/eco-8`, `runs/eco-9` |
+| Data slew | at most 320 ps | **9 pins over at SS** (324.9 ps), none at FF; 119 and 17 before the ECO; route-8: 17 at SS (329.2 ps), 9 at FF; route-9: 26 at SS (338.0 ps), none at FF | `signoff` electrical, `runs/route-7` |
 | Power at the bench's workload | reported | 88.2 mW at TT, of which SRAMs and PLL 69.6 mW | `signoff` power, `runs/route-7` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 21.9 ps at SS, 18.9 ps at FF | `signoff` clocks, `runs/route-7` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
