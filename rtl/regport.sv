@@ -120,8 +120,9 @@ module regport (
   end
 
   // access sequencing
+  // no request crosses while port_rst holds the port: rst follows it a cycle late
   assign pll_idle = ~pll_req & ~pll_ack_s;
-  assign pll_issue = (state == PLL_ACCESS) & pll_idle;
+  assign pll_issue = (state == PLL_ACCESS) & pll_idle & ~port_rst;
   assign pll_done = (state == PLL_ACCESS) & pll_req & pll_ack_s;
   assign mask_done = (state == MASK_ACCESS) & ((~mask_pending & mask_req & mask_ack_s) | ~core_ready_run);
 
@@ -187,9 +188,10 @@ module regport (
     end
   end
 
-  // no reset, so the data stays stable if the request is dropped by a reset
+  // taken at the edge that accepts the access, while reg_req holds the bus
+  // stable; no reset, so the data stays stable if a reset drops the request
   always_ff @(posedge clk) begin
-    if (pll_issue) begin
+    if (start_pll) begin
       pll_write <= reg_write;
       pll_wdata <= reg_wdata[6:0];
     end
@@ -199,7 +201,7 @@ module regport (
   assign mask_idle = ~mask_req & ~mask_ack_s;
   // the core has no clock before lock, so its handshake outputs are trusted
   // only while CORE_RUN holds it out of reset
-  assign mask_start = mask_idle & core_run & (mask_fetch_s | (mask_pending & core_ready_run));
+  assign mask_start = mask_idle & core_run & (mask_fetch_s | (mask_pending & core_ready_run)) & ~port_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
