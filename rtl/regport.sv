@@ -96,7 +96,9 @@ module regport (
 
   // decode
   assign core_ready_run = core_ready_s & core_run;
-  assign request = reg_req & ~reg_ack & (state == IDLE);
+  // nothing is accepted while port_rst holds the port, so a request dropped
+  // by the reset keeps its data until pll_ctrl has taken it
+  assign request = reg_req & ~reg_ack & (state == IDLE) & ~port_rst;
   assign select_control = reg_addr == ADDR_CONTROL;
   assign select_status = reg_addr == ADDR_STATUS;
   assign select_pll = reg_addr == ADDR_PLL_CTRL;
@@ -189,7 +191,6 @@ module regport (
   end
 
   // taken at the edge that accepts the access, while reg_req holds the bus
-  // stable; no reset, so the data stays stable if a reset drops the request
   always_ff @(posedge clk) begin
     if (start_pll) begin
       pll_write <= reg_write;
