@@ -100,6 +100,26 @@ module tsu_reg_master
     busy = 0;
   endtask
 
+  // a request left standing for a register domain reset to cut off
+  task automatic hold_request(input bit write, input logic [9:0] address, input logic [31:0] data);
+    @(negedge reg_clk);
+    busy = 1;
+    accesses++;
+    reg_req <= 1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+  endtask
+
+  // the request falls with the reset, and the idle bus then carries a write
+  // that the block must never take
+  task automatic drop_request(input logic [31:0] idle_data);
+    reg_req <= 0;
+    reg_write <= 1;
+    reg_wdata <= idle_data;
+    busy = 0;
+  endtask
+
   task automatic write(input logic [9:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     bit abandoned;

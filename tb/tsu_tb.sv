@@ -1867,6 +1867,43 @@ module tsu_tb
     u_reg.write(REG_PE_ENABLE, '1);
   endtask
 
+  // A PLL_CTRL access is cut off by reg_rst_n at eight phases from 0 to
+  // 1.75 ns after the edge that accepts it. The write carries 0x10, the value
+  // that PLL_CTRL already holds, so any other value came from the idle bus.
+  // Each access starts ten cycles after the last, so that the handshake to
+  // the reference domain is idle again and the access crosses at once.
+  task automatic pll_access_cut_off(input bit write);
+    logic [31:0] data;
+    string access;
+    string misses;
+    if (write)
+      access = "write of 10";
+    else
+      access = "read of it";
+    misses = "";
+    for (int step = 0; step < 8; step++) begin
+      repeat (10) @(posedge reg_clk);
+      u_reg.hold_request(write, REG_PLL_CTRL, PLL_RESET_VALUE);
+      @(posedge reg_clk);
+      #(0.25 * step);
+      reg_rst_n = 0;
+      u_reg.drop_request(32'h5b5b_5b5b);
+      #20.0;
+      reg_rst_n = 1;
+      repeat (10) @(posedge reg_clk);
+      u_reg.read(REG_PLL_CTRL, data);
+      if (data != PLL_RESET_VALUE) begin
+        if (misses != "")
+          misses = {misses, ", "};
+        misses = {misses, $sformatf("%0h at %0.2f", data, 0.25 * step)};
+        u_reg.write(REG_PLL_CTRL, PLL_RESET_VALUE);
+      end
+    end
+    if (misses != "")
+      fail($sformatf("PLL_CTRL is not %0h after a %s cut off by reg_rst_n, with the idle bus writing 5b5b5b5b; it reads %s ns after the accepting edge",
+                     PLL_RESET_VALUE, access, misses));
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] data;
     bit abandoned;
@@ -1907,6 +1944,12 @@ module tsu_tb
     u_reg.write(REG_PLL_CTRL, 32'h0000_000d);
     expect_register(REG_PLL_CTRL, '1, 32'h0000_000d, "PLL_CTRL after an applied write");
     expect_register(REG_STATUS, 32'h4, 32'h0, "STATUS.PLL_WRITE_ERROR after an applied write");
+
+    // PLL_CTRL accesses abandoned in a register domain reset, core clock stopped
+    u_reg.write(REG_PLL_CTRL, PLL_RESET_VALUE);
+    poll_register(REG_STATUS, 32'h1, 32'h0, 20, "STATUS.LOCK with EN clear");
+    pll_access_cut_off(0);
+    pll_access_cut_off(1);
     u_reg.write(REG_PLL_CTRL, PLL_RUN);
     wait_lock();
 
