@@ -493,7 +493,8 @@ is 1 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable. The
 block raises ``reg_ack`` once the access is done, with read data on
 ``reg_rdata``. The requester then lowers ``reg_req``, and the block lowers
 ``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is 1. An address that
-the map does not name reads as 0 and ignores writes.
+the map does not name reads as 0 and ignores writes. Bits that the map does
+not name read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +528,10 @@ the map does not name reads as 0 and ignores writes.
      - 1 ``CORE_READY``
      - RO
      - 0
-     - the core is out of reset, its memories are cleared and it holds the enable mask
+     - the core is out of reset, its memories are cleared and it holds the
+       enable mask. It can still read 1 for up to 3 ``reg_clk`` cycles after
+       ``core_rst_n`` falls (in a read acknowledged at one of the first
+       three ``reg_clk`` edges after the fall).
    * -
      -
      - 2 ``PLL_WRITE_ERROR``
@@ -562,7 +566,10 @@ the map does not name reads as 0 and ignores writes.
 ``PLL_CTRL`` lives in the reference domain: a read or write of it is carried
 there by a four-phase handshake, and ``reg_ack`` follows the reference
 domain's answer. A write while ``CORE_RUN`` is 1 changes nothing, sets
-``PLL_WRITE_ERROR`` and is acknowledged at once.
+``PLL_WRITE_ERROR`` and is acknowledged at once. ``reg_ack`` then rises at the
+first ``reg_clk`` edge that sees ``reg_req`` at 1, as for every access other
+than a ``PLL_CTRL`` read, a ``PLL_CTRL`` write while ``CORE_RUN`` is 0 and a
+``PE_ENABLE`` write while ``CORE_READY`` is 1.
 
 A write to ``PE_ENABLE`` is carried to the core by a four-phase handshake.
 While ``CORE_READY`` is 1 it is acknowledged only once the core holds the new
@@ -581,7 +588,7 @@ follows, and a task waiting only for a PE that the write enables has
 
 ``STALE_COMPLETIONS`` is a copy that the core sends to the register domain
 after each change, and once when a core reset ends, before ``CORE_READY``
-rises. It may lag the core by a few register cycles.
+rises. It lags the core by at most 10 ``reg_clk`` cycles.
 
 Bring-up
 --------
@@ -619,7 +626,9 @@ the synchronized resets are held inactive.
      - Resets the register domain: ``CORE_RUN`` returns to 0, which holds the
        core domain in reset as ``core_rst_n`` would, ``PE_ENABLE`` returns to
        all ones and ``PLL_WRITE_ERROR`` to 0. A register access in progress is
-       abandoned without ``reg_ack``. The PLL settings are kept.
+       abandoned without ``reg_ack``. The PLL settings are kept. A
+       ``PLL_CTRL`` write that the reset abandons is applied whole or not at
+       all.
    * - ``ref_rst_n``
      - Resets the reference domain: ``EN`` returns to 0 and ``FBDIV`` to 8, so
        the PLL stops and ``LOCK`` falls. The core keeps its state but has no
@@ -627,8 +636,11 @@ the synchronized resets are held inactive.
        again with the bring-up sequence after it.
 
 The core domain is also held in reset while ``CORE_RUN`` is 0. ``disp_rst_n``
-is 0 whenever the core domain is in reset, whatever the cause, and rises when
-the core's reset ends. Since the core resets are synchronous and ``core_clk``
+is 0 whenever the core domain is in reset, whatever the cause.
+``disp_rst_n`` rises at the fourth ``core_clk`` edge after ``core_rst_n``
+rises, or at the fourth after the ``reg_clk`` edge that sets ``CORE_RUN`` if
+that comes later. Either count is one more when the change comes too close
+to a ``core_clk`` edge for its synchronizer. Since the core resets are synchronous and ``core_clk``
 runs only once the PLL has locked, the core's outputs hold their power-up
 values until the first ``core_clk`` edge: the top must keep the PE array and
 DMA engine in reset until ``LOCK`` has been read high. No port takes a transfer while the logic behind it is
@@ -651,17 +663,15 @@ Requests that meet
        which a completion clears a column does not depend on the completing
        task.
    * - Completion and dispatch on one PE
-     - A PE becomes idle at the edge that takes its completion. A task may be
-       chosen for it from the next cycle.
+     - With ``cmpl_valid`` in cycle ``c``, the PE is idle from the edge that
+       ends cycle ``c + 1``. From the edge that ends cycle ``c + 2``, E1 can
+       select a task on its credit and E3 can give it a task.
    * - Completions on several links in one cycle
      - All are taken. Their order against each other is free.
-   * - A stale completion and a valid one in one cycle
-     - The stale one is dropped and counted. Tasks woken by the valid one
-       are selected as in any other cycle, unless the oldest task that the
-       two tags together would wake waits on the task that the stale tag
-       names. The selection of that cycle is then lost, and the wake-up of
-       the valid one's tasks is one cycle longer (``+test=wakeup``, the
-       case of the oldest task on the stale entry).
+   * - A stale completion
+     - It is dropped and counted. If the task that E1 would select, with
+       every tag of that cycle taken as a completion, is ready only through
+       a stale tag, no task is selected in that cycle.
    * - Several ready tasks of one type
      - Tasks woken by a completion go first, in the order of the cycles that
        took their completions, and oldest first within one cycle. Other
@@ -676,7 +686,8 @@ Requests that meet
        as below. A
        task already given the PE is sent to it, and the fence is acknowledged
        after that message has been taken. If a fence leaves a selected task
-       with no idle enabled PE, the task returns to the ready tasks.
+       with no idle enabled PE, the task returns to the ready tasks with its
+       age, class and passes unchanged.
    * - Insert and lookup on one directory set
      - An insert is written after two cycles in a row with no lookup. A
        lookup never sees a half-written set, and misses where an insert is
@@ -702,17 +713,22 @@ The block admits at most one task a cycle. One carrier that drains a backlog
 admits one task every two cycles, and two or more carriers with work admit one
 a cycle. With ``WINDOW_ENTRIES`` entries and PEs that take ``L`` cycles from
 their dispatch handshake to their completion, the sustained rate is
-``WINDOW_ENTRIES / (L + 7)`` tasks a cycle, two cycles a task better than the
-specification's ``WINDOW_ENTRIES / (L + 9)``, and at least 0.43 for 32 entries
-and ``L`` = 64. Above 32 entries the 32 PEs bound the rate instead, since a PE
+``WINDOW_ENTRIES / (L + 7)`` tasks a cycle when each task finds an idle PE of
+its type once it is ready, as when the four types take turns in the admission
+order. That is two cycles a task better than the specification's
+``WINDOW_ENTRIES / (L + 9)``, and at least 0.43 for 32 entries and ``L`` = 64.
+Where more tasks of one type than its eight PEs are in the window, the tasks
+beyond them hold entries while they wait, and the rate is lower and can fall
+below 0.43. Above 32 entries the 32 PEs bound the rate instead, since a PE
 is busy for about ``L + 6`` cycles a task.
 
 The wake-up latency is counted at the ports: cycle 0 is the cycle in which
 ``cmpl_valid`` is 1, and the latency is the first cycle in which the task's
 message is offered on its link (``disp_valid`` 1 with its tag), for a task
-that waited only on that completion, whose type has an idle enabled PE, and
-whose link takes every message in the cycle it is offered (``disp_ready``
-held at 1), so that no earlier message waits ahead of it. On a link that
+that waited only on that completion, whose type has an idle enabled PE other
+than the completing one in cycle 1, and whose link takes every message in the
+cycle it is offered (``disp_ready`` held at 1), so that no earlier message
+waits ahead of it. On a link that
 stays valid from one message to the next, ``disp_valid`` does not rise for
 the second one, so the latency is not read from a rising edge. It is 5 for one task and at most 9
 for up to five tasks woken in one cycle, one of which leaves each cycle, and

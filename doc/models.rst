@@ -150,7 +150,9 @@ out:
   task and 2 for an urgent one (the design uses 8 and 13).
 
 The DMA transfer is delivered at the DMA handshake in both models. Idle PEs
-are rotated to ring position 0 as in ``messages.m``.
+are rotated to ring position 0 as in ``messages.m``. A task that E3 returns
+after a fence comes back in ``pipeline.m`` as the youngest plain task with no
+passes, where the design keeps its age, class and passes.
 
 Findings
 --------
@@ -210,9 +212,8 @@ The models had to settle the following points, which the specification and
    idle enabled PEs of type ``t`` less the tasks of type ``t`` in E2 and E3,
    link FIFO places less the tasks of type ``t`` in E2 to E4, and DMA FIFO
    places less every task in E2 to E4.
-#. A PE is busy from its choice in E3 until the E1 edge that takes its
-   completion. "The edge that takes its completion" in the interface is that
-   E1 edge.
+#. A PE is busy from its choice in E3 until the E1 edge of its completion,
+   which ends the cycle after ``cmpl_valid``.
 #. A completion from before a core reset must reach the port before
    ``CORE_READY`` rises. The PE array drops its completions when
    ``disp_rst_n`` falls, and the sweep (32 free-mask rows and 256 directory
@@ -222,8 +223,8 @@ The models had to settle the following points, which the specification and
    writes an overlapping range. The directory need only name the PE.
 #. A task that reads ``in0`` from a hit reserves the buffer's slots in the
    free mask until its completion.
-#. A task that E3 returns to the ready tasks after a fence rejoins them as
-   the youngest.
+#. A task that E3 returns to the ready tasks after a fence keeps its age,
+   class and passes.
 #. Software must keep at least one PE of every type enabled. A fully fenced
    type holds its tasks in the window, and once they fill it admission stops
    for every type.

@@ -216,6 +216,16 @@ and is held stable until the acknowledge.
      - reset synchronizer
      - domain resets
 
+``regport`` accepts no access and raises neither ``pll_req`` nor
+``mask_req`` while its ``port_rst`` is asserted. ``pll_write`` and
+``pll_wdata`` have no reset and are loaded at the ``reg_clk`` edge that
+accepts a ``PLL_CTRL`` access. ``pll_ctrl`` applies a write at the first
+``ref_clk`` edge at which its synchronized request is 1, at most three
+``ref_clk`` periods (24.4 ns) after ``pll_req`` rises. After a register reset the port takes
+its next access no earlier than the fourth ``reg_clk`` edge (40 ns) after the
+one that raised ``pll_req``. A write that a register reset abandons therefore
+lands whole if ``pll_req`` rose before the reset and not at all otherwise.
+
 ``LOCK`` is synchronized in the register domain and never gates the core
 clock, since a synchronizer clocked by ``CLKOUT`` cannot judge ``CLKOUT``.
 
@@ -470,9 +480,9 @@ types with one selection a cycle. The others follow from the selection rule.
      - one more for each task beyond ``n + 4``
    * - A burst of woken tasks during which a ready task reaches 13 passes
      - one more for each such task taken inside the burst
-   * - A stale completion in the cycle of a valid one, when the oldest task
-       that the raw tags wake in that cycle waits on the entry that the stale
-       tag names (the selection of that cycle is lost)
+   * - A stale completion, when the task that E1 would select, with every
+       tag of that cycle taken as a completion, is ready only through a stale
+       tag (no task is selected in that cycle)
      - one more
 
 Each stage holds at most one task, and each memory port serves at most one
@@ -533,13 +543,17 @@ dispatch handshake, the entry's loop is as follows.
 
 The loop is 71 cycles, that is task length plus 7, so the sustained rate is
 ``WINDOW_ENTRIES / 71``, which is 32 / 71 = 0.451 tasks a cycle for 32
-entries. The specification's formula, entries / (task length + 9), gives
-32 / 73 = 0.438, and both meet the 0.43 goal, so the loop has two cycles in
-hand. A PE becomes idle at the E1 edge that takes its completion (the end of
-cycle 65), its credit is seen from the next cycle, and the next task selected
-for it reaches it in cycle 70, so the 32 PEs bound the rate at 32 / 70 = 0.457
-at any window size. Admission is not the limit, since two carriers admit one
-task a cycle and one carrier one every two cycles.
+entries, when each task finds an idle PE of its type once it is ready, as
+when the four types take turns in the admission order. The specification's
+formula, entries / (task length + 9), gives 32 / 73 = 0.438, and both meet
+the 0.43 goal, so the loop has two cycles in hand. Where more tasks of one
+type than its eight PEs are in the window, the tasks beyond them hold entries
+while they wait, and the rate is lower. A PE becomes idle at the E1 edge that
+takes its completion (the end of cycle 65), its credit is seen from the next
+cycle, and the next task selected for it reaches it in cycle 70, so the 32
+PEs bound the rate at 32 / 70 = 0.457 at any window size. Admission is not
+the limit, since two carriers admit one task a cycle and one carrier one
+every two cycles.
 
 Sizing
 ------

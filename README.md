@@ -193,11 +193,11 @@ mutant runs.
   kept. Under attempt 2, the RTL here, an urgent task takes the
   older starved tasks with it ahead of a burst (11 cycles, R40); a task
   woken long before that waits for a PE goes ahead of a new burst (R39), a
-  stale completion naming the producer of the oldest task that the raw
-  tags wake costs a selection (R41, where `doc/interface.rst` still gives
-  the other rule), and a task admitted in its producer's completion cycle
-  is not woken (R42), each 10 cycles; six woken at once and bursts back to
-  back against a ready task also take 10. Six of one type woken at once
+  stale completion costs the selection of its cycle when the task that E1
+  would select, with every tag of that cycle taken as a completion, is
+  ready only through a stale tag (R41), and a task admitted in its
+  producer's completion cycle is not woken (R42), each 10 cycles; six
+  woken at once and bursts back to back against a ready task also take 10. Six of one type woken at once
   are bound by the one link a type; for mixed types the review of attempt 3
   showed that one selection a cycle in E1, kept for timing, sets the bound,
   not the macros (R49), and the specification now says so.
