@@ -54,12 +54,8 @@ module tsu_reg_master
     end
   end
 
-  // one four-phase access; abandoned gives 1 when a register domain reset cut it off
-  task automatic access(input bit write, input logic [9:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit abandoned);
-    int waited;
-    abandoned = 0;
-    read_data = '0;
+  // request raised at a falling edge and left standing
+  task automatic hold_request(input bit write, input logic [9:0] address, input logic [31:0] data);
     @(negedge reg_clk);
     busy = 1;
     accesses++;
@@ -67,6 +63,24 @@ module tsu_reg_master
     reg_write <= write;
     reg_addr <= address;
     reg_wdata <= data;
+  endtask
+
+  // the request falls with the reset, and the idle bus then carries a write
+  // that the block must never take
+  task automatic drop_request(input logic [31:0] idle_data);
+    reg_req <= 0;
+    reg_write <= 1;
+    reg_wdata <= idle_data;
+    busy = 0;
+  endtask
+
+  // one four-phase access; abandoned gives 1 when a register domain reset cut it off
+  task automatic access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit abandoned);
+    int waited;
+    abandoned = 0;
+    read_data = '0;
+    hold_request(write, address, data);
     if (write && address == REG_PE_ENABLE) begin
       enable_pending <= data;
       pending <= 1;
@@ -97,26 +111,6 @@ module tsu_reg_master
       if (waited > ACK_LIMIT)
         fail($sformatf("reg_ack stays high after the request for address %h fell", address));
     end
-    busy = 0;
-  endtask
-
-  // a request left standing for a register domain reset to cut off
-  task automatic hold_request(input bit write, input logic [9:0] address, input logic [31:0] data);
-    @(negedge reg_clk);
-    busy = 1;
-    accesses++;
-    reg_req <= 1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
-  endtask
-
-  // the request falls with the reset, and the idle bus then carries a write
-  // that the block must never take
-  task automatic drop_request(input logic [31:0] idle_data);
-    reg_req <= 0;
-    reg_write <= 1;
-    reg_wdata <= idle_data;
     busy = 0;
   endtask
 
