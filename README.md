@@ -197,8 +197,8 @@ mutant runs.
   would select, with every tag of that cycle taken as a completion, is
   ready only through a stale tag (R41), and a task admitted in its
   producer's completion cycle is not woken (R42), each 10 cycles; six
-  woken at once and bursts back to back against a ready task also take 10. Six of one type woken at once
-  are bound by the one link a type; for mixed types the review of attempt 3
+  woken at once and bursts back to back against a ready task also take
+  10. Six of one type woken at once are bound by the one link a type; for mixed types the review of attempt 3
   showed that one selection a cycle in E1, kept for timing, sets the bound,
   not the macros (R49), and the specification now says so.
 - Mutants: two survivors have no test, because neither changes the ports.
