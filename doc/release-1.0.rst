@@ -135,3 +135,9 @@ Open
   ``doc/design_review.rst``).
 * Placement setup bound (-51 ps): -80.0 ps.
 * Three surviving mutants (7, 19 and 93), listed in the README.
+* The register port of this release can write ``PLL_CTRL`` with the idle
+  bus when ``reg_rst_n`` falls between the ``reg_clk`` edge that accepts a
+  ``PLL_CTRL`` access and the next. The RTL from 4260f77 accepts no access
+  and raises no request to another domain while the port is held in reset,
+  and takes the write data at the accepting edge; route-10
+  (``runs/route-10.rst``) is its layout.

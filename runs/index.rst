@@ -289,6 +289,16 @@ what the routed design will show.
      - 0 router markers, 0 DRC, LVS clean
      - 109,695
      - 14,876
+   * - `route-10 <route-10.rst>`_
+     - 4260f77 (42aa813 with the register port mended), closing run ``base``, ``make signoff`` in one go at 4260f77
+     - detailed route, ECO with the whole block routed again (0 markers), GDS and sign-off with every group (TT clock pin slew 109.2 ps at 68 pins; insertion 358.7 ps, project check failed)
+     - -166.8
+     - -130.4
+     - -42.9 (SS), -33.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 110,355
+     - not read
    * - `wakeup-3 <wakeup-3.rst>`_
      - 9444ab1 to adeabbd, selection rules of wake-up attempt 3 and its overdue class, not kept
      - function (bench, coverage, mutants); 3ada449 synthesized and placed with ideal clocks

@@ -43,7 +43,18 @@ to -74.3 ps after the global route's repair (`runs/grt-9.rst`). Taken on
 from there through detailed route, ECO and sign-off (route-9,
 `runs/route-9.rst`, not a closing run), that database read setup -105.2 ps
 and hold -35.5 ps at FF, the best of any layout, with 26 pins over the data
-slew limit at SS and insertion 360.5 ps, which fails the project's check. Every figure below that names no run other than route-7
+slew limit at SS and insertion 360.5 ps, which fails the project's check.
+
+Route-10 (`runs/route-10.rst`) is the layout of the present RTL, which
+mends the register port so that it accepts no access and raises no
+request to another domain while `reg_rst_n` holds it, and takes the
+`PLL_CTRL` write data at the edge that accepts the access (4260f77). It was
+built by one `make signoff` from a clean checkout at 4260f77, ECO
+included: SIGNOFF OPEN, 23 passed, open slack, clocks, electrical and
+goals, with setup -166.8 ps at SS, hold -42.9 ps at SS and -33.5 ps at FF,
+TT clock pin slew 109.2 ps at 68 pins, data slew 12 pins at SS and
+insertion 358.7 ps (project check failed). Release 1.0 (route-7) does not
+have the mend. Every figure below that names no run other than route-7
 is route-7's.
 
 ## RTL freeze
@@ -64,7 +75,7 @@ beside a valid one (R30) leave within 9 cycles. A third attempt
 not kept. Every layout in `runs/`,
 release 1.0 included, is of the RTL of d96219c; the RTL of 42aa813 has
 been laid out once, by route-8 (`runs/wakeup-2.rst`, `runs/route-8.rst`),
-which is what `make signoff` at this commit builds. A transfer register on the completion path, tried before
+and with the register port mended (4260f77) by route-10, which is what `make signoff` at this commit builds. A transfer register on the completion path, tried before
 the freeze, gained 14 ps at placement but made four woken tasks take 10
 cycles, so it was not kept (`runs/placement-5.rst`). From the freeze on, an
 RTL change needs a reason from a run report, the review table or a failing
@@ -80,14 +91,14 @@ inside a die of 258.768 x 161.730 um (`CORE_OUTLINE_UM` in
 | Window entries | 24 to 48 | 32 | bench `+test=workload`, d96219c |
 | Wake-up, completion to dispatch | at most 9 cycles | 5 for one task; 9 for five woken at once of any types, R17, five woken behind a starved task, R28 and R30; **11** for an urgent task with an older starved task ahead of five woken (R40), **10** in five other listed cases (open); attempt 3, not kept, gave 10 in these and 23 for a task displaced twice | bench `+test=wakeup`, 42aa813, `runs/wakeup-2.rst`, `runs/wakeup-3.rst`, `runs/wakeup-e4.rst` |
 | Dependency row written in the admitting cycle | assertion | holds in every run with assertions compiled in | RTL assertion in `depcheck`, d96219c |
-| Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps); route-8 (RTL of 42aa813): -188.5 ps (1,912 endpoints, -96.8 ns), -35.5 ps placed; route-9 (route-8's tree, resistance-aware global route): **-105.2 ps** (1,427 endpoints, -43.2 ns) | `runs/route-7`, ee85a6e; `runs/route-8`, 46e2368; `runs/route-9`, 6d289e0; `runs/route-6`, `runs/synth-timing-1` |
-| Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO); -7.6, -14.6 and -33.8 ps at SS, TT and FF in the ECO run eco-9 on route-7's database, whose parasitics reach every corner; route-8: -15.0, -31.2 and -55.5 ps; route-9: -1.2, -20.6 and -35.5 ps (284 endpoints at FF, SI pins in `u_depcheck`) | `runs/route-7`, `runs/cts-7`, `runs/route-8`, `runs/route-9` |
+| Setup at SS, 0.63 V, 100 C | no negative slack | **-128.7 ps** at sign-off of route-7, the release run (1,643 endpoints, -59.1 ns; worst from `disp_ready[3]` into a dispatcher link FIFO), +15.8 ps at TT; -155.1 ps before the ECO (route-6); -80.0 ps placed with ideal clocks (bound -51 ps); route-8 (RTL of 42aa813): -188.5 ps (1,912 endpoints, -96.8 ns), -35.5 ps placed; route-9 (route-8's tree, resistance-aware global route): **-105.2 ps** (1,427 endpoints, -43.2 ns); route-10 (present RTL): -166.8 ps (2,190 endpoints, -130.4 ns), -115.1 ps placed | `runs/route-7`, ee85a6e; `runs/route-8`, 46e2368; `runs/route-9`, 6d289e0; `runs/route-10`, 4260f77; `runs/route-6`, `runs/synth-timing-1` |
+| Hold at SS and FF | no negative slack | +2.1 ps at SS; **-24.0 ps** at TT and **-39.5 ps** at FF at sign-off of route-7, in both modes, on scan inputs inside `u_depcheck` (194 endpoints at FF, against 1,375 before the ECO); -7.6, -14.6 and -33.8 ps at SS, TT and FF in the ECO run eco-9 on route-7's database, whose parasitics reach every corner; route-8: -15.0, -31.2 and -55.5 ps; route-9: -1.2, -20.6 and -35.5 ps (284 endpoints at FF, SI pins in `u_depcheck`); route-10: -42.9, -34.7 and -33.5 ps (163 endpoints at FF, SI pins in `u_pe_table`) | `runs/route-7`, `runs/cts-7`, `runs/route-8`, `runs/route-9` |
 | Uncertainty | 30 ps setup, 10 ps hold | in the SDCs of both modes | `constraints/` |
 | Port budgets | north 460/410 ps, east 660 ps, south 3.5 ns | in the SDCs; early sign-off passes | `signoff --early` in CI |
 | SLVT share | at most 35% of cells | 8.4% in the final layout | `scripts/check_vt.py`, `runs/route-7` |
-| Insertion, PLL output to port registers | at most 350 ps | 346.3 ps at SS, 228.5 ps at FF on extracted parasitics of route-7, with the trunk, hub and spine nets on M6-M7; **355.7 ps** at SS in route-8 (346.1 ps on the tree stage's estimate), **360.5 ps** in route-9 on the same tree | `scripts/check_clock.tcl`, `runs/route-7`, `runs/route-8`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
-| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there); with gates on one net bounded as well, 36.1 ps (attempt 2, TT slew not measured); in an ECO on route-7's database, split gates 78.3 ps at 41 pins (eco-8, timing worse) and gates resized to ICGx8DC 87.6 ps at 51 pins (eco-9, setup -136.8 ps); in the closing run route-8, **149.5 ps at 38 pins**; route-9 149.8 ps at 26 pins | `signoff` clocks, `runs/route-7`, `runs/cts-7`, `runs/eco-8`, `runs/eco-9` |
-| Data slew | at most 320 ps | **9 pins over at SS** (324.9 ps), none at FF; 119 and 17 before the ECO; route-8: 17 at SS (329.2 ps), 9 at FF; route-9: 26 at SS (338.0 ps), none at FF | `signoff` electrical, `runs/route-7` |
+| Insertion, PLL output to port registers | at most 350 ps | 346.3 ps at SS, 228.5 ps at FF on extracted parasitics of route-7, with the trunk, hub and spine nets on M6-M7; **355.7 ps** at SS in route-8 (346.1 ps on the tree stage's estimate), **360.5 ps** in route-9 on the same tree; **358.7 ps** in route-10 | `scripts/check_clock.tcl`, `runs/route-7`, `runs/route-8`, `runs/cts-6`, attempts `runs/cts-2` to `cts-6` |
+| Clock pin slew at TT | at most 60 ps at every register | **102.7 ps**, 745 of 14,941 pins over, on clock-gate copies of up to 22 registers; copies bounded to 20 registers and 35 um read 55.0 ps on a global route of the tree but cost 68.8 ps of setup at the global route of a closing run (attempt 1, stopped there); with gates on one net bounded as well, 36.1 ps (attempt 2, TT slew not measured); in an ECO on route-7's database, split gates 78.3 ps at 41 pins (eco-8, timing worse) and gates resized to ICGx8DC 87.6 ps at 51 pins (eco-9, setup -136.8 ps); in the closing run route-8, **149.5 ps at 38 pins**; route-9 149.8 ps at 26 pins; route-10 109.2 ps at 68 pins | `signoff` clocks, `runs/route-7`, `runs/cts-7`, `runs/eco-8`, `runs/eco-9` |
+| Data slew | at most 320 ps | **9 pins over at SS** (324.9 ps), none at FF; 119 and 17 before the ECO; route-8: 17 at SS (329.2 ps), 9 at FF; route-9: 26 at SS (338.0 ps), none at FF; route-10: 12 at SS (341.8 ps), none at FF | `signoff` electrical, `runs/route-7` |
 | Power at the bench's workload | reported | 88.2 mW at TT, of which SRAMs and PLL 69.6 mW | `signoff` power, `runs/route-7` |
 | Port registers on one edge | sign-off's band, 50.9 ps | 21.9 ps at SS, 18.9 ps at FF | `signoff` clocks, `runs/route-7` |
 | Utilization | 52% | core sized for 52% from the synthesized area | `scripts/check_floorplan.py` in CI |
@@ -129,7 +140,7 @@ mutant runs.
 | `make eco` | repair on extracted parasitics of the routed database, then a detailed route of every net (`flow/eco.tcl`); `ECO_ROUNDS=2` adds a round that routes only the nets it changes, which has not yet run to its end (`runs/eco-10.rst`) |
 | `make regrid` | the present power grid rebuilt on a later stage's database (`REGRID_ODB`, `REGRID_SDC`) |
 | `make tree-clock-check` | the clock check on a global route of the tree stage's database (`scripts/tree_grt.tcl`) |
-| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml --record`, the layout checks and the scan shift: 3 h 38 min at 12 threads for route-7, of which 1 h 36 min to the routed database, 1 h 42 min for the ECO (its detailed route 53 min, 42.9 GB at its peak) and 13 min for the sign-off run; 5 h 2 min for route-8, of which 2 h 1 min for the ECO (its detailed route 45 GB at its peak) |
+| `make signoff` | the block from a clean checkout to GDS with the ECO stage, then `signoff run signoff/tsu.toml --record`, the layout checks and the scan shift: 3 h 38 min at 12 threads for route-7, of which 1 h 36 min to the routed database, 1 h 42 min for the ECO (its detailed route 53 min, 42.9 GB at its peak) and 13 min for the sign-off run; 5 h 2 min for route-8, of which 2 h 1 min for the ECO (its detailed route 45 GB at its peak); 5 h 6 min for route-10 |
 | `make handoff` | hand-off views of a routed variant: GDS, LEF, slow and fast Liberty, netlists, SPEF, SDC and the PLL's views as delivered, each checked against the layout (`doc/integration.rst`) |
 | `make layout-checks`, `make clock-check`, `make scan-shift` | the project's own checks of SLVT share, insertion, utilization, PLL keep-out, ref_clk distance and scan chains |
 | `make bench` | the testbench through `signoff` |
