@@ -302,9 +302,9 @@ exactly its row with the checked clear. The selection is made with the raw
 rows, and the stale mark cancels it only when it chose a task that the raw
 tags woke through a stale column. A Ready task has a row of zeros, so its
 selection is never cancelled. The stale check thus meets the selection only
-at its last gate, as the cancel of every stale cycle did before, and a stale
-completion costs a selection only when it names an entry in flight on which
-the oldest newly woken task waits.
+at its last gate, and a stale completion costs the selection of its cycle
+only when the task that E1 would select, with every tag of that cycle taken
+as a completion, is ready only through a stale tag.
 
 The selection in E1 uses the rows with that cycle's raw clear applied. A task
 is eligible when it is Ready, or Waiting with its row cleared in this cycle,
